@@ -1,0 +1,508 @@
+===============================
+Cotopaxi-EVPN specification
+===============================
+
+1. Design
+=========
+
+Cotopaxi-EVPN is the EVPN MAC lookup engine of one packet pipe of a carrier
+edge router. It accepts one frame descriptor per core clock cycle, looks up the
+source and destination MAC addresses in four MAC banks, learns and moves local
+MAC addresses under the EVPN MAC mobility rules, resolves the destination
+through the resolution tables, and returns one 96-bit result per descriptor in
+arrival order. Learn, move, freeze, age-out and eviction events leave on a
+128-bit notification port. Software installs remote MAC addresses and table
+entries over AXI4-Lite.
+
+The engine owns a quarter of the chip's bridge domains. Each bank holds 256
+sets of eight ways, so one engine holds 8,192 MAC entries.
+
+The design is built as three hardened levels, listed below.
+
+=================  ==========  ======  ===============================  ===========
+Level              Module      Placed  SRAMs per copy                   Utilization
+=================  ==========  ======  ===============================  ===========
+Top                evpn_top    1       none                             see 9.2
+MAC bank           mac_bank    4       8 x fakeram_256x128              52 %
+Resolution         resolve     1       1 x fakeram_256x128,             54 %
+                                       8 x fakeram_256x64
+=================  ==========  ======  ===============================  ===========
+
+Every SRAM stands behind the wrapper ``sram_256x128`` or ``sram_256x64``. The
+number of ways per bank is the package parameter ``BANK_WAYS`` (8, allowed
+range 6 to 10).
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The engine has one clock input and derives the control clock from it, as the
+following table shows.
+
+=========  ===================================  ===========  ================
+Clock      Source                               Period       Uncertainty
+                                                             (setup / hold)
+=========  ===================================  ===========  ================
+core_clk   port ``clk``                         0.933 ns     28 ps / 8 ps
+ctl_clk    clock gate on ``core_clk``, enabled  1.866 ns     56 ps / 8 ps
+           by ``ctl_clk_en``
+core_clk   port ``clk`` in shift and capture    10 ns        300 ps / 8 ps
+=========  ===================================  ===========  ================
+
+After the timing ECO the core period is 0.896 ns and the control period
+1.792 ns.
+
+The chip's clock controller drives ``ctl_clk_en`` high in the core cycle
+before each control clock edge. The same controller clocks the AXI4-Lite
+master, so the block and the master agree on the phase of ``ctl_clk``. The
+clock gate (wrapper ``clock_gate``) sits in the core clock tree, and no reset
+of the block stops the control clock. In the test modes the gate's test enable
+is held high, so every register shifts and captures on ``core_clk``.
+
+Only registered levels cross between the two domains. A core-domain signal
+read by the control domain is held for at least two core cycles, because the
+control domain samples every second core edge.
+
+2.2 Resets
+----------
+
+The engine has two asynchronous active-low reset inputs. Each is brought into
+its own domain by a two-stage synchronizer (wrapper ``reset_sync``) whose
+flip-flops sample the raw input, and every other register resets
+synchronously. Each domain sees the other domain's synchronized reset as a
+registered level.
+
+A core reset (``rst_n`` low) does the following:
+
+* It clears the intake, the dispatch stage, the links, the bank pipelines, the
+  reorder buffer, the notification queue, the credits and the event counters.
+* It empties the install FIFO, clearing both of its pointers.
+* After ``rst_n`` rises, every row of every SRAM is written to zero, one row
+  per cycle, so every entry becomes invalid. ``desc_ready`` stays low until
+  all banks and the resolution tables report that the sweep has ended, which
+  takes at most 270 core cycles after ``rst_n`` rises.
+
+A control reset (``ctl_rst_n`` low) does the following:
+
+* It returns every control register to its reset value (section 10 of the
+  interface specification).
+* It empties the install FIFO, clearing both of its pointers.
+
+``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while either
+domain is in reset, and no AXI response is pending after either reset.
+``desc_ready`` is low while the core domain is in reset. ``res_valid`` and
+``ntf_valid`` are low while the core domain is in reset.
+
+The minimum reset lengths are listed below. They cover the two synchronizer
+stages, the register at each partition port and the sampling of the other
+domain's reset level on every second core edge.
+
+============  ===========================================  ==================
+Reset         Minimum low time                             Counted in
+============  ===========================================  ==================
+rst_n         8 cycles of ``core_clk``                     core clock cycles
+ctl_rst_n     4 cycles of ``ctl_clk`` (8 ``core_clk``      control clock
+              cycles with ``ctl_clk_en`` toggling)         cycles
+============  ===========================================  ==================
+
+Both resets may be asserted together, in any order, and released in any order.
+The first transfer after a reset may be offered in the first cycle after the
+corresponding ready output rises.
+
+2.3 Modes
+---------
+
+The engine has three timing modes. In ``func`` both test inputs are low. In
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every register shifts on
+``core_clk`` at 100 MHz. In ``capture`` (``test_mode`` = 1, ``scan_en`` = 0)
+every register captures on ``core_clk``.
+
+3. Pipeline and latency
+=======================
+
+One descriptor without bank conflicts passes the stages listed below. The
+cycle is the core clock edge at which the stage is registered, counting the
+edge that takes the descriptor into the intake register as cycle 1.
+
+=====  ===========================================================  ========
+Cycle  Stage                                                        Level
+=====  ===========================================================  ========
+1      Intake register with skid buffer                             top
+2      CRC of {SA, BD} and {DA, BD}; BD and ES table address        top,
+       latched by the SRAMs                                         resolve
+3      BD entry registered; foreign-BD and learn checks             resolve
+4      Dispatch register (bank, set, tag, request kind)             top
+5      Link register near the bank                                  top
+6      Bank input register                                          mac_bank
+7      SRAM address latched                                         mac_bank
+8      SRAM data compared per way; hit vector and entries           mac_bank
+       registered
+9      Way select, read-modify-write decision, response register    mac_bank
+10     Link register back                                           top
+11     Reorder-buffer write                                         top
+12     Reorder-buffer head register                                 top
+13     Aliasing-group SRAM address latched; head registered         resolve
+14     Member choice and result assembly registered                 resolve
+15     Result output register                                       top
+=====  ===========================================================  ========
+
+``res_valid`` for a descriptor therefore rises 15 cycles after its
+``desc_valid`` and ``desc_ready`` were both high, when nothing stalls. The
+pipe reserves 16 slots, which leaves one cycle of margin. The
+designated-forwarder election runs in ``resolve`` during the bank round trip
+and is held under the reorder-buffer tag until the head reaches it.
+
+4. Hashing
+==========
+
+The bank and set of a MAC address are taken from a CRC-16 of the 64-bit word
+{4'b0000, BD[11:0], MAC[47:0]}. The CRC uses the polynomial 0x1021, an
+initial value of 0xFFFF, no reflection and no final XOR, and shifts the word
+in from bit 63 down to bit 0. The bank is CRC[1:0] and the set is CRC[9:2].
+Installs of MAC entries use the same hash.
+
+5. Dispatch, credits and ordering
+=================================
+
+5.1 Requests
+------------
+
+Each descriptor takes one reorder-buffer tag and makes two bank requests, a
+DA lookup and an SA request, each to its own hashed bank. The SA request is a
+learn when all of the following hold, and a plain lookup otherwise:
+
+* the frame is local (``remote`` = 0) and the ingress port is not 0x7FF,
+* the BD entry is valid and has learning enabled,
+* BD[11:10] equals the engine number in ``CTRL``,
+* learning is enabled in ``CTRL``,
+* two notification entries can be reserved (5.3).
+
+An SA request that is a plain lookup only because no notification entries
+could be reserved is counted in ``CNT_NO_SPACE``.
+
+When the DA and SA requests of one descriptor select the same bank, the DA
+lookup is dispatched first and the SA request in the next cycle, and
+``desc_ready`` is low for one cycle. The DA result therefore shows the table
+before that frame's own learn. All requests of one descriptor are dispatched
+before any request of the next descriptor.
+
+5.2 Credits
+-----------
+
+Each bank has an input queue of 8 entries, and the top holds 8 credits for it.
+A request is dispatched only with a credit, and the bank returns one credit
+(``req_credit``) each time it takes a request from its queue into the SRAM
+read. The credit round trip is about 6 cycles, so one request per cycle is
+sustained. The top arbitrates each bank round-robin among the DA lookup, the
+SA request and a MAC install.
+
+5.3 Notification reservations
+-----------------------------
+
+The notification queue has 32 entries. An event enters it only against an
+entry reserved earlier, so the queue never overflows and no event is dropped.
+Reservations are made as follows:
+
+* A learn reserves 2 entries, for its learn, move or freeze event and for an
+  eviction event.
+* A MAC install reserves 1 entry, for an eviction event.
+* A bank's aging walker asks for a grant, and the top grants it when it can
+  reserve ``BANK_WAYS`` entries. Grants go to the banks round-robin.
+
+Each bank response states how many of its reservations were not used
+(``release``), and the top frees them. Each bank holds its events in its own
+event FIFO and sends one per cycle against 2 credits for the top's landing
+buffer of that bank.
+
+5.4 Reorder buffer
+------------------
+
+The reorder buffer has 32 entries. A descriptor's result leaves when its tag
+is the oldest in flight and both of its bank responses have arrived. Intake
+stops when all 32 tags are in flight. Output backpressure (``res_ready`` low)
+stops the head, then the dispatch, then the intake.
+
+An install to the ES or BD table takes the intake slot of one descriptor and is
+written into the table in cycle 2. An install to the aliasing-group table
+takes a reorder-buffer tag of its own, is staged in ``resolve`` and is
+written when its tag reaches the head, in the slot of a result that it
+replaces. Only one aliasing-group install is in flight at a time.
+
+6. MAC bank
+===========
+
+6.1 Entry
+---------
+
+Each bank holds 256 sets of ``BANK_WAYS`` ways, one SRAM per way. An entry is
+128 bits, laid out as follows.
+
+=========  ==========  ==================================================
+Bits       Field       Meaning
+=========  ==========  ==================================================
+127:80     mac         MAC address
+79:68      bd          bridge domain
+67:36      seq         MAC mobility sequence number
+35:28      es          Ethernet segment index (0: no segment)
+27:13      dest        destination (6.2)
+12         valid       entry in use
+11         local       learned on a local port
+10         static      installed as static
+9          sticky      installed as sticky
+8          frozen      frozen as a duplicate MAC
+7:5        moves       moves in the current window
+4:3        age         3 when fresh; expires at a tick when 0
+2:0        stamp       window number of the last counted move
+=========  ==========  ==================================================
+
+6.2 Destination
+---------------
+
+The destination field is a prefix code, listed below.
+
+=================  ==========================================
+Bits 14:13         Meaning
+=================  ==========================================
+1x                 next hop, bits 13:0
+01                 aliasing group, bits 9:0 (bits 12:10 zero)
+00                 local port, bits 10:0 (bits 12:11 zero)
+=================  ==========================================
+
+A local learn sets the destination to the ingress port.
+
+6.3 Lookup
+----------
+
+A lookup compares {mac, bd} with every valid way of its set. At most one way
+matches (6.10). A lookup changes nothing.
+
+6.4 Learn
+---------
+
+A learn carries the source MAC, the BD, the ingress port and the source ES
+index. Its outcome follows the first matching row below. The attachment of
+the frame is its ES index and its port destination.
+
+=========================================  =====================================  =======
+Case                                       Action                                 Outcome
+=========================================  =====================================  =======
+hit, same attachment (6.5)                 age set to 3                           HIT
+hit, entry frozen                          none                                   PINNED
+hit, entry static or sticky                none                                   PINNED
+hit, another attachment                    move (6.6)                             MOVED or
+                                                                                  FROZE
+miss, an invalid way                       insert into the lowest invalid way     LEARNED
+miss, a local way that is not static       evict the victim (6.7), insert         LEARNED
+miss, otherwise                            none                                   FULL
+=========================================  =====================================  =======
+
+A new entry has valid and local set, seq 0, the frame's ES index and port
+destination, age 3, moves 0 and the current window as stamp. A LEARNED
+outcome sends a learn event. An eviction sends an eviction event for the
+victim's old contents in addition.
+
+6.5 Same attachment
+-------------------
+
+A hit has the same attachment when the entry's ES index equals the frame's and
+is not zero, or when both ES indices are zero and the entry's destination
+equals the frame's port destination. A local frame on the same nonzero ES as
+an entry learned by a peer is the normal case of an all-active segment, so it
+only refreshes the age and leaves the entry remote.
+
+6.6 Move and freeze
+-------------------
+
+A move makes the entry local with the frame's ES index and port destination,
+sets seq to the entry's seq plus 1 (modulo 2^32), and sets age to 3. If the
+entry's stamp equals the current window, moves rises by one (saturating at 7);
+otherwise moves becomes 1 and the stamp becomes the current window. When moves
+reaches 5 the entry is frozen, the outcome is FROZE and a freeze event is
+sent; otherwise the outcome is MOVED and a move event is sent. A frozen entry
+keeps its destination until software deletes or reinstalls it, or it ages out.
+
+6.7 Victim
+----------
+
+The victim of an insert is the lowest-numbered invalid way. If no way is
+invalid, it is the valid way that is local and not static with the lowest
+age, the lowest-numbered way among equal ages. Remote and static entries are
+never evicted by an insert.
+
+6.8 Install and delete
+----------------------
+
+A MAC install carries mac, bd, seq, es, dest and the static and sticky flags,
+and writes an entry with valid set, local clear, age 3, moves 0 and the
+current window as stamp. Its outcome follows the first matching row below.
+
+=======================================================  ============  ========
+Case                                                     Action        Outcome
+=======================================================  ============  ========
+hit, entry local and not static, install seq not newer   none          OLDER
+hit, otherwise                                           replace       REPLACED
+miss, a victim exists (6.7)                              insert        INSERTED
+miss, otherwise                                          none          FULL
+=======================================================  ============  ========
+
+Sequence numbers are compared in 32-bit serial-number arithmetic: ``a`` is
+newer than ``b`` when ``(a - b) mod 2^32`` lies between 1 and 2^31 - 1. An
+install that evicts a local entry sends an eviction event for it.
+
+A MAC delete invalidates the matching entry, whatever its kind (DELETED), or
+does nothing (ABSENT). Neither sends an event. Install outcomes are counted in
+the control registers.
+
+6.9 Aging and the move window
+-----------------------------
+
+The top sends an age tick every ``AGE_PERIOD`` core cycles and counts windows
+of ``WINDOW`` ticks. Values of ``WINDOW`` below 37 act as 37. The window
+number is 3 bits and wraps.
+
+At each tick the walker of every bank moves to its next set, so a full pass
+over the 256 sets takes 256 ticks and at most 7 windows. The walker asks the
+top for a grant of ``BANK_WAYS`` notification entries. If the grant arrives
+before the next tick, the visit is an aging visit, otherwise it is a window
+visit. A visit issues one age operation per way through the same decision
+stage and write buffer as every other request.
+
+In every visit, an entry whose stamp differs from the current window has its
+moves cleared. In an aging visit, a valid local entry that is not static
+expires if its age is 0, which invalidates it and sends an age-out event;
+otherwise its age falls by one. Remote and static entries do not age. An age
+operation writes its way only when the entry changes.
+
+Clearing stale move counts in every visit means that an entry's stamp is never
+older than 7 windows when the window number wraps, so a single move after a
+quiet period never counts against an old window.
+
+6.10 Read-modify-write pipeline
+-------------------------------
+
+Reads have priority over writes. A decided write waits in a write buffer of 4
+entries and is written in a cycle with no read. When the buffer is full, the
+next cycle is given to a write. The queue of requests and the walker's age
+operations share the read slot, and requests go first.
+
+Every read is merged with each write that has been decided but is not yet in
+the SRAM data that it returned: the entries of the write buffer and the
+decision of the previous cycle. The decision therefore always sees the table
+as left by every earlier request, in request order. Two back-to-back inserts
+into one set use the first and the second victim in turn.
+
+A write replaces the whole 128-bit entry of one way.
+
+6.11 Events
+-----------
+
+Each event carries the entry as written (for an age-out or an eviction, as it
+was before), in the notification format of the interface specification. A
+bank sends one event per cycle. The bank issues a learn, install or age
+operation only while its event FIFO has room for every event that the
+operations in flight can still produce.
+
+7. Resolution
+=============
+
+7.1 Tables
+----------
+
+The resolution partition holds three tables, listed below. Their entry layouts
+are given in the interface specification.
+
+=================  ===================  ===============  ================================
+Table              SRAMs                Index            Entry
+=================  ===================  ===============  ================================
+ES                 1 x 256x128          source ES        valid, all-active, HRW, local
+                                                         ordinal, peer count, 4 digests
+Aliasing group     4 x 256x64           group (10 bits)  count and 4 next hops
+BD                 4 x 256x64           BD[9:0]          valid, learn, flood group, flags
+=================  ===================  ===============  ================================
+
+BD[11:10] of a descriptor must equal the engine number. A frame in another
+engine's BD is a foreign frame.
+
+7.2 Designated forwarder
+------------------------
+
+The election is made for one ES index ``e`` and the frame's BD ``v``. It gives
+DF = 1 when ``e`` is zero, or when the ES entry is not valid. Otherwise the
+number of PEs on the segment is ``n = peers + 1``, with peer counts above 4
+taken as 4, and the election follows the entry's method.
+
+* Modulus: DF = 1 when ``v mod n`` equals the local ordinal.
+* Highest random weight: each PE ``i`` with digest ``d_i`` gets the weight
+  ``W_i = (1103515245 * (d_i XOR {v, e}) + 12345) mod 2^31``, where
+  ``{v, e}`` is the 20-bit concatenation of the BD and the ES index. The
+  local PE uses the digest in ``DIGEST``, and the peers use the first ``n - 1``
+  digests of the entry. DF = 1 when, for every peer, the local weight is
+  greater, or equal with a local digest at least as large.
+
+The filter applies as follows:
+
+* A local frame (``remote`` = 0) whose source ES is single-active and whose
+  election gives DF = 0 is dropped (reason DF_INGRESS). A frame on an
+  all-active ES is never filtered at ingress.
+* A descriptor with ingress port 0x7FF is a flood copy that the pipe offers
+  before sending it to a local segment. Its ES field names that egress
+  segment, and the copy is forwarded when the election for that segment gives
+  DF = 1 (reason EGRESS_PASS) and dropped otherwise (reason DF_EGRESS). Such a
+  descriptor never learns.
+
+7.3 Result
+----------
+
+The result follows the first matching row of the table below. Each row names
+the action, the reason code and the output.
+
+===============================================  =======  ================  ============
+Case                                             Action   Reason            Output
+===============================================  =======  ================  ============
+BD entry not valid                               drop     BD_INVALID        none
+foreign BD                                       drop     FOREIGN_BD        none
+ingress filter (7.2)                             drop     DF_INGRESS        none
+egress copy, DF = 0                              drop     DF_EGRESS         none
+egress copy, DF = 1                              forward  EGRESS_PASS       none
+DA group bit set (DA[40])                        flood    BUM               flood group
+DA miss                                          flood    UNKNOWN           flood group
+remote frame, source ES nonzero and equal to     drop     SPLIT_HORIZON     none
+the DA entry's ES
+remote frame, DA entry remote                    drop     CORE_TO_CORE      none
+DA destination a group with count 0 or above 4   drop     GROUP_INVALID     none
+DA destination a group                           forward  NONE              next hop
+DA destination a next hop                        forward  NONE              next hop
+DA destination a port                            forward  NONE              port
+===============================================  =======  ================  ============
+
+The member of an aliasing group is the flow entropy modulo the group's count.
+The result also carries the DA entry's fields, the SA outcome, the DF result
+for the source ES, the BD and the BD flags, as the interface specification
+lists.
+
+8. Test and scan
+================
+
+Every register is a scan flip-flop, and every clock gate has a test enable. The
+top has 12 scan chains: chains 0 to 7 run through the banks (two each), chains
+8 and 9 through ``resolve`` and chains 10 and 11 through the top's own
+registers. ``scan_en`` and ``test_mode`` reach every level.
+
+9. Floorplan and sizes
+======================
+
+9.1 Starting utilization
+------------------------
+
+Starting utilization is the standard-cell area after scan insertion divided by
+the core area left free by the SRAMs and their halos. The flow's own figure
+counts the macros, so the project measures this one with
+``scripts/floorplan_check.py``.
+
+9.2 Outline
+-----------
+
+The outline is derived from the synthesized areas and the starting
+utilizations in ``doc/floorplan.rst``.
