@@ -180,7 +180,9 @@ learn when all of the following hold, and a plain lookup otherwise:
 * two notification entries can be reserved (5.3).
 
 An SA request that is a plain lookup only because no notification entries
-could be reserved is counted in ``CNT_NO_SPACE``.
+could be reserved is counted in ``CNT_NO_SPACE``. The designated-forwarder
+filter is decided after dispatch, so a frame that it drops may still learn.
+The group bit of the SA is not checked.
 
 When the DA and SA requests of one descriptor select the same bank, the DA
 lookup is dispatched first and the SA request in the next cycle, and
@@ -301,7 +303,7 @@ miss, otherwise                            none                                 
 A new entry has valid and local set, seq 0, the frame's ES index and port
 destination, age 3, moves 0 and the current window as stamp. A LEARNED
 outcome sends a learn event. An eviction sends an eviction event for the
-victim's old contents in addition.
+victim's old contents after the learn event.
 
 6.5 Same attachment
 -------------------
@@ -443,8 +445,9 @@ taken as 4, and the election follows the entry's method.
 
 The filter applies as follows:
 
-* A local frame (``remote`` = 0) whose source ES is single-active and whose
-  election gives DF = 0 is dropped (reason DF_INGRESS). A frame on an
+* A local frame (``remote`` = 0, ingress port not 0x7FF) whose source ES is
+  single-active and whose election gives DF = 0 is dropped (reason
+  DF_INGRESS). A frame on an
   all-active ES is never filtered at ingress.
 * A descriptor with ingress port 0x7FF is a flood copy that the pipe offers
   before sending it to a local segment. Its ES field names that egress
@@ -478,6 +481,9 @@ DA destination a port                            forward  NONE              port
 ===============================================  =======  ================  ============
 
 The member of an aliasing group is the flow entropy modulo the group's count.
+The DA fields, group, count and DF fields are reported whatever the action.
+``count`` is the group entry's raw value, and ``member`` is 0 unless the count
+lies between 1 and 4. ``df`` is the election for the descriptor's ES field.
 The result also carries the DA entry's fields, the SA outcome, the DF result
 for the source ES, the BD and the BD flags, as the interface specification
 lists.
