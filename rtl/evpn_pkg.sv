@@ -232,7 +232,9 @@ package evpn_pkg;
   localparam logic [1:0] IN_AG_STAGE = 2'd3;
 
   localparam int RIN_W       = 138;
-  // lookup: 79:64 tag, 63:52 BD, 51:41 port, 40:33 ES, 32 remote, 31:0 entropy
+  // lookup: 80 DA group bit, 79:64 tag, 63:52 BD, 51:41 port, 40:33 ES,
+  // 32 remote, 31:0 entropy
+  localparam int RI_DA_GROUP = 80;
   localparam int RI_XTAG     = 64;
   localparam int RI_BD       = 52;
   localparam int RI_PORT     = 41;
