@@ -1,0 +1,85 @@
+// ----------------------------------------------------------------------------
+// mac_bank_walker.sv  Aging walker, one set per age tick
+// ----------------------------------------------------------------------------
+
+module mac_bank_walker
+  import evpn_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             tick,
+  input  logic             grant,
+  output logic             age_req,
+
+  output logic             op_valid,
+  output logic             op_aging,
+  output logic [SET_W-1:0] op_set,
+  output logic [WAY_W-1:0] op_way,
+  input  logic             op_take
+);
+
+  logic busy;
+  logic due;
+  logic banked;
+  logic last_op;
+  logic advance;
+  logic spare_grant;
+  logic start_banked;
+
+  // ==========================================================================
+  // Visit control
+  // ==========================================================================
+
+  assign op_valid = busy;
+  assign last_op  = busy && op_take && (op_way == WAY_W'(BANK_WAYS - 1));
+
+  // A tick that finds the walker waiting ends the wait with a window visit of
+  // the current set and leaves the move to the next set due.
+  assign advance = (due || tick) && !age_req && (!busy || last_op);
+
+  // A grant that answers no waiting request crossed a tick on its way back.
+  // It is kept and spent on the next set, so the entries that the top
+  // reserved for it are used and released like those of any other grant.
+  assign spare_grant  = grant && !age_req;
+  assign start_banked = advance && (banked || spare_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_req  <= 1'b0;
+      busy     <= 1'b0;
+      due      <= 1'b0;
+      banked   <= 1'b0;
+      op_aging <= 1'b0;
+      op_set   <= '1;
+      op_way   <= '0;
+    end else begin
+      due <= (due || tick) && !advance;
+
+      if (start_banked) begin
+        banked <= banked && spare_grant;
+      end else if (spare_grant) begin
+        banked <= 1'b1;
+      end
+
+      if (advance) begin
+        op_set   <= op_set + 1'b1;
+        op_way   <= '0;
+        op_aging <= 1'b1;
+        busy     <= start_banked;
+        age_req  <= !start_banked;
+      end else if (age_req && (grant || tick)) begin
+        op_way   <= '0;
+        op_aging <= grant;
+        busy     <= 1'b1;
+        age_req  <= 1'b0;
+      end else if (op_take) begin
+        op_way <= op_way + 1'b1;
+        if (last_op) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
