@@ -1,0 +1,259 @@
+// ----------------------------------------------------------------------------
+// top_intake.sv  Descriptor skid buffer, intake register and tag allocation
+// ----------------------------------------------------------------------------
+
+module top_intake
+  import evpn_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 run,
+
+  input  logic                 desc_valid,
+  input  logic [DESC_W-1:0]    desc_data,
+  output logic                 desc_ready,
+  output logic                 desc_taken,
+
+  input  logic                 command_valid,
+  input  logic [2:0]           command_code,
+  input  logic [137:0]         command_words,
+  output logic                 command_pop,
+
+  input  logic                 slot_busy,
+  input  logic                 stage_free,
+  input  logic                 rob_release,
+  input  logic                 group_busy,
+  output logic                 group_start,
+  output logic [TAG_W-1:0]     group_tag,
+
+  output logic                 in_valid,
+  output logic [1:0]           in_kind,
+  output logic [TAG_W-1:0]     in_tag,
+  output logic [RIN_W-1:0]     in_data,
+
+  output logic                 item_lookup,
+  output logic                 item_install,
+  output logic                 item_delete,
+  output logic [TAG_W-1:0]     item_tag,
+  output logic [47:0]          item_da,
+  output logic [47:0]          item_sa,
+  output logic [11:0]          item_bd,
+  output logic [10:0]          item_port,
+  output logic [7:0]           item_es,
+  output logic                 item_remote,
+  output logic [31:0]          item_seq,
+  output logic [DEST_W-1:0]    item_dest,
+  output logic                 item_static,
+  output logic                 item_sticky
+);
+
+  // ==========================================================================
+  // Intake word layout
+  // ==========================================================================
+
+  // Bits 137:0 drive the resolve intake pins. A lookup keeps its resolve
+  // fields in 80:0 and packs the MAC addresses around them, so DA bit 40
+  // stays at the group-bit position. A MAC install or delete places its MAC
+  // where a lookup keeps the DA, so both use one CRC.
+  localparam int W_WIDTH     = 176;
+  localparam int W_SA        = 128;   // 175:128
+  localparam int W_DA_HIGH   = 121;   // 127:121, DA 47:41
+  localparam int W_DA_LOW    = 81;    // 120:81, DA 39:0
+  localparam int W_SEQ       = 0;     // 31:0
+  localparam int W_STICKY    = 32;
+  localparam int W_DEST      = 64;    // 78:64
+  localparam int W_STATIC    = 79;
+
+  localparam logic [2:0] CMD_MAC_INSTALL = 3'd1;
+  localparam logic [2:0] CMD_MAC_DELETE  = 3'd2;
+  localparam logic [2:0] CMD_ES_WRITE    = 3'd3;
+  localparam logic [2:0] CMD_BD_WRITE    = 3'd4;
+  localparam logic [2:0] CMD_GROUP_WRITE = 3'd5;
+
+  function automatic logic [W_WIDTH-1:0] lookup_word(input logic [DESC_W-1:0] desc);
+    logic [W_WIDTH-1:0] word;
+    logic [47:0]        da;
+
+    da                              = desc[D_DA +: 48];
+    word                            = '0;
+    word[W_SA +: 48]                = desc[D_SA +: 48];
+    word[W_DA_HIGH +: 7]            = da[47:41];
+    word[W_DA_LOW +: 40]            = da[39:0];
+    word[RI_DA_GROUP]               = da[40];
+    word[RI_XTAG +: 16]             = desc[D_TAG +: 16];
+    word[RI_BD +: 12]               = desc[D_BD +: 12];
+    word[RI_PORT +: 11]             = desc[D_PORT +: 11];
+    word[RI_ES +: 8]                = desc[D_ES +: 8];
+    word[RI_REMOTE]                 = desc[D_REMOTE];
+    word[RI_ENTROPY +: 32]          = desc[D_ENTROPY +: 32];
+    return word;
+  endfunction
+
+  // Staging words S0 to S3 in 127:0 and S4[9:0] in 137:128
+  function automatic logic [137:0] command_word(input logic [2:0]   code,
+                                                input logic [137:0] words);
+    logic [137:0] word;
+    logic [47:0]  mac;
+
+    mac = {words[47:32], words[31:0]};
+    if (code == CMD_MAC_INSTALL || code == CMD_MAC_DELETE) begin
+      word                   = '0;
+      word[W_DA_HIGH +: 7]   = mac[47:41];
+      word[W_DA_LOW +: 40]   = mac[39:0];
+      word[RI_DA_GROUP]      = mac[40];
+      word[RI_BD +: 12]      = words[59:48];
+      word[W_STATIC]         = words[60];
+      word[W_STICKY]         = words[61];
+      word[W_SEQ +: 32]      = words[95:64];
+      word[RI_ES +: 8]       = words[103:96];
+      word[W_DEST +: 15]     = words[118:104];
+    end else begin
+      word = words;
+    end
+    return word;
+  endfunction
+
+  // ==========================================================================
+  // Skid buffer
+  // ==========================================================================
+
+  logic              skid_valid;
+  logic              skid_next;
+  logic [DESC_W-1:0] skid_data;
+  logic              desc_accept;
+  logic              desc_take;
+  logic              command_take;
+  logic              intake_free;
+  logic              rob_room;
+
+  assign desc_accept = desc_valid & desc_ready;
+  assign desc_take   = (skid_valid | desc_accept) & intake_free & rob_room & !command_take;
+  assign desc_taken  = desc_accept;
+  assign skid_next   = (skid_valid | desc_accept) & !desc_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      desc_ready <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+      desc_ready <= run & !skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_accept && !desc_take) begin
+      skid_data <= desc_data;
+    end
+  end
+
+  // ==========================================================================
+  // Install command selection
+  // ==========================================================================
+
+  // Commands go ahead of descriptors. A MAC command waits until the install
+  // slot and the intake hold no other one, so it always leaves the intake in
+  // the next cycle. A group write waits for the previous one to reach the
+  // head.
+  logic mac_command;
+  logic group_command;
+  logic table_command;
+  logic command_ok;
+
+  assign mac_command   = command_code == CMD_MAC_INSTALL || command_code == CMD_MAC_DELETE;
+  assign group_command = command_code == CMD_GROUP_WRITE;
+  assign table_command = command_code == CMD_ES_WRITE || command_code == CMD_BD_WRITE;
+
+  assign command_ok    = mac_command   ? !slot_busy && !item_install
+                       : group_command ? !group_busy && rob_room
+                       : table_command;
+  assign command_take  = command_valid & run & intake_free & command_ok;
+  assign command_pop   = command_take;
+
+  // ==========================================================================
+  // Intake register
+  // ==========================================================================
+
+  logic [W_WIDTH-1:0] word;
+  logic [TAG_W-1:0]   tail;
+  logic [5:0]         rob_count;
+  logic               allocate;
+
+  assign intake_free = !item_lookup | stage_free;
+  assign allocate    = desc_take | (command_take & group_command);
+  assign rob_room    = !rob_count[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid     <= 1'b0;
+      item_lookup  <= 1'b0;
+      item_install <= 1'b0;
+    end else begin
+      in_valid     <= desc_take | (command_take & !mac_command);
+      item_lookup  <= desc_take | (item_lookup & !stage_free);
+      item_install <= command_take & mac_command;
+    end
+  end
+
+  // Bits 175:138 carry nothing for a command
+  logic [W_WIDTH-1:0] word_next;
+
+  always_comb begin
+    word_next = lookup_word(skid_valid ? skid_data : desc_data);
+    if (!desc_take) begin
+      word_next[137:0] = command_word(command_code, command_words);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_take || command_take) begin
+      word <= word_next;
+    end
+    if (desc_take) begin
+      in_kind     <= IN_LOOKUP;
+      in_tag      <= tail;
+    end else if (command_take) begin
+      in_kind     <= command_code == CMD_ES_WRITE ? IN_ES_WRITE
+                   : command_code == CMD_BD_WRITE ? IN_BD_WRITE
+                   : IN_AG_STAGE;
+      in_tag      <= tail;
+      item_delete <= command_code == CMD_MAC_DELETE;
+    end
+  end
+
+  assign in_data = word[RIN_W-1:0];
+
+  // ==========================================================================
+  // Reorder-buffer tags
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail      <= '0;
+      rob_count <= '0;
+    end else begin
+      tail      <= tail + TAG_W'(allocate);
+      rob_count <= rob_count + 6'(allocate) - 6'(rob_release);
+    end
+  end
+
+  assign group_start = command_take & group_command;
+  assign group_tag   = tail;
+
+  // ==========================================================================
+  // Field views
+  // ==========================================================================
+
+  assign item_tag    = in_tag;
+  assign item_da     = {word[W_DA_HIGH +: 7], word[RI_DA_GROUP], word[W_DA_LOW +: 40]};
+  assign item_sa     = word[W_SA +: 48];
+  assign item_bd     = word[RI_BD +: 12];
+  assign item_port   = word[RI_PORT +: 11];
+  assign item_es     = word[RI_ES +: 8];
+  assign item_remote = word[RI_REMOTE];
+  assign item_seq    = word[W_SEQ +: 32];
+  assign item_dest   = word[W_DEST +: 15];
+  assign item_static = word[W_STATIC];
+  assign item_sticky = word[W_STICKY];
+
+endmodule
