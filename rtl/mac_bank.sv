@@ -32,6 +32,7 @@ module mac_bank
 );
 
   localparam int WRITE_DEPTH = 4;
+  localparam int PAIRS       = BANK_WAYS * (BANK_WAYS - 1) / 2;
 
   // ==========================================================================
   // Port registers
@@ -135,6 +136,9 @@ module mac_bank
   logic [WRITE_DEPTH-1:0][SET_W-1:0]    pending_set;
   logic [WRITE_DEPTH-1:0][WAY_W-1:0]    pending_way;
   logic [WRITE_DEPTH-1:0][ENTRY_W-1:0]  pending_data;
+  logic [WRITE_DEPTH-1:0]               push_slot;
+  logic [WAY_W-1:0]                     retired_way;
+  logic [ENTRY_W-1:0]                   retired_data;
 
   mac_bank_issue u_issue (
     .clk         (clk),
@@ -188,11 +192,13 @@ module mac_bank
   logic                                 cmp_walk;
   logic                                 cmp_aging;
   logic [1:0]                           cmp_need;
-  logic [BANK_WAYS-1:0][ENTRY_W-1:0]    cmp_entry;
+  logic [BANK_WAYS-1:0][ENTRY_W-1:0]    cmp_stored;
   logic [BANK_WAYS-1:0]                 cmp_match;
+  logic [BANK_WAYS-1:0]                 cmp_bypass;
   logic [BANK_WAYS-1:0][2:0]            cmp_cost;
-  logic [BANK_WAYS-1:0]                 cmp_first;
-  logic [BANK_WAYS-1:0]                 cmp_second;
+  logic [PAIRS-1:0]                     cmp_order;
+  logic [WRITE_DEPTH:0]                 cmp_source;
+  logic [WRITE_DEPTH:0]                 cmp_hit_source;
   logic                                 cmp_same_set;
   logic                                 cmp_same_key;
   logic                                 decided_valid;
@@ -206,7 +212,8 @@ module mac_bank
   logic [ENTRY_W-1:0]                   old_entry;
 
   mac_bank_compare #(
-    .WRITE_DEPTH (WRITE_DEPTH)
+    .WRITE_DEPTH (WRITE_DEPTH),
+    .PAIRS       (PAIRS)
   ) u_compare (
     .clk           (clk),
     .rst_n         (reset_n),
@@ -221,6 +228,8 @@ module mac_bank
     .pending_set   (pending_set),
     .pending_way   (pending_way),
     .pending_data  (pending_data),
+    .write_pop     (write_pop),
+    .push_slot     (push_slot),
     .decided_valid (decided_valid),
     .decided_set   (decided_set),
     .decided_way   (decided_way),
@@ -230,16 +239,21 @@ module mac_bank
     .cmp_walk      (cmp_walk),
     .cmp_aging     (cmp_aging),
     .cmp_need      (cmp_need),
-    .cmp_entry     (cmp_entry),
-    .cmp_match     (cmp_match),
-    .cmp_cost      (cmp_cost),
-    .cmp_first     (cmp_first),
-    .cmp_second    (cmp_second),
-    .cmp_same_set  (cmp_same_set),
-    .cmp_same_key  (cmp_same_key)
+    .cmp_stored     (cmp_stored),
+    .cmp_match      (cmp_match),
+    .cmp_bypass     (cmp_bypass),
+    .cmp_cost       (cmp_cost),
+    .cmp_order      (cmp_order),
+    .cmp_source     (cmp_source),
+    .cmp_hit_source (cmp_hit_source),
+    .cmp_same_set   (cmp_same_set),
+    .cmp_same_key   (cmp_same_key)
   );
 
-  mac_bank_decide u_decide (
+  mac_bank_decide #(
+    .WRITE_DEPTH (WRITE_DEPTH),
+    .PAIRS       (PAIRS)
+  ) u_decide (
     .clk           (clk),
     .rst_n         (reset_n),
     .window        (window),
@@ -248,13 +262,19 @@ module mac_bank
     .cmp_walk      (cmp_walk),
     .cmp_aging     (cmp_aging),
     .cmp_need      (cmp_need),
-    .cmp_entry     (cmp_entry),
-    .cmp_match     (cmp_match),
-    .cmp_cost      (cmp_cost),
-    .cmp_first     (cmp_first),
-    .cmp_second    (cmp_second),
-    .cmp_same_set  (cmp_same_set),
-    .cmp_same_key  (cmp_same_key),
+    .cmp_stored     (cmp_stored),
+    .cmp_match      (cmp_match),
+    .cmp_bypass     (cmp_bypass),
+    .cmp_cost       (cmp_cost),
+    .cmp_order      (cmp_order),
+    .cmp_source     (cmp_source),
+    .cmp_hit_source (cmp_hit_source),
+    .cmp_same_set   (cmp_same_set),
+    .cmp_same_key   (cmp_same_key),
+    .pending_way    (pending_way),
+    .pending_data   (pending_data),
+    .retired_way    (retired_way),
+    .retired_data   (retired_data),
     .rsp_valid     (rsp_valid),
     .rsp_data      (rsp_data),
     .decided_valid (decided_valid),
@@ -287,7 +307,10 @@ module mac_bank
     .pending_valid (pending_valid),
     .pending_set   (pending_set),
     .pending_way   (pending_way),
-    .pending_data  (pending_data)
+    .pending_data  (pending_data),
+    .push_slot     (push_slot),
+    .retired_way   (retired_way),
+    .retired_data  (retired_data)
   );
 
   mac_bank_events u_events (

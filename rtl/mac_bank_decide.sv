@@ -4,6 +4,10 @@
 
 module mac_bank_decide
   import evpn_pkg::*;
+#(
+  parameter int WRITE_DEPTH = 4,
+  parameter int PAIRS       = BANK_WAYS * (BANK_WAYS - 1) / 2
+)
 (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -14,13 +18,20 @@ module mac_bank_decide
   input  logic                              cmp_walk,
   input  logic                              cmp_aging,
   input  logic [1:0]                        cmp_need,
-  input  logic [BANK_WAYS-1:0][ENTRY_W-1:0] cmp_entry,
+  input  logic [BANK_WAYS-1:0][ENTRY_W-1:0] cmp_stored,
   input  logic [BANK_WAYS-1:0]              cmp_match,
+  input  logic [BANK_WAYS-1:0]              cmp_bypass,
   input  logic [BANK_WAYS-1:0][2:0]         cmp_cost,
-  input  logic [BANK_WAYS-1:0]              cmp_first,
-  input  logic [BANK_WAYS-1:0]              cmp_second,
+  input  logic [PAIRS-1:0]                  cmp_order,
+  input  logic [WRITE_DEPTH:0]              cmp_source,
+  input  logic [WRITE_DEPTH:0]              cmp_hit_source,
   input  logic                              cmp_same_set,
   input  logic                              cmp_same_key,
+
+  input  logic [WRITE_DEPTH-1:0][WAY_W-1:0]   pending_way,
+  input  logic [WRITE_DEPTH-1:0][ENTRY_W-1:0] pending_data,
+  input  logic [WAY_W-1:0]                  retired_way,
+  input  logic [ENTRY_W-1:0]                retired_data,
 
   output logic                              rsp_valid,
   output logic [RSP_W-1:0]                  rsp_data,
@@ -97,10 +108,21 @@ module mac_bank_decide
   assign use_prior = prior_write && (|(select & prior_way));
   assign hit_way   = encode(select);
 
+  // Sources are numbered as the write buffer holds them now, with the
+  // retired head last.
+  logic [WRITE_DEPTH:0][WAY_W-1:0]   source_way;
+  logic [WRITE_DEPTH:0][ENTRY_W-1:0] source_data;
+
+  assign source_way  = {retired_way, pending_way};
+  assign source_data = {retired_data, pending_data};
+
   always_comb begin
     entry_stored = '0;
     for (int w = 0; w < BANK_WAYS; w++) begin
-      entry_stored = entry_stored | (cmp_entry[w] & {ENTRY_W{cmp_match[w]}});
+      entry_stored = entry_stored | (cmp_stored[w] & {ENTRY_W{cmp_match[w] && !cmp_bypass[w]}});
+    end
+    for (int s = 0; s <= WRITE_DEPTH; s++) begin
+      entry_stored = entry_stored | (source_data[s] & {ENTRY_W{cmp_hit_source[s]}});
     end
   end
 
@@ -110,50 +132,85 @@ module mac_bank_decide
   // Victim
   // ==========================================================================
 
-  logic [WAY_W-1:0]   first_way;
-  logic [WAY_W-1:0]   second_way;
-  logic [2:0]         first_cost;
-  logic [2:0]         second_cost;
-  logic [ENTRY_W-1:0] first_entry;
-  logic [ENTRY_W-1:0] second_entry;
-  logic               first_taken;
-  logic [WAY_W-1:0]   other_way;
-  logic [2:0]         other_cost;
-  logic               prior_wins;
-  logic [WAY_W-1:0]   victim_way;
-  logic [2:0]         victim_cost;
-  logic               victim_found;
-  logic               victim_evicts;
-  logic [ENTRY_W-1:0] victim_entry;
-
-  assign first_way  = encode(cmp_first);
-  assign second_way = encode(cmp_second);
+  // The previous decision replaces the cost of the way it wrote, so its
+  // order against every other way is worked out again here.
+  logic [BANK_WAYS-1:0][2:0] cost;
+  logic [BANK_WAYS-1:0]      prior_first;
+  logic [BANK_WAYS-1:0]      victim;
+  logic [WAY_W-1:0]          victim_way;
+  logic                      victim_found;
+  logic                      victim_evicts;
 
   always_comb begin
-    first_cost   = '0;
-    second_cost  = '0;
-    first_entry  = '0;
-    second_entry = '0;
     for (int w = 0; w < BANK_WAYS; w++) begin
-      first_cost   = first_cost   | (cmp_cost[w] & {3{cmp_first[w]}});
-      second_cost  = second_cost  | (cmp_cost[w] & {3{cmp_second[w]}});
-      first_entry  = first_entry  | (cmp_entry[w] & {ENTRY_W{cmp_first[w]}});
-      second_entry = second_entry | (cmp_entry[w] & {ENTRY_W{cmp_second[w]}});
+      cost[w]        = (prior_write && prior_way[w]) ? decided_cost : cmp_cost[w];
+      prior_first[w] = (decided_cost < cmp_cost[w]) ||
+                       (decided_cost == cmp_cost[w] && decided_way < WAY_W'(w));
     end
   end
 
-  // The best way other than the one just written is the first victim, or
-  // the second when the write went to the first.
-  assign first_taken   = prior_write && (decided_way == first_way);
-  assign other_way     = first_taken ? second_way : first_way;
-  assign other_cost    = first_taken ? second_cost : first_cost;
-  assign prior_wins    = prior_write && ((decided_cost < other_cost) ||
-                                         (decided_cost == other_cost && decided_way < other_way));
-  assign victim_way    = prior_wins ? decided_way : other_way;
-  assign victim_cost   = prior_wins ? decided_cost : other_cost;
-  assign victim_found  = (victim_cost != NO_VICTIM);
-  assign victim_evicts = victim_found && (victim_cost != 3'd0);
-  assign victim_entry  = prior_wins ? decided_data : (first_taken ? second_entry : first_entry);
+  always_comb begin
+    int pair;
+    pair = 0;
+    victim = '1;
+    for (int i = 0; i < BANK_WAYS; i++) begin
+      for (int j = i + 1; j < BANK_WAYS; j++) begin
+        if (prior_write && prior_way[i]) begin
+          victim[i] = victim[i] && prior_first[j];
+          victim[j] = victim[j] && !prior_first[j];
+        end else if (prior_write && prior_way[j]) begin
+          victim[i] = victim[i] && !prior_first[i];
+          victim[j] = victim[j] && prior_first[i];
+        end else begin
+          victim[i] = victim[i] && cmp_order[pair];
+          victim[j] = victim[j] && !cmp_order[pair];
+        end
+        pair++;
+      end
+    end
+  end
+
+  // The lowest cost decides whether a victim exists and whether it holds an
+  // entry, without waiting for the victim itself.
+  always_comb begin
+    victim_found  = 1'b0;
+    victim_evicts = 1'b1;
+    for (int w = 0; w < BANK_WAYS; w++) begin
+      victim_found  = victim_found || (cost[w] != NO_VICTIM);
+      victim_evicts = victim_evicts && (cost[w] != 3'd0);
+    end
+    victim_evicts = victim_evicts && victim_found;
+  end
+
+  assign victim_way = encode(victim);
+
+  // Old contents for an age-out or an eviction
+  logic [BANK_WAYS-1:0]   old_select;
+  logic                   old_prior;
+  logic [WRITE_DEPTH:0]   old_source;
+  logic [ENTRY_W-1:0]     old_stored;
+
+  assign old_select = cmp_walk ? cmp_match : victim;
+  assign old_prior  = prior_write && (|(old_select & prior_way));
+
+  always_comb begin
+    for (int s = 0; s <= WRITE_DEPTH; s++) begin
+      old_source[s] = 1'b0;
+      for (int w = 0; w < BANK_WAYS; w++) begin
+        old_source[s] = old_source[s] || (cmp_source[s] && old_select[w] && source_way[s] == WAY_W'(w));
+      end
+    end
+  end
+
+  always_comb begin
+    old_stored = '0;
+    for (int w = 0; w < BANK_WAYS; w++) begin
+      old_stored = old_stored | (cmp_stored[w] & {ENTRY_W{old_select[w] && !cmp_bypass[w]}});
+    end
+    for (int s = 0; s <= WRITE_DEPTH; s++) begin
+      old_stored = old_stored | (source_data[s] & {ENTRY_W{old_source[s]}});
+    end
+  end
 
   // ==========================================================================
   // Entry and request fields
@@ -421,7 +478,7 @@ module mac_bank_decide
       decided_walk <= cmp_walk;
       event_code   <= first_code;
       event_old    <= first_old;
-      old_entry    <= cmp_walk ? entry : victim_entry;
+      old_entry    <= old_prior ? decided_data : old_stored;
     end
   end
 

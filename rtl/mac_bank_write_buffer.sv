@@ -22,13 +22,15 @@ module mac_bank_write_buffer
   output logic [DEPTH-1:0]                pending_valid,
   output logic [DEPTH-1:0][SET_W-1:0]     pending_set,
   output logic [DEPTH-1:0][WAY_W-1:0]     pending_way,
-  output logic [DEPTH-1:0][ENTRY_W-1:0]   pending_data
+  output logic [DEPTH-1:0][ENTRY_W-1:0]   pending_data,
+  output logic [DEPTH-1:0]                push_slot,
+  output logic [WAY_W-1:0]                retired_way,
+  output logic [ENTRY_W-1:0]              retired_data
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [COUNT_W-1:0] count;
-  logic [COUNT_W-1:0] slot;
 
   // ==========================================================================
   // Occupancy
@@ -37,11 +39,11 @@ module mac_bank_write_buffer
   // Entry 0 is the oldest and feeds the SRAM write port directly
   assign full  = (count == COUNT_W'(DEPTH));
   assign empty = (count == '0);
-  assign slot  = pop ? count - 1'b1 : count;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       pending_valid[i] = (COUNT_W'(i) < count);
+      push_slot[i]     = pop ? (count == COUNT_W'(i + 1)) : (count == COUNT_W'(i));
     end
   end
 
@@ -63,7 +65,7 @@ module mac_bank_write_buffer
     logic load;
     logic shift;
 
-    assign load  = push && (slot == COUNT_W'(i));
+    assign load  = push && push_slot[i];
     assign shift = pop && (i + 1 < DEPTH);
 
     always_ff @(posedge clk) begin
@@ -96,6 +98,19 @@ module mac_bank_write_buffer
           pending_data[i] <= pending_data[(i + 1) % DEPTH];
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // Retired head
+  // ==========================================================================
+
+  // The head written in the cycle after a read is already missing from that
+  // read's data, so its decision still needs it one cycle later.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      retired_way  <= pending_way[0];
+      retired_data <= pending_data[0];
     end
   end
 
