@@ -15,7 +15,7 @@ arrival order. Learn, move, freeze, age-out and eviction events leave on a
 entries over AXI4-Lite.
 
 The engine owns a quarter of the chip's bridge domains. Each bank holds 256
-sets of eight ways, so one engine holds 8,192 MAC entries.
+sets of six ways, so one engine holds 6,144 MAC entries and the chip 24,576.
 
 The design is built as three hardened levels, listed below.
 
@@ -23,14 +23,14 @@ The design is built as three hardened levels, listed below.
 Level              Module      Placed  SRAMs per copy                   Utilization
 =================  ==========  ======  ===============================  ===========
 Top                evpn_top    1       none                             see 9.2
-MAC bank           mac_bank    4       8 x fakeram_256x128              52 %
+MAC bank           mac_bank    4       6 x fakeram_256x128              52 %
 Resolution         resolve     1       1 x fakeram_256x128,             54 %
                                        8 x fakeram_256x64
 =================  ==========  ======  ===============================  ===========
 
 Every SRAM stands behind the wrapper ``sram_256x128`` or ``sram_256x64``. The
-number of ways per bank is the package parameter ``BANK_WAYS`` (8, allowed
-range 6 to 10).
+number of ways per bank is the package parameter ``BANK_WAYS``, which may lie
+between 6 and 10. It is 6, which gives 33 SRAMs in all (9.2).
 
 2. Clocks, resets and modes
 ===========================
@@ -507,7 +507,29 @@ the core area left free by the SRAMs and their halos. The flow's own figure
 counts the macros, so the project measures this one with
 ``scripts/floorplan_check.py``.
 
-9.2 Outline
+9.2 Ways and planned sizes
+--------------------------
+
+Cells are counted after the first synthesis and again after the first
+placement with post-placement repair, without fill, taps or decaps. The
+placed count of ``mac_bank`` sets ``BANK_WAYS`` to the value whose count lies
+nearest the planned 22,000 cells. The placed counts are listed below.
+
+=========  ============  ==================  =====================
+Ways       Placed cells  Difference          Source
+=========  ============  ==================  =====================
+8          24,970        +2,970 (+13.5 %)    runs table, run P8
+6          22,365        +365 (+1.7 %)       runs table, run P6
+=========  ============  ==================  =====================
+
+Each way costs about 1,300 placed cells, because a way brings its read-data
+register, its key compare, its pending-write selects and its place in the
+pairwise victim order, as well as its SRAM. With six ways the bank lies
+within 2 % of its planned size, so ``BANK_WAYS`` is 6. The engine then holds
+6,144 entries, a quarter less than the 8,192 that eight ways would give, and
+the design holds 33 SRAMs instead of 41. Throughput does not change.
+
+9.3 Outline
 -----------
 
 The outline is derived from the synthesized areas and the starting

@@ -2,13 +2,18 @@
 # evpn_model.py  Reference model of the EVPN MAC lookup engine
 # ----------------------------------------------------------------------------
 
+import re
 from dataclasses import dataclass, field, replace
+from pathlib import Path
 
 # ============================================================================
 # Sizes and codes
 # ============================================================================
 
-BANK_WAYS    = 8
+# The way count follows the RTL package, so that the model and the design
+# are never built for different banks.
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "evpn_pkg.sv"
+BANK_WAYS = int(re.search(r"localparam int BANK_WAYS\s*=\s*(\d+);", PACKAGE.read_text()).group(1))
 BANKS        = 4
 SETS         = 256
 MOVE_LIMIT   = 5

@@ -8,7 +8,7 @@ package evpn_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int BANK_WAYS   = 8;
+  localparam int BANK_WAYS   = 6;
   localparam int WAY_W       = 4;
   localparam int BANKS       = 4;
   localparam int SETS        = 256;

@@ -292,7 +292,8 @@ def test_learn_evicts_lowest_age_then_lowest_way():
     for mac in macs[:-1]:
         send(engine, BROADCAST, mac)
     bank, set_index = bank_row(engine, macs[0])
-    for way, age in enumerate((3, 2, 1, 3, 1, 2, 3, 3)):
+    ages = (3, 2, 1, 3, 1, 2, 3, 3, 3, 3)[:model.BANK_WAYS]
+    for way, age in enumerate(ages):
         bank.sets[set_index][way].age = age
     victim = replace_copy(bank.sets[set_index][2])
     result, events = send(engine, BROADCAST, macs[-1], port=9)
