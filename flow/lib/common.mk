@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# common.mk  ORFS settings shared by every level
+# ----------------------------------------------------------------------------
+
+export FLOW_LIB := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_LIB)/../..)
+LEVEL_DIR   := $(PROJECT_DIR)/flow/$(DESIGN_NAME)
+
+export PLATFORM        = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+
+# Sources come from the level's design description once it names them.
+DESIGN_JSON  = $(PROJECT_DIR)/designs/$(DESIGN_NAME).json
+DESIGN_FILES = $(if $(wildcard $(DESIGN_JSON)),$(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))))
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# LVT comes first, so flops and clock buffers are LVT; SLVT is left to repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+FAKERAM_LIBS     = $(foreach ram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIBS) $(SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS) $(FAST_BLOCK_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FAKERAM_LIBS) $(TYPICAL_BLOCK_LIBS)
+export ADDITIONAL_LIBS = $(FAKERAM_LIBS) $(SLOW_BLOCK_LIBS)
+export ADDITIONAL_LEFS = $(foreach ram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(ram).lef) $(BLOCK_LEFS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/setup.tcl
+
+include $(FLOW_LIB)/synth.mk
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LIB)/macros_fixed.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_LIB)/scan.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# ============================================================================
+# Placement and repair
+# ============================================================================
+
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT       = 100
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 10
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/connect.tcl

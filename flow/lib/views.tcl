@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# views.tcl  Abstract LEF and timing model of a partition
+# ----------------------------------------------------------------------------
+
+# One corner is loaded per session, because with several loaded every model
+# gets the slow corner's clock to output. The SDC is read with EVPN_VIEWS
+# set, so that no input driver is counted into the arcs.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set name   $::env(DESIGN_NAME)
+set corner $::env(CORNERS)
+file mkdir $::env(VIEWS_DIR)
+
+# The model keeps the source latency of the top, not its own.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEWS_DIR)/${name}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$name.lef
+}
