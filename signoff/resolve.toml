@@ -17,6 +17,19 @@ name = "fakeram_256x128"
 name = "fakeram_256x64"
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every partition port meets a top-level register across about 120 um of
+# link wire, which takes about 0.2 ns of the period at the slow corner.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.02, 0.19]
+output_ns = [0.0, 0.17]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ============================================================================
 # Modes
 # ============================================================================
 
