@@ -71,7 +71,7 @@
       "+test=reset_ctl",
       "+test=reset_both",
       "+test=vectors",
-      "+test=random +seed=7"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -263,7 +263,7 @@ The outcome where requests meet on one address or resource is given below.
 Case                                           Outcome
 =============================================  ======================================================
 two learns to one set                          decided in dispatch order; the second sees the
-                                               first's write, and two inserts take different ways
+                                               first's write, as if the two were far apart
 learn and install on one MAC                   decided in dispatch order by 6.4 and 6.8 of the
                                                specification
 install and lookup on one MAC                  the lookup sees the install when the install was

@@ -393,7 +393,9 @@ Every read is merged with each write that has been decided but is not yet in
 the SRAM data that it returned: the entries of the write buffer and the
 decision of the previous cycle. The decision therefore always sees the table
 as left by every earlier request, in request order. Two back-to-back inserts
-into one set use the first and the second victim in turn.
+into a set with two invalid ways therefore take different ways. In a full set
+whose local entries all have one age, the second insert evicts the first one's
+way again, because 6.7 applies to the table as the first insert left it.
 
 A write replaces the whole 128-bit entry of one way.
 
