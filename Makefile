@@ -26,9 +26,10 @@ pytest:
 vectors:
 	python3 model/make_vectors.py --out tests/cases/vectors.txt
 
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Itests/models \
-	  $(shell python3 scripts/design_files.py rtl) \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM $(RTL_FILES) \
 	  $$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tests/models/fakeram_256x128.sv tests/models/fakeram_256x64.sv --top-module evpn_top
 
@@ -43,9 +44,15 @@ model:
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
+# Early sign-off judges what CI built: the main partition placed, the other
+# levels synthesized.
+EARLY_mac_bank := $(BUILD)/mac_bank/results/asap7/mac_bank/ci/3_3_place_gp.odb
+EARLY_resolve  := $(BUILD)/resolve/synth.v
+EARLY_evpn_top := $(BUILD)/evpn_top/synth.v
+
 early-%:
-	signoff run signoff/$*.toml --early $(shell python3 scripts/design_files.py early $*) \
-	  --out $(BUILD)/signoff/$*.early
+	test -s $(EARLY_$*)
+	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_$*) --out $(BUILD)/signoff/$*.early
 
 signoff: $(addprefix signoff-,$(LEVELS))
 

@@ -5,47 +5,69 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-8}"
 LOGS=build/ci
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
 
+# One step: name, then command. Its log and status land in build/ci.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name"
   if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" >"$LOGS/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "    FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+    echo "FAIL $((SECONDS - start))" >"$LOGS/$name.status"
+    return 1
   fi
 }
 
-# Reference model
-step model_tests python3 -m pytest -q tests
+# ============================================================================
+# Three lanes side by side, four threads each
+# ============================================================================
 
-# Function: lock, design, bench, mutants
-step function signoff run signoff/evpn_top.toml -j "$THREADS" \
-  --only "$(cat signoff/ci_checks)" --out build/signoff/ci_function
+function_lane() {
+  step model_tests python3 -m pytest -q tests
+  step function signoff run signoff/evpn_top.toml -j 4 \
+    --only "$(tr -d '[:space:]' <signoff/ci_checks)" --out build/signoff/ci_function
+}
 
-# Flow through global placement of the main partition
-step place_mac_bank make ci-place
-step floorplan_mac_bank python3 scripts/floorplan_check.py mac_bank
+bank_lane() {
+  step place_mac_bank make ci-place &&
+    step floorplan_mac_bank python3 scripts/floorplan_check.py mac_bank \
+      build/mac_bank/results/asap7/mac_bank/ci/2_floorplan.odb
+  step early_mac_bank make early-mac_bank THREADS=4
+}
 
-# Early sign-off of every level
-for level in mac_bank resolve evpn_top; do
-  step "early_$level" make "early-$level"
+synth_lane() {
+  step synth_resolve make synth-resolve
+  step early_resolve make early-resolve THREADS=4
+  step synth_evpn_top make synth-evpn_top
+  step early_evpn_top make early-evpn_top THREADS=4
+}
+
+function_lane &
+bank_lane &
+synth_lane &
+wait
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+passed=0
+failed=0
+for status in "$LOGS"/*.status; do
+  name=$(basename "$status" .status)
+  read -r verdict seconds <"$status"
+  echo "$verdict $name (${seconds} s)"
+  if [[ $verdict == pass ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
 done
 
 echo "CI: ${passed} passed, ${failed} failed"
-if ((failed > 0)); then
-  echo "failed steps: ${failures[*]}"
-  exit 1
-fi
+((failed == 0))
