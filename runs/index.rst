@@ -1,0 +1,32 @@
+==========
+Run table
+==========
+
+Every flow run that decided something is listed below, newest last. Timing
+is at the slow corner (SS, 0.63 V, 100 C) with scan flip-flops, clock gates,
+5 % OCV and the clock uncertainty of the specification, with ideal clocks
+and placement parasitics, as ``flow/lib/judge.tcl`` reports it in func mode.
+Cells are standard cells without fill, taps or decaps; area is their area.
+No run has reached global routing yet, so routing overflow and DRC counts do
+not exist yet (shown as a dash). The records give the causes and fixes.
+
+=========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
+Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
+                                                        cells     cells     (ps)      (ps)       (ps)                        (um2)
+=========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
+B2         mac_bank  first, 8 ways           placed     32,018    33,839    -86.7     -6,479     -8.3      \-        \-     4,517
+B3         mac_bank  first, 8 ways           repaired   32,018    33,887    -0.5      -0.5       +0.3      \-        \-     4,524
+B5         mac_bank  merge rework, 8 ways    repaired   22,857    24,356    -1.5      -5.8       +1.0      \-        \-     3,680
+P8         mac_bank  merge rework, 8 ways    repaired   \-        24,970    -4.1      -11.6      -0.6      \-        \-     3,739
+P6         mac_bank  merge rework, 6 ways    repaired   21,797    22,365    -0.1      -0.1       +0.4      \-        \-     3,388
+R2         resolve   first                   placed     18,904    19,042    +12.0     0          -0.4      \-        \-     2,847
+R3         resolve   first                   repaired   18,904    19,054    +10.8     0          0.0       \-        \-     2,848
+T1         evpn_top  first                   placed     33,072    33,736    -222.2    -18,826    +0.6      \-        \-     5,935
+=========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
+
+Records:
+
+* ``model_check.rst``: the Murphi models of the credit links and the bank loop.
+* ``bank_rework.rst``: runs B2 to B5, the bank's merge and compare.
+* ``bank_ways.rst``: runs P8 and P6, which set ``BANK_WAYS``.
+* ``top_first_placement.rst``: run T1, the result-ready path.
