@@ -274,7 +274,8 @@ module evpn_top
   logic                command_pop;
   logic                slot_valid;
   logic                stage_free;
-  logic                head_issue;
+  logic [TAG_W-1:0]    rob_head;
+  logic                rob_head_lap;
   logic                group_busy;
   logic                group_start;
   logic [TAG_W-1:0]    group_tag;
@@ -308,7 +309,8 @@ module evpn_top
     .command_pop   (command_pop),
     .slot_busy     (slot_valid),
     .stage_free    (stage_free),
-    .rob_release   (head_issue),
+    .rob_head      (rob_head),
+    .rob_head_lap  (rob_head_lap),
     .group_busy    (group_busy),
     .group_start   (group_start),
     .group_tag     (group_tag),
@@ -483,8 +485,9 @@ module evpn_top
     .group_tag        (group_tag),
     .group_busy       (group_busy),
     .out_room         (out_room),
-    .head_issue       (head_issue),
     .result_issue     (result_issue),
+    .head             (rob_head),
+    .head_lap         (rob_head_lap),
     .hd_valid         (hd_valid),
     .hd_tag           (hd_tag),
     .hd_data          (hd_data),

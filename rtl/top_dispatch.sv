@@ -320,11 +320,10 @@ module top_dispatch
 
   // The reservations of this cycle are known late, so all eight possible
   // totals are subtracted in parallel and the late select picks one.
-  logic               pop_seen;
   logic [AVAIL_W-1:0] avail_plus;
   logic [AVAIL_W-1:0] avail_next [8];
 
-  assign avail_plus = avail + AVAIL_W'(release_count) + AVAIL_W'(pop_seen);
+  assign avail_plus = avail + AVAIL_W'(release_count) + AVAIL_W'(ntf_pop);
 
   for (genvar k = 0; k < 8; k++) begin : g_avail_next
     assign avail_next[k] = avail_plus - AVAIL_W'(2 * (k % 2) + (k / 2) % 2 + BANK_WAYS * (k / 4));
@@ -332,11 +331,9 @@ module top_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      avail    <= AVAIL_W'(NTF_DEPTH);
-      pop_seen <= 1'b0;
+      avail <= AVAIL_W'(NTF_DEPTH);
     end else begin
-      avail    <= avail_next[{walk_go, install_reserve, sa_learn}];
-      pop_seen <= ntf_pop;
+      avail <= avail_next[{walk_go, install_reserve, sa_learn}];
     end
   end
 

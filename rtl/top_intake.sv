@@ -21,7 +21,8 @@ module top_intake
 
   input  logic                 slot_busy,
   input  logic                 stage_free,
-  input  logic                 rob_release,
+  input  logic [TAG_W-1:0]     rob_head,
+  input  logic                 rob_head_lap,
   input  logic                 group_busy,
   output logic                 group_start,
   output logic [TAG_W-1:0]     group_tag,
@@ -117,6 +118,9 @@ module top_intake
   // Skid buffer
   // ==========================================================================
 
+  // The skid and intake registers load without looking at desc_valid, so the
+  // port reaches only flop data pins and a few single-gate flags. A register
+  // loaded with no descriptor behind it is never marked valid.
   logic              skid_valid;
   logic              skid_next;
   logic [DESC_W-1:0] skid_data;
@@ -124,12 +128,14 @@ module top_intake
   logic              desc_take;
   logic              command_take;
   logic              intake_free;
+  logic              intake_open;
   logic              rob_room;
 
   assign desc_accept = desc_valid & desc_ready;
-  assign desc_take   = (skid_valid | desc_accept) & intake_free & rob_room & !command_take;
+  assign intake_open = intake_free & rob_room & !command_take;
+  assign desc_take   = (skid_valid | desc_accept) & intake_open;
   assign desc_taken  = desc_accept;
-  assign skid_next   = (skid_valid | desc_accept) & !desc_take;
+  assign skid_next   = (skid_valid | desc_accept) & !intake_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,8 +147,9 @@ module top_intake
     end
   end
 
+  // desc_ready is high only with the skid empty
   always_ff @(posedge clk) begin
-    if (desc_accept && !desc_take) begin
+    if (desc_ready && !intake_open) begin
       skid_data <= desc_data;
     end
   end
@@ -176,12 +183,14 @@ module top_intake
 
   logic [W_WIDTH-1:0] word;
   logic [TAG_W-1:0]   tail;
-  logic [5:0]         rob_count;
+  logic               tail_lap;
   logic               allocate;
+  logic               word_load;
 
   assign intake_free = !item_lookup | stage_free;
   assign allocate    = desc_take | (command_take & group_command);
-  assign rob_room    = !rob_count[5];
+  assign rob_room    = !(tail == rob_head && tail_lap != rob_head_lap);
+  assign word_load   = command_take | (intake_open & (skid_valid | desc_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,23 +209,21 @@ module top_intake
 
   always_comb begin
     word_next = lookup_word(skid_valid ? skid_data : desc_data);
-    if (!desc_take) begin
+    if (command_take) begin
       word_next[137:0] = command_word(command_code, command_words);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (desc_take || command_take) begin
-      word <= word_next;
+    if (word_load) begin
+      word    <= word_next;
+      in_tag  <= tail;
+      in_kind <= !command_take                ? IN_LOOKUP
+               : command_code == CMD_ES_WRITE ? IN_ES_WRITE
+               : command_code == CMD_BD_WRITE ? IN_BD_WRITE
+               : IN_AG_STAGE;
     end
-    if (desc_take) begin
-      in_kind     <= IN_LOOKUP;
-      in_tag      <= tail;
-    end else if (command_take) begin
-      in_kind     <= command_code == CMD_ES_WRITE ? IN_ES_WRITE
-                   : command_code == CMD_BD_WRITE ? IN_BD_WRITE
-                   : IN_AG_STAGE;
-      in_tag      <= tail;
+    if (command_take) begin
       item_delete <= command_code == CMD_MAC_DELETE;
     end
   end
@@ -227,13 +234,16 @@ module top_intake
   // Reorder-buffer tags
   // ==========================================================================
 
+  // All 32 tags are in flight when the tail has lapped the head once more.
+  // Both pointers are registers, so a retiring head reaches the intake only
+  // through them and not within the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail      <= '0;
-      rob_count <= '0;
-    end else begin
-      tail      <= tail + TAG_W'(allocate);
-      rob_count <= rob_count + 6'(allocate) - 6'(rob_release);
+      tail     <= '0;
+      tail_lap <= 1'b0;
+    end else if (allocate) begin
+      tail     <= tail + TAG_W'(1);
+      tail_lap <= tail_lap ^ (&tail);
     end
   end
 

@@ -133,31 +133,50 @@ module top_notify
   logic [ARRAY-1:0]            array_write;
   logic [4:0]                  array_count;
   logic [NTF_W-1:0]            array_data;
+  logic                        array_any;
   logic                        out_load;
-  logic                        array_pop;
-  logic                        array_push;
+  logic                        out_fill;
 
-  assign ntf_pop    = ntf_valid & ntf_ready;
-  assign out_load   = !ntf_valid | ntf_pop;
-  assign array_pop  = out_load & (array_count != 5'd0);
-  assign array_push = push & !(out_load & (array_count == 5'd0));
+  assign array_any = array_count != 5'd0;
+  assign out_load  = !ntf_valid | ntf_ready;
+  assign out_fill  = out_load & (array_any | push);
 
+  // Next state for both values of ntf_ready
+  logic [4:0]       count_hold;
+  logic [4:0]       count_load;
+  logic [ARRAY-1:0] read_next;
+  logic [ARRAY-1:0] write_next;
+
+  assign count_hold = array_count + 5'(push);
+  assign count_load = array_any ? array_count + 5'(push) - 5'd1 : 5'd0;
+  assign read_next  = {array_read[ARRAY-2:0], array_read[ARRAY-1]};
+  assign write_next = {array_write[ARRAY-2:0], array_write[ARRAY-1]};
+
+  // The pop reaches the reservation count from a register, so a freed entry
+  // is reserved again one cycle after it leaves.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ntf_valid   <= 1'b0;
+      ntf_pop     <= 1'b0;
       array_count <= '0;
       array_read  <= ARRAY'(1);
       array_write <= ARRAY'(1);
     end else begin
+      ntf_pop <= ntf_valid & ntf_ready;
       if (out_load) begin
-        ntf_valid <= (array_count != 5'd0) | push;
-      end
-      array_count <= array_count + 5'(array_push) - 5'(array_pop);
-      if (array_pop) begin
-        array_read <= {array_read[ARRAY-2:0], array_read[ARRAY-1]};
-      end
-      if (array_push) begin
-        array_write <= {array_write[ARRAY-2:0], array_write[ARRAY-1]};
+        ntf_valid   <= array_any | push;
+        array_count <= count_load;
+        if (array_any) begin
+          array_read <= read_next;
+        end
+        if (array_any && push) begin
+          array_write <= write_next;
+        end
+      end else begin
+        array_count <= count_hold;
+        if (push) begin
+          array_write <= write_next;
+        end
       end
     end
   end
@@ -182,10 +201,8 @@ module top_notify
   end
 
   always_ff @(posedge clk) begin
-    if (array_pop) begin
-      ntf_data <= array_data;
-    end else if (out_load && push) begin
-      ntf_data <= push_data;
+    if (out_fill) begin
+      ntf_data <= array_any ? array_data : push_data;
     end
   end
 

@@ -21,22 +21,31 @@ module top_result
 );
 
   // The head register and the two resolve stages hold three results in
-  // flight, so the output register and three FIFO entries take every result
-  // issued against a free place.
-  localparam int SPILL = 3;
-  localparam int ROOM  = SPILL + 1;
+  // flight, and a taken result gives its credit back one cycle later from
+  // the registered handshake. Five credits therefore keep one result per
+  // cycle moving, and the output register and four spill entries take every
+  // result issued against one.
+  localparam int SPILL   = 4;
+  localparam int CREDITS = SPILL + 1;
 
-  logic             taken;
-  logic [2:0]       room;
+  // ==========================================================================
+  // Output credits
+  // ==========================================================================
+
+  logic       taken;
+  logic       taken_seen;
+  logic [2:0] room;
 
   assign taken    = res_valid & res_ready;
-  assign out_room = (room != 3'd0) | taken;
+  assign out_room = (room != 3'd0) | taken_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 3'(ROOM);
+      taken_seen <= 1'b0;
+      room       <= 3'(CREDITS);
     end else begin
-      room <= room - 3'(result_issue) + 3'(taken);
+      taken_seen <= taken;
+      room       <= room - 3'(result_issue) + 3'(taken_seen);
     end
   end
 
@@ -50,16 +59,29 @@ module top_result
 
   logic [SPILL-1:0][RES_W-1:0] spill;
   logic [RES_W-1:0]            spill_data;
-  logic [1:0]                  spill_count;
+  logic [2:0]                  spill_count;
   logic [1:0]                  spill_read;
   logic [1:0]                  spill_write;
-  logic             out_load;
-  logic             spill_pop;
-  logic             spill_push;
+  logic                        spill_any;
+  logic                        out_load;
+  logic                        out_fill;
 
-  assign out_load   = !res_valid | taken;
-  assign spill_pop  = out_load & (spill_count != 2'd0);
-  assign spill_push = rs_valid & !(out_load & (spill_count == 2'd0));
+  assign spill_any = spill_count != 3'd0;
+  assign out_load  = !res_valid | res_ready;
+  assign out_fill  = out_load & (spill_any | rs_valid);
+
+  // Next state for both values of res_ready
+  logic [2:0] count_hold;
+  logic [2:0] count_load;
+  logic [1:0] write_hold;
+  logic [1:0] write_load;
+  logic [1:0] read_load;
+
+  assign count_hold = spill_count + 3'(rs_valid);
+  assign count_load = spill_any ? spill_count + 3'(rs_valid) - 3'd1 : 3'd0;
+  assign write_hold = spill_write + 2'(rs_valid);
+  assign write_load = spill_write + 2'(rs_valid & spill_any);
+  assign read_load  = spill_read + 2'(spill_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,17 +89,14 @@ module top_result
       spill_count <= '0;
       spill_read  <= '0;
       spill_write <= '0;
+    end else if (out_load) begin
+      res_valid   <= spill_any | rs_valid;
+      spill_count <= count_load;
+      spill_read  <= read_load;
+      spill_write <= write_load;
     end else begin
-      if (out_load) begin
-        res_valid <= (spill_count != 2'd0) | rs_valid;
-      end
-      spill_count <= spill_count + 2'(spill_push) - 2'(spill_pop);
-      if (spill_pop) begin
-        spill_read <= spill_read == 2'(SPILL - 1) ? 2'd0 : spill_read + 2'd1;
-      end
-      if (spill_push) begin
-        spill_write <= spill_write == 2'(SPILL - 1) ? 2'd0 : spill_write + 2'd1;
-      end
+      spill_count <= count_hold;
+      spill_write <= write_hold;
     end
   end
 
@@ -101,10 +120,8 @@ module top_result
   end
 
   always_ff @(posedge clk) begin
-    if (spill_pop) begin
-      res_data <= spill_data;
-    end else if (out_load && rs_valid) begin
-      res_data <= rs_data;
+    if (out_fill) begin
+      res_data <= spill_any ? spill_data : rs_data;
     end
   end
 

@@ -22,8 +22,9 @@ module top_rob
   output logic                         group_busy,
 
   input  logic                         out_room,
-  output logic                         head_issue,
   output logic                         result_issue,
+  output logic [TAG_W-1:0]             head,
+  output logic                         head_lap,
 
   output logic                         hd_valid,
   output logic [TAG_W-1:0]             hd_tag,
@@ -105,8 +106,8 @@ module top_rob
   logic [ROB_DEPTH-1:0]                sa_done;
   logic [ROB_DEPTH-1:0][DA_INFO_W-1:0] da_info;
   logic [ROB_DEPTH-1:0][SA_INFO_W-1:0] sa_info;
-  logic [TAG_W-1:0]                    head;
   logic [TAG_W-1:0]                    busy_tag;
+  logic                                head_issue;
 
   for (genvar t = 0; t < ROB_DEPTH; t++) begin : g_entry
     logic same_bank;
@@ -200,10 +201,12 @@ module top_rob
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head       <= '0;
+      head_lap   <= 1'b0;
       hd_valid   <= 1'b0;
       group_busy <= 1'b0;
     end else begin
       head       <= head + TAG_W'(head_issue);
+      head_lap   <= head_lap ^ (head_issue & (&head));
       hd_valid   <= head_issue;
       group_busy <= group_start | (group_busy & !(head_issue & group_head));
     end
