@@ -1039,16 +1039,26 @@ module evpn_tb;
       tick(-skew);
       begin_core_reset();
     end
-    fork
-      begin
-        tick(core_cycles - ((skew >= 0) ? skew : 0));
-        end_core_reset();
-      end
-      begin
-        tick(ctl_cycles - ((skew < 0) ? -skew : 0));
-        end_ctl_reset();
-      end
-    join
+    begin
+      // Two branches joined by a flag, because the simulator's fork-join
+      // loses its join state when a long process is split into functions.
+      bit branch_done_1;
+      branch_done_1 = 0;
+      fork
+        begin
+          begin
+            tick(core_cycles - ((skew >= 0) ? skew : 0));
+            end_core_reset();
+          end
+          branch_done_1 = 1;
+        end
+      join_none
+        begin
+          tick(ctl_cycles - ((skew < 0) ? -skew : 0));
+          end_ctl_reset();
+        end
+      wait (branch_done_1);
+    end
   endtask
 
   task automatic initial_reset();
@@ -1935,22 +1945,32 @@ module evpn_tb;
     begin
       bit done;
       done = 0;
-      fork
-        begin
-          mac_install(mac_in(-1, -1, bd), bd, 32'd1, 8'd0, {1'b1, 14'd1});
-          done = 1;
-        end
-        begin
-          repeat (60) begin
-            ctl_tick();
-            if (seen_axi_awvalid && seen_axi_wvalid)
-              check(!(seen_axi_awaddr == REG_COMMAND && (axi_awready || axi_wready)), "COMMAND accepted with the FIFO full");
+      begin
+        // Two branches joined by a flag, because the simulator's fork-join
+        // loses its join state when a long process is split into functions.
+        bit branch_done_2;
+        branch_done_2 = 0;
+        fork
+          begin
+            begin
+              mac_install(mac_in(-1, -1, bd), bd, 32'd1, 8'd0, {1'b1, 14'd1});
+              done = 1;
+            end
+            branch_done_2 = 1;
           end
-          reg_read(REG_STATUS, status);
-          check(status[3:1] == 3'd4 && !done, $sformatf("STATUS %08h while a command is held off", status));
-          res_mode = 0;
-        end
-      join
+        join_none
+          begin
+            repeat (60) begin
+              ctl_tick();
+              if (seen_axi_awvalid && seen_axi_wvalid)
+                check(!(seen_axi_awaddr == REG_COMMAND && (axi_awready || axi_wready)), "COMMAND accepted with the FIFO full");
+            end
+            reg_read(REG_STATUS, status);
+            check(status[3:1] == 3'd4 && !done, $sformatf("STATUS %08h while a command is held off", status));
+            res_mode = 0;
+          end
+        wait (branch_done_2);
+      end
     end
     settle();
 
@@ -2111,27 +2131,37 @@ module evpn_tb;
       stage[3] = {9'd0, 15'h4321, 8'd0};
       stage[4] = '0;
       for (int i = 0; i < 5; i++) reg_write(REG_STAGE0 + 16'(4 * i), stage[i]);
-      fork
-        begin
-          logic [1:0] resp;
-          axi_write(REG_COMMAND, 32'(CMD_INSTALL), 4'hF, resp);
-        end
-        begin
-          tick(offset);
-          axi_abort = 1;
-          if (core && control) begin
-            reset_both(8, 8, 0);
-          end else if (core) begin
-            begin_core_reset();
-            tick(8);
-            end_core_reset();
-          end else begin
-            begin_ctl_reset();
-            tick(8);
-            end_ctl_reset();
+      begin
+        // Two branches joined by a flag, because the simulator's fork-join
+        // loses its join state when a long process is split into functions.
+        bit branch_done_3;
+        branch_done_3 = 0;
+        fork
+          begin
+            begin
+              logic [1:0] resp;
+              axi_write(REG_COMMAND, 32'(CMD_INSTALL), 4'hF, resp);
+            end
+            branch_done_3 = 1;
           end
-        end
-      join
+        join_none
+          begin
+            tick(offset);
+            axi_abort = 1;
+            if (core && control) begin
+              reset_both(8, 8, 0);
+            end else if (core) begin
+              begin_core_reset();
+              tick(8);
+              end_core_reset();
+            end else begin
+              begin_ctl_reset();
+              tick(8);
+              end_ctl_reset();
+            end
+          end
+        wait (branch_done_3);
+      end
       if (core) begin
         await_ready($sformatf("%s during a transfer", where));
         model.pending.delete();
@@ -2310,25 +2340,35 @@ module evpn_tb;
       res_percent = 30 + rand_below(70);
       ntf_mode = rand_below(2);
       ntf_percent = 20 + rand_below(80);
-      fork
-        for (int i = 0; i < count; i++) offer(traffic_desc(0, 30, 15, 1), chance(40) ? rand_below(4) : 0);
-        begin
-          // Installs and deletes in sets that no local frame learns into
-          repeat (3 + rand_below(5)) begin
-            host_t h;
-            h = new_host(0);
-            if (chance(70)) begin
-              mac_install(h.mac, h.bd, rand32(), 8'(rand_below(5)), {1'b1, 14'(rand32())}, chance(20), chance(20));
-              remotes.push_back(h);
-            end else if (remotes.size() > 0) begin
-              host_t t;
-              t = remotes[rand_below(remotes.size())];
-              if (set_of(t.mac, t.bd) % 2 == 1) mac_delete(t.mac, t.bd);
-            end
-            tick(rand_below(40));
+      begin
+        // Two branches joined by a flag, because the simulator's fork-join
+        // loses its join state when a long process is split into functions.
+        bit branch_done_4;
+        branch_done_4 = 0;
+        fork
+          begin
+            for (int i = 0; i < count; i++) offer(traffic_desc(0, 30, 15, 1), chance(40) ? rand_below(4) : 0);
+            branch_done_4 = 1;
           end
-        end
-      join
+        join_none
+          begin
+            // Installs and deletes in sets that no local frame learns into
+            repeat (3 + rand_below(5)) begin
+              host_t h;
+              h = new_host(0);
+              if (chance(70)) begin
+                mac_install(h.mac, h.bd, rand32(), 8'(rand_below(5)), {1'b1, 14'(rand32())}, chance(20), chance(20));
+                remotes.push_back(h);
+              end else if (remotes.size() > 0) begin
+                host_t t;
+                t = remotes[rand_below(remotes.size())];
+                if (set_of(t.mac, t.bd) % 2 == 1) mac_delete(t.mac, t.bd);
+              end
+              tick(rand_below(40));
+            end
+          end
+        wait (branch_done_4);
+      end
       res_mode = 0;
       ntf_mode = 0;
       wait_idle(30);
