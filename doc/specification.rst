@@ -385,8 +385,11 @@ quiet period never counts against an old window.
 -------------------------------
 
 Reads have priority over writes. A decided write waits in a write buffer of 4
-entries and is written in a cycle with no read. When the buffer is full, the
-next cycle is given to a write. The queue of requests and the walker's age
+entries and is written in a cycle with no read. When the buffer is full and a
+decided write is waiting to enter it, that cycle is given to a write. Five
+inserts followed by a stream of reads to one bank therefore cost at most two
+read slots, one of them for the event room of the fifth insert, which keeps
+a conflict-free descriptor within 16 cycles. The queue of requests and the walker's age
 operations share the read slot, and requests go first.
 
 Every read is merged with each write that has been decided but is not yet in

@@ -467,6 +467,7 @@ module evpn_top
   // ==========================================================================
 
   logic       out_room;
+  logic       out_idle;
   logic       result_issue;
   logic [2:0] installs_done;
   logic [2:0] installs_refused;
@@ -485,6 +486,7 @@ module evpn_top
     .group_tag        (group_tag),
     .group_busy       (group_busy),
     .out_room         (out_room),
+    .out_idle         (out_idle),
     .result_issue     (result_issue),
     .head             (rob_head),
     .head_lap         (rob_head_lap),
@@ -506,6 +508,7 @@ module evpn_top
     .test_mode    (test_mode),
     .result_issue (result_issue),
     .out_room     (out_room),
+    .out_idle     (out_idle),
     .rs_valid     (rs_valid),
     .rs_data      (rs_data),
     .res_valid    (res_valid),

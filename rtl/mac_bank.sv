@@ -120,6 +120,7 @@ module mac_bank
   logic                                 room_two;
   logic [1:0]                           reserve;
   logic                                 write_full;
+  logic                                 decided_valid;
   logic                                 write_empty;
   logic                                 write_pop;
   logic [BANK_WAYS-1:0]                 ram_ce;
@@ -155,6 +156,7 @@ module mac_bank
     .room_two    (room_two),
     .reserve     (reserve),
     .write_full  (write_full),
+    .write_coming (decided_valid),
     .write_empty (write_empty),
     .write_set   (pending_set[0]),
     .write_way   (pending_way[0]),
@@ -201,7 +203,6 @@ module mac_bank
   logic [WRITE_DEPTH:0]                 cmp_hit_source;
   logic                                 cmp_same_set;
   logic                                 cmp_same_key;
-  logic                                 decided_valid;
   logic [SET_W-1:0]                     decided_set;
   logic [WAY_W-1:0]                     decided_way;
   logic [ENTRY_W-1:0]                   decided_data;

@@ -23,6 +23,7 @@ module mac_bank_issue
   output logic [1:0]                       reserve,
 
   input  logic                             write_full,
+  input  logic                             write_coming,
   input  logic                             write_empty,
   input  logic [SET_W-1:0]                 write_set,
   input  logic [WAY_W-1:0]                 write_way,
@@ -72,10 +73,14 @@ module mac_bank_issue
   // ==========================================================================
 
   // Requests read ahead of the walker, and reads ahead of writes, except that
-  // a full write buffer takes the cycle so the next decision has a place.
+  // a full write buffer takes the cycle in which a decided write waits to
+  // enter it. Forcing a write whenever the buffer is full would cost a read
+  // slot per write under a saturating read stream.
   assign sweep        = !init_done;
-  assign read_request = !sweep && !write_full && head_ready;
-  assign read_age     = !sweep && !write_full && !head_ready && walk_ready;
+  logic write_force;
+  assign write_force  = write_full && write_coming;
+  assign read_request = !sweep && !write_force && head_ready;
+  assign read_age     = !sweep && !write_force && !head_ready && walk_ready;
   assign write_pop    = !sweep && !read_request && !read_age && !write_empty;
 
   assign head_take = read_request;

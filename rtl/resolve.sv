@@ -52,7 +52,6 @@ module resolve
   logic                   in_valid_q;
   logic [1:0]             in_kind_q;
   logic [TAG_W-1:0]       in_tag_q;
-  logic [9:0]             in_index_q;
   logic [RI_DA_GROUP:0]   in_fields_q;
 
   always_ff @(posedge clk) begin
@@ -63,7 +62,6 @@ module resolve
     end
     in_kind_q   <= in_kind;
     in_tag_q    <= in_tag;
-    in_index_q  <= in_data[RI_INDEX +: 10];
     in_fields_q <= in_data[RI_DA_GROUP:0];
   end
 
@@ -214,10 +212,13 @@ module resolve
   logic [9:0]  stage_index;
   logic [63:0] stage_entry;
 
+  // The staging register loads from the intake pins, not from their port
+  // register, because with the reorder buffer empty an install reaches the
+  // head pins one cycle after the intake pins.
   always_ff @(posedge clk) begin
-    if (in_valid_q && in_kind_q == IN_AG_STAGE) begin
-      stage_index <= in_index_q;
-      stage_entry <= in_fields_q[63:0];
+    if (in_valid && in_kind == IN_AG_STAGE) begin
+      stage_index <= in_data[RI_INDEX +: 10];
+      stage_entry <= in_data[63:0];
     end
   end
 

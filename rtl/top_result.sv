@@ -11,6 +11,7 @@ module top_result
 
   input  logic              result_issue,
   output logic              out_room,
+  output logic              out_idle,
 
   input  logic              rs_valid,
   input  logic [RES_W-1:0]  rs_data,
@@ -38,6 +39,7 @@ module top_result
 
   assign taken    = res_valid & res_ready;
   assign out_room = (room != 3'd0) | taken_seen;
+  assign out_idle = room == 3'(CREDITS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

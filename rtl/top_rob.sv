@@ -22,6 +22,7 @@ module top_rob
   output logic                         group_busy,
 
   input  logic                         out_room,
+  input  logic                         out_idle,
   output logic                         result_issue,
   output logic [TAG_W-1:0]             head,
   output logic                         head_lap,
@@ -193,9 +194,11 @@ module top_rob
     end
   end
 
+  // An aliasing-group install leaves the head only once every earlier result
+  // has left the port, so output backpressure holds it in flight.
   assign group_head   = group_busy & (head == busy_tag);
   assign head_ready   = (da_done[head] & sa_done[head]) | group_head;
-  assign head_issue   = head_ready & (group_head | out_room);
+  assign head_issue   = head_ready & (group_head ? out_idle : out_room);
   assign result_issue = head_issue & !group_head;
 
   always_ff @(posedge clk) begin
