@@ -144,7 +144,8 @@ end;
 
 function stalled(): boolean;
 begin
-  return input.valid & wb_count = WB_DEPTH;
+  -- may stall: the decision stage holds an op that can write into a full buffer
+  return input.valid & wb_count = WB_DEPTH & decide.op.valid;
 end;
 
 function pipeline_empty(): boolean;
@@ -378,9 +379,9 @@ begin
     endif;
   endif;
 
-  -- SRAM port, reads first unless the write buffer is full
+  -- SRAM port, reads first unless a decided write waits for a full buffer
   clear_stage(read);
-  if wb_count = WB_DEPTH | (!input.valid & wb_count > 0) then
+  if (wb_count = WB_DEPTH & decision.valid) | (!input.valid & wb_count > 0) then
     sram[wb[0].way] := wb[0].entry;
     for i: wb_t do
       if i + 1 < wb_count then

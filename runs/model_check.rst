@@ -73,7 +73,8 @@ register drives the SRAM address, the SRAM returns the row in the next cycle
 to the compare stage, and the decision follows one cycle later. The decided
 write enters the write buffer at the end of the decision cycle. The buffer
 drains its oldest entry in a cycle with no request in the input register, and
-a full buffer takes the port in the next cycle while the request waits.
+a full buffer takes the port in a cycle in which a decided write waits to
+enter it, while the request waits.
 
 The read data is merged twice. The compare stage lays the write buffer
 entries present in that cycle over the row, including an entry that drains
@@ -130,18 +131,25 @@ Results
      - 60 s
      - no error
    * - ``bank_rmw_learn`` (no installs, complete)
-     - 4,161,090
-     - 16,731,318
-     - 61 s
+     - 6,613,843
+     - 25,803,670
+     - 73 s
      - no error
    * - ``bank_rmw_depth8`` (all requests, 8 cycles)
-     - 9,238,434
-     - 17,237,861
-     - 44 s
+     - 17,874,603
+     - 29,836,177
+     - 76 s
      - no error
 
+The bank figures are from the run after the write-force rule changed: a full
+write buffer now takes the port only when a decided write waits to enter it,
+because forcing a write whenever the buffer was full took a hot-bank lookup
+to 17 cycles in the bench's conflict run. Under the earlier rule the two
+bank checks passed with 4,161,090 and 9,238,434 states. The depth-9 run below
+was made under the earlier rule only.
+
 The depth-bounded count changes from run to run (10,750,557 states in a
-second run), because the threads reach states at the bound in different
+second run under the earlier rule), because the threads reach states at the bound in different
 orders. The complete model also ran once to a depth of 9 cycles, with
 29,863,558 states and 62,214,174 rules fired in 207 s and no error, which is
 too close to the limit for the script.
