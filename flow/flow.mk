@@ -17,30 +17,73 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS) $(2)
 
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
-FLOOR_LIB_TCL := $(addprefix $(PROJECT_DIR)/flow/lib/,floorplan.tcl macros_fixed.tcl scan.tcl setup.tcl connect.tcl)
+stamps  = $(BUILD_DIR)/$(1)/stamps
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, never for a file
+# date, because the checkout may be laid anew over an existing build folder.
+# Its stamp is rewritten only when the hash of those inputs changes, and the
+# stage's result depends on the stamp and on the result before it. Level
+# variables not named for a later stage count for synthesis, so that a new
+# setting restarts the level rather than be missed.
+STAMP = python3 $(PROJECT_DIR)/flow/lib/stamp.py --root $(PROJECT_DIR)
+
+FLOORPLAN_VARS := DIE_AREA CORE_AREA SRAM_GAP BANK_PACKAGE FOOTPRINT_TCL MACRO_PLACEMENT_TCL \
+                  POST_FLOORPLAN_TCL PDN_TCL MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_PARASITICS_FILE \
+                  SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
+PLACE_VARS     := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END_PERCENT \
+                  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
+                  POST_REPAIR_TIMING_POST_PLACE_TCL CORNERS
+FLOORPLAN_FILES := $(PROJECT_DIR)/flow/lib/floorplan.tcl
+VIEWS_FILES     := $(PROJECT_DIR)/flow/lib/views.tcl
+JUDGE_FILES     := $(PROJECT_DIR)/flow/lib/judge.tcl
+PICTURE_FILES   := $(PROJECT_DIR)/flow/lib/picture.tcl
+
+.PHONY: FORCE
+FORCE:
 
 # ============================================================================
 # Stages of one level
 # ============================================================================
 
-# Each stage's result depends on the scripts that ORFS does not track, and is
-# removed with everything after it when one of them changes, so that ORFS
-# restarts from that stage. Arguments: level, its RTL files, other inputs.
+# Arguments: level, then what its synthesis needs built first.
 define level_rules
 
-$(call results,$(1))/1_synth.odb: $(PROJECT_DIR)/flow/lib/synth.tcl $(PROJECT_DIR)/flow/lib/synth.mk \
-    $(PROJECT_DIR)/constraints/$(1).sdc $(wildcard $(addprefix $(PROJECT_DIR)/rtl/,$(2) $(SHARED_RTL))) $(3)
+$(call stamps,$(1))/synth.sha: FORCE $(2)
+	@$(STAMP) --level $(1) --stage synth --out $$@ --others $(FLOORPLAN_VARS) $(PLACE_VARS) --tools \
+	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" "ORFS_ARGS=$(ORFS_ARGS)"
+
+$(call stamps,$(1))/floorplan.sha: FORCE
+	@$(STAMP) --level $(1) --stage floorplan --out $$@ --vars $(FLOORPLAN_VARS) --files $(FLOORPLAN_FILES)
+
+$(call stamps,$(1))/place.sha: FORCE
+	@$(STAMP) --level $(1) --stage place --out $$@ --vars $(PLACE_VARS)
+
+$(call stamps,$(1))/views.sha: FORCE
+	@$(STAMP) --level $(1) --stage views --out $$@ --files $(VIEWS_FILES)
+
+$(call stamps,$(1))/judge.sha: FORCE
+	@$(STAMP) --level $(1) --stage judge --out $$@ --files $(JUDGE_FILES)
+
+$(call stamps,$(1))/picture.sha: FORCE
+	@$(STAMP) --level $(1) --stage picture --out $$@ --files $(PICTURE_FILES)
+
+# ORFS's do- targets run one stage without its own date checks.
+$(call results,$(1))/1_synth.odb: $(call stamps,$(1))/synth.sha
 	rm -f $(call results,$(1))/[1-6]_*
-	$(call orfs,$(1),synth)
+	$(call orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth)
 
-$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb $(FLOOR_LIB_TCL) \
-    $(wildcard $(PROJECT_DIR)/flow/$(1)/*.tcl) $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/lib/common.mk
+$(call results,$(1))/2_floorplan.odb: $(call stamps,$(1))/floorplan.sha $(call results,$(1))/1_synth.odb
 	rm -f $(call results,$(1))/[2-6]_*
-	$(call orfs,$(1),floorplan)
+	$(call orfs,$(1),do-floorplan)
 
-$(call results,$(1))/3_6_place_repair_timing.odb: $(call results,$(1))/2_floorplan.odb
+$(call results,$(1))/3_6_place_repair_timing.odb: $(call stamps,$(1))/place.sha $(call results,$(1))/2_floorplan.odb
 	rm -f $(call results,$(1))/[3-6]_*
-	$(call orfs,$(1),place place_repair_timing)
+	$(call orfs,$(1),do-place do-3_6_place_repair_timing)
 
 $(BUILD_DIR)/$(1)/synth.v: $(call results,$(1))/1_synth.odb
 	cp $(call results,$(1))/1_2_yosys.v $$@
@@ -51,21 +94,27 @@ $(BUILD_DIR)/$(1)/floorplan.odb: $(call results,$(1))/2_floorplan.odb
 $(BUILD_DIR)/$(1)/placed.odb: $(call results,$(1))/3_6_place_repair_timing.odb
 	cp $$< $$@
 
-$(BUILD_DIR)/$(1)/reports/judge.txt: $(BUILD_DIR)/$(1)/placed.odb $(PROJECT_DIR)/flow/lib/judge.tcl
+$(BUILD_DIR)/$(1)/reports/judge.txt: $(call stamps,$(1))/judge.sha $(BUILD_DIR)/$(1)/placed.odb
 	mkdir -p $$(dir $$@)
-	LEVEL=$(1) ODB=$$(abspath $$<) SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	LEVEL=$(1) ODB=$(PROJECT_DIR)/$(BUILD_DIR)/$(1)/placed.odb SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/judge.tcl) 2>&1 | grep -v STA-1111 > $$@
 	grep -q '^judge:' $$@
 
-$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/placed.odb $(PROJECT_DIR)/flow/lib/views.tcl \
-    $(PROJECT_DIR)/constraints/$(1).sdc
+$(BUILD_DIR)/$(1)/views/$(1).lef: $(call stamps,$(1))/views.sha $(BUILD_DIR)/$(1)/placed.odb
 	for corner in slow fast typical; do \
-	  EVPN_VIEWS=1 ODB=$$(abspath $$<) SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEWS_DIR=$(PROJECT_DIR)/$(BUILD_DIR)/$(1)/views \
+	  EVPN_VIEWS=1 ODB=$(PROJECT_DIR)/$(BUILD_DIR)/$(1)/placed.odb SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	    VIEWS_DIR=$(PROJECT_DIR)/$(BUILD_DIR)/$(1)/views \
 	    $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/views.tcl CORNERS=$$$$corner RUN_LOG_NAME_STEM=views_$$$$corner) \
 	    > $(BUILD_DIR)/$(1)/views_$$$$corner.log 2>&1 || exit 1; \
 	done
 	test -s $(BUILD_DIR)/$(1)/views/$(1)_slow.lib -a -s $(BUILD_DIR)/$(1)/views/$(1)_fast.lib \
 	  -a -s $(BUILD_DIR)/$(1)/views/$(1)_typical.lib -a -s $$@
+
+$(PROJECT_DIR)/runs/img/$(1)_placed.png: $(call stamps,$(1))/picture.sha $(BUILD_DIR)/$(1)/placed.odb
+	mkdir -p $$(dir $$@)
+	ODB=$(PROJECT_DIR)/$(BUILD_DIR)/$(1)/placed.odb IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/lib/picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1
+	test -s $$@
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) judge-$(1) views-$(1) floorplan-check-$(1) clean-$(1)
 synth-$(1): $(BUILD_DIR)/$(1)/synth.v
@@ -82,11 +131,12 @@ clean-$(1):
 
 endef
 
-SHARED_RTL := evpn_pkg.sv clock_gate.sv reset_sync.sv sram_256x128.sv sram_256x64.sv
+$(eval $(call level_rules,mac_bank))
+$(eval $(call level_rules,resolve))
+$(eval $(call level_rules,evpn_top,$(BUILD_DIR)/mac_bank/views/mac_bank.lef $(BUILD_DIR)/resolve/views/resolve.lef))
 
-$(eval $(call level_rules,mac_bank,mac_bank*.sv))
-$(eval $(call level_rules,resolve,resolve*.sv))
-$(eval $(call level_rules,evpn_top,evpn_top.sv top_*.sv,$(BUILD_DIR)/mac_bank/views/mac_bank.lef $(BUILD_DIR)/resolve/views/resolve.lef))
+.PHONY: pictures
+pictures: $(foreach level,mac_bank resolve evpn_top,$(PROJECT_DIR)/runs/img/$(level)_placed.png)
 
 # ============================================================================
 # CI
@@ -98,16 +148,17 @@ $(eval $(call level_rules,evpn_top,evpn_top.sv top_*.sv,$(BUILD_DIR)/mac_bank/vi
 # and routability passes to stay within CI's time; neither changes what is
 # checked. A name that matches nothing shows as a timer warning that a port,
 # pin, instance, net, clock or library is not found while the SDC is read.
+CI_SDC     := $(PROJECT_DIR)/constraints/mac_bank.sdc
 CI_RESULTS := $(BUILD_DIR)/mac_bank/results/asap7/mac_bank/ci
 CI_LOG     := $(BUILD_DIR)/mac_bank/ci_check.log
-CI_ARGS    := FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_ARGS    := FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SDC_FILE=$(CI_SDC)
 
 .PHONY: ci-place
 ci-place:
-	rm -rf $(CI_RESULTS) $(BUILD_DIR)/mac_bank/logs/asap7/mac_bank/ci
+	rm -rf $(CI_RESULTS) $(foreach kind,logs objects reports,$(BUILD_DIR)/mac_bank/$(kind)/asap7/mac_bank/ci)
 	$(call orfs,mac_bank,$(CI_ARGS) 3_3_place_gp)
 	python3 $(PROJECT_DIR)/scripts/floorplan_check.py mac_bank $(CI_RESULTS)/2_floorplan.odb
-	ODB=$(PROJECT_DIR)/$(CI_RESULTS)/3_3_place_gp.odb SDC=$(PROJECT_DIR)/constraints/mac_bank.sdc \
+	ODB=$(PROJECT_DIR)/$(CI_RESULTS)/3_3_place_gp.odb SDC=$(CI_SDC) \
 	  $(call orfs,mac_bank,$(CI_ARGS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=ci_check) \
 	  > $(CI_LOG) 2>&1
 	! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\] (port|pin|instance|net|clock|library|lib cell) .* not found' $(CI_LOG)

@@ -31,14 +31,16 @@ export VERILOG_FILES = $(RTL_DIR)/evpn_pkg.sv $(RTL_DIR)/evpn_top.sv $(wildcard 
 # Floorplan
 # ============================================================================
 
-# Across: a west strip of 10.8 um for the intake and output registers, two
-# banks of 112.32 um and a channel of 10.8 um. Up: two banks of 190.35 um, the
+# The die is twice as tall as it is wide. Up: two banks of 174.15 um, the
 # spine of 99.36 um (resolve's height), two channels of 10.8 um and a north
-# strip of 16.2 um. Margins of 1.08 um. The first synthesis gave 5,120 um2 of
-# the top's own cells (5,840 um2 with scan flops), which the strips and the
-# spine east of resolve (about 100 um by 99 um) hold at about 30%.
-export DIE_AREA  = 0 0 248.4 520.02
-export CORE_AREA = 1.08 1.08 247.32 518.94
+# strip of 16.2 um, 485.46 um of core (1,798 rows) and 487.62 um of die. The
+# die is then 243.81 um wide, and its core of 241.65 um takes two banks of
+# 92.88 um and a channel of 10.8 um at the east edge, which leaves a west
+# strip of 45.0 um. The top's own logic, 5,840 um2 with scan flops at the
+# first synthesis, has the west and north strips, the channels and the spine
+# east of resolve (61 um by 99 um), about 40,000 um2.
+export DIE_AREA  = 0 0 243.81 487.62
+export CORE_AREA = 1.08 1.08 242.73 486.54
 
 # ============================================================================
 # Routing

@@ -13,7 +13,8 @@ source $::env(FLOW_LIB)/floorplan.tcl
 # resolve at its west end and the dispatch, reorder buffer and notification
 # queue east of it. Banks 0 and 1 stand south of the spine in R0 and banks 2
 # and 3 north of it in MX, so that every bank's port edge faces the spine.
-set west_strip  10.8
+# The bank columns stand at the east edge with one channel between them, and
+# the width left over goes to the west strip.
 set north_strip 16.2
 set channel     10.8
 
@@ -28,14 +29,13 @@ lassign [core_box] xl yl xh yh
 
 # The east column stands flush with the core's east edge, less the 24 nm by
 # which place_macro moves a block onto the track grid.
-set west_x  [expr {$xl + $west_strip}]
 set east_x  [expr {$xh - $bank_width - 0.108}]
+set west_x  [expr {$east_x - $channel - $bank_width}]
 set spine_y [expr {$yl + $bank_height + $channel}]
 set north_y [expr {$yh - $north_strip - $bank_height}]
 set spine_height [expr {$north_y - $channel - $spine_y}]
-set bank_channel [expr {$east_x - $west_x - $bank_width}]
-if {$bank_channel < 0 || $bank_channel > 12 || $spine_height < $table_height} {
-  error "evpn_top: the outline does not fit, channel $bank_channel um, spine $spine_height um"
+if {$west_x - $xl < $channel || $spine_height < $table_height || $table_width > $xh - $west_x} {
+  error "evpn_top: the outline does not fit, west strip [expr {$west_x - $xl}] um, spine $spine_height um"
 }
 
 place_macro -macro_name [lindex $banks 0] -location [list $west_x $yl]    -orientation R0

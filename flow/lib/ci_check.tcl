@@ -100,8 +100,10 @@ foreach inst [$block getInsts] {
 if {$floating} {
   problem "$floating supply pins are not on a supply net of their kind"
 }
+# Global placement is not legal, so its cells miss their rails. The grid is
+# checked with the fixed cells only (taps and SRAMs), as at the floorplan.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     problem "check_power_grid -net $net: $message"
   }
 }

@@ -20,13 +20,18 @@ export VERILOG_FILES = $(or $(DESIGN_FILES), \
 # Floorplan
 # ============================================================================
 
-# Four columns of two SRAMs (16.72 um by 84 um) with their 1.08 um halos
-# block 12,440 um2 of the core. Synthesis gave 3,160 um2 of standard cells
-# and 4,800 flops, 3,510 um2 with scan flops, so 52% needs 6,760 um2 free and
-# a core of 19,200 um2: 103.7 um wide (two logic gaps of 15.12 um and a middle
-# strip of 4.4 um) by 185.2 um (a port strip of 15.6 um on the north).
-export DIE_AREA  = 0 0 105.84 187.38
-export CORE_AREA = 1.08 1.08 104.76 186.30
+# Six ways stand as three mirrored pairs, two along the south edge and one
+# over the eastern of them. Synthesis gave 2,990 um2 of standard cells and
+# 4,521 flops, 3,319 um2 with scan flops, so 52% needs 6,380 um2 free. Two
+# pairs with gaps of 11.88 um span 90.72 um, and two SRAM rows with the upper
+# halo 170.7 um. A core of 90.72 um by 171.99 um (637 rows) has 15,603 um2,
+# of which the SRAMs and their halos block 9,180 um2, leaving 6,420 um2 for
+# 51.7%. The free corner west of the upper pair, 42.7 um by 86.4 um, holds
+# the port registers and the way select.
+export SRAM_GAP     = 11.88
+export BANK_PACKAGE = $(RTL_DIR)/evpn_pkg.sv
+export DIE_AREA     = 0 0 92.88 174.15
+export CORE_AREA    = 1.08 1.08 91.80 173.07
 
 # ============================================================================
 # Routing

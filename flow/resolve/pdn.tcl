@@ -25,9 +25,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 # SRAMs
 # ============================================================================
 
-# M5 straps run over every SRAM and take its M4 rails. The halo keeps them off
-# the pin edge, so that the M4 signal pins stay reachable.
+# The core's M5 straps run on over every SRAM and take its M4 rails. The
+# SRAMs get no straps of their own, which would end at the halo apart from
+# the core's and leave each SRAM on an island that no supply pin reaches.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
