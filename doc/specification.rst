@@ -537,5 +537,58 @@ the design holds 33 SRAMs instead of 41. Throughput does not change.
 9.3 Outline
 -----------
 
-The outline is derived from the synthesized areas and the starting
-utilizations in ``doc/floorplan.rst``.
+The outlines follow from the areas of the first synthesis with scan
+flip-flops and the starting utilizations. The SRAMs carry halos of 1.08 um.
+The sizes are listed below.
+
+==========  ================  ===============================================
+Level       Die (um)          Derivation
+==========  ================  ===============================================
+mac_bank    92.88 x 174.15    3,319 um2 of cells at 52 % need 6,380 um2 free;
+                              three MY/R0 pairs (two along the south edge, one
+                              above the eastern pair) with 11.88 um gaps
+                              leave 6,420 um2 (51.7 %); the free north-west
+                              corner holds the ports and the way select
+resolve     135.216 x 99.36   2,840 um2 at 54 % need 5,250 um2 free; five
+                              SRAM columns in one row with three 15.12 um
+                              gaps and an east strip of 17 um leave 5,190 um2
+                              (54.6 %)
+evpn_top    243.81 x 487.62   height: two banks, the 99.36 um spine, two
+                              10.8 um channels and a 16.2 um north strip;
+                              width: two banks and a 10.8 um channel, which
+                              leaves a 45.0 um west strip for the intake and
+                              output registers
+==========  ================  ===============================================
+
+The top is twice as tall as it is wide, with its long edge west. ``resolve``
+stands at the west end of the spine next to the result pins, the top's
+dispatch, reorder buffer and notification queue east of it, and the banks in
+the four quadrants with their ports on the edge that faces the spine. The
+north pair is mirrored (MX). Channels are 10.8 um wide, within the 12 um
+limit.
+
+9.4 Partition port budgets
+--------------------------
+
+Every partition port is registered inside the partition, and meets a top
+register across at most about 120 um of link wire, which costs about 0.2 ns
+at the slow corner. Each partition input therefore has an input delay of
+190 ps and each output an output delay of 170 ps in the partition's
+constraints, and the top's link registers stand next to the partition edge.
+
+9.5 Planned sizes against measured
+----------------------------------
+
+The placed counts of the first full pass are listed below. The top's own
+logic is far over its planned 12,000 cells, because the 32-entry notification
+queue, its landing buffers and the reorder buffer hold about 9,900 flip-flops,
+which the plan's estimate did not cover. It stays within the sign-off size
+bar of 1.5 times the locked 24,000 cells at synthesis.
+
+==========  =======  ===========  ===========
+Level       Planned  Synthesized  Placed
+==========  =======  ===========  ===========
+mac_bank    22,000   21,797       22,435
+resolve     19,000   18,904       19,054
+evpn_top    12,000   33,399       33,470
+==========  =======  ===========  ===========

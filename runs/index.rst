@@ -22,6 +22,9 @@ P6         mac_bank  merge rework, 6 ways    repaired   21,797    22,365    -0.1
 R2         resolve   first                   placed     18,904    19,042    +12.0     0          -0.4      \-        \-     2,847
 R3         resolve   first                   repaired   18,904    19,054    +10.8     0          0.0       \-        \-     2,848
 T1         evpn_top  first                   placed     33,072    33,736    -222.2    -18,826    +0.6      \-        \-     5,935
+B6         mac_bank  6 ways, own outline     repaired   21,797    22,435    +0.5      0          +1.0      \-        \-     3,392
+R5         resolve   group staging fix       repaired   18,876    19,051    -0.0      -0.0       +0.1      \-        \-     2,846
+T2         evpn_top  ready inputs registered repaired   33,399    33,470    +15.7     0          +1.1      \-        \-     5,926
 =========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -29,4 +32,6 @@ Records:
 * ``model_check.rst``: the Murphi models of the credit links and the bank loop.
 * ``bank_rework.rst``: runs B2 to B5, the bank's merge and compare.
 * ``bank_ways.rst``: runs P8 and P6, which set ``BANK_WAYS``.
-* ``top_first_placement.rst``: run T1, the result-ready path.
+* ``top_first_placement.rst``: runs T1 and T2, the result-ready path.
+* ``six_way_floorplan.rst``: run B6, the bank floorplan at six ways and the
+  SRAM supply.

@@ -25,3 +25,29 @@ that merged mode only; sign-off reads each mode by itself.
 24 nm outside the core, because the track snap of the mirrored east column
 moved them past the edge. The floorplan script now keeps that column 108 nm
 inside the core.
+
+Run T2 placed the top again with both ready inputs registered, on the outline
+of 243.81 um by 487.62 um that follows from the six-way banks. Post-placement
+repair found no setup or hold violation, and no path from ``res_ready`` or
+``ntf_ready`` is among the worst:
+
+.. code-block:: text
+
+   judge: cells 33470  cell_area_um2 5925.7  flops 9884  clock_gates 163
+   judge: setup_wns_ps 15.7  setup_tns_ps 0  hold_wns_ps 1.1  hold_tns_ps 0
+   u_dispatch/avail[4] -> u_intake.word[36]   +15.7 slack (MET), 20 cells
+
+The worst path now runs from the dispatch stage's bank availability into the
+intake's load select, which steers all 176 bits of the intake word; about
+230 ps of it is the select's fanout. ``check_setup`` lists ``scan_out[0]`` to
+``scan_out[9]`` as unconstrained, because the partitions' chains are not
+stitched yet.
+
+================  ==========  ==========
+Figure            T1          T2
+================  ==========  ==========
+setup WNS (ps)    -222.2      +15.7
+setup TNS (ps)    -18,826     0
+hold WNS (ps)     +0.6        +1.1
+placed cells      33,736      33,470
+================  ==========  ==========
