@@ -1678,6 +1678,45 @@ module evpn_tb;
           check(captured[i].moves == 3'd1, $sformatf("window wrap: move counted as %0d", captured[i].moves));
     end
 
+    // Moves exactly four windows apart fall in different window numbers, so
+    // the later move counts as the first. The sets lie 32 apart, so that most
+    // of them see no walker visit in between that would clear the count.
+    begin
+      logic [47:0] movers[8];
+      int          bank;
+      int          first_set;
+      longint      first_move;
+      bank = (gate_bank + 1) % 4;
+      first_set = rand_below(32);
+      foreach (movers[k]) begin
+        movers[k] = mac_in(bank, first_set + 32 * k, bd);
+        offer(make_desc(gateway, movers[k], bd, 11'd100, 8'd0, 0, rand32()), 16);
+      end
+      wait_idle(20);
+      first_move = cycle + 1;
+      foreach (movers[k]) offer(make_desc(gateway, movers[k], bd, 11'd101, 8'd0, 0, rand32()), 16);
+      wait_idle(20);
+      while (cycle + 1 < first_move + longint'(period * WINDOW_MIN * 4)) tick();
+      capture_notes = 1;
+      captured.delete();
+      foreach (movers[k]) offer(make_desc(gateway, movers[k], bd, 11'd100, 8'd0, 0, rand32()), 16);
+      wait_idle(20);
+      capture_notes = 0;
+      foreach (movers[k]) begin
+        int found;
+        found = 0;
+        foreach (captured[i]) begin
+          if (captured[i].mac == movers[k] && captured[i].event_kind != EV_AGE_OUT) begin
+            found++;
+            check(captured[i].event_kind == EV_MOVE && captured[i].moves == 3'd1,
+                  $sformatf("move four windows later: event %0d with move count %0d for %012h",
+                            captured[i].event_kind, captured[i].moves, movers[k]));
+          end
+        end
+        check(found == 1, $sformatf("move four windows later: %0d events for %012h", found, movers[k]));
+      end
+    end
+
     // Victim by age: entries that lived through aging go before fresh ones,
     // and entries of one set age together, so the lowest-numbered goes first
     begin
@@ -1808,6 +1847,38 @@ module evpn_tb;
       for (int i = 0; i < 6; i++) offer(make_desc(grouped, rand_mac(), bd, 11'd9, 8'd0, 0, rand32()), 1);
       wait_idle(20);
       if (count == 0 || count > 4) check(last_result.reason == WHY_GROUP_INVALID, "invalid group count forwarded");
+    end
+
+    // Group rows that differ in one address bit, in every group SRAM. Each
+    // pair is written in both orders so that a row that aliases its partner
+    // shows the wrong entry.
+    begin
+      logic [9:0]  pair_group[64];
+      logic [47:0] pair_mac[64];
+      for (int p = 0; p < 32; p++) begin
+        logic [9:0] group;
+        group = {2'(p / 8), 8'(rand32())};
+        group[p % 8] = 1'b0;
+        if (group == 10'd0) group[(p + 1) % 8] = 1'b1;
+        pair_group[2 * p] = group;
+        group[p % 8] = 1'b1;
+        pair_group[2 * p + 1] = group;
+      end
+      foreach (pair_mac[i]) begin
+        pair_mac[i] = mac_in(-1, -1, bd);
+        mac_install(pair_mac[i], bd, 32'd1, 8'd0, {2'b01, 3'b000, pair_group[i]});
+      end
+      for (int order = 0; order < 2; order++) begin
+        for (int i = 0; i < 64; i++) begin
+          int k;
+          k = (order == 0) ? i : i ^ 1;
+          group_write(pair_group[k], 3'(1 + rand_below(4)),
+                      {14'(rand32()), 14'(rand32()), 14'(rand32()), 14'(rand32())});
+        end
+        settle();
+        for (int i = 0; i < 64; i++) offer(make_desc(pair_mac[i], rand_mac(), bd, 11'd9, 8'd0, 0, rand32()), 1);
+        wait_idle(20);
+      end
     end
 
     // Invalid, foreign and learning-disabled BDs, and what they learn
