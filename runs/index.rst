@@ -33,5 +33,6 @@ Records:
 * ``bank_rework.rst``: runs B2 to B5, the bank's merge and compare.
 * ``bank_ways.rst``: runs P8 and P6, which set ``BANK_WAYS``.
 * ``top_first_placement.rst``: runs T1 and T2, the result-ready path.
+* ``mutants.rst``: the first mutant run and its survivors.
 * ``six_way_floorplan.rst``: run B6, the bank floorplan at six ways and the
   SRAM supply.
