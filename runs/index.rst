@@ -7,7 +7,9 @@ is at the slow corner (SS, 0.63 V, 100 C) with scan flip-flops, clock gates,
 5 % OCV and the clock uncertainty of the specification, with ideal clocks
 and placement parasitics, as ``flow/lib/judge.tcl`` reports it in func mode.
 Cells are standard cells without fill, taps or decaps; area is their area.
-No run has reached global routing yet, so routing overflow and DRC counts do
+T2 was placed with partition views from before the SRAM grid fix of B7 and
+R6. B6 and B7 differ only in the grid and place the same netlist 34 ps
+apart, which shows how far placement alone moves the bank's slack. No run has reached global routing yet, so routing overflow and DRC counts do
 not exist yet (shown as a dash). The records give the causes and fixes.
 
 =========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
@@ -25,6 +27,8 @@ T1         evpn_top  first                   placed     33,072    33,736    -222
 B6         mac_bank  6 ways, own outline     repaired   21,797    22,435    +0.5      0          +1.0      \-        \-     3,392
 R5         resolve   group staging fix       repaired   18,876    19,051    -0.0      -0.0       +0.1      \-        \-     2,846
 T2         evpn_top  ready inputs registered repaired   33,399    33,470    +15.7     0          +1.1      \-        \-     5,926
+B7         mac_bank  6 ways, SRAM grid fixed repaired   21,797    22,350    +34.2     0          +0.3      \-        \-     3,383
+R6         resolve   SRAM grid fixed         repaired   18,904    19,027    +2.0      0          0.0       \-        \-     2,847
 =========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

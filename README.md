@@ -13,28 +13,44 @@ times) and `resolve`.
 
 ## Status
 
-This is the trial netlist: specification, models, RTL, testbench,
-constraints and placement of every level at 1.071 GHz. Nothing is routed and
-nothing is signed off. The figures below come from the runs named, at the
-commit given in the closing line of this section.
+This is the trial netlist: specification, protocol and reference models,
+RTL, testbench, constraints and placement of every level at 1.071 GHz.
+Nothing is routed and nothing is signed off. The scan chains are not
+stitched, no clock tree is built, and IR drop, DRC and LVS have not been run.
+The figures below come from the runs named in `runs/index.rst` and from the
+bench as of commit `RUNCOMMIT`.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.071 GHz (0.933 ns) | placed, see WNS | |
-| mac_bank placed WNS at SS | within 5 % of the period (-47 ps) | -0.1 ps | P6 |
-| resolve placed WNS at SS | within 5 % of the period | +10.8 ps | R3 |
-| evpn_top placed WNS at SS | within 5 % of the period | -222.2 ps (res_ready unregistered) | T1 |
-| Descriptors per cycle | at least 0.99 | 1.0000 | bench `test=workload` |
-| Latency without conflicts | at most 16 cycles | 16 | bench `test=workload` |
-| mac_bank cells | 22,000 planned | 22,365 placed at 6 ways | P6 |
-| resolve cells | 19,000 planned | 19,054 placed | R3 |
-| evpn_top cells | 12,000 planned | 33,736 placed | T1 |
-| SLVT share | at most 28 % (20 % planned for the base) | 28.4 % mac_bank, 23.2 % resolve, 11.9 % top | P6, R3, T1 |
-| Starting utilization | mac_bank 52 %, resolve 54 % | 52.2 %, 54.6 % | B5, R3 |
-| Setup and hold in every mode and corner, IR drop, DRC, LVS | met | not run | |
+| mac_bank placed setup WNS at SS, 0.933 ns | within 5 % of the period (-47 ps) | +34.2 ps | run B7 |
+| resolve placed setup WNS at SS | within 5 % of the period | +2.0 ps | run R6 |
+| evpn_top placed setup WNS at SS, func | within 5 % of the period | +15.7 ps | run T2 |
+| Descriptors per cycle, sustained | at least 0.99 | 1.0 | bench `test=workload` |
+| Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | bench `test=workload` |
+| Bench runs | all pass | 12 of 12 | `signoff run --only bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 4 survivors | `signoff run --only mutants` |
+| Cells, mac_bank | 22,000 planned | 22,350 placed at 6 ways | run B7 |
+| Cells, resolve | 19,000 planned | 19,027 placed | run R6 |
+| Cells, evpn_top | 12,000 planned | 33,470 placed | run T2 |
+| SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
+| SLVT share | at most 28 %, 20 % planned for the base | 28.4 % mac_bank, 23.2 % resolve, 12.1 % top | runs B7, R6, T2 |
+| Starting utilization | mac_bank 52 %, resolve 54 % | 51.7 %, 54.6 % | runs B6, R3 |
+| Top channels | at most 12 um | 10.8 um | specification 9.3 |
+| Setup and hold in every mode and corner, clock slew, IR drop, DRC, LVS | met | not run | |
 
-Open items are listed in `signoff/pending`. The run table and the records of
-each run that decided something are in `runs/`.
+Open:
+
+* `BANK_WAYS` is 6, set by the plan's rule from the placed bank counts
+  (22,435 cells at 6 ways against 24,970 at 8). The design therefore holds
+  6,144 MAC entries per engine and 33 SRAMs, not 8,192 and 41.
+* The top's own logic is 33,470 cells against 12,000 planned, because of the
+  flip-flops of the notification queue and the reorder buffer.
+* The bank's SLVT share of 28.4 % is over the 28 % cap, and both partitions
+  are over the plan's 20 % for the base; synthesis maps 34.9 % of the bank's
+  cells to SLVT.
+* The top was placed with partition views from before the SRAM grid fix.
+* Two mutants survive with no effect that the ports may show (`runs/mutants.rst`).
+* Every check that needs a routed layout is listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -61,7 +77,7 @@ OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`scripts/ci.sh`): model unit tests, `signoff run --only lock,design,bench`, `mac_bank` through global placement with the floorplan check, and `signoff run --early` on every level |
+| `make test` | the CI checks (`scripts/ci.sh`): model unit tests, `signoff run --only lock,design,bench,mutants`, `mac_bank` through global placement with the floorplan check, and `signoff run --early` on `mac_bank` placed and on `resolve` and `evpn_top` synthesized |
 | `make place-LEVEL` | synthesis, floorplan, power grid and placement of one level |
 | `make views-LEVEL` | abstract LEF and timing models of a partition |
 | `make model` | Murphi models (outside CI) |
