@@ -17,8 +17,9 @@ This is the trial netlist: specification, protocol and reference models,
 RTL, testbench, constraints and placement of every level at 1.071 GHz.
 Nothing is routed and nothing is signed off. The scan chains are not
 stitched, no clock tree is built, and IR drop, DRC and LVS have not been run.
-The figures below come from the runs named in `runs/index.rst` and from the
-bench as of commit `RUNCOMMIT`.
+The figures below come from the runs named in `runs/index.rst`, made with
+the flow of commit 8409e4a, and from sign-off's bench and mutant runs on the
+RTL of commit 8409e4a with the bench of commit 144a0fd.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
