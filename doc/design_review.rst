@@ -5,7 +5,8 @@ Cotopaxi-EVPN design review
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second review of the plan added cases 14 to 17. Each fault found
+hazards. A second review of the plan added cases 14 to 17, and case 18 was
+found by the bench after the plan was fixed. Each fault found
 is listed below with its severity, the fix taken into the specification, and
 the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -57,4 +58,7 @@ No.   Failing case                                  Severity  Fix               
 17    3-bit window stamp wraps and freezes a        high      every walker visit clears moves of entries     ``test=aging`` (window wrap); model unit tests
       MAC that moved once                                     whose stamp is not the current window; a pass
                                                               takes at most 7 windows
+18    Five inserts then a stream of DAs to one      high      a full buffer takes a cycle only when a        ``test=conflict``; Murphi ``bank_rmw`` under
+      bank: a full write buffer took a read slot              decided write waits to enter it                the new rule
+      for every write, so DAs took 17 cycles
 ====  ============================================  ========  =============================================  ==============================================
