@@ -177,9 +177,9 @@ The order between banks is free.
 The registers are 32 bits wide, in the ``ctl_clk`` domain, and decoded from
 ``axi_awaddr`` and ``axi_araddr`` bits 7:2. They are listed below.
 
-======  =============  ======  =========  ==========================================
+======  =============  ======  ========== =========================================
 Offset  Name           Access  Reset      Fields
-======  =============  ======  =========  ==========================================
+======  =============  ======  ========== =========================================
 0x00    ID             RO      0x45564E31 block identifier
 0x04    CTRL           RW      0x00000000 1:0 engine, 2 learn enable, 3 aging enable
 0x08    STATUS         RO      \-         0 ready, 3:1 install FIFO level,
@@ -204,7 +204,7 @@ Offset  Name           Access  Reset      Fields
 0x5C    CNT_NO_SPACE   RO      0          SA requests not learned for lack of
                                           notification space
 0x60    CNT_CONFLICT   RO      0          descriptors whose SA and DA met in a bank
-======  =============  ======  =========  ==========================================
+======  =============  ======  ========== =========================================
 
 Counters wrap at 2^32 and are cleared by a core reset. Reads of unmapped
 offsets return 0 with OKAY. Byte strobes apply to RW registers. A write to a

@@ -12,10 +12,10 @@ R6. B6 and B7 differ only in the grid and place the same netlist 34 ps
 apart, which shows how far placement alone moves the bank's slack. No run has reached global routing yet, so routing overflow and DRC counts do
 not exist yet (shown as a dash). The records give the causes and fixes.
 
-=========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
+=========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
                                                         cells     cells     (ps)      (ps)       (ps)                        (um2)
-=========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
+=========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 B2         mac_bank  first, 8 ways           placed     32,018    33,839    -86.7     -6,479     -8.3      \-        \-     4,517
 B3         mac_bank  first, 8 ways           repaired   32,018    33,887    -0.5      -0.5       +0.3      \-        \-     4,524
 B5         mac_bank  merge rework, 8 ways    repaired   22,857    24,356    -1.5      -5.8       +1.0      \-        \-     3,680
@@ -29,7 +29,7 @@ R5         resolve   group staging fix       repaired   18,876    19,051    -0.0
 T2         evpn_top  ready inputs registered repaired   33,399    33,470    +15.7     0          +1.1      \-        \-     5,926
 B7         mac_bank  6 ways, SRAM grid fixed repaired   21,797    22,350    +34.2     0          +0.3      \-        \-     3,383
 R6         resolve   SRAM grid fixed         repaired   18,904    19,027    +2.0      0          0.0       \-        \-     2,847
-=========  ========  ======================  =========  ========  ========  ========  =========  ========  ========  =====  =========
+=========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
 

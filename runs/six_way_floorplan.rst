@@ -1,8 +1,8 @@
-==========================
+===========================
 Six-way bank floorplan (B6)
-==========================
+===========================
 
-With ``BANK_WAYS`` at 6 the bank holds three SRAMs pairs. They stand as MY/R0
+With ``BANK_WAYS`` at 6 the bank holds three SRAM pairs. They stand as MY/R0
 pairs with their pin edges facing 11.88 um logic gaps, two pairs along the
 south edge and one above the eastern pair, which leaves the north-west corner
 for the port registers and the way select next to the north port edge. The
