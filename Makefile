@@ -29,7 +29,7 @@ vectors:
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM $(RTL_FILES) \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD tests/lint.vlt $(RTL_FILES) \
 	  $$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tests/models/fakeram_256x128.sv tests/models/fakeram_256x64.sv --top-module evpn_top
 

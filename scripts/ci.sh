@@ -28,6 +28,7 @@ step() {
 
 function_lane() {
   step model_tests python3 -m pytest -q tests
+  step lint make lint
   step function signoff run signoff/evpn_top.toml -j 8 \
     --only "$(tr -d '[:space:]' <signoff/ci_checks)" --out build/signoff/ci_function
 }
