@@ -53,6 +53,12 @@ Open:
 * Two mutants survive with no effect that the ports may show (`runs/mutants.rst`).
 * Every check that needs a routed layout is listed in `signoff/pending`.
 
+A dry run of `.ci/run` in a fresh clone of commit 8409e4a passed
+all nine steps of that commit (`CI: 9 passed, 0 failed`; the lint step came
+later) in about 43 minutes, most of it the
+lane that places both partitions so that the top can be synthesized with
+their views for the early sign-off run. That is over the 20-minute aim.
+
 ## Layout of the repository
 
 | Folder | Content |
