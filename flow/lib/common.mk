@@ -52,7 +52,13 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
-export SETUP_SLACK_MARGIN    = 0
+# Repair aims 20 ps past zero, and design repair at 75% of the slew limit and
+# 90% of the capacitance limit: the first routed partitions lost 40 to 50 ps
+# of setup from the tree to the extracted route, and their long select nets
+# in the decide stage and the DF logic ended at 0.35 ns against 0.32.
+export SETUP_SLACK_MARGIN    = 20
+export SLEW_MARGIN           = 25
+export CAP_MARGIN            = 10
 export HOLD_SLACK_MARGIN     = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl

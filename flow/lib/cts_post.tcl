@@ -114,6 +114,14 @@ source $::env(EVPN_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+# A partition's register tree is balanced against its gated trees by whole
+# delay buffers (tree_trim.tcl) where the level asks for it.
+if {[info exists ::env(EVPN_TREE_TRIM)] && $::env(EVPN_TREE_TRIM)} {
+  source $::env(FLOW_LIB)/tree_trim.tcl
+  tree_trim::run
+  detailed_placement
+  estimate_parasitics -placement
+}
 catch {report_clock_skew -digits 1}
 # A run may ask for hold repair alone (EVPN_CTS_REPAIR = hold) where setup
 # repair cannot converge in the time of a first pass.

@@ -43,6 +43,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The register tree is balanced against the gated trees after the tree is
+# built (flow/lib/tree_trim.tcl).
+export EVPN_TREE_TRIM = 1
+
+# ============================================================================
 # Placement
 # ============================================================================
 
