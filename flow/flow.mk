@@ -32,7 +32,9 @@ stamps  = $(BUILD_DIR)/$(1)/stamps
 # Its stamp is rewritten only when the hash of those inputs changes, and the
 # stage's result depends on the stamp and on the result before it. Level
 # variables not named for a later stage count for synthesis, so that a new
-# setting restarts the level rather than be missed.
+# setting restarts the level rather than be missed. The design description
+# counts only through the sources that it names, so that a new bench entry
+# restarts nothing.
 STAMP = python3 $(PROJECT_DIR)/flow/lib/stamp.py --root $(PROJECT_DIR)
 
 FLOORPLAN_VARS := DIE_AREA CORE_AREA SRAM_GAP BANK_PACKAGE FOOTPRINT_TCL MACRO_PLACEMENT_TCL \
@@ -62,7 +64,7 @@ FORCE:
 define level_rules
 
 $(call stamps,$(1))/synth.sha: FORCE $(2)
-	@$(STAMP) --level $(1) --stage synth --out $$@ --others $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS) --tools \
+	@$(STAMP) --level $(1) --stage synth --out $$@ --others DESIGN_JSON $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS) --tools \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" "ORFS_ARGS=$(ORFS_ARGS)"
 
 $(call stamps,$(1))/floorplan.sha: FORCE
