@@ -38,12 +38,14 @@ export VERILOG_FILES = $(RTL_DIR)/evpn_pkg.sv $(RTL_DIR)/evpn_top.sv $(wildcard 
 # and four banks of 81.432 um, with four channels of 10.8 um, 432.81 um in
 # all. A west strip of 45 um holds the intake and output registers, so the
 # core is 477.954 um wide (8,851 sites) and the die 480.114 um. Up: resolve
-# of 256.5 um and a band of 40.5 um for the dispatch, reorder buffer,
-# notification queue and register block, 297.0 um of core (1,100 rows) and
-# 299.16 um of die. The top's own logic, 5,930 um2 at the last placement, has
-# the band, the strip and the channels, about 36,000 um2.
-export DIE_AREA  = 0 0 480.114 299.16
-export CORE_AREA = 1.08 1.08 479.034 298.08
+# of 256.5 um and a band of 54 um for the dispatch, reorder buffer,
+# notification queue and register block, 310.5 um of core (1,150 rows) and
+# 312.66 um of die. With a band of 40.5 um, global routing kept about 320
+# gcells of horizontal overflow over banks 0 and 1 (runs/, first routing
+# record). The top's own logic, 5,930 um2 at that placement, has the band
+# and the strip, about 37,400 um2.
+export DIE_AREA  = 0 0 480.114 312.66
+export CORE_AREA = 1.08 1.08 479.034 311.58
 
 # ============================================================================
 # Routing
@@ -51,6 +53,16 @@ export CORE_AREA = 1.08 1.08 479.034 298.08
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The register trees, the clock gates and the partitions are balanced after
+# the tree is built (flow/lib/tree_trim.tcl). Only the trunk nets take the
+# clock rule: the top's many small gated trees would fill the band.
+export EVPN_TREE_TRIM = 1
+export EVPN_CLOCK_NDR = trunk
 
 # ============================================================================
 # Placement

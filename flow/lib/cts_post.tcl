@@ -6,10 +6,12 @@
 # SRAM clock pins
 # ============================================================================
 
-# Each SRAM gets a leaf buffer of its own, beside its clock pin, driven from
-# the net above the register leaf nearest to it, and of that leaf's size. The
-# SRAM is then clocked with the registers around it, and neither its pin nor
-# the wire to it loads the register tree's branches.
+# Each SRAM gets a leaf buffer of its own, driven from the net above the
+# register leaf nearest to it, and of that leaf's size. The SRAM is then
+# clocked with the registers around it. The buffer stands beside that leaf's
+# buffer and drives the wire to the SRAM alone: placed at the SRAM's pin, it
+# drew up to 58 um of wire onto the branch net, whose far registers then saw
+# 99 ps of clock slew against 60.
 set block [ord::get_db_block]
 proc evpn_tree_leaves {block root_name} {
   # Nets below the root through the tree's buffers, with the buffer that
@@ -85,7 +87,8 @@ foreach entry $::evpn_sram_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf
   [$inst findITerm clk] connect $leaf
-  $buffer setLocation $px $py
+  lassign [$leaf_buffer getLocation] bx by
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   incr joined
   puts [format "cts_post: %s clocked by %s from %s, above leaf %s %.1f um away" $name [$buffer getName] \

@@ -15,11 +15,28 @@ set_routing_layers -clock M4-M5
 if {[[ord::get_db_block] findNonDefaultRule CLK_2W2S] eq "NULL"} {
   create_ndr -name CLK_2W2S -spacing {M4:M5 2*} -width {M4:M5 2*}
 }
-assign_ndr -ndr CLK_2W2S -all_clocks
+# A level with many small gated trees (EVPN_CLOCK_NDR = trunk) keeps the
+# rule to the nets that drive no register, since the top's 1,900 clock nets
+# under it filled the band's horizontal tracks.
+set rule [[ord::get_db_block] findNonDefaultRule CLK_2W2S]
+set trunk_only [expr {[info exists ::env(EVPN_CLOCK_NDR)] && $::env(EVPN_CLOCK_NDR) eq "trunk"}]
 set clock_nets 0
+set leaf_nets 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    incr clock_nets
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
   }
+  if {$trunk_only && $leaf} {
+    incr leaf_nets
+    continue
+  }
+  $net setNonDefaultRule $rule
+  incr clock_nets
 }
-puts "grt_pre: $clock_nets clock nets under CLK_2W2S on M4 and M5"
+puts "grt_pre: $clock_nets clock nets under CLK_2W2S on M4 and M5, $leaf_nets register leaves without it"

@@ -1,22 +1,28 @@
 # ----------------------------------------------------------------------------
-# tree_trim.tcl  Balance of a partition's register tree against its gated trees
+# tree_trim.tcl  Balance of gated trees, register trees and partitions
 # ----------------------------------------------------------------------------
 
-# The tree builder takes the clock gates for macro sinks: it builds their
-# trees first, then the register tree (clk_regs), and puts a chain of delay
-# buffers (delaybuf_*) ahead of the register tree for the gated trees'
-# insertion delay. On the first routed bank the worst setup path launched
-# from the register tree at 403 ps, behind eight delay buffers, and was
-# captured on a gated tree at 323 ps; on that bank's placed tree the
-# register tree's mean arrival stood 14 ps after the other registers' (one
-# buffer is 24 ps). Here the mean clock arrival of the registers under each
-# register tree is compared, on the placed tree
-# with estimated wires, with that of the same clock's other registers, and
-# whole delay buffers are taken out of the chain ahead of the register tree
-# until the two means stand within half a buffer's delay. No buffer is
-# added: where the register tree is early, the difference is printed only.
+# The tree builder takes clock gates and partitions for macro sinks, builds
+# the gated trees first and puts chains of delay buffers (delaybuf_*) ahead
+# of the register tree (clkbuf_regs_*) and of some gates for the insertion
+# delay it estimates. Its estimates miss. On the first routed bank the worst
+# setup path launched from the register tree at 403 ps, behind eight delay
+# buffers, and was captured on a gated tree at 323 ps. At the top, the
+# control clock gate stood behind so many that the control domain's
+# registers were clocked at 1,350 ps and the core domain's at 730 ps.
+#
+# Here every register tree, clock gate and partition is compared, on the
+# placed tree with estimated wires, with the median clock arrival of all
+# registers of its clock. A partition counts at its clock pin's arrival plus
+# the mean of the minimum and maximum clock tree path of its slow model. A
+# late element loses whole delay buffers from the chain right ahead of it,
+# and an early partition or gate gains buffers ahead of its clock pin, until it
+# stands within half a buffer's delay of the median. Elements are taken from
+# the root down, so that a gate behind another is judged after it moved.
 
-namespace eval tree_trim {}
+namespace eval tree_trim {
+  variable buffer_master BUFx16f_ASAP7_75t_L
+}
 
 # Late rising arrival at a pin, in the user's time unit, or "" if untimed.
 proc tree_trim::arrival {pin} {
@@ -32,9 +38,17 @@ proc tree_trim::arrival {pin} {
   return $best
 }
 
-# Register clock pins reached from a net through buffers and inverters.
-proc tree_trim::registers_below {net} {
-  set found {}
+proc tree_trim::is_gate {master} {
+  return [string match ICG* [$master getName]]
+}
+
+# Register clock pins and partitions reached from a net through buffers,
+# inverters and clock gates, as {registers blocks cells}, where cells are
+# the buffers, inverters and gates passed.
+proc tree_trim::sinks_below {net} {
+  set registers {}
+  set blocks {}
+  set inner {}
   set queue [list $net]
   while {[llength $queue] > 0} {
     set current [lindex $queue 0]
@@ -43,87 +57,312 @@ proc tree_trim::registers_below {net} {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isBlock]} { continue }
       set name [$master getName]
-      if {[string match BUF* $name] || [string match INV* $name] || [string match ICG* $name]} {
+      if {[$master isBlock]} {
+        if {![string match fakeram* $name]} { lappend blocks $inst }
+      } elseif {[string match BUF* $name] || [string match INV* $name] || [tree_trim::is_gate $master]} {
+        lappend inner $inst
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend found "[$inst getName]/CLK"
+        lappend registers "[$inst getName]/CLK"
       }
+    }
+  }
+  return [list $registers $blocks $inner]
+}
+
+# Mean of min and max clock tree path of each partition master's slow model.
+proc tree_trim::block_latency {} {
+  set latency [dict create]
+  if {![info exists ::env(ADDITIONAL_LIBS)]} { return $latency }
+  foreach file $::env(ADDITIONAL_LIBS) {
+    if {![regexp {/([A-Za-z0-9_]+)_slow\.lib$} $file -> master]} { continue }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}
+      if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
+        error "tree_trim: no $type in $file"
+      }
+      lappend values $value
+    }
+    dict set latency $master [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  return $latency
+}
+
+proc tree_trim::mean {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [expr {$sum / [llength $values]}]
+}
+
+proc tree_trim::median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Arrival of an element's registers: a partition's pin plus its latency, or
+# the mean over the registers below a gate or a register tree root.
+proc tree_trim::element_arrival {inst latency} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin [get_pins "[$inst getName]/clk"]
+    return [expr {[tree_trim::arrival $pin] + [dict get $latency [$master getName]]}]
+  }
+  set out [expr {[tree_trim::is_gate $master] ? "GCLK" : "Y"}]
+  lassign [tree_trim::sinks_below [[$inst findITerm $out] getNet]] registers blocks
+  set times {}
+  foreach name $registers {
+    set time [tree_trim::arrival [get_pins $name]]
+    if {$time ne ""} { lappend times $time }
+  }
+  foreach block $blocks {
+    lappend times [tree_trim::element_arrival $block $latency]
+  }
+  if {[llength $times] == 0} { return "" }
+  return [tree_trim::mean $times]
+}
+
+# The chain of single-fanout delay buffers right ahead of an input pin.
+proc tree_trim::chain_ahead {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2} { break }
+    if {![string match delaybuf_* [$driver getName]] && ![string match tree_trim_* [$driver getName]]} { break }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc tree_trim::remove_buffer {buffer} {
+  set in [[$buffer findITerm A] getNet]
+  set out [[$buffer findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $buffer} { continue }
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+}
+
+proc tree_trim::add_buffer {iterm index} {
+  variable buffer_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set name "tree_trim_[$inst getName]_$index"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $iterm connect $out
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+}
+
+# Tree nets of a clock port, down through buffers and inverters but not
+# through gates, each with the late arrival at its driver, as {net time}.
+proc tree_trim::tree_nets {port_net} {
+  set found [list [list $port_net 0.0]]
+  set queue [list $port_net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![string match BUF* $name] && ![string match INV* $name]} { continue }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} { continue }
+      set time [tree_trim::arrival [get_pins "[$inst getName]/Y"]]
+      if {$time eq ""} { continue }
+      lappend found [list $out $time]
+      lappend queue $out
     }
   }
   return $found
 }
 
-proc tree_trim::run {} {
-  set block [ord::get_db_block]
-  sta::worst_slack_cmd max
-  set trimmed 0
-  foreach root [$block getInsts] {
-    if {![string match clkbuf_regs_* [$root getName]]} { continue }
-    # The chain of single-fanout delay buffers ahead of the register tree.
-    set chain {}
-    set net [[$root findITerm A] getNet]
-    while {1} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} { break }
-      set chain [linsert $chain 0 $driver]
-      set net [[$driver findITerm A] getNet]
-    }
-    set clock_net $net
-    set under [tree_trim::registers_below [[$root findITerm Y] getNet]]
-    # Every register of this clock: those below the chain's input net.
-    set all [tree_trim::registers_below $clock_net]
-    set others {}
-    set mine [dict create]
-    foreach name $under { dict set mine $name 1 }
-    foreach name $all { if {![dict exists $mine $name]} { lappend others $name } }
-    if {[llength $chain] == 0 || [llength $others] == 0 || [llength $under] == 0} {
-      puts "tree_trim: [$root getName]: chain [llength $chain], [llength $under] registers below, [llength $others] others; nothing to balance"
-      continue
-    }
-    set sum_mine 0.0; set n_mine 0
-    foreach name $under {
-      set t [tree_trim::arrival [get_pins $name]]
-      if {$t ne ""} { set sum_mine [expr {$sum_mine + $t}]; incr n_mine }
-    }
-    set sum_other 0.0; set n_other 0
-    foreach name $others {
-      set t [tree_trim::arrival [get_pins $name]]
-      if {$t ne ""} { set sum_other [expr {$sum_other + $t}]; incr n_other }
-    }
-    if {$n_mine == 0 || $n_other == 0} {
-      error "tree_trim: [$root getName]: no timed register arrivals ($n_mine below, $n_other others)"
-    }
-    set first [tree_trim::arrival [get_pins "[[lindex $chain 0] getName]/A"]]
-    set last  [tree_trim::arrival [get_pins "[[lindex $chain end] getName]/Y"]]
-    set step [expr {($last - $first) / [llength $chain]}]
-    set late [expr {$sum_mine / $n_mine - $sum_other / $n_other}]
-    set remove [expr {int(floor($late / $step + 0.5))}]
-    if {$remove < 0} { set remove 0 }
-    if {$remove > [llength $chain]} { set remove [llength $chain] }
-    puts [format "tree_trim: %s: %d delay buffers of %.1f ps; registers below at %.1f ps mean (%d), others at %.1f ps (%d); %.1f ps late, %d buffers out" \
-      [$root getName] [llength $chain] [expr {$step * 1e12 / 1e12}] [expr {$sum_mine / $n_mine}] $n_mine \
-      [expr {$sum_other / $n_other}] $n_other $late $remove]
-    foreach buffer [lrange $chain end-[expr {$remove - 1}] end] {
-      if {$remove == 0} { break }
-      set in [[$buffer findITerm A] getNet]
-      set out [[$buffer findITerm Y] getNet]
-      foreach iterm [$out getITerms] {
-        if {[$iterm getInst] eq $buffer} { continue }
-        $iterm disconnect
-        $iterm connect $in
-      }
-      puts "tree_trim: removed [$buffer getName]"
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
-      incr trimmed
+# Moves an element's clock pin up the tree, to the latest tree net that
+# arrives by the time its pin should, and makes up the rest with delay
+# buffers. Returns the number of buffers put in.
+proc tree_trim::retap {iterm target step port_net} {
+  set best ""
+  set best_time 0.0
+  set own [$iterm getNet]
+  foreach entry [tree_trim::tree_nets $port_net] {
+    lassign $entry net time
+    if {$net eq $own || $time > $target} { continue }
+    if {$best eq "" || $time > $best_time} {
+      set best $net
+      set best_time $time
     }
   }
-  puts "tree_trim: $trimmed delay buffers removed"
+  if {$best eq ""} { return -1 }
+  $iterm disconnect
+  $iterm connect $best
+  set count [expr {int(floor(($target - $best_time) / $step + 0.5))}]
+  for {set index 0} {$index < $count} {incr index} {
+    tree_trim::add_buffer $iterm "tap_$index"
+  }
+  puts [format "tree_trim: %s moved to %s (%.1f ps) with %d delay buffers, for %.1f ps" \
+    [[$iterm getInst] getName] [$best getName] $best_time $count $target]
+  return $count
+}
+
+proc tree_trim::run {} {
+  set block [ord::get_db_block]
+  set latency [tree_trim::block_latency]
+  sta::worst_slack_cmd max
+
+  # Median arrival over each clock port's registers and partitions.
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend ports $net }
+  }
+  set clock_median ""
+  foreach net $ports {
+    lassign [tree_trim::sinks_below $net] registers blocks
+    set times {}
+    foreach name $registers {
+      set time [tree_trim::arrival [get_pins $name]]
+      if {$time ne ""} { lappend times $time }
+    }
+    foreach inst $blocks { lappend times [tree_trim::element_arrival $inst $latency] }
+    if {[llength $times] == 0} { continue }
+    set median [tree_trim::median $times]
+    puts [format "tree_trim: clock %s: %d registers and %d partitions, median arrival %.1f ps" \
+      [$net getName] [llength $registers] [llength $blocks] $median]
+    if {$clock_median ne ""} {
+      error "tree_trim: more than one clock port reaches registers"
+    }
+    set clock_median $median
+    set clock_port $net
+  }
+  if {$clock_median eq ""} {
+    error "tree_trim: no clock port reaches a register"
+  }
+
+  # One buffer's delay, from the tree's own delay buffers.
+  set step 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} { continue }
+    set a [tree_trim::arrival [get_pins "[$inst getName]/A"]]
+    set y [tree_trim::arrival [get_pins "[$inst getName]/Y"]]
+    if {$a ne "" && $y ne ""} { set step [expr {$step + $y - $a}]; incr count }
+  }
+  if {$count == 0} {
+    puts "tree_trim: no delay buffers in the tree; nothing to balance"
+    return
+  }
+  set step [expr {$step / $count}]
+
+  # Root down: by the arrival at each element's clock input.
+  set elements {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      lappend elements [list $inst [$inst findITerm clk]]
+    } elseif {[tree_trim::is_gate $master]} {
+      lappend elements [list $inst [$inst findITerm CLK]]
+    } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+      lappend elements [list $inst [$inst findITerm A]]
+    }
+  }
+  set ranked {}
+  foreach element $elements {
+    lassign $element inst iterm
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set time [tree_trim::arrival $pin]
+    if {$time eq ""} { continue }
+    lappend ranked [list $time $inst $iterm]
+  }
+  # Each pass moves the elements that no element moved in the same pass
+  # stands above, and the timing is updated once a pass.
+  set removed 0
+  set added 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set skip [dict create]
+    set changed 0
+    foreach entry [lsort -real -index 0 $ranked] {
+      lassign $entry time inst iterm
+      if {[dict exists $skip [$inst getName]]} { continue }
+      set arrival [tree_trim::element_arrival $inst $latency]
+      if {$arrival eq ""} { continue }
+      set late [expr {$arrival - $clock_median}]
+      set moves [expr {int(floor(abs($late) / $step + 0.5))}]
+      if {$moves == 0} { continue }
+      set master [$inst getMaster]
+      set moved 0
+      if {$late > 0} {
+        set chain [tree_trim::chain_ahead $iterm]
+        set moved [expr {min($moves, [llength $chain])}]
+        if {$moves - $moved > 2 && ![$master isBlock]} {
+          # Three buffers or more too late for its own chain: it taps the
+          # tree higher up. A smaller miss stays, rather than load a trunk.
+          set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          set target [expr {[tree_trim::arrival $pin] - $late}]
+          foreach buffer $chain {
+            tree_trim::remove_buffer $buffer
+            incr removed
+          }
+          set count [tree_trim::retap $iterm $target $step $clock_port]
+          if {$count < 0} {
+            puts [format "tree_trim: pass %d: %s %.1f ps late, and no tree net arrives by %.1f ps" \
+              $pass [$inst getName] $late $target]
+          } else {
+            incr added $count
+          }
+          set moved [expr {max($moves, 1)}]
+        } else {
+          foreach buffer [lrange $chain 0 [expr {$moved - 1}]] {
+            tree_trim::remove_buffer $buffer
+            incr removed
+          }
+        }
+        puts [format "tree_trim: pass %d: %s %.1f ps late: %d of %d delay buffers ahead of it out" \
+          $pass [$inst getName] $late [expr {min($moved, [llength $chain])}] [llength $chain]]
+      } elseif {[$master isBlock] || [tree_trim::is_gate $master]} {
+        for {set index 0} {$index < $moves} {incr index} {
+          tree_trim::add_buffer $iterm "${pass}_$index"
+          incr added
+        }
+        set moved $moves
+        puts [format "tree_trim: pass %d: %s %.1f ps early: %d delay buffers ahead of its clock pin" \
+          $pass [$inst getName] [expr {-$late}] $moves]
+      }
+      if {$moved > 0} {
+        incr changed
+        if {![$master isBlock]} {
+          set out [expr {[tree_trim::is_gate $master] ? "GCLK" : "Y"}]
+          lassign [tree_trim::sinks_below [[$inst findITerm $out] getNet]] registers blocks inner
+          foreach below [concat $blocks $inner] { dict set skip [$below getName] 1 }
+        }
+      }
+    }
+    if {$changed == 0} { break }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  puts [format "tree_trim: one delay buffer %.1f ps; %d removed, %d added" $step $removed $added]
 }
