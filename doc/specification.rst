@@ -595,17 +595,19 @@ resolve     63.882 x 256.5    35 %        the ES table and the BD ways in a
                                           east column; 2,840 um2 over
                                           8,117 um2 free, a logic region
                                           26 um wide
-evpn_top    480.114 x 299.16  \-          resolve and the four banks in one
+evpn_top    480.114 x 312.66  \-          resolve and the four banks in one
                                           row along the south edge, 10.8 um
                                           channels, a 45 um west strip and a
-                                          40.5 um band north of the row
+                                          54 um band north of the row
 ==========  ================  ==========  =====================================
 
-The top's die is 480.114 um by 299.16 um. resolve stands at the west end of
+The top's die is 480.114 um by 312.66 um. resolve stands at the west end of
 the row next to the result pins, and the band north of the row holds the
 dispatch, reorder buffer, notification queue and register block. Channels
-are 10.8 um wide, within the 12 um limit. The top routes over the partitions
-on M6 and M7.
+are 10.8 um wide, within the 12 um limit, and hold no top cells. The top
+routes over the partitions on M6, between their supply straps, and on M7. A
+band of 40.5 um left about 320 gcells of horizontal overflow at global
+routing (runs/, first routing record).
 
 9.4 Partition port budgets
 --------------------------

@@ -26,8 +26,38 @@ set unconstrained 0
 set unclocked 0
 regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unchecked -> unconstrained
 regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $unchecked -> unclocked
-puts "timing: unconstrained $unconstrained unclocked $unclocked"
+
+# Registers without their launch edge
+# A register whose clock pin gets only the edge it does not launch on has no
+# checks, yet check_setup counts it as clocked. This STA drops the rising arc
+# of an ASAP7 clock gate whose SE pin is held at 1, so such registers are
+# counted here with the unclocked ones.
+set edgeless {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![llength [get_property $pin clocks]]} continue
+  set vertex [lindex [$pin vertices] 0]
+  set launch {}
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      foreach arc [$edge timing_arcs] { lappend launch [$arc from_edge_name] }
+    }
+  }
+  $edges finish
+  set arrived [expr {![llength $launch]}]
+  foreach edge [lsort -unique $launch] {
+    if {[sta::vertex_worst_arrival_path_rf $vertex $edge max] ne "NULL"} { set arrived 1 }
+  }
+  if {!$arrived} { lappend edgeless [get_full_name $pin] }
+}
+
+puts "timing: unconstrained $unconstrained unclocked [expr {$unclocked + [llength $edgeless]}]"
 puts $unchecked
+if {[llength $edgeless]} {
+  puts "Warning: There are [llength $edgeless] register clock pins without their launch edge."
+  foreach name $edgeless { puts "  $name" }
+}
 puts "timing: section unconstrained"
 
 # ============================================================================

@@ -114,6 +114,16 @@ proc set_max_transition {args} {
 
 if {[catch {read_sdc $::env(TIMING_SDC)} message]} { timing_stop "sdc $::env(TIMING_SDC): $message" }
 set_propagated_clock [all_clocks]
+
+# In the test modes the SDC holds test_mode at 1, which reaches the SE pin of
+# every clock gate. This STA then drops the gate's rising arc, and the
+# registers behind the gates get falling edges only and go untimed (27,999
+# of 31,326 on the first flat run). test_mode is left free here instead: it
+# drives nothing but those SE pins, and a free gate still passes every pulse.
+if {$::env(TIMING_MODE) in {shift capture}} {
+  unset_case_analysis [get_ports test_mode]
+  puts "timing: test_mode left free in $::env(TIMING_MODE)"
+}
 puts "timing: sdc $::env(TIMING_SDC) mode $::env(TIMING_MODE) clocks [lmap clock [all_clocks] {get_full_name $clock}]"
 
 # The SRAM views are typical only, and the partitions' constraints derate
