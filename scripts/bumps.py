@@ -83,7 +83,7 @@ def feed_points(die, straps):
             x = x0
             while x + PAD / 2 <= die[0]:
                 under = [s for s in straps[net]
-                         if abs((s[0] + s[1]) / 2 - x) <= PAD / 2 and s[2] <= y - PAD / 2 and s[3] >= y + PAD / 2]
+                         if abs((s[0] + s[1]) / 2 - x) <= PAD / 2 and s[2] <= y + min(POINTS) and s[3] >= y + max(POINTS)]
                 if not under:
                     raise SystemExit(f"bumps: no {net} M9 strap under the bump at ({x}, {y})")
                 strap = min(under, key=lambda s: abs((s[0] + s[1]) / 2 - x))

@@ -51,6 +51,12 @@ export CORE_AREA = 1.08 1.08 479.034 311.58
 # Routing
 # ============================================================================
 
+# Every partition port faces the band, so the channels carry supply straps
+# only. Rows stop 5.4 um from each partition, half a channel, so that no top
+# cell stands in a channel, 250 um from its band neighbours with its nets
+# crossing the partitions on M6.
+export MACRO_ROWS_HALO_X = 5.4
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

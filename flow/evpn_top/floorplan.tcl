@@ -43,30 +43,6 @@ foreach name [concat $banks $tables] {
 }
 
 # ============================================================================
-# Channels
-# ============================================================================
-
-# Every partition port faces the band, so the channels between partitions
-# carry supply straps only. Hard blockages keep the top's cells out of
-# them: placed there, cells sat up to 250 um from their band neighbours and
-# their nets crossed the partitions on M6.
-set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set edges {}
-foreach name $row {
-  set box [[$block findInst $name] getBBox]
-  lappend edges [list [$box xMin] [$box xMax] [$box yMax]]
-}
-set edges [lsort -integer -index 0 $edges]
-for {set i 0} {$i < [llength $edges] - 1} {incr i} {
-  lassign [lindex $edges $i] -> west_end west_top
-  lassign [lindex $edges [expr {$i + 1}]] east_start -> east_top
-  set top [expr {min($west_top, $east_top)}]
-  odb::dbBlockage_create $block $west_end [expr {int(round($yl * $units))}] $east_start $top
-}
-puts "floorplan: [expr {[llength $edges] - 1}] channel blockages"
-
-# ============================================================================
 # Pins
 # ============================================================================
 
