@@ -151,22 +151,25 @@ set_output_delay {*}$core -min 0          [get_ports {scan_out[*]}]
 # ============================================================================
 
 # Each reset enters its domain only through the first stage of its two-stage
-# synchronizer. The path is bounded to one period of that domain and has no
-# hold check, because the input is asynchronous.
+# synchronizer. The path is bounded to one period of that domain, counted
+# like the port budgets from the registers' mean clock arrival, and has no
+# hold check, because the input is asynchronous. The bound keeps the clock
+# latency: with -ignore_clock_latency it would still count the input delay
+# from the mean arrival, and lose the whole insertion delay.
 set_input_delay {*}$core -max $half_core [get_ports rst_n]
 # rst_n: bounded to one core period into its synchronizer
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+set_max_delay $core_period -from [get_ports rst_n]
 # rst_n: asynchronous, no hold check
 set_false_path -hold -from [get_ports rst_n]
 
 if {$functional} {
   set_input_delay {*}$control -max $half_control [get_ports ctl_rst_n]
   # ctl_rst_n: bounded to one control period into its synchronizer
-  set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports ctl_rst_n]
+  set_max_delay [expr {2 * $core_period}] -from [get_ports ctl_rst_n]
 } else {
   set_input_delay {*}$core -max $half_core [get_ports ctl_rst_n]
   # ctl_rst_n: bounded to one period into its synchronizer
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports ctl_rst_n]
+  set_max_delay $core_period -from [get_ports ctl_rst_n]
 }
 # ctl_rst_n: asynchronous, no hold check
 set_false_path -hold -from [get_ports ctl_rst_n]
