@@ -1282,6 +1282,97 @@ module evpn_tb;
     end
   endtask
 
+  // The other ways of the set hold remote entries, so every learn of a new
+  // MAC evicts the last one from the same way at the bank's full rate, while
+  // the evicted entry often still sits in the write buffer. Remote entries in
+  // higher ways move meanwhile, which writes other ways of the set, and are
+  // installed again after each part of the stream.
+  task automatic churn_set(logic [11:0] bd, int parts, int count);
+    int          bank;
+    int          set;
+    logic [47:0] held[BANK_WAYS];
+    logic [10:0] held_port[BANK_WAYS];
+    bank = rand_below(4);
+    set = empty_set(bank, bd);
+    foreach (held[w]) begin
+      held[w] = mac_in(bank, set, bd);
+      held_port[w] = 11'(200 + 2 * w);
+      mac_install(held[w], bd, 32'd1, 8'd0, {1'b1, 14'(300 + w)});
+    end
+    settle();
+    for (int way = 0; way < BANK_WAYS; way++) begin
+      logic [47:0] last;
+      mac_delete(held[way], bd);
+      settle();
+      last = held[(way + 1) % BANK_WAYS];
+      for (int part = 0; part < parts; part++) begin
+        for (int i = 0; i < count; i++) begin
+          logic [47:0] sa;
+          logic [47:0] da;
+          logic [10:0] port;
+          port = 11'(1 + rand_below(100));
+          if (chance(25) && way < BANK_WAYS - 1) begin
+            int v;
+            v = way + 1 + rand_below(BANK_WAYS - 1 - way);
+            held_port[v] = held_port[v] ^ 11'd1;
+            sa = held[v];
+            port = held_port[v];
+          end else begin
+            sa = mac_in(bank, set, bd);
+          end
+          case (rand_below(3))
+            0:       da = last;
+            1:       da = held[rand_below(BANK_WAYS)];
+            default: da = mac_in(bank, -1, bd);
+          endcase
+          offer(make_desc(da, sa, bd, port, 8'd0, 0, rand32()), chance(10) ? rand_below(3) : 0);
+          last = sa;
+        end
+        wait_idle(30);
+        for (int v = way + 1; v < BANK_WAYS; v++)
+          mac_install(held[v], bd, 32'(1000 * (way * parts + part + 1)), 8'd0, {1'b1, 14'(300 + v)});
+        settle();
+      end
+      mac_install(held[way], bd, 32'd1, 8'd0, {1'b1, 14'(300 + way)});
+      settle();
+    end
+  endtask
+
+  // Learns that evict from a full set in every bank at once, so that all
+  // four banks compete for the landing turn. The refreshes among them give
+  // their event room back when they are decided rather than when an event
+  // leaves.
+  task automatic churn_banks(logic [11:0] bd, int count);
+    int          sets[BANKS];
+    logic [47:0] last[BANKS];
+    logic [10:0] last_port[BANKS];
+    for (int b = 0; b < BANKS; b++) begin
+      sets[b] = empty_set(b, bd);
+      for (int w = 0; w < BANK_WAYS; w++) begin
+        last[b] = mac_in(b, sets[b], bd);
+        last_port[b] = 11'(10 + w);
+        offer(make_desc(mac_in((b + 1) % BANKS, -1, bd), last[b], bd, last_port[b], 8'd0, 0, rand32()));
+      end
+    end
+    wait_idle(30);
+    for (int i = 0; i < count; i++) begin
+      int          b;
+      int          other;
+      logic [47:0] da;
+      b = rand_below(BANKS);
+      other = (b + 1 + rand_below(BANKS - 1)) % BANKS;
+      da = chance(50) ? last[other] : mac_in(other, -1, bd);
+      if (chance(30)) begin
+        offer(make_desc(da, last[b], bd, last_port[b], 8'd0, 0, rand32()));
+      end else begin
+        last[b] = mac_in(b, sets[b], bd);
+        last_port[b] = 11'(1 + rand_below(100));
+        offer(make_desc(da, last[b], bd, last_port[b], 8'd0, 0, rand32()));
+      end
+    end
+    wait_idle(30);
+  endtask
+
   task automatic test_learn();
     logic [11:0] bd;
     logic [47:0] gateway;
@@ -1433,6 +1524,11 @@ module evpn_tb;
       learn_to_set(distance, 1);
     end
 
+    // Evictions from one way at a time under a saturated bank, then from
+    // every bank at once
+    churn_set(bds[3], 3, 25);
+    churn_banks(bds[1], 400);
+
     // Back-to-back learns and lookups across banks
     for (int i = 0; i < 600; i++) offer(traffic_desc(0, 40, 10), rand_below(2));
     wait_idle(40);
@@ -1581,6 +1677,49 @@ module evpn_tb;
     end
   endfunction
 
+  // Eight MACs learned, moved, then moved again at steps of a few windows.
+  // The sets lie 32 apart, so that most of them see no walker visit between
+  // two steps that would clear the count.
+  task automatic moves_windows_apart(logic [47:0] gateway, logic [11:0] bd, int bank, int period, int windows,
+                                     int steps);
+    logic [47:0] movers[8];
+    int          first_set;
+    longint      step_start;
+    first_set = rand_below(32);
+    foreach (movers[k]) begin
+      movers[k] = mac_in(bank, first_set + 32 * k, bd);
+      offer(make_desc(gateway, movers[k], bd, 11'd100, 8'd0, 0, rand32()), 16);
+    end
+    wait_idle(20);
+    step_start = cycle + 1;
+    foreach (movers[k]) offer(make_desc(gateway, movers[k], bd, 11'd101, 8'd0, 0, rand32()), 16);
+    wait_idle(20);
+    for (int step = 1; step <= steps; step++) begin
+      logic [10:0] port;
+      port = (step % 2 == 1) ? 11'd100 : 11'd101;
+      while (cycle + 1 < step_start + longint'(period * WINDOW_MIN * windows)) tick();
+      step_start = cycle + 1;
+      capture_notes = 1;
+      captured.delete();
+      foreach (movers[k]) offer(make_desc(gateway, movers[k], bd, port, 8'd0, 0, rand32()), 16);
+      wait_idle(20);
+      capture_notes = 0;
+      foreach (movers[k]) begin
+        int found;
+        found = 0;
+        foreach (captured[i]) begin
+          if (captured[i].mac == movers[k] && captured[i].event_kind != EV_AGE_OUT) begin
+            found++;
+            check(captured[i].event_kind == EV_MOVE && captured[i].moves == 3'd1,
+                  $sformatf("move %0d windows later: event %0d with move count %0d for %012h", windows,
+                            captured[i].event_kind, captured[i].moves, movers[k]));
+          end
+        end
+        check(found == 1, $sformatf("move %0d windows later: %0d events for %012h", windows, found, movers[k]));
+      end
+    end
+  endtask
+
   task automatic test_aging();
     logic [11:0] bd;
     logic [47:0] gateway;
@@ -1678,44 +1817,12 @@ module evpn_tb;
           check(captured[i].moves == 3'd1, $sformatf("window wrap: move counted as %0d", captured[i].moves));
     end
 
-    // Moves exactly four windows apart fall in different window numbers, so
-    // the later move counts as the first. The sets lie 32 apart, so that most
-    // of them see no walker visit in between that would clear the count.
-    begin
-      logic [47:0] movers[8];
-      int          bank;
-      int          first_set;
-      longint      first_move;
-      bank = (gate_bank + 1) % 4;
-      first_set = rand_below(32);
-      foreach (movers[k]) begin
-        movers[k] = mac_in(bank, first_set + 32 * k, bd);
-        offer(make_desc(gateway, movers[k], bd, 11'd100, 8'd0, 0, rand32()), 16);
-      end
-      wait_idle(20);
-      first_move = cycle + 1;
-      foreach (movers[k]) offer(make_desc(gateway, movers[k], bd, 11'd101, 8'd0, 0, rand32()), 16);
-      wait_idle(20);
-      while (cycle + 1 < first_move + longint'(period * WINDOW_MIN * 4)) tick();
-      capture_notes = 1;
-      captured.delete();
-      foreach (movers[k]) offer(make_desc(gateway, movers[k], bd, 11'd100, 8'd0, 0, rand32()), 16);
-      wait_idle(20);
-      capture_notes = 0;
-      foreach (movers[k]) begin
-        int found;
-        found = 0;
-        foreach (captured[i]) begin
-          if (captured[i].mac == movers[k] && captured[i].event_kind != EV_AGE_OUT) begin
-            found++;
-            check(captured[i].event_kind == EV_MOVE && captured[i].moves == 3'd1,
-                  $sformatf("move four windows later: event %0d with move count %0d for %012h",
-                            captured[i].event_kind, captured[i].moves, movers[k]));
-          end
-        end
-        check(found == 1, $sformatf("move four windows later: %0d events for %012h", found, movers[k]));
-      end
-    end
+    // Moves four, two and one windows apart fall in different window numbers,
+    // so each later move counts as the first. Three steps of two windows
+    // start one pair of them at a window number with bit 1 clear.
+    moves_windows_apart(gateway, bd, (gate_bank + 1) % 4, period, 4, 1);
+    moves_windows_apart(gateway, bd, (gate_bank + 1) % 4, period, 2, 2);
+    moves_windows_apart(gateway, bd, (gate_bank + 1) % 4, period, 1, 2);
 
     // Victim by age: entries that lived through aging go before fresh ones,
     // and entries of one set age together, so the lowest-numbered goes first
@@ -1724,6 +1831,8 @@ module evpn_tb;
       int          set;
       logic [47:0] old_macs[$];
       logic [47:0] fresh;
+      logic [47:0] frozen;
+      logic [10:0] frozen_port;
       bank = (gate_bank + 2) % 4;
       set = empty_set(bank, bd);
       for (int w = 0; w < BANK_WAYS; w++) begin
@@ -1734,10 +1843,32 @@ module evpn_tb;
       end
       for (int w = 0; w < BANK_WAYS / 2; w++) mac_delete(old_macs[w], bd);
       settle();
+
+      // A frozen entry in another bank ages with them
+      frozen = mac_in((gate_bank + 3) % 4, -1, bd);
+      frozen_port = 11'd90;
+      probe(make_desc(gateway, frozen, bd, frozen_port, 8'd0, 0, 0), r);
+      for (int i = 0; i < 24 && r.sa_outcome != SA_FROZE; i++) begin
+        frozen_port = frozen_port ^ 11'd1;
+        probe(make_desc(gateway, frozen, bd, frozen_port, 8'd0, 0, 0), r);
+      end
+      expect_outcome(r, SA_FROZE, "freeze under aging");
+
       tick(period * SETS * 3 / 2);
       set_ctrl(engine, 1, 0);
       model.span_end(cycle);
       tick(period * 2);
+
+      // The walker's visits and a refresh after them keep the freeze
+      probe(make_desc(frozen, gateway, bd, 11'd9, 8'd0, 1, 0), r);
+      check(r.da_hit && r.da_frozen, "frozen entry after walker visits");
+      probe(make_desc(gateway, frozen, bd, frozen_port, 8'd0, 0, 0), r);
+      expect_outcome(r, SA_HIT, "refresh of an aged frozen entry");
+      probe(make_desc(gateway, frozen, bd, frozen_port ^ 11'd1, 8'd0, 0, 0), r);
+      expect_outcome(r, SA_PINNED, "move of a frozen entry after its refresh");
+      probe(make_desc(frozen, gateway, bd, 11'd9, 8'd0, 1, 0), r);
+      check(r.da_hit && r.da_frozen, "frozen entry after its refresh");
+
       for (int w = 0; w < BANK_WAYS / 2; w++)
         probe(make_desc(gateway, mac_in(bank, set, bd), bd, 11'(40 + w), 8'd0, 0, 0), r);
       fresh = mac_in(bank, set, bd);
@@ -1772,6 +1903,73 @@ module evpn_tb;
   // Test: resolve
   // ==========================================================================
 
+  // Operands TIE_STEP apart have weights one apart, because HRW_MULT times
+  // TIE_STEP is -1 modulo 2^31
+  localparam logic [28:0] TIE_STEP = 29'd289805467;
+
+  // Elections on ES rows whose peer weights lie one above or one below the
+  // local weight, so that an error in any bit of a weight but the lowest
+  // turns the result. Even rounds put all four peers one below; odd rounds
+  // put one peer one above and the others far below.
+  task automatic election_ties(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      bit          above;
+      int          rows;
+      logic [28:0] digest;
+      logic [11:0] row_bd[4];
+      above = round % 2 == 1;
+      rows = above ? 4 : 3;
+
+      // Bits 28:20 of an operand are those of the digest, as a key has 20 bits
+      digest = 29'(rand32());
+      digest[28:20] = above ? 9'(277 + rand_below(235)) : 9'(rand_below(235));
+      set_digest(digest);
+
+      for (int row = 0; row < rows; row++) begin
+        logic [7:0]   es;
+        logic [11:0]  v;
+        logic [19:0]  key;
+        logic [28:0]  local_operand;
+        logic [30:0]  local_weight;
+        logic [115:0] digests;
+        es = 8'(64 + row);
+        forever begin
+          v = {engine, 10'(rand32())};
+          key = {v, es};
+          local_weight = hrw_weight(digest, key);
+          if (above ? local_weight >= 31'h4000_0000 && local_weight != '1 : local_weight != '0) break;
+        end
+        local_operand = digest ^ 29'(key);
+        for (int p = 0; p < 4; p++) begin
+          logic [28:0] operand;
+          logic [30:0] want;
+          if (!above) begin
+            operand = local_operand + TIE_STEP;
+            want = local_weight - 31'd1;
+          end else if (p == row) begin
+            operand = local_operand - TIE_STEP;
+            want = local_weight + 31'd1;
+          end else begin
+            do operand = 29'(rand32()); while (hrw_weight(operand ^ 29'(key), key) >= local_weight - 31'h1000_0000);
+            want = hrw_weight(operand ^ 29'(key), key);
+          end
+          digests[29 * p +: 29] = operand ^ 29'(key);
+          check(hrw_weight(digests[29 * p +: 29], key) == want, "tied election: peer weight not as built");
+        end
+        es_write(es, 1, 1, 1, 3'd0, 3'd4, digests);
+        row_bd[row] = v;
+      end
+      settle();
+
+      for (int row = 0; row < rows; row++) begin
+        check(model.election(8'(64 + row), row_bd[row]) == !above, "tied election: winner not as built");
+        offer(make_desc(rand_mac(), rand_mac(), row_bd[row], 11'd5, 8'(64 + row), 0, rand32()), 1);
+        offer(make_desc(rand_mac(), rand_mac(), row_bd[row], EGRESS_PORT, 8'(64 + row), 1, rand32()), 1);
+      end
+      wait_idle(20);
+    end
+  endtask
+
   task automatic test_resolve();
     logic [11:0] bd;
     logic [47:0] mac;
@@ -1802,6 +2000,8 @@ module evpn_tb;
       end
     end
     wait_idle(30);
+    election_ties(12);
+    set_digest(29'(rand32()));
 
     // Split horizon with source ES 0 and nonzero
     local_host = mac_in(-1, -1, bd);
@@ -1835,6 +2035,16 @@ module evpn_tb;
       probe(make_desc(rand_mac(), rand_mac(), v, EGRESS_PORT, 8'd0, 1, 0), r);
       check(r.reason == WHY_EGRESS_PASS, "egress copy to no segment passes");
       probe(make_desc(rand_mac(), rand_mac(), {engine, 10'd11}, EGRESS_PORT, 8'd5, 1, 0), r);
+
+      // Ports one bit away from the egress port are ordinary ports
+      for (int i = 0; i < 11; i++) begin
+        logic [10:0] port;
+        port = EGRESS_PORT ^ (11'd1 << i);
+        offer(make_desc(remote_host, rand_mac(), v, port, 8'd6, 0, rand32()), 1);
+        offer(make_desc(rand_mac() | 48'h0100_0000_0000, rand_mac(), v, port, 8'd5, 1, rand32()), 1);
+        offer(make_desc(rand_mac(), rand_mac(), v, port, 8'd0, 0, rand32()), 1);
+      end
+      wait_idle(20);
     end
 
     // Group counts from 0 to 7
@@ -2152,11 +2362,65 @@ module evpn_tb;
     settle();
   endtask
 
+  // Every BD row of the engine once, each with an ES row of its own number
+  task automatic lookup_every_row();
+    for (int row = 0; row < 1024; row++)
+      offer(make_desc(rand_mac(), rand_mac(), {engine, 10'(row)}, 11'(1 + rand_below(200)), 8'(row), 0, rand32()));
+    wait_idle(30);
+  endtask
+
+  logic [9:0]  table_rows[$];
+  logic [7:0]  es_rows[$];
+
+  // Rows at both ends and inside every BD and group SRAM, and a few ES rows
+  // that filter at ingress
+  task automatic write_rows();
+    table_rows.delete();
+    es_rows.delete();
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [9:0] row;
+        row = {2'(t), (k == 0) ? 8'h00 : (k == 1) ? 8'hFF : 8'(1 + rand_below(254))};
+        table_rows.push_back(row);
+        bd_write(row, 1, 1, 14'(rand32()), 14'(rand32()));
+        group_write(row, 3'(1 + rand_below(4)), {14'(rand32()), 14'(rand32()), 14'(rand32()), 14'(rand32())});
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      logic [7:0] es;
+      es = (k == 0) ? 8'hFF : 8'(5 + rand_below(250));
+      es_rows.push_back(es);
+      es_write(es, 1, 0, 0, 3'd1, 3'd1, '0);
+    end
+    settle();
+  endtask
+
+  // Each BD row with one of the ES rows, and each group row through a remote
+  // MAC installed for it, as the MAC table may have been swept since
+  task automatic read_rows();
+    logic [47:0] grouped[$];
+    foreach (table_rows[i]) begin
+      grouped.push_back(mac_in(-1, -1, bds[0]));
+      mac_install(grouped[i], bds[0], 32'd1, 8'd0, {2'b01, 3'b000, table_rows[i]});
+    end
+    settle();
+    foreach (table_rows[i]) begin
+      offer(make_desc(rand_mac(), rand_mac(), {engine, table_rows[i]}, 11'd5, es_rows[i % es_rows.size()], 0,
+                      rand32()), 1);
+      offer(make_desc(grouped[i], rand_mac(), bds[0], 11'd5, 8'd0, 0, rand32()), 1);
+    end
+    wait_idle(30);
+  endtask
+
   task automatic test_reset(bit core, bit control);
     string where;
     engine = 2'd0;
-    scenery(6, 12);
     where = core && control ? "reset_both" : core ? "reset_core" : "reset_ctl";
+
+    // The sweep after the first reset leaves every row empty, whatever the
+    // SRAMs held before
+    lookup_every_row();
+    scenery(6, 12);
 
     // Resets in mid-traffic, at each phase of the control period
     for (int phase = 0; phase < 4; phase++) begin
@@ -2247,6 +2511,24 @@ module evpn_tb;
       probe(make_desc(mac, rand_mac(), bds[0], 11'd1, 8'd0, 1, 0), r);
       if (core) check(!r.da_hit, $sformatf("%s: install survived a core reset", where));
       model.settle_commands(cycle);
+    end
+
+    // Rows written before a core reset read as empty after it
+    if (core) begin
+      string label;
+      label = {where, " after table writes"};
+      write_rows();
+      read_rows();
+      axi_abort = 1;
+      if (control) begin
+        reset_both(8, 8, 0);
+        await_ready(label);
+      end else begin
+        core_reset_at(8, label);
+      end
+      model.pending.delete();
+      restore_scenery();
+      read_rows();
     end
 
     // Install FIFO partly full at the reset
