@@ -47,6 +47,6 @@ VSS      (33, 50) um    50, 50 um     9         6
 
 The static drop is shared out as 2 % of the supply for the top's grid and
 1 % for each partition's own grid. The partitions take their supply from
-their M6 straps, which the top's M7 straps cross. A partition's abstract
-obstructs M1 to M5 over its whole outline and leaves M6 open between its
-supply pins for the top's routing.
+their M5 straps, which the top's M6 straps cross. Inside a partition, M4
+links through the gaps between stacked SRAMs join the straps over the SRAM
+columns to those over the logic.

@@ -605,7 +605,7 @@ The top's die is 480.114 um by 312.66 um. resolve stands at the west end of
 the row next to the result pins, and the band north of the row holds the
 dispatch, reorder buffer, notification queue and register block. Channels
 are 10.8 um wide, within the 12 um limit, and hold no top cells. The top
-routes over the partitions on M6, between their supply straps, and on M7. A
+routes over the partitions on M6 and M7. A
 band of 40.5 um left about 320 gcells of horizontal overflow at global
 routing (runs/, first routing record).
 

@@ -35,8 +35,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # ============================================================================
 
-# Each partition's supply pins are its M6 straps, which the top's M7 straps
-# cross and take. The top's own M6 straps stop at each partition's halo.
+# Each partition's supply pins are its M5 straps, which the top's M6 straps
+# cross and take.
 define_pdn_grid -name partitions -macro -cells {mac_bank resolve} -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M5 M6} -cut_pitch {0.34 0.08}

@@ -41,6 +41,7 @@ export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIB)/macros_fixed.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_LIB)/scan.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_LIB)/pdn_post.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08

@@ -38,25 +38,6 @@ file mkdir $::env(VIEWS_DIR)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEWS_DIR)/${name}_$corner.lib
 
-# M1 to M5 are obstructed from edge to edge. M6 holds only the supply pins,
-# which the top joins from M7, so its obstruction is taken out and the top
-# may route on M6 between the straps; the pins themselves stay as shapes.
 if {$corner eq "slow"} {
-  set lef $::env(VIEWS_DIR)/$name.lef
-  write_abstract_lef -bloat_occupied_layers $lef
-  # Signals route no higher than M5 in a partition (MAX_ROUTING_LAYER).
-  if {$::env(MAX_ROUTING_LAYER) ne "M5"} {
-    error "views: the M6 obstruction is taken out only where signals stop at M5"
-  }
-  set handle [open $lef]
-  set text [read $handle]
-  close $handle
-  set before [string length $text]
-  if {![regsub {\n    LAYER M6 ;\n(     RECT [^\n]*\n)+} $text "\n" text]} {
-    error "views: no M6 obstruction found in $lef"
-  }
-  set handle [open $lef w]
-  puts -nonewline $handle $text
-  close $handle
-  puts "views: M6 obstruction taken out of $lef ([expr {$before - [string length $text]}] characters)"
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$name.lef
 }

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pdn.tcl  MAC bank grid, M1 to M6
+# pdn.tcl  MAC bank grid, M1 to M5
 # ----------------------------------------------------------------------------
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -13,20 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cells
 # ============================================================================
 
-# The M6 straps are the partition's supply pins, which the top joins from M7.
-# They also join the grid in one piece inside the partition: the SRAMs
-# obstruct M1 to M4 from edge to edge of the core, so without a horizontal
-# layer above M5 the straps over each SRAM column and those over the logic
-# region stand apart, and the grid check reads the logic region's rails as
-# cut off (the SRAM columns take the reference).
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# The M5 straps are the partition's supply pins, which the top joins from M6.
+# The SRAM columns span the core's height, so M4 links through the gaps
+# between stacked SRAMs join the straps over them to those over the logic
+# (pdn_post.tcl).
+define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
 # ============================================================================
 # SRAMs
