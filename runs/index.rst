@@ -44,6 +44,10 @@ F1         resolve   frozen, two columns     global rt  18,876    19,127    +3.5
 F2         mac_bank  as F1                   routed     21,838    22,223    -48.5     -2,406     +0.3      0         0      3,712
 F2         resolve   as F1                   routed     18,876    19,127    -37.6     -240       -0.1      0         0      3,076
 T3         evpn_top  frozen, row of blocks   tree       33,947    \-        -511.9    \-         -887.9    320       \-     \-
+F3         mac_bank  frozen, M6 grid         routed     21,838    \-        -53.2     -1,247     +1.7      0         0      3,730
+F3         resolve   frozen, M6 grid         routed     18,876    \-        -21.2     -167       +7.7      0         0      3,074
+T4         evpn_top  frozen, 54 um band      tree       33,952    \-        -349.8    \-         -237.0    \-        \-     \-
+T4         evpn_top  frozen, 54 um band      global rt  33,952    \-        -306.9    -36,640    \-        0         \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -59,3 +63,6 @@ Records:
   the floorplans that global routing refused, the routed partitions and the
   top's tree.
 * ``first_signoff.rst``: the whole sign-off runs of both partitions on F2.
+* ``second_pass.rst``: the grid split by the SRAM columns, the trees'
+  balance after the tree builder, runs F3 and T4, and the sign-off runs on
+  them.

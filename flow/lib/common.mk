@@ -78,7 +78,11 @@ export EVPN_SDC               = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
 export PRE_CTS_TCL            = $(FLOW_LIB)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_LIB)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+# Leaf clusters span at most 40 um: on F3 one leaf of resolve ran 112 um,
+# from the DF weights to the result register, and its far pins saw 99 ps of
+# clock slew against 60.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter 40 \
+                                -repair_clock_nets \
                                 -buf_list "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
                                 -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
 export SKIP_REPORT_METRICS    = 1

@@ -13,69 +13,76 @@ times) and `resolve`.
 
 ## Status
 
-This is the first full pass, after RTL freeze. Both partitions are routed
-to GDS with no global-routing overflow and no router violations, and each has
-had a whole `signoff run`; the top has its clock tree but did not finish
-global routing, so it has no routed database, GDS or sign-off run. Nothing is
-signed off. The RTL is frozen (specification, section 10). The figures below
-come from the runs named in `runs/index.rst` and the records beside it, made
-with the flow and RTL of commit f3e078e, with the finishing steps that `runs/first_routing.rst` lists.
+Second pass, after RTL freeze. Nothing is signed off. Both partitions were
+routed again (run F3) with no global-routing overflow and no router
+violations, and each had a whole `signoff run`: both fail only on their
+supply straps on M6, against the M1 to M5 of the requirements, and stay
+open on setup and clock-pin slew. The top (run T4) routed globally with no
+overflow and is in detailed routing; it has no final database, GDS or
+sign-off run yet. The RTL is frozen (specification, section 10).
+
+The F3 and T4 layouts were made with the flow of commit 0156c44. Since
+then the partitions' grid is back on M1 to M5, joined by M4 links through
+the gaps between stacked SRAMs, and leaf clusters are held to 40 um; no
+layout has been routed with those yet. Figures come from the runs named
+below (`runs/index.rst`, `runs/second_pass.rst`); the bench, mutant and
+coverage figures from commit 6de0c0c.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | -48.5 ps, TNS -2.41 ns (flow, RCX) | run F1, `judge_final` |
-| resolve setup WNS at SS after routing | 0 (met) | -37.6 ps, TNS -0.24 ns (flow, RCX) | run F1, `judge_final` |
-| Hold WNS after routing | 0 (met) | mac_bank +0.3 ps, resolve -0.1 ps (flow, RCX) | run F1 |
-| evpn_top setup and hold after its clock tree | met | -511.9 ps and -887.9 ps (flow, two corners loaded) | `runs/first_routing.rst` |
-| Flat timing, top after its tree with routed partitions | met in every mode and corner | func SS -500.9 / -723.8 ps, func FF -30.7 / -433.3 ps (setup / hold); shift and capture hold -29.7 ps SS, -69.7 ps FF | `scripts/timing/timing.py flat` |
-| Whole `signoff run`, resolve | SIGNOFF PASS | FAIL: mutants 73.3 % (85 % needed), grid, IR, setup -37.6 ps, clock-pin slew 80.5 ps (60), pin slew 0.358 ns (0.32); bench, equiv, rtl, gatesim, DRC, LVS, crossings, structure pass | `signoff run signoff/resolve.toml` |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: mutants 66.7 % (85 % needed), one random-run difference from the RTL at cycle 0, grid, IR, setup -48.5 ps and hold -0.8 ps, clock-pin slew 98.7 ps (60), pin slew 0.350 ns (0.32); bench, equiv, gatesim, DRC, LVS, crossings, structure pass | `signoff run signoff/mac_bank.toml` |
-| Global routing overflow | 0 | mac_bank 0, resolve 0, evpn_top about 320 (not converged) | runs F1, T3 |
-| Router violations | 0 | mac_bank 0, resolve 0 | run F1 |
-| Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run --only bench` |
-| Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run --only bench` |
-| Line and branch coverage | at least 90 % | pass in both partition runs (100 % lines, 99.8 % branches at the top before the dead branch was removed) | `signoff run` |
-| Mutants | both bars | pass, 2 survivors without a port-visible effect | `signoff run --only mutants` |
-| Cells, mac_bank | 22,000 planned | 21,838 synthesized, 22,223 placed, 24,413 routed | run F1 |
-| Cells, resolve | 19,000 planned | 18,876 synthesized, 19,127 placed, 20,540 routed | run F1 |
-| Cells, evpn_top | 12,000 planned | 33,947 synthesized | run T3 |
+| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | -53.2 ps, TNS -1.25 ns, 47 endpoints | run F3, `signoff run` |
+| resolve setup WNS at SS after routing | 0 (met) | -21.2 ps, TNS -0.17 ns, 11 endpoints | run F3, `signoff run` |
+| Hold WNS after routing | 0 (met) | mac_bank +1.7 ps, resolve +7.7 ps (flow, RCX, SS) | run F3, `judge_final` |
+| evpn_top setup and hold | met | after global routing -306.9 ps setup (flow, two corners); worst paths `scan_out` and `ntf_ready` into a clock gate | run T4 |
+| Flat timing across the hierarchy | met in every mode and corner | not run on T4; on T3 func SS -500.9 / -723.8 ps (setup / hold) | `scripts/timing/timing.py flat` |
+| Whole `signoff run`, resolve | SIGNOFF PASS | FAIL: routing (supply on M6); open: setup -21.2 ps, clock-pin slew 99.3 ps (60); 22 checks pass, among them bench, mutants, coverage, equiv, rtl, gatesim, grid, IR, DRC, LVS, crossings, power (82.3 mW) | run F3 |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: routing (supply on M6); open: setup -53.2 ps, clock-pin slew 63.2 ps (60), pin slew 0.3233 ns (0.32) at 6 pins at FF; grid, IR, rtl, bench, coverage, equiv, gatesim, DRC, LVS, crossings pass | run F3 |
+| Global routing overflow | 0 | mac_bank 0, resolve 0, evpn_top 0 | runs F3, T4 |
+| Router violations | 0 | mac_bank 0, resolve 0; evpn_top in progress | run F3 |
+| Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run` |
+| Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run` |
+| Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run --only bench,mutants,coverage` |
+| Mutants | 85 % of 30, 70 % of 20 in control | mac_bank 28 of 30 and 20 of 20; resolve 29 of 30 and 20 of 20 | `signoff run --only bench,mutants,coverage` |
+| Cells, mac_bank | 22,000 planned | 21,838 synthesized, 24,580 routed | run F3 |
+| Cells, resolve | 19,000 planned | 18,876 synthesized, 20,453 routed | run F3 |
+| Cells, evpn_top | 12,000 planned | 33,952 synthesized | run T4 |
 | SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.8 %, resolve 21.7 % routed; evpn_top 10.7 % after its tree | `make check-slvt`, run F1 |
+| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.8 %, resolve 21.9 % routed | run F3, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 30 %, 35 % | specification 9.3 |
-| Top channels | at most 12 um | 10.87 um widest | `make check-channels` |
-| Scan chains flushed | every chain | mac_bank and resolve pass on their routed netlists; top passes all 12 chains on its netlist after the tree with both routed partitions | `make scan-sim-LEVEL` |
-| No control output unknown after reset, four-state | all ten | pass: the top's netlist after its tree with both routed partitions | `make xcheck` |
-| Die | derived from the utilizations | top 480.114 x 299.16 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
+| Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T4 floorplan |
+| Scan chains flushed | every chain | last run on F2 and T3 (pass); not run on F3 and T4 | `make scan-sim-LEVEL` |
+| No control output unknown after reset, four-state | all ten | last run on T3 (pass); not run on T4 | `make xcheck` |
+| Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
 
-* No level is signed off. The whole `signoff run` of each partition fails;
-  its failing checks stand in `signoff/pending` with their figures.
-* The top's global routing did not converge: about 320 tracks of horizontal
-  overflow in the band over banks 0 and 1, where only M6 runs east-west
-  over the partitions. The top's own timing after its tree is far off
-  (-512 ps setup, -888 ps hold in the flow's two-corner session), and its
-  tree holds some 30 delay buffers in series to meet the partitions'
-  clock-tree arcs.
+* No level is signed off. Both partitions' whole runs fail on supply
+  wiring above M5; their open items stand in `signoff/pending` with their
+  figures. The flow's grid is on M5 again, but not routed yet.
+* The top has no final database: its detailed routing was still running
+  when these records were written, so it has had no sign-off run, flat
+  timing, IR sum or scan flush on this pass.
+* Setup after routing misses by 53 ps in mac_bank (compare cost into the
+  decide stage's old entry) and 21 ps in resolve; the ECO stage that the
+  plan closes timing with is not written yet. The top's `scan_out` paths
+  miss because each partition's chain ends far from its `scan_out` pin,
+  and `ntf_ready` reaches a clock gate's enable with too little of the
+  period left.
+* The top inserted 7,444 hold buffers after its tree.
 * The starting utilizations of 30 % and 35 % miss the planned 52 % and 54 %:
   at those values no layout routed globally on M2 to M5
   (`runs/first_routing.rst`).
-* Both partitions miss setup by 38 to 49 ps after routing. Every followpin
-  rail of the new logic regions reads unconnected to the grid in sign-off,
-  in CI's floorplan check and in the flow's own drop analysis (PSM-0069),
-  so IR drop has not been computed; the cause is not found yet
-  (`runs/first_signoff.rst`).
-* Mutant scores at the partition level are 66.7 % (mac_bank) and 73.3 %
-  (resolve) against 85 %; the bench needs directed cases for the survivors.
 * `BANK_WAYS` is 6, set by the plan's rule from the placed bank counts. The
   design holds 6,144 MAC entries per engine and 33 SRAMs, not 8,192 and 41.
 * The top's own logic is about 34,000 cells against 12,000 planned, because
   of the flip-flops of the notification queue and the reorder buffer.
 * SLVT is over the plan's 20 % for the base in both partitions (28 % cap met).
-* Two mutants survive with no effect that the ports may show (`runs/mutants.rst`).
-* The partitions' databases were finished by hand after a check run removed
-  some of the flow's intermediate files; the stage stamps are therefore
-  older than the results, and `make final-LEVEL` will run each level again.
+* Mutant survivors left: mac_bank 2 (one likely equivalent, one that no
+  short test reached), resolve 1 (a reset that only shows while the top is
+  in reset); the bench author's notes are in `runs/second_pass.rst`.
+* The top's T4 stages were run one by one through OpenROAD-flow-scripts, on
+  partition views from the clock-tree databases, so its stage stamps do
+  not match; `make final-evpn_top` runs the top again from synthesis.
 
 ## Layout of the repository
 
