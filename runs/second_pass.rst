@@ -34,8 +34,9 @@ SRAM across the core's width, cut around any SRAM body at their height,
 0.1 um clear of it, with a via from each M5 strap of their net. On the
 floorplans of F3 that gives 4 links and 106 vias in ``mac_bank`` and 16
 links and 258 vias in ``resolve``, and the grid check passes but for the
-supply pins of cells not yet placed. No partition has been routed with the
-links yet.
+supply pins of cells not yet placed; CI's check of ``mac_bank`` after
+global placement reads both supply nets in one piece. No partition has been
+routed with the links yet.
 
 Clock tree balance
 ==================
