@@ -6,9 +6,10 @@
 # one of the level's chains, from scan_in[k] to scan_out[k] for each k that
 # the level's ports give. Flops are grouped by the clock net that drives
 # them, so that neighbours in a chain share a leaf and a shift path sees
-# almost no skew. The groups follow a serpentine over bands of rows, and the
-# flops of a group follow it too. The order is then cut into chains of equal
-# length. A reset synchronizer's first stage heads a chain, with the scan
+# almost no skew. The groups fall into one strip for each chain, west to
+# east, and each strip is walked down its west half and up its east half, so
+# that a chain starts and ends next to its scan ports on the north edge. The
+# order is then cut into chains of equal length. A reset synchronizer's first stage heads a chain, with the scan
 # input port as its scan data, so that no chain ends on it.
 #
 # Every flop is clocked on the rising edge from the clock port through
@@ -18,20 +19,11 @@
 # SDFHx has only QN, so each stage inverts. The chain report lists the flops
 # of each chain in shift order; the scan simulation reads its lengths.
 
-namespace eval scan_stitch {
-  variable band_um 5.4
-}
+namespace eval scan_stitch {}
 
 proc scan_stitch::location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Band and position along a serpentine that runs west to east in even bands
-# of rows from the north edge down, and east to west in odd ones.
-proc scan_stitch::serpentine_key {top band x y item} {
-  set b [expr {($top - $y) / $band}]
-  return [list $b [expr {$b % 2 ? -$x : $x}] $item]
 }
 
 # Chain index k of each pair of scan ports scan_in[k] and scan_out[k] whose
@@ -118,10 +110,7 @@ proc scan_stitch::add_buffer {block name net_in net_out location} {
 }
 
 proc scan_stitch::run {report} {
-  variable band_um
   set block [ord::get_db_block]
-  set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
-  set band  [expr {int($band_um * $unit)}]
 
   set chains [free_chains $block]
   if {[llength $chains] == 0} {
@@ -155,8 +144,8 @@ proc scan_stitch::run {report} {
   foreach inst $flops {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set top [[$block getCoreArea] yMax]
-  set keyed {}
+  # Each group at its centroid, with its size.
+  set centroids {}
   dict for {clock members} $groups {
     set sum_x 0
     set sum_y 0
@@ -165,21 +154,56 @@ proc scan_stitch::run {report} {
       incr sum_x $x
       incr sum_y $y
     }
-    set count [llength $members]
-    lappend keyed [serpentine_key $top $band [expr {$sum_x / $count}] [expr {$sum_y / $count}] $clock]
+    set size [llength $members]
+    lappend centroids [list $clock [expr {$sum_x / $size}] [expr {$sum_y / $size}] $size]
   }
 
-  # Sorting by the position in the band first and then, stably, by the band
-  # gives the band as the major key.
-  set ordered {}
-  foreach group [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
-    set members {}
-    foreach inst [dict get $groups [lindex $group 2]] {
-      lassign [location $inst] x y
-      lappend members [serpentine_key $top $band $x $y $inst]
+  # One strip of groups for each chain, west to east by centroid, of about
+  # equal flop counts. Each strip is walked as a U, down its west half and
+  # up its east half, so that every chain starts and ends at the north
+  # edge, next to its scan ports. Cut in bands from the north edge down,
+  # the southern chain ended up to 250 um from its scan_out pin, and the
+  # top read 787 ps from a bank's clock to its scan_out.
+  set count [llength $chains]
+  set strips {}
+  set strip {}
+  set filled 0
+  set flop_count [llength $flops]
+  foreach group [lsort -integer -index 1 $centroids] {
+    lappend strip $group
+    incr filled [lindex $group 3]
+    if {[llength $strips] < $count - 1 && $filled >= $flop_count * ([llength $strips] + 1) / $count} {
+      lappend strips $strip
+      set strip {}
     }
-    foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $members]] {
-      lappend ordered [lindex $entry 2]
+  }
+  if {[llength $strip]} {
+    lappend strips $strip
+  }
+  set ordered {}
+  foreach strip $strips {
+    set size 0
+    foreach group $strip { incr size [lindex $group 3] }
+    set west {}
+    set east {}
+    set taken 0
+    foreach group $strip {
+      if {$taken < $size / 2} { lappend west $group } else { lappend east $group }
+      incr taken [lindex $group 3]
+    }
+    foreach group [lsort -integer -decreasing -index 2 $west] {
+      set members {}
+      foreach inst [dict get $groups [lindex $group 0]] {
+        lappend members [list [lindex [location $inst] 1] $inst]
+      }
+      foreach entry [lsort -integer -decreasing -index 0 $members] { lappend ordered [lindex $entry 1] }
+    }
+    foreach group [lsort -integer -increasing -index 2 $east] {
+      set members {}
+      foreach inst [dict get $groups [lindex $group 0]] {
+        lappend members [list [lindex [location $inst] 1] $inst]
+      }
+      foreach entry [lsort -integer -increasing -index 0 $members] { lappend ordered [lindex $entry 1] }
     }
   }
 
