@@ -23,8 +23,9 @@ sign-off run yet. The RTL is frozen (specification, section 10).
 
 The F3 and T4 layouts were made with the flow of commit 0156c44. Since
 then the partitions' grid is back on M1 to M5, joined by M4 links through
-the gaps between stacked SRAMs, and leaf clusters are held to 40 um; no
-layout has been routed with those yet. Figures come from the runs named
+the gaps between stacked SRAMs, leaf clusters are held to 40 um, and each
+scan chain starts and ends at the north edge next to its ports; no layout
+has been routed with those yet. Figures come from the runs named
 below (`runs/index.rst`, `runs/second_pass.rst`); the bench, mutant and
 coverage figures from commit 6de0c0c.
 
@@ -65,7 +66,8 @@ Open:
 * Setup after routing misses by 53 ps in mac_bank (compare cost into the
   decide stage's old entry) and 21 ps in resolve; the ECO stage that the
   plan closes timing with is not written yet. The top's `scan_out` paths
-  miss because each partition's chain ends far from its `scan_out` pin,
+  missed because each partition's southern chain ended far from its
+  `scan_out` pin (the stitching now ends every chain at the north edge),
   and `ntf_ready` reaches a clock gate's enable with too little of the
   period left.
 * The top inserted 7,444 hold buffers after its tree.
