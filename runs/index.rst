@@ -48,6 +48,8 @@ F3         mac_bank  frozen, M6 grid         routed     21,838    \-        -53.
 F3         resolve   frozen, M6 grid         routed     18,876    \-        -21.2     -167       +7.7      0         0      3,074
 T4         evpn_top  frozen, 54 um band      tree       33,952    \-        -349.8    \-         -237.0    \-        \-     \-
 T4         evpn_top  frozen, 54 um band      global rt  33,952    \-        -306.9    -36,640    \-        0         \-     \-
+F4         mac_bank  frozen, M4 links        global rt  21,838    \-        +12.0     0          +10.0     0         \-     \-
+F4         resolve   frozen, M4 links        global rt  18,876    \-        +24.6     0          +10.0     0         \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

@@ -128,6 +128,17 @@ to 250 um from the pin inside the partition (787 ps from the bank's clock
 pin to its ``scan_out``). The resets, which missed by 285 ps when their
 bound ignored the clock latency, now pass.
 
+Partitions on M5 again (F4)
+===========================
+
+F4 started both partitions from their floorplans with the M4 links, leaf
+clusters of at most 40 um and the chains that end next to their ports.
+Stitching put 4,514 and 3,386 flops into two chains each, and the tree's
+balance moved six and one buffers. Global routing had no overflow
+(350 mm and 230 mm of wire), and after its repair setup stood at +12.0 ps
+(``mac_bank``) and +24.6 ps (``resolve``), hold at +10.0 ps. Detailed
+routing was still running at the end of the session.
+
 Sign-off runs on F3
 ===================
 
