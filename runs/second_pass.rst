@@ -136,8 +136,10 @@ clusters of at most 40 um and the chains that end next to their ports.
 Stitching put 4,514 and 3,386 flops into two chains each, and the tree's
 balance moved six and one buffers. Global routing had no overflow
 (350 mm and 230 mm of wire), and after its repair setup stood at +12.0 ps
-(``mac_bank``) and +24.6 ps (``resolve``), hold at +10.0 ps. Detailed
-routing was still running at the end of the session.
+(``mac_bank``) and +24.6 ps (``resolve``), hold at +10.0 ps. On both
+global-route databases, with every cell placed, ``check_power_grid`` reads
+VDD and VSS in one piece on M1 to M5. Detailed routing was still running at
+the end of the session.
 
 Sign-off runs on F3
 ===================
