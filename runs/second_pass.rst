@@ -128,6 +128,12 @@ to 250 um from the pin inside the partition (787 ps from the bank's clock
 pin to its ``scan_out``). The resets, which missed by 285 ps when their
 bound ignored the clock latency, now pass.
 
+Detailed routing of T4 converged slowly: 27,706, 5,502, 4,424 and 3,790
+violations after its first four rounds, over about three hours at six
+threads beside the partitions' runs. It had not finished when the session
+ended, so T4 has no final database; with the partitions back on M5 pins the
+top is to be run again from the F4 views in any case.
+
 Partitions on M5 again (F4)
 ===========================
 

@@ -39,7 +39,7 @@ coverage figures from commit 6de0c0c.
 | Whole `signoff run`, resolve | SIGNOFF PASS | FAIL: routing (supply on M6); open: setup -21.2 ps, clock-pin slew 99.3 ps (60); 22 checks pass, among them bench, mutants, coverage, equiv, rtl, gatesim, grid, IR, DRC, LVS, crossings, power (82.3 mW) | run F3 |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: routing (supply on M6); open: setup -53.2 ps, clock-pin slew 63.2 ps (60), pin slew 0.3233 ns (0.32) at 6 pins at FF; grid, IR, rtl, bench, coverage, equiv, gatesim, DRC, LVS, crossings pass | run F3 |
 | Global routing overflow | 0 | mac_bank 0, resolve 0, evpn_top 0 | runs F3, T4 |
-| Router violations | 0 | mac_bank 0, resolve 0; evpn_top in progress | run F3 |
+| Router violations | 0 | mac_bank 0, resolve 0; evpn_top 3,790 after four rounds, not finished | runs F3, T4 |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run` |
 | Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run` |
 | Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run --only bench,mutants,coverage` |
@@ -60,9 +60,9 @@ Open:
 * No level is signed off. Both partitions' whole runs fail on supply
   wiring above M5; their open items stand in `signoff/pending` with their
   figures. The flow's grid is on M5 again, but not routed yet.
-* The top has no final database: its detailed routing was still running
-  when these records were written, so it has had no sign-off run, flat
-  timing, IR sum or scan flush on this pass.
+* The top has no final database: its detailed routing converged slowly
+  (3,790 violations after four rounds) and had not finished, so it has had
+  no sign-off run, flat timing, IR sum or scan flush on this pass.
 * Setup after routing misses by 53 ps in mac_bank (compare cost into the
   decide stage's old entry) and 21 ps in resolve; the ECO stage that the
   plan closes timing with is not written yet. The top's `scan_out` paths
