@@ -46,19 +46,54 @@ foreach name [concat $banks $tables] {
 # Pins
 # ============================================================================
 
-# The west edge takes the three wide interfaces, north to south, in the
-# forwarding pipe's field order, because that neighbour abuts without a
-# channel. The rest stands on the north edge; the east and south edges have
-# no pins.
+# The west edge takes the three wide interfaces in the forwarding pipe's
+# field order, because that neighbour abuts without a channel: the
+# notification at the north end, next to the band that holds the
+# notification queue, then the result, then the descriptor, whose intake
+# registers stand in the west strip. In run T8 the notification stood at the
+# south end, about 200 um from the queue, and ntf_data missed setup by
+# 100 ps at global routing behind the hold buffers that ntf_ready needs.
+# The rest stands on the north edge; the east and south edges have no pins.
 set descriptor   [concat desc_valid desc_ready [bus desc_data 175 0]]
 set result       [concat res_valid res_ready [bus res_data 95 0]]
 set notification [concat ntf_valid ntf_ready [bus ntf_data 127 0]]
-place_edge_pins west [concat $descriptor $result $notification] {M4 M6} 0.02 0.98
+place_edge_pins west [concat $notification $result $descriptor] {M4 M6} 0.02 0.98
 
 set axi [concat axi_awvalid axi_awready [bus axi_awaddr 15 0] axi_wvalid axi_wready \
                 [bus axi_wdata 31 0] [bus axi_wstrb 3 0] axi_bvalid axi_bready [bus axi_bresp 1 0] \
                 axi_arvalid axi_arready [bus axi_araddr 15 0] axi_rvalid axi_rready \
                 [bus axi_rdata 31 0] [bus axi_rresp 1 0]]
 set clocks [list clk ctl_clk_en rst_n ctl_rst_n]
-set test   [concat test_mode scan_en [bus scan_in 11 0] [bus scan_out 11 0]]
+set test   [concat test_mode scan_en scan_in\[10\] scan_in\[11\] scan_out\[10\] scan_out\[11\]]
 place_edge_pins north [concat $test $clocks $axi] {M5 M7} 0.05 0.95
+
+# Each partition's scan ports stand on M3 right above the partition's own
+# scan pins, four tracks apart, so that a chain's way in and out crosses
+# only the band. In run T8 they stood at the west end of the north edge, and
+# scan_in[7] reached bank 3 across 400 um (-112 ps at global routing).
+set scan_ports [dict create u_bank0 {0 1} u_bank1 {2 3} u_bank2 {4 5} u_bank3 {6 7} u_resolve {8 9}]
+set m3 [[ord::get_db_tech] findLayer M3]
+set m3_grid [[ord::get_db_block] findTrackGrid $m3]
+set m3_tracks [$m3_grid getGridX]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set m3_origin [lindex $m3_tracks 0]
+set m3_pitch [expr {[lindex $m3_tracks 1] - [lindex $m3_tracks 0]}]
+set m3_width [expr {[$m3 getWidth] / double($unit)}]
+dict for {name chains} $scan_ports {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "evpn_top: no partition $name for its scan ports"
+  }
+  set box [[$inst findITerm "scan_in\[0\]"] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set ports [list scan_in\[[lindex $chains 0]\] scan_in\[[lindex $chains 1]\] \
+                  scan_out\[[lindex $chains 0]\] scan_out\[[lindex $chains 1]\]]
+  set index 0
+  foreach port $ports {
+    set x [expr {$centre + ($index - 1.5) * 4 * $m3_pitch}]
+    set x [expr {$m3_origin + round(($x - $m3_origin) / double($m3_pitch)) * $m3_pitch}]
+    place_pin -pin_name $port -layer M3 -location [list [expr {$x / double($unit)}] [lindex [die_box] 3]] \
+      -pin_size [list $m3_width 0.5] -force_to_die_boundary
+    incr index
+  }
+}

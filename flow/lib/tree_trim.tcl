@@ -22,6 +22,7 @@
 
 namespace eval tree_trim {
   variable buffer_master BUFx16f_ASAP7_75t_L
+  variable serial 0
 }
 
 # Late rising arrival at a pin, in the user's time unit, or "" if untimed.
@@ -165,6 +166,13 @@ proc tree_trim::add_buffer {iterm index} {
   set inst [$iterm getInst]
   set name "tree_trim_[$inst getName]_$index"
   regsub -all {[^A-Za-z0-9_]} $name _ name
+  # A pin trimmed again in a later pass gets a name of its own.
+  variable serial
+  while {[$block findInst $name] ne "NULL"} {
+    incr serial
+    set name "tree_trim_[$inst getName]_${index}_$serial"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block "${name}_net"]
   $out setSigType CLOCK
@@ -201,22 +209,69 @@ proc tree_trim::tree_nets {port_net} {
   return $found
 }
 
-# Moves an element's clock pin up the tree, to the latest tree net that
-# arrives by the time its pin should, and makes up the rest with delay
-# buffers. Returns the number of buffers put in.
-proc tree_trim::retap {iterm target step port_net} {
-  set best ""
-  set best_time 0.0
-  set own [$iterm getNet]
-  foreach entry [tree_trim::tree_nets $port_net] {
-    lassign $entry net time
-    if {$net eq $own || $time > $target} { continue }
-    if {$best eq "" || $time > $best_time} {
-      set best $net
-      set best_time $time
+# Nets below a cell's output through buffers and inverters, the cell's own
+# output net included: a pin moved up the tree must not tap its own subtree.
+proc tree_trim::nets_below {inst} {
+  set found [dict create]
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+  }
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$current getName]]} { continue }
+    dict set found [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set name [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $name] && ![string match INV* $name]} { continue }
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend queue $out }
     }
   }
+  return $found
+}
+
+# Moves an element's clock pin up the tree and makes up the rest with delay
+# buffers. Of the tree nets that arrive by the time its pin should, and no
+# more than four buffers' delay before it, the one whose driver stands
+# nearest to the pin is taken, so that the move draws no long wire onto a
+# trunk; where none arrives in that window, the latest. Returns the number of
+# buffers put in, or -1 where no net arrives in time.
+proc tree_trim::retap {iterm target step port_net} {
+  set own [tree_trim::nets_below [$iterm getInst]]
+  dict set own [[$iterm getNet] getName] 1
+  lassign [tree_trim::iterm_center $iterm] px py
+  set near ""
+  set near_distance 0
+  set latest ""
+  set latest_time 0.0
+  set times [dict create]
+  foreach entry [tree_trim::tree_nets $port_net] {
+    lassign $entry net time
+    if {[dict exists $own [$net getName]] || $time > $target} { continue }
+    dict set times [$net getName] $time
+    if {$latest eq "" || $time > $latest_time} {
+      set latest $net
+      set latest_time $time
+    }
+    if {$time < $target - 4 * $step} { continue }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { continue }
+    lassign [tree_trim::iterm_center $driver] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$near eq "" || $distance < $near_distance} {
+      set near $net
+      set near_distance $distance
+    }
+  }
+  set best [expr {$near ne "" ? $near : $latest}]
   if {$best eq ""} { return -1 }
+  set best_time [dict get $times [$best getName]]
   $iterm disconnect
   $iterm connect $best
   set count [expr {int(floor(($target - $best_time) / $step + 0.5))}]
@@ -226,6 +281,140 @@ proc tree_trim::retap {iterm target step port_net} {
   puts [format "tree_trim: %s moved to %s (%.1f ps) with %d delay buffers, for %.1f ps" \
     [[$iterm getInst] getName] [$best getName] $best_time $count $target]
   return $count
+}
+
+proc tree_trim::iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Register leaves: buffers below a register tree root whose output clocks
+# registers, each with the cell that moves for it, as {leaf mover}. The
+# mover is the topmost of the buffers that stand between the leaf and the
+# tree builder's own buffers (the resizer's wire and slew buffers on a long
+# branch), or the leaf itself.
+proc tree_trim::register_leaves {root} {
+  set leaves {}
+  set queue [list [[$root findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} { continue }
+      lappend queue $out
+      set registers 0
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} { incr registers }
+      }
+      if {$registers == 0} { continue }
+      set mover $inst
+      set cell $inst
+      while {1} {
+        set driver ""
+        foreach other [[[$cell findITerm A] getNet] getITerms] {
+          if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+        if {[regexp {^(clkbuf|delaybuf|tree_trim)_} [$driver getName]]} { break }
+        set mover $driver
+        set cell $driver
+      }
+      lappend leaves [list $inst $mover]
+    }
+  }
+  return $leaves
+}
+
+# Mean late arrival of the registers a leaf clocks.
+proc tree_trim::leaf_arrival {leaf} {
+  set times {}
+  foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+      set time [tree_trim::arrival [get_pins "[[$load getInst] getName]/CLK"]]
+      if {$time ne ""} { lappend times $time }
+    }
+  }
+  if {[llength $times] == 0} { return "" }
+  return [tree_trim::mean $times]
+}
+
+# Register leaves against the clock's median, once the elements stand: a
+# group of leaves behind one mover that is late by more than one and a half
+# buffers moves up the tree (retap); an early leaf gains delay buffers ahead
+# of its input. Run T8 of the top had the register leaves from 719 to 889 ps
+# at the slow corner around a median of 793 ps: the west strip's leaves stood
+# behind two resizer buffers on a 200 um branch, and its registers missed
+# hold from the control domain by up to 98 ps at the fast corner.
+proc tree_trim::balance_leaves {median step port_net} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_regs_* [$inst getName]]} { lappend roots $inst }
+  }
+  set added 0
+  set moved 0
+  foreach root $roots {
+    set groups [dict create]
+    set early {}
+    foreach entry [tree_trim::register_leaves $root] {
+      lassign $entry leaf mover
+      set arrival [tree_trim::leaf_arrival $leaf]
+      if {$arrival eq ""} { continue }
+      set late [expr {$arrival - $median}]
+      if {$late > 0} {
+        dict lappend groups [$mover getName] $late
+      } elseif {-$late >= $step / 2} {
+        lappend early [list $leaf $late]
+      }
+    }
+    dict for {name lates} $groups {
+      set late [tree_trim::mean $lates]
+      if {$late < 1.5 * $step} { continue }
+      set mover [$block findInst $name]
+      set iterm [$mover findITerm A]
+      set target [expr {[tree_trim::arrival [get_pins "$name/A"]] - $late}]
+      set count [tree_trim::retap $iterm $target $step $port_net]
+      if {$count < 0} {
+        puts [format "tree_trim: leaves behind %s %.1f ps late, and no tree net arrives by %.1f ps" $name $late $target]
+        continue
+      }
+      puts [format "tree_trim: leaves: %d behind %s %.1f ps late, moved up" [llength $lates] $name $late]
+      incr added $count
+      incr moved
+    }
+    foreach entry $early {
+      lassign $entry leaf late
+      set moves [expr {int(floor(-$late / $step + 0.5))}]
+      for {set index 0} {$index < $moves} {incr index} {
+        tree_trim::add_buffer [$leaf findITerm A] "leaf_$index"
+      }
+      incr added $moves
+      puts [format "tree_trim: leaves: %s %.1f ps early: %d delay buffers ahead of it" [$leaf getName] [expr {-$late}] $moves]
+    }
+  }
+  # A pin moved up a second time leaves the delay buffers that stood ahead
+  # of it driving nothing; they go.
+  set dropped 1
+  set removed 0
+  while {$dropped} {
+    set dropped 0
+    foreach inst [$block getInsts] {
+      if {![string match tree_trim_* [$inst getName]]} { continue }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] > 1} { continue }
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} { odb::dbNet_destroy $out }
+      set dropped 1
+      incr removed
+    }
+  }
+  puts [format "tree_trim: leaves: %d groups moved up, %d delay buffers added, %d left without a load removed" \
+    $moved $added $removed]
+  return [expr {$moved + $added}]
 }
 
 proc tree_trim::run {} {
@@ -365,4 +554,13 @@ proc tree_trim::run {} {
     sta::worst_slack_cmd max
   }
   puts [format "tree_trim: one delay buffer %.1f ps; %d removed, %d added" $step $removed $added]
+
+  # Then the register leaves, twice, against the same median.
+  if {[info exists ::env(EVPN_TREE_LEAVES)] && $::env(EVPN_TREE_LEAVES)} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+      if {[tree_trim::balance_leaves $clock_median $step $clock_port] == 0} { break }
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+  }
 }
