@@ -32,10 +32,35 @@ set grid  [expr {int(round(0.024 * $units))}]
 set clear [expr {int(round(0.048 * $units))}]
 set metal [expr {int(round(0.030 * $units))}]
 
-# SRAM bodies
+# SRAM bodies, and the heights of each one's M4 signal pins on its west and
+# east edges, as {yMin yMax}.
 set rams {}
 foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} { lappend rams [$inst getBBox] }
+  if {![string match fakeram* [[$inst getMaster] getName]]} { continue }
+  set body [$inst getBBox]
+  lappend rams $body
+  set pins_west($body) {}
+  set pins_east($body) {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    set box [$iterm getBBox]
+    if {[$box xMax] == [$body xMax]} { lappend pins_east($body) [list [$box yMin] [$box yMax]] }
+    if {[$box xMin] == [$body xMin]} { lappend pins_west($body) [list [$box yMin] [$box yMax]] }
+  }
+}
+
+# A link that passes an SRAM's pin edge at the height of its pins (within
+# 0.2 um) ends 1 um short of that edge, so that the pins keep their way out
+# on M4. On F5 resolve, links 48 nm from such edges left 13 routing
+# violations with the pin nets.
+set pin_reach [expr {int(round(0.2 * $units))}]
+set pin_pull  [expr {int(round(1.0 * $units))}]
+proc pdn_post_pins_near {pins low high reach} {
+  foreach pin $pins {
+    lassign $pin p0 p1
+    if {$p1 >= $low - $reach && $p0 <= $high + $reach} { return 1 }
+  }
+  return 0
 }
 
 # Gaps above each SRAM, to the next one in its column or to the core's edge
@@ -172,7 +197,15 @@ foreach gap $gaps {
     set cuts {}
     foreach box $rams {
       if {[$box yMin] - $clear < $high && $low < [$box yMax] + $clear} {
-        lappend cuts [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]]
+        set start [expr {[$box xMin] - $clear}]
+        set end [expr {[$box xMax] + $clear}]
+        if {[pdn_post_pins_near $pins_west($box) $low $high $pin_reach]} {
+          set start [expr {(([$box xMin] - $pin_pull) / $grid) * $grid}]
+        }
+        if {[pdn_post_pins_near $pins_east($box) $low $high $pin_reach]} {
+          set end [expr {(([$box xMax] + $pin_pull + $grid - 1) / $grid) * $grid}]
+        }
+        lappend cuts [list $start $end]
       }
     }
     set pieces {}
