@@ -46,7 +46,7 @@ PLACE_VARS     := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END
                   POST_REPAIR_TIMING_POST_PLACE_TCL CORNERS
 CTS_VARS       := EVPN_TREE_TRIM EVPN_SDC PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS SKIP_REPORT_METRICS EVPN_FAST_HOLD_TCL
 ROUTE_VARS     := EVPN_CLOCK_NDR PRE_GLOBAL_ROUTE_TCL RECOVER_POWER MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT
-FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL
+FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUTE_TCL EVPN_ECO_LINK_CLEAR
 FLOORPLAN_FILES := $(PROJECT_DIR)/flow/lib/floorplan.tcl
 CTS_FILES       := $(PROJECT_DIR)/flow/lib/scan_stitch.tcl $(PROJECT_DIR)/flow/lib/tree_trim.tcl
 VIEWS_FILES     := $(PROJECT_DIR)/flow/lib/views.tcl
@@ -72,6 +72,13 @@ FAST_HOLD_LEVELS := evpn_top
 # the database, netlist, DEF and parasitics. Not the top: its flow loads both
 # corners, where this STA misreads the hold between its two clocks.
 ECO_LEVELS := mac_bank resolve
+
+# Levels whose final stage then runs the routed ECO (flow/lib/eco_route.tcl,
+# named by EVPN_ECO_ROUTE_TCL in the level's configuration): tie cells for
+# each tie load, a buffer at each hold link near zero, a split for each
+# clock leaf over the slew bound, supply links pulled back from SRAM pins
+# where the level asks, and an incremental detailed route.
+ECO_ROUTE_LEVELS := mac_bank resolve
 # Both lists stand outside the rule template, which is expanded level by
 # level: at commit aa87516 they stood inside it, were still empty when
 # mac_bank's rules were expanded, and mac_bank's final stage ran without the
@@ -99,7 +106,7 @@ $(call stamps,$(1))/route.sha: FORCE
 
 $(call stamps,$(1))/final.sha: FORCE
 	@$(STAMP) --level $(1) --stage final --out $$@ --vars $(FINAL_VARS) \
-	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1)
+	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1)
 
 $(call stamps,$(1))/views.sha: FORCE
 	@$(STAMP) --level $(1) --stage views --out $$@ --files $(VIEWS_FILES)
@@ -143,6 +150,9 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt))
+	$(if $(filter $(1),$(ECO_ROUTE_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route))
 	$(call orfs,$(1),do-6_report elapsed)
 	$(call orfs,$(1),do-gds)
 

@@ -54,6 +54,11 @@ export EVPN_TREE_TRIM = 1
 # paths of the routed database (flow/lib/eco_vt.tcl).
 export EVPN_ECO_TCL = $(FLOW_LIB)/eco_vt.tcl
 
+# Then the routed ECO (flow/lib/eco_route.tcl). Run F5's sign-off read one
+# tie cell driving 25 pins (0.4068 ns of slew at 17 of them), one scan link
+# 1.9 ps short of hold and two register clock pins over 60 ps of slew.
+export EVPN_ECO_ROUTE_TCL = $(FLOW_LIB)/eco_route.tcl
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -53,6 +53,13 @@ export EVPN_TREE_TRIM = 1
 # paths of the routed database (flow/lib/eco_vt.tcl).
 export EVPN_ECO_TCL = $(FLOW_LIB)/eco_vt.tcl
 
+# Then the routed ECO (flow/lib/eco_route.tcl). Run F5's detailed routing
+# ended with 13 violations, all between the M4 supply links and nets of SRAM
+# pins that the links pass at the pins' height; the ECO pulls those link ends
+# 1 um back from the pin edge and routes the nets again.
+export EVPN_ECO_ROUTE_TCL = $(FLOW_LIB)/eco_route.tcl
+export EVPN_ECO_LINK_CLEAR = 1.0
+
 # ============================================================================
 # Placement
 # ============================================================================

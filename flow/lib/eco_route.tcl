@@ -1,0 +1,413 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl  Routed ECO: ties, hold links, clock-pin slew, supply links
+# ----------------------------------------------------------------------------
+
+# Runs in the final stage after the threshold-voltage swaps (eco_vt.tcl), on
+# the filled database, for the levels that name it (EVPN_ECO_ROUTE_TCL).
+# Four kinds of edit, each found on the routed and extracted database:
+#
+# - Tie nets. The floorplan gives every tie load a tie cell of its own, but
+#   the placer's buffer removal then joins the loads of a buffered constant
+#   onto one tie: on run F5 of mac_bank one TIELO drove 25 pins over 130 um,
+#   and sign-off read 0.4068 ns of slew at 17 of them against 0.32. Every
+#   load of a tie net but the nearest gets a tie cell of its own beside it.
+# - Hold. Each endpoint that misses hold at a loaded corner by less than
+#   EVPN_ECO_HOLD_MARGIN ps gets one buffer ahead of its pin, where its setup
+#   slack is at least EVPN_ECO_HOLD_SETUP ps.
+# - Clock-pin slew. A register clock pin whose slew at the slow corner is
+#   over EVPN_ECO_CLOCK_SLEW ps (60; sign-off's bound is 60 ps at the typical
+#   corner, and F5 mac_bank's worst pin read 78.3 ps there and 83.6 ps at
+#   the slow corner) has its leaf net split: the pins nearer to the far pins
+#   than to the driver get a clock buffer of the driver's size among them.
+# - Supply links beside SRAM pins (where EVPN_ECO_LINK_CLEAR is set, in um).
+#   flow/lib/pdn_post.tcl runs an M4 link through each gap above an SRAM,
+#   across the core, cut 48 nm short of the SRAM bodies beside it. Where such
+#   a link passes an SRAM's pin edge at the height of its pins, it takes the
+#   pins' only way out on M4: resolve's detailed routing of run F5 ended with
+#   13 violations, all shorts and spacing between links and SRAM pin nets
+#   there. A link end at such an edge is pulled back to EVPN_ECO_LINK_CLEAR
+#   from it, and its vias in the piece taken out go.
+#
+# Only new cells are placed; every other cell is locked while the detailed
+# placer runs. Then every signal net is routed again, globally and in detail,
+# with the flow's settings. Fillers are taken out first and put back last.
+# Input ODB_IN, output ODB_OUT; the report goes to the log, with the number
+# of routing violations left.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ODB_IN)
+set ::clock_tree_built 1
+source $::env(EVPN_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+namespace eval eco_route {
+  variable hold_margin [expr {[info exists ::env(EVPN_ECO_HOLD_MARGIN)] ? $::env(EVPN_ECO_HOLD_MARGIN) : 3.0}]
+  variable hold_setup  [expr {[info exists ::env(EVPN_ECO_HOLD_SETUP)] ? $::env(EVPN_ECO_HOLD_SETUP) : 40.0}]
+  variable clock_slew  [expr {[info exists ::env(EVPN_ECO_CLOCK_SLEW)] ? $::env(EVPN_ECO_CLOCK_SLEW) : 60.0}]
+  variable hold_buffer BUFx2_ASAP7_75t_R
+  variable new_insts {}
+  variable touched [dict create]
+  variable count 0
+}
+
+proc eco_route::extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join [file dirname $::env(ODB_OUT)] eco_route.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc eco_route::center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A new cell of a master, placed at a point (the detailed placer legalizes it).
+proc eco_route::new_inst {master_name prefix x y} {
+  variable new_insts
+  variable count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco_route: no master $master_name" }
+  set name "eco_${prefix}_$count"
+  incr count
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend new_insts $inst
+  return $inst
+}
+
+proc eco_route::touch {net} {
+  variable touched
+  dict set touched [$net getName] $net
+}
+
+# Moves load pins from their net to a new net driven by a new cell's output.
+proc eco_route::split {loads inst out_pin prefix signal_type} {
+  variable count
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block "eco_${prefix}_net_$count"]
+  incr count
+  $net setSigType $signal_type
+  foreach iterm $loads {
+    eco_route::touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm $out_pin] connect $net
+  eco_route::touch $net
+  return $net
+}
+
+# ============================================================================
+# Measures before the edits
+# ============================================================================
+
+eco_route::extract
+puts [format "eco_route: before: setup WNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Tie nets with more than one load.
+set tie_edits {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} { lappend loads $other }
+    }
+    if {[llength $loads] > 1} {
+      lappend tie_edits [list $inst [$iterm getMTerm] $loads]
+    }
+  }
+}
+
+# Hold endpoints, collected with their slack before any other query: a
+# later timing query frees the path ends. Pins are kept as the database's
+# terminals, whose names carry the escapes that the timer's do not.
+set hold_found {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max [expr {$eco_route::hold_margin}]] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} { continue }
+  lappend hold_found [list $pin [get_property $path slack]]
+}
+set hold_pins {}
+set hold_names {}
+foreach entry $hold_found {
+  lassign $entry pin slack
+  set name [get_full_name $pin]
+  if {[lsearch -exact $hold_names $name] >= 0} { continue }
+  lappend hold_names $name
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup eq "INF" || $setup < $eco_route::hold_setup} {
+    puts [format "eco_route: hold at %s: %.1f ps, left, setup slack %s ps" $name $slack $setup]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { error "eco_route: no database pin for $name" }
+  lappend hold_pins $iterm
+  puts [format "eco_route: hold at %s: %.1f ps, setup slack %.1f ps" $name $slack $setup]
+}
+
+# Clock pins over the slew bound, by leaf net. The session loads the slow
+# and fast corners; the worst slew of the two (the slow one) is read.
+set slow_leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF"} { continue }
+  # The property reads in the user's time unit (ps).
+  if {$slew <= $eco_route::clock_slew} { continue }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { error "eco_route: no database pin for [get_full_name $pin]" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { continue }
+  dict lappend slow_leaves [$net getName] $iterm
+  puts [format "eco_route: clock pin %s slew %.1f ps" [get_full_name $pin] $slew]
+}
+
+# The ECO mends a few leaves; more than ten over the bound is a tree to
+# build again, and the stage stops.
+if {[dict size $slow_leaves] > 10} {
+  error "eco_route: [dict size $slow_leaves] clock leaves over $eco_route::clock_slew ps; the tree needs building again"
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+remove_fillers
+
+# Supply links beside SRAM pins.
+set link_ends 0
+if {[env_var_exists_and_non_empty EVPN_ECO_LINK_CLEAR]} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set grid [expr {int(round(0.024 * $units))}]
+  set link_width [expr {int(round(0.072 * $units))}]
+  set reach [expr {int(round(0.2 * $units))}]
+  set pull [expr {int(round($::env(EVPN_ECO_LINK_CLEAR) * $units))}]
+  # Pin edges: each SRAM's M4 signal pins, as {edge_x side y0 y1}.
+  set pin_edges {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} { continue }
+    set body [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} { continue }
+      set box [$iterm getBBox]
+      if {[$box xMax] == [$body xMax]} {
+        lappend pin_edges [list [$body xMax] east [$box yMin] [$box yMax]]
+      } elseif {[$box xMin] == [$body xMin]} {
+        lappend pin_edges [list [$body xMin] west [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      set links {}
+      set vias {}
+      foreach box [$swire getWires] {
+        if {[$box isVia]} { lappend vias $box; continue }
+        if {[[$box getTechLayer] getName] ne "M4" || [$box yMax] - [$box yMin] != $link_width} { continue }
+        lappend links $box
+      }
+      foreach box $links {
+        set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+        set n0 $x0; set n1 $x1
+        foreach edge $pin_edges {
+          lassign $edge ex side p0 p1
+          if {$p1 < $y0 - $reach || $p0 > $y1 + $reach} { continue }
+          if {$side eq "east" && $x0 >= $ex && $x0 - $ex <= $reach} {
+            set n0 [expr {max($n0, (($ex + $pull + $grid - 1) / $grid) * $grid)}]
+          }
+          if {$side eq "west" && $x1 <= $ex && $ex - $x1 <= $reach} {
+            set n1 [expr {min($n1, (($ex - $pull) / $grid) * $grid)}]
+          }
+        }
+        if {$n0 == $x0 && $n1 == $x1} { continue }
+        # Vias of the link in the pieces taken out go; a link left with no
+        # via goes whole.
+        set kept 0
+        foreach via $vias {
+          lassign [$via getViaXY] vx vy
+          if {$vy < $y0 || $vy > $y1 || $vx < $x0 || $vx > $x1} { continue }
+          if {$vx < $n0 + $link_width || $vx > $n1 - $link_width} {
+            odb::dbSBox_destroy $via
+          } else {
+            incr kept
+          }
+        }
+        odb::dbSBox_destroy $box
+        if {$kept > 0 && $n1 > $n0} {
+          odb::dbSBox_create $swire $m4 $n0 $y0 $n1 $y1 STRIPE
+        }
+        puts [format "eco_route: %s link at %.3f um, %.3f-%.3f um, now %s" $name [expr {double($y0) / $units}] \
+          [expr {double($x0) / $units}] [expr {double($x1) / $units}] \
+          [expr {$kept > 0 ? [format "%.3f-%.3f um, %d vias" [expr {double($n0) / $units}] [expr {double($n1) / $units}] $kept] : "removed"}]]
+        incr link_ends
+      }
+    }
+  }
+  puts "eco_route: $link_ends link ends pulled back from SRAM pins"
+}
+
+set ties 0
+foreach edit $tie_edits {
+  lassign $edit inst mterm loads
+  lassign [eco_route::center [$inst findITerm [$mterm getName]]] tx ty
+  # The nearest load keeps the old tie.
+  set nearest ""
+  set best 0
+  foreach iterm $loads {
+    lassign [eco_route::center $iterm] x y
+    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+    if {$nearest eq "" || $distance < $best} { set nearest $iterm; set best $distance }
+  }
+  foreach iterm $loads {
+    if {$iterm eq $nearest} { continue }
+    lassign [eco_route::center $iterm] x y
+    set tie [eco_route::new_inst [[$inst getMaster] getName] tie $x $y]
+    eco_route::split [list $iterm] $tie [$mterm getName] tie SIGNAL
+    incr ties
+  }
+  puts [format "eco_route: tie %s: %d loads, %d new tie cells" [$inst getName] [llength $loads] [expr {[llength $loads] - 1}]]
+}
+
+set holds 0
+foreach iterm $hold_pins {
+  lassign [eco_route::center $iterm] x y
+  set buffer [eco_route::new_inst $eco_route::hold_buffer hold $x $y]
+  set old [$iterm getNet]
+  [$buffer findITerm A] connect $old
+  eco_route::split [list $iterm] $buffer Y hold SIGNAL
+  incr holds
+}
+
+set leaves 0
+dict for {net_name slow} $slow_leaves {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts "eco_route: clock net $net_name: driver is no buffer, left"
+    continue
+  }
+  # The pins over the bound and every register clock pin nearer to them
+  # than to the driver move to the new buffer, placed at their centre.
+  lassign [eco_route::center [$driver findITerm Y]] dx dy
+  set sx 0; set sy 0
+  foreach iterm $slow {
+    lassign [eco_route::center $iterm] x y
+    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $slow]}]
+  set cy [expr {$sy / [llength $slow]}]
+  # Register clock pins only: the tree's own buffers stay where they hang.
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+    lassign [eco_route::center $iterm] x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} { lappend moved $iterm }
+  }
+  set buffer [eco_route::new_inst [[$driver getMaster] getName] clkbuf $cx $cy]
+  [$buffer findITerm A] connect $net
+  eco_route::split $moved $buffer Y clkbuf CLOCK
+  puts [format "eco_route: clock net %s: %d of its pins moved to %s" $net_name [llength $moved] [$buffer getName]]
+  incr leaves
+}
+
+puts "eco_route: $ties tie cells, $holds hold buffers, $leaves clock leaves split"
+
+# Only the new cells move.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $eco_route::new_insts $inst] >= 0} { continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# New cells' supplies. Every signal net is then routed again, globally and in
+# detail: on F5 mac_bank, a detailed route over the kept wiring read 1.2
+# million violations in its first round where the flow's own first round read
+# 8,900, so the kept wiring is no start for this router.
+global_connect
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_route: wiring of $destroyed nets taken out for routing again"
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+set grt_args {-congestion_iterations 30 -verbose}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  set grt_args $::env(GLOBAL_ROUTE_ARGS)
+}
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) eco_route_congestion.rpt] {*}$grt_args
+
+set drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
+# The router takes the arguments that the flow's detailed routing takes
+# (scripts/detail_route.tcl of the flow scripts); the layers come from the
+# routing layer settings read above.
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $drc -verbose 1 {*}$route_args
+set violations 0
+if {[file exists $drc]} {
+  set handle [open $drc]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} { incr violations }
+  }
+  close $handle
+}
+# Violations left stand in the database for sign-off's routing and layout
+# checks to read; the stage goes on so that they are judged.
+puts "eco_route: $violations routing violations left (report $drc)"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_route::extract
+puts [format "eco_route: after: setup WNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_db $::env(ODB_OUT)
