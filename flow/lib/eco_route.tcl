@@ -59,7 +59,11 @@ namespace eval eco_route {
 }
 
 proc eco_route::extract {} {
-  define_process_corner -ext_model_index 0 X
+  variable corner_defined
+  if {![info exists corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set corner_defined 1
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join [file dirname $::env(ODB_OUT)] eco_route.spef]
   write_spef $spef
@@ -407,7 +411,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the last extraction, which drops the
+# router's patches (minimum-area fills) from the wires it reads.
+write_db $::env(ODB_OUT)
 eco_route::extract
 puts [format "eco_route: after: setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-write_db $::env(ODB_OUT)

@@ -10,7 +10,9 @@
 # only where its output keeps EVPN_ECO_HOLD_GUARD ps of hold slack at every
 # loaded corner, so that the faster cell cannot open a hold miss; hold is
 # checked again after each pass and a pass that leaves a new hold miss is
-# taken back. Parasitics are extracted from the routed database. It runs in
+# taken back. Parasitics are extracted from the routed database, and the
+# swaps are written on a fresh copy of it, since extraction drops the
+# router's patches. It runs in
 # the final stage on the filled database, before the final report writes the
 # level's database, netlist, DEF and parasitics. Input ODB_IN, output
 # ODB_OUT; the report goes to the log.
@@ -148,4 +150,27 @@ proc eco_vt::run {} {
 }
 
 eco_vt::run
-write_db $::env(ODB_OUT)
+
+# Extraction drops the router's patches from the wires of the database it
+# reads (sign-off of F5 resolve read 6,586 minimum-area misses on M2 where
+# this stage had written the extracted database), so the swaps are made
+# again on a fresh copy of the input, and that copy is written.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(ODB_IN)
+set fresh_block [[$fresh getChip] getBlock]
+set carried 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set other [$fresh_block findInst [$inst getName]]
+  if {$other eq "NULL"} {
+    error "eco_vt: [$inst getName] is not in the input database"
+  }
+  set name [[$inst getMaster] getName]
+  if {[[$other getMaster] getName] eq $name} { continue }
+  set master [$fresh findMaster $name]
+  if {$master eq "NULL" || ![$other swapMaster $master]} {
+    error "eco_vt: [$inst getName] could not take $name in the input database"
+  }
+  incr carried
+}
+puts "eco_vt: $carried swaps written on the input database"
+odb::write_db $fresh $::env(ODB_OUT)
