@@ -18,7 +18,8 @@
 #   over EVPN_ECO_CLOCK_SLEW ps (60; sign-off's bound is 60 ps at the typical
 #   corner, and F5 mac_bank's worst pin read 78.3 ps there and 83.6 ps at
 #   the slow corner) has its leaf net split: the pins nearer to the far pins
-#   than to the driver get a clock buffer of the driver's size among them.
+#   than to the driver get a clock buffer of the driver's size among them,
+#   driven from the driver's input net.
 # - Supply links beside SRAM pins (where EVPN_ECO_LINK_CLEAR is set, in um).
 #   flow/lib/pdn_post.tcl runs an M4 link through each gap above an SRAM,
 #   across the core, cut 48 nm short of the SRAM bodies beside it. Where such
@@ -119,8 +120,9 @@ proc eco_route::split {loads inst out_pin prefix signal_type} {
 # ============================================================================
 
 eco_route::extract
-puts [format "eco_route: before: setup WNS %.1f ps, hold WNS %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco_route: before: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
 # Tie nets with more than one load.
 set tie_edits {}
@@ -329,8 +331,12 @@ dict for {net_name slow} $slow_leaves {
     lassign [eco_route::center $iterm] x y
     if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} { lappend moved $iterm }
   }
+  # The new buffer hangs beside the driver, on the driver's own input net,
+  # so that the pins it takes keep their clock arrival. Hung below the
+  # driver on F5E mac_bank, it clocked cmp_data[128] 39 ps later at the fast
+  # corner: hold -12.0 ps there, and setup -27.3 ps from cmp_stored[155].
   set buffer [eco_route::new_inst [[$driver getMaster] getName] clkbuf $cx $cy]
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   eco_route::split $moved $buffer Y clkbuf CLOCK
   puts [format "eco_route: clock net %s: %d of its pins moved to %s" $net_name [llength $moved] [$buffer getName]]
   incr leaves
@@ -415,5 +421,12 @@ check_placement
 # router's patches (minimum-area fills) from the wires it reads.
 write_db $::env(ODB_OUT)
 eco_route::extract
-puts [format "eco_route: after: setup WNS %.1f ps, hold WNS %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco_route: after: setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hold_after]
+# A stage that mends ties and slews must not open timing misses: on F5E
+# mac_bank it went from +0.3 / -1.9 ps to -27.3 / -12.0 ps unseen.
+if {$setup_after < min(0.0, $setup_before) - 5.0 || $hold_after < min(0.0, $hold_before) - 2.0} {
+  error [format "eco_route: timing worse after the ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+    $setup_before $setup_after $hold_before $hold_after]
+}
