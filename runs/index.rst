@@ -17,8 +17,10 @@ global routing did not converge. The
 overflow is the sum that the congestion report lists. T5 to T8 are the
 flow's own figures after its repair at the stage named (slow corner,
 estimated parasitics; T5's hold at the slow corner alone, T8's at both);
-T5 and T6 ran the flow at the slow corner alone. The records give the
-causes and fixes.
+T5 and T6 ran the flow at the slow corner alone. F5E is F5 after the
+final stage's routed ECO (every signal net routed again). T8's routed row
+has no flow figures: its timing was read flat, with the partitions
+(``fourth_pass.rst``). The records give the causes and fixes.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -61,6 +63,11 @@ T8         evpn_top  notify fix, two corners global rt  34,854    \-        -112
 F5         mac_bank  frozen, links clear     global rt  21,838    \-        +20.0     0          +9.7      0         \-     \-
 F5         resolve   frozen, links clear     global rt  18,876    \-        +28.5     0          +10.0     0         \-     \-
 F5         mac_bank  frozen, links clear     routed     21,838    \-        -9.1      -35        -1.9      0         0      3,754
+F5E        mac_bank  frozen, routed ECO      routed     21,838    \-        -27.3     -460       -12.0     0         0      3,755
+F5E        resolve   frozen, routed ECO      routed     18,876    \-        +3.2      0          +5.0      0         0      3,103
+T8         evpn_top  notify fix, two corners routed     34,854    \-        \-        \-         \-        0         0      \-
+T9         evpn_top  pins moved, leaves      tree       34,854    \-        -42.5     \-         +9.9      \-        \-     \-
+T9         evpn_top  pins moved, leaves      global rt  34,854    \-        -46.8     -5,687     +5.3      0         \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -83,3 +90,6 @@ Records:
   DRC of the M4 links, the threshold-voltage ECO script, the clock clusters,
   and the top's runs T5, T6 and T8 (clock gates on late ports, hold between
   the two clocks, the fast corner).
+* ``fourth_pass.rst``: the routed ECO stage and the F5E sign-off runs of
+  both partitions, T8 routed with flat timing, scan flush and four-state
+  reset on it, and run T9 (pins, scan ports, register leaves).

@@ -13,88 +13,83 @@ times) and `resolve`.
 
 ## Status
 
-Third pass, after RTL freeze. Nothing is signed off. `mac_bank` was routed
-with the M1 to M5 grid and its M4 links (run F4) and had a whole
-`signoff run`: it fails on one VDD to VSS short and two DRC rules, all where
-an M4 link met a via stack of the grid, and stays open on setup (-27.9 ps),
-clock-pin slew and the record. The links now keep the M4 spacing from every
-grid shape, and leaf clusters are 12 sinks; both partitions are being
-rebuilt from the floorplan with those (run F5): `mac_bank` routed with 0
-violations, setup -9.1 ps and hold -1.9 ps at one endpoint (final report,
-SS); its whole sign-off run (SIGNOFF FAIL, 21 checks pass) found LVS,
-routing and DRC clean (they failed only on F4's pending rows, now removed),
-the grid whole, setup -9.1 ps, hold -1.9 ps at one scan link, pin slew
-0.4068 ns against 0.32 ns at 17 pins and clock-pin slew 78.3 ps at 2 pins
-(`runs/third_pass.rst`);
-`resolve` still in detailed routing. F5 `mac_bank`'s final stage ran
-without the ECO because of a fault in `flow/flow.mk` at commit aa87516,
-fixed in 289976b. The top reached global routing with no overflow (run T8) but
-not detailed routing: its timing is not near closure (below). One RTL
-change came after freeze, with its report (specification, section 10).
+Fourth pass, after RTL freeze. Nothing is signed off yet. Both partitions
+went through a routed ECO stage in the final flow stage
+(`flow/lib/eco_route.tcl`, run F5E on the F5 layouts: a tie cell per tie
+load, hold buffers, split clock leaves, M4 supply links pulled back from
+SRAM pins, every signal net routed again) and had whole `signoff run`s.
+`resolve` F5E: LVS, routing, DRC, grid, electrical, slack (setup +3.2 ps,
+hold +2.1 ps), clocks, bench, mutants and coverage pass; its run failed only
+on three pending rows that the run itself showed obsolete (removed), and a
+second run with `--record` was in progress at the time of writing (see
+`runs/fourth_pass.rst` for its end). `mac_bank` F5E: SIGNOFF FAIL, 25 checks
+pass (LVS, routing, DRC, grid and clocks among them); it fails on slew at 4
+pins that the new routing made longer, and stays open on setup -27.3 ps and
+hold -5.6 ps, because the ECO hung its new clock buffers below the leaf
+drivers (mended in the flow at commit cfb85a0, not yet run). The top's run
+T8 was routed in detail with 0 violations and has a final database and GDS;
+flat timing over it and the F5E partitions reads func SS setup -136.4 ps
+and FF hold -65.7 ps, its 12 scan chains flush and no control output is
+unknown after reset. The top has no whole sign-off run; some of its checks
+ran with `--only`. Run T9 (notification pins next to their queue, each
+partition's scan ports above it, register leaves balanced) reached global
+routing with setup -46.8 ps and hold +5.3 ps (T8: -112.4 ps, -56.6 ps), and
+flat timing with T9's top (placement estimate) reads func SS setup -35.8 ps
+and FF hold -5.6 ps.
 
 Figures come from the runs named below (`runs/index.rst`,
-`runs/third_pass.rst`, `runs/second_pass.rst`); the flow of F4 is that of
-commit 572db03, T8's that of commit aafd19b; the bench, mutant and coverage
-figures are from the F4 sign-off run of `mac_bank` (signoff 1.6d), which
-ran the bench through the top with the RTL of commit aafd19b (the
-`top_notify` change included); resolve's are from its F3 run. F5 runs on
-the flow of commit aa87516, whose final stage applies the threshold-voltage
-ECO (`flow/lib/eco_vt.tcl`) to the partitions. `make test` passed in a fresh
-clone with an empty HOME at commit 2c1d131 (10 steps, 32 min on a loaded
-machine).
+`runs/fourth_pass.rst`, `runs/third_pass.rst`). F5E and T9 ran on the flow
+of commit 6277a6e (T9 with the top changes of commit 7d82b88); the flow at
+HEAD holds the fixes found since (commits 8abff43, ad380cc, cfb85a0), so
+`make` would rebuild both partitions from their floorplans. The bench,
+mutant and coverage figures are from the F5E sign-off runs (signoff 1.6d),
+which ran the bench through the top with the frozen RTL. `make test` passed
+in a fresh clone with an empty HOME at commit d5044cb (10 steps, about 40
+min on a loaded machine).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | -27.9 ps, TNS -0.139 ns, 15 endpoints (cmp_bypass to rsp_data, 103 ps of skew between two gated trees) | run F4, `signoff run` |
-| resolve setup WNS at SS after routing | 0 (met) | -21.2 ps, TNS -0.17 ns, 11 endpoints | run F3, `signoff run` |
-| Hold WNS after routing | 0 (met) | mac_bank +4.5 ps (F4, sign-off), resolve +7.7 ps (F3, flow) | runs F4, F3 |
-| evpn_top setup and hold | met | after global routing (flow, SS and FF together) setup -112.4 ps at 8 endpoints, hold -56.6 ps (`ntf_ready` into `ntf_data`, TNS -4.0 ns) | run T8 |
-| Flat timing across the hierarchy | met in every mode and corner | not run on this pass (no routed top); on T3 func SS -500.9 / -723.8 ps (setup / hold) | `scripts/timing/timing.py flat` |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: lvs (1 short VDD to VSS), drc (M4 bend and V4 spacing, 6 each), electrical (a pending row left over); open: routing (the short), setup -27.9 ps, clock-pin slew 94.7 ps (60) at 107 pins, record; 21 checks pass, among them bench, mutants, coverage, equiv, rtl, gatesim, grid, IR, crossings, power (70.0 mW) | run F4 |
-| Whole `signoff run`, resolve | SIGNOFF PASS | last run on F3: FAIL on routing (supply on M6); open: setup -21.2 ps, clock-pin slew 99.3 ps (60); 22 checks pass | run F3 |
-| Global routing overflow | 0 | mac_bank 0, resolve 0 (F4); evpn_top 0 (T8) | runs F4, T8 |
-| Router violations | 0 | mac_bank 0 (F4); resolve 14 after more than 50 rounds, stopped (F4); evpn_top not routed | run F4 |
-| Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F4 |
-| Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run`, F4 |
-| Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run` |
-| Mutants | 85 % of 30, 70 % of 20 in control | mac_bank 28 of 30 and 20 of 20; resolve 29 of 30 and 20 of 20 | `signoff run` (mac_bank F4; resolve F3) |
-| Cells, mac_bank | 22,000 planned | 21,838 synthesized, 24,747 routed | run F4 |
-| Cells, resolve | 19,000 planned | 18,876 synthesized, 20,453 routed | run F3 |
-| Cells, evpn_top | 12,000 planned | 34,854 synthesized | run T8 |
+| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | -27.3 ps, 57 endpoints, TNS -0.46 ns (cmp_stored[155] into a u_decide gate's enable, behind an ECO clock buffer) | run F5E, `signoff run` |
+| resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
+| Hold WNS after routing | 0 (met) | mac_bank -5.6 ps at FF (2 endpoints); resolve met | run F5E, `signoff run` |
+| evpn_top setup and hold | met | T8 routed, flat with the partitions: func SS setup -136.4 ps, FF hold -65.7 ps; T9 after global routing (flow, SS and FF together): setup -46.8 ps at 569 endpoints, hold +5.3 ps | runs T8, T9 |
+| Flat timing across the hierarchy | met in every mode and corner | routed T8 with F5E: func SS -136.4 ps setup (TNS -26.3 ns) and -21.3 ps hold, func FF -65.7 ps hold (TNS -8.16 ns), shift and capture hold -27.1 ps SS and -65.7 ps FF; T9 at global routing with F5E: func SS -35.8 ps setup, FF -5.6 ps hold | `scripts/timing/timing.py flat`, runs T8, T9, F5E |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: electrical (slew 0.3952 ns against 0.32 at 4 pins); open: slack (above), record; 25 checks pass, among them LVS, routing, DRC, grid, clocks, bench, mutants, coverage, equiv, gatesim, IR, power (70.3 mW) | run F5E |
+| Whole `signoff run`, resolve | SIGNOFF PASS | FAIL only on three obsolete pending rows (routing, slack, clocks), now removed; 24 checks pass, power 82.6 mW; open: record | run F5E |
+| Global routing overflow | 0 | mac_bank 0, resolve 0 (F5E); evpn_top 0 (T8, T9) | runs F5E, T8, T9 |
+| Router violations | 0 | mac_bank 0, resolve 0 (F5E); evpn_top 0 (T8) | runs F5E, T8 |
+| Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
+| Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run`, F5E |
+| Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run`, F5E |
+| Mutants | 85 % of 30, 70 % of 20 in control | mac_bank 28 of 30 and 20 of 20; resolve 29 of 30 and 20 of 20 | `signoff run`, F5E |
+| Cells, mac_bank | 22,000 planned | 21,838 synthesized, 24,777 routed | run F5E |
+| Cells, resolve | 19,000 planned | 18,876 synthesized, 20,754 routed | run F5E |
+| Cells, evpn_top | 12,000 planned | 34,854 synthesized | runs T8, T9 |
 | SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.9 % (F4), resolve 21.9 % (F3) routed | `judge_final` |
+| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.45 %, resolve 21.33 % (F5E routed), evpn_top 14.02 % (T9 at global routing) | `scripts/checks/slvt_share.py` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 30 %, 35 % | specification 9.3 |
-| Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T4 floorplan |
-| Scan chains flushed | every chain | last run on F2 and T3 (pass); not run on this pass | `make scan-sim-LEVEL` |
-| No control output unknown after reset, four-state | all ten | last run on T3 (pass); not run on this pass | `make xcheck` |
+| Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T9 floorplan |
+| Scan chains flushed | every chain | all 12 through the routed T8 top and the F5E partitions; mac_bank and resolve alone | `make scan-sim-LEVEL`, T8, F5E |
+| No control output unknown after reset, four-state | all ten | pass on the routed T8 with the F5E partitions | `make xcheck` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
 
-* No level is signed off, and the top has no routed database. The open
-  items stand in `signoff/pending` with their figures.
-* The M4 links of F4 shorted VDD to VSS once and broke two DRC rules in
-  `mac_bank`; `flow/lib/pdn_post.tcl` now keeps every link 30 nm from every
-  M4 shape of the grid on the 24 nm grid and stops otherwise, and the grid
-  check reads both nets whole on both partitions' floorplans, but no layout
-  with the new links has been routed yet (run F5 in progress).
-* Clock-pin slew: 107 pins over 60 ps in F4 `mac_bank`, leaves of 30 sinks.
-  The tree builder now takes clusters of 12 sinks (61.7 ps worst on the
-  placed tree, estimated wires); not yet routed.
-* Setup after routing: mac_bank -27.9 ps, from 103 ps of skew between two
-  gated trees; `flow/lib/eco_vt.tcl` (threshold-voltage swaps on the routed
-  database) takes its TNS from -139 to -28 ps but not its WNS, and is not a
-  flow stage yet. resolve -21.2 ps (F3).
-* The top: with both corners loaded, OpenSTA times the control clock's
-  source latency at the slow corner in both, so the flow drops the hold
-  checks between `core_clk` and `ctl_clk` and repairs them in a session with
-  the fast corner alone (`flow/lib/hold_fast.tcl`). Those misses are real
-  (worst -97.8 ps): a leaf of the core tree stands behind two wire buffers
-  of the tree builder's net repair, and scan links cross between the two
-  domains. Hold from `ntf_ready` (minimum input delay 0 from a register at
-  the mean arrival, 5 % OCV on an unshared 700 ps of clock path) is -56.6
-  ps. The worst setup path after global routing is `u_bank3/scan_in[1]`
-  (-112.4 ps).
+* No level is signed off; the open items stand in `signoff/pending` with
+  their figures.
+* `mac_bank` F5E: setup and hold from the ECO's clock buffers (mended in
+  `eco_route.tcl` at cfb85a0, which also stops the stage if timing gets
+  worse), and 4 pins over the slew limit on nets that the ECO's routing
+  made longer; the ECO runs no design repair after routing again.
+* The ECO routes every signal net again: a detailed route over the kept
+  wiring read 1.2 million violations in its first round.
+* The top: no whole sign-off run yet; T8 is routed but misses timing by
+  136 ps (the scan input ports and the notification interface, which T9
+  moves); T9 is not routed, and its 569 endpoints below zero after global
+  routing have not been read. The sum of top and partition IR drop waits
+  for the top's sign-off drop. Hold from `ntf_ready` and the scan inputs
+  (minimum input delay 0 against 5 % OCV on an unshared clock path) needs
+  hold buffers in every run.
 * The starting utilizations of 30 % and 35 % miss the planned 52 % and 54 %:
   at those values no layout routed globally on M2 to M5
   (`runs/first_routing.rst`).
@@ -103,13 +98,11 @@ Open:
 * The top's own logic is about 35,000 cells against 12,000 planned, because
   of the flip-flops of the notification queue and the reorder buffer.
 * SLVT is over the plan's 20 % for the base in both partitions (28 % cap met).
-* Mutant survivors left: mac_bank 2 (one likely equivalent, one that no
-  short test reached), resolve 1 (a reset that only shows while the top is
-  in reset); notes in `runs/second_pass.rst`.
-* The top's stages of T5 to T8 were run one by one through
-  OpenROAD-flow-scripts on partition views from F4's clock-tree databases,
-  so its stage stamps do not match; `make final-evpn_top` runs the top again
-  from synthesis on the partitions' final views.
+* The top's runs T5 to T9 were run stage by stage through
+  OpenROAD-flow-scripts in variants of their own (scripts kept outside the
+  repository), so the top's stage stamps do not match them; `make
+  final-evpn_top` runs the top from synthesis on the partitions' final
+  views.
 
 ## Layout of the repository
 
