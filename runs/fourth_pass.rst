@@ -239,7 +239,14 @@ Whole sign-off runs (signoff 1.6d, ``-j 4``; logs
   the rows for F3's misses were still in ``signoff/pending`` when the run
   began, and are removed. Record open (no row in ``runs/signoff.csv``).
   Mutant survivor: 1 (a reset stuck in ``u_result.rs_valid`` that shows only
-  while the top is in reset, as before).
+  while the top is in reset, as before). A second whole run with the rows
+  removed and ``--record`` (``-j 6``, ``--out build/signoff/resolve_rec``,
+  log ``build/signoff_f5e_resolve_rec.log``): **SIGNOFF PASS resolve, 27
+  checks pass**; not applicable: frozen, antenna, rebuilt, levels, goals,
+  faults, record (14 figures written to ``runs/signoff.csv``). ``resolve``
+  is the first level signed off. Its layout is that of ``make
+  final-resolve`` on the flow of commit ``6277a6e``; the flow at HEAD has
+  changed since, so a rebuild at HEAD needs its own run.
 - ``mac_bank``: LVS, routing, grid, clocks (every clock pin within 60 ps at
   TT; F5: 78.3 ps at 2 pins), equiv, crossings, sdc, constrained,
   exceptions, bench and IR pass; electrical fails on slew at 4 pins, up to

@@ -13,29 +13,32 @@ times) and `resolve`.
 
 ## Status
 
-Fourth pass, after RTL freeze. Nothing is signed off yet. Both partitions
-went through a routed ECO stage in the final flow stage
+Fourth pass, after RTL freeze. **`resolve` is signed off**: its F5E layout
+had SIGNOFF PASS from a whole `signoff run --record` (27 checks pass; record
+in `runs/signoff.csv`). `mac_bank` and the top are not signed off. Both
+partitions went through a routed ECO stage in the final flow stage
 (`flow/lib/eco_route.tcl`, run F5E on the F5 layouts: a tie cell per tie
 load, hold buffers, split clock leaves, M4 supply links pulled back from
-SRAM pins, every signal net routed again) and had whole `signoff run`s.
-`resolve` F5E: LVS, routing, DRC, grid, electrical, slack (setup +3.2 ps,
-hold +2.1 ps), clocks, bench, mutants and coverage pass; its run failed only
-on three pending rows that the run itself showed obsolete (removed), and a
-second run with `--record` was in progress at the time of writing (see
-`runs/fourth_pass.rst` for its end). `mac_bank` F5E: SIGNOFF FAIL, 25 checks
-pass (LVS, routing, DRC, grid and clocks among them); it fails on slew at 4
-pins that the new routing made longer, and stays open on setup -27.3 ps and
-hold -5.6 ps, because the ECO hung its new clock buffers below the leaf
-drivers (mended in the flow at commit cfb85a0, not yet run). The top's run
-T8 was routed in detail with 0 violations and has a final database and GDS;
-flat timing over it and the F5E partitions reads func SS setup -136.4 ps
-and FF hold -65.7 ps, its 12 scan chains flush and no control output is
-unknown after reset. The top has no whole sign-off run; some of its checks
-ran with `--only`. Run T9 (notification pins next to their queue, each
-partition's scan ports above it, register leaves balanced) reached global
-routing with setup -46.8 ps and hold +5.3 ps (T8: -112.4 ps, -56.6 ps), and
-flat timing with T9's top (placement estimate) reads func SS setup -35.8 ps
-and FF hold -5.6 ps.
+SRAM pins, every signal net routed again). `mac_bank` F5E: SIGNOFF FAIL, 25
+checks pass (LVS, routing, DRC, grid and clocks among them); it fails on
+slew at 4 pins that the new routing made longer, and stays open on setup
+-27.3 ps and hold -5.6 ps, because the ECO hung its new clock buffers below
+the leaf drivers (mended in the flow at commit cfb85a0, not yet run). The
+top's run T8 was routed in detail with 0 violations and has a final database
+and GDS; flat timing over it and the F5E partitions reads func SS setup
+-136.4 ps and FF hold -65.7 ps, its 12 scan chains flush and no control
+output is unknown after reset. The top has no whole sign-off run; some of
+its checks ran with `--only`. Run T9 (notification pins next to their queue,
+each partition's scan ports above it, register leaves balanced) reached
+global routing with setup -46.8 ps and hold +5.3 ps (T8: -112.4 ps, -56.6
+ps), and flat timing with T9's top (placement estimate) reads func SS setup
+-35.8 ps and FF hold -5.6 ps.
+
+`resolve`'s signed-off layout was built by `make final-resolve` on the flow
+of commit 6277a6e. The flow at HEAD has changed since (commits 8abff43,
+7d82b88, ad380cc, cfb85a0: link pull-back at the floorplan, tree trim,
+ECO clock buffers), so `make` at HEAD rebuilds `resolve` from its floorplan
+and that layout has not been signed off yet.
 
 Figures come from the runs named below (`runs/index.rst`,
 `runs/fourth_pass.rst`, `runs/third_pass.rst`). F5E and T9 ran on the flow
@@ -55,7 +58,7 @@ min on a loaded machine).
 | evpn_top setup and hold | met | T8 routed, flat with the partitions: func SS setup -136.4 ps, FF hold -65.7 ps; T9 after global routing (flow, SS and FF together): setup -46.8 ps at 569 endpoints, hold +5.3 ps | runs T8, T9 |
 | Flat timing across the hierarchy | met in every mode and corner | routed T8 with F5E: func SS -136.4 ps setup (TNS -26.3 ns) and -21.3 ps hold, func FF -65.7 ps hold (TNS -8.16 ns), shift and capture hold -27.1 ps SS and -65.7 ps FF; T9 at global routing with F5E: func SS -35.8 ps setup, FF -5.6 ps hold | `scripts/timing/timing.py flat`, runs T8, T9, F5E |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: electrical (slew 0.3952 ns against 0.32 at 4 pins); open: slack (above), record; 25 checks pass, among them LVS, routing, DRC, grid, clocks, bench, mutants, coverage, equiv, gatesim, IR, power (70.3 mW) | run F5E |
-| Whole `signoff run`, resolve | SIGNOFF PASS | FAIL only on three obsolete pending rows (routing, slack, clocks), now removed; 24 checks pass, power 82.6 mW; open: record | run F5E |
+| Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`; a first run failed only on three obsolete pending rows) | run F5E, flow 6277a6e |
 | Global routing overflow | 0 | mac_bank 0, resolve 0 (F5E); evpn_top 0 (T8, T9) | runs F5E, T8, T9 |
 | Router violations | 0 | mac_bank 0, resolve 0 (F5E); evpn_top 0 (T8) | runs F5E, T8 |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
@@ -75,8 +78,9 @@ min on a loaded machine).
 
 Open:
 
-* No level is signed off; the open items stand in `signoff/pending` with
-  their figures.
+* `mac_bank` and the top are not signed off; the open items stand in
+  `signoff/pending` with their figures. `resolve` is signed off on the
+  layout of commit 6277a6e's flow, not yet on HEAD's.
 * `mac_bank` F5E: setup and hold from the ECO's clock buffers (mended in
   `eco_route.tcl` at cfb85a0, which also stops the stage if timing gets
   worse), and 4 pins over the slew limit on nets that the ECO's routing
