@@ -135,7 +135,36 @@ Checks on the routed T8 with the F5E partitions:
   top chains of 4,942); PASS.
 - ``make xcheck`` (Icarus, four-state, both resets held 8 core cycles,
   checked 400 cycles on): no control output unknown after reset; PASS.
-- Sign-off checks run with ``--only`` (no sign-off; below).
+- Sign-off checks run with ``--only lvs,routing,slack,clocks,electrical,grid,ir``
+  (``signoff run signoff/evpn_top.toml -j 4``, ``--out
+  build/signoff/evpn_top_t8``, log ``build/signoff_t8_partial.log``; a
+  partial run is no sign-off; DRC, bench, equivalence and the rest were not
+  run on the top):
+
+  ==========  ======  ===================================================
+  Check       Result  Figure
+  ==========  ======  ===================================================
+  lvs         PASS    the GDS traced to the cells' and partitions' pins
+  routing     PASS
+  grid        PASS
+  electrical  FAIL    slew 0.323 ns and 0.3205 ns against 0.32 at 2 pins
+                      (u_dispatch/place8886/A, place8602/A)
+  slack       FAIL    setup func SS -74.2 ps (ntf_ready into ntf_data,
+                      1,100 of 20,680 endpoints, 22.7 ns in all); output
+                      setup -57.5 ps (ntf_data ports, 63 of 276); hold
+                      func FF -72.9 ps (ntf_ready, 452 endpoints), SS
+                      -44.0 ps (scan_in[11] into the control reset
+                      synchronizer)
+  ir          FAIL    static drop 11.32 % on VDD and 13.08 % on VSS
+                      against the top's 2 %, worst over resolve (78.7,
+                      129.3 um), fed at the 180 and 162 bump points
+  ==========  ======  ===================================================
+
+  The slack here reads the partitions through their timing views; the
+  flat run above reads them whole. The drop is new: no earlier run had the
+  top's whole grid with the partitions in it, and its cause (how the top's
+  M6 straps reach the partitions' M5 pins, or the partitions' current in
+  the top's model) has not been read yet.
 
 Top, run T9: the fixes that T8 asked for
 ========================================
