@@ -158,7 +158,19 @@ Checks on the routed T8 with the F5E partitions:
   ir          FAIL    static drop 11.32 % on VDD and 13.08 % on VSS
                       against the top's 2 %, worst over resolve (78.7,
                       129.3 um), fed at the 180 and 162 bump points
+  clocks      FAIL    port skew 167.1 ps at SS against 46.65 ps (5 % of
+                      the period): ntf_data[63] clocked at 913.5 ps
+                      against a mean of 746.4 ps, 485 of 667 port
+                      registers over; clock-pin slew 82.1 ps at TT
+                      against 60 at 76 of 9,884 pins
+                      (u_dispatch/req_data[360])
   ==========  ======  ===================================================
+
+  Verdict line: SIGNOFF FAIL evpn_top (not signed off): 3 passed; failed:
+  ir, slack, clocks, electrical; the other checks not run. The project's
+  IR sum (``scripts/checks/ir_sum.py`` over this run and the F5E runs of
+  the partitions): VDD 11.52 % and VSS 13.36 % through mac_bank, 11.60 %
+  and 13.29 % through resolve, against 3 % per rail: FAIL.
 
   The slack here reads the partitions through their timing views; the
   flat run above reads them whole. The drop is new: no earlier run had the
@@ -314,3 +326,19 @@ Worst setup in func at SS: ``ctl_clk_en`` into the control clock gate; worst
 hold: inside bank 3, ``read_data[128]`` into ``cmp_data[128]`` (the ECO
 clock buffer of ``mac_bank``). On T3 the same script read -500.9 ps and
 -723.8 ps.
+
+What T9's misses are
+====================
+
+An STA session on T9's global routing (slow corner alone, global-route
+parasitics, ``/work/brief`` diagnostic script, not part of the flow) read
+464 setup endpoints below zero, worst -44.9 ps: 330 are the intake
+registers (``u_intake.skid_data``, ``u_intake.word``, ``u_intake.in_tag``)
+loaded from ``u_hash.slot_valid``, 101 the notification queue's entries
+loaded from ``u_notify/land_valid``, 30 ``ntf_data`` from ``ntf_ready``.
+With the descriptor interface moved to the south end of the west edge, its
+intake registers moved away from the hash stage in the band, so moving the
+notification pins north traded one long control path for another. The
+next floorplan needs both the intake and the notification registers near
+the band; the field order puts the descriptor and the notification at the
+two ends of the west edge.

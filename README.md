@@ -29,8 +29,9 @@ and GDS; flat timing over it and the F5E partitions reads func SS setup
 -136.4 ps and FF hold -65.7 ps, its 12 scan chains flush and no control
 output is unknown after reset. The top has no whole sign-off run; with
 `--only`, its LVS, routing and grid checks pass, and slack (ports of the
-notification interface and the scan inputs), slew at 2 pins and static IR
-drop (11.3 % VDD, 13.1 % VSS against 2 %, over `resolve`) fail. Run T9 (notification pins next to their queue,
+notification interface and the scan inputs), clocks (port skew 167 ps,
+clock-pin slew 82 ps at 76 pins), slew at 2 pins and static IR drop
+(11.3 % VDD, 13.1 % VSS against 2 %, over `resolve`) fail. Run T9 (notification pins next to their queue,
 each partition's scan ports above it, register leaves balanced) reached
 global routing with setup -46.8 ps and hold +5.3 ps (T8: -112.4 ps, -56.6
 ps), and flat timing with T9's top (placement estimate) reads func SS setup
@@ -76,7 +77,7 @@ min on a loaded machine).
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T9 floorplan |
 | Scan chains flushed | every chain | all 12 through the routed T8 top and the F5E partitions; mac_bank and resolve alone | `make scan-sim-LEVEL`, T8, F5E |
 | No control output unknown after reset, four-state | all ten | pass on the routed T8 with the F5E partitions | `make xcheck` |
-| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.27 % VSS; resolve 0.28 %, 0.20 %; top 11.32 % VDD, 13.08 % VSS | `signoff run` (F5E; T8 with `--only`) |
+| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.27 % VSS; resolve 0.28 %, 0.20 %; top 11.32 % VDD, 13.08 % VSS; sum up to 13.36 % (VSS through mac_bank) | `signoff run` (F5E; T8 with `--only`), `scripts/checks/ir_sum.py` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
@@ -93,7 +94,9 @@ Open:
 * The top: no whole sign-off run yet; T8 is routed but misses timing by
   136 ps flat (the scan input ports and the notification interface, which
   T9 moves); T9 is not routed, and its 569 endpoints below zero after
-  global routing have not been read.
+  global routing are mostly the intake registers, loaded from the hash
+  stage across the die now that the descriptor pins stand at the south
+  end (`runs/fourth_pass.rst`).
 * The top's static IR drop on T8 is 11.3 % on VDD and 13.1 % on VSS against
   its 2 % share, worst over `resolve`; the cause has not been read. Hold from `ntf_ready` and the scan inputs
   (minimum input delay 0 against 5 % OCV on an unshared clock path) needs
