@@ -96,8 +96,9 @@ What it did (logs ``build/LEVEL/logs/asap7/LEVEL/base/6_0_eco_route.log``):
   link), 21,304 nets routed again.
 
 The same pull-back is now made by ``pdn_post.tcl`` itself when the
-floorplan is built (commit ``8abff43``, branch ``t9``, below); it has not
-been run through a layout yet.
+floorplan is built (commit ``8abff43``): on ``resolve``'s floorplan it gave
+the same 14 link ends as the ECO (16 links, 252 vias, checked with
+``pdn_post``'s own bounds); no layout has been routed from it yet.
 
 Top, run T8: detailed routing
 =============================
@@ -181,7 +182,7 @@ Checks on the routed T8 with the F5E partitions:
 Top, run T9: the fixes that T8 asked for
 ========================================
 
-T8's logs gave three causes (commit ``7d82b88``, branch ``t9``):
+T8's logs gave three causes (commit ``7d82b88``):
 
 - Register leaves. At the slow corner, on the placed tree with estimated
   wires, T8's register leaves spread from 719 to 889 ps around a median of
@@ -212,10 +213,10 @@ T8's logs gave three causes (commit ``7d82b88``, branch ``t9``):
   budget asks). Each partition's four scan ports now stand on M3 above its
   own scan pins.
 
-T9 ran from synthesis through global routing (``/work/brief`` scripts are
-not part of the flow: T9 ran by hand in variant ``t9`` from the ``t9``
-worktree, four threads, on a copy of the F5 views), logs in
-``build/evpn_top/logs/asap7/evpn_top/t9``:
+T9 ran from synthesis through global routing by hand
+(``runs/scripts/run_top9.sh``, not part of the flow: variant ``t9`` from
+the ``t9`` worktree, four threads, on a copy of the F5 views; the branch is
+merged in ``d5044cb``), logs in ``build/evpn_top/logs/asap7/evpn_top/t9``:
 
 =========================  =====================  =====================
 Stage (flow's figures)     T8                     T9
@@ -331,7 +332,7 @@ What T9's misses are
 ====================
 
 An STA session on T9's global routing (slow corner alone, global-route
-parasitics, ``/work/brief`` diagnostic script, not part of the flow) read
+parasitics, ``runs/scripts/diag/setup_diag.tcl``, not part of the flow) read
 464 setup endpoints below zero, worst -44.9 ps: 330 are the intake
 registers (``u_intake.skid_data``, ``u_intake.word``, ``u_intake.in_tag``)
 loaded from ``u_hash.slot_valid``, 101 the notification queue's entries

@@ -14,3 +14,11 @@ each level through `flow/flow.mk`.
 | `run_top8_route.sh` | T8's detailed routing and final stage from its global routing |
 | `top8_finish.sh` | T8's GDS merged again with the partitions' final layouts, its files copied to build/evpn_top, its picture |
 | `run_top9.sh` | top run T9 from synthesis to global routing, variant t9, on a copy of the F5 views |
+
+`diag/` holds the diagnostic OpenROAD scripts whose readings the records
+quote, run through the flow's `make run RUN_SCRIPT=...` on a level's
+database: `hold_diag.tcl` (hold misses by clock pair and pin at the fast
+corner, T8), `leaf_diag.tcl` (register leaf arrivals, T8), `leaf_test.tcl`
+(tree_trim::balance_leaves offline on T8's tree), `setup_diag.tcl` (setup
+misses by start and end group, T9), `tie_count.tcl` (tie cells and their
+largest load count per stage database, F5 mac_bank).
