@@ -45,7 +45,9 @@ and that layout has not been signed off yet.
 
 Figures come from the runs named below (`runs/index.rst`,
 `runs/fourth_pass.rst`, `runs/third_pass.rst`). F5E and T9 ran on the flow
-of commit 6277a6e (T9 with the top changes of commit 7d82b88); the flow at
+of commit 6277a6e (T9 with the top changes of commit 7d82b88; T8 on the
+flow of commit aafd19b, routed and finished by the scripts in
+`runs/scripts`); the flow at
 HEAD holds the fixes found since (commits 8abff43, ad380cc, cfb85a0), so
 `make` would rebuild both partitions from their floorplans. The bench,
 mutant and coverage figures are from the F5E sign-off runs (signoff 1.6d),
