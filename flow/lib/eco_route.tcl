@@ -31,7 +31,8 @@
 #
 # Only new cells are placed; every other cell is locked while the detailed
 # placer runs. Then every signal net is routed again, globally and in detail,
-# with the flow's settings. Fillers are taken out first and put back last.
+# with the flow's settings, and a design repair on the global routes (slew
+# and capacitance, with a margin) comes between the two. Fillers are taken out first and put back last.
 # Input ODB_IN, output ODB_OUT; the report goes to the log, with the number
 # of routing violations left.
 
@@ -387,6 +388,25 @@ append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) eco_route_congestion.rpt] {*}$grt_args
 
+# Design repair on the new global routes, before the detailed route. On F5E
+# mac_bank the new routing made four nets longer, and sign-off read up to
+# 0.3952 ns of slew at their loads against 0.32 ns; the stage had no repair
+# after it routed. The global routes' parasitics stand in for the detailed
+# ones, so the repair keeps a margin of EVPN_ECO_SLEW_MARGIN percent (20)
+# on slew and capacitance. New and resized cells are legalized and their
+# nets routed again globally, as the flow's global routing stage does.
+estimate_parasitics -global_routing
+set slew_margin [expr {[info exists ::env(EVPN_ECO_SLEW_MARGIN)] ? $::env(EVPN_ECO_SLEW_MARGIN) : 20}]
+puts [format "eco_route: before design repair: %d slew, %d capacitance misses at the global routes" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) eco_route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+puts [format "eco_route: after design repair: %d slew, %d capacitance misses at the global routes" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 set drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
 # The router takes the arguments that the flow's detailed routing takes
 # (scripts/detail_route.tcl of the flow scripts); the layers come from the
@@ -423,7 +443,8 @@ write_db $::env(ODB_OUT)
 eco_route::extract
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco_route: after: setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hold_after]
+puts [format "eco_route: after: setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" $setup_after $hold_after \
+  [sta::max_slew_violation_count]]
 # A stage that mends ties and slews must not open timing misses: on F5E
 # mac_bank it went from +0.3 / -1.9 ps to -27.3 / -12.0 ps unseen. Routing
 # again moves slack by itself (F5E resolve: setup +14.4 to +3.2 ps, hold
