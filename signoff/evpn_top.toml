@@ -61,7 +61,7 @@ reason = "scan chains are stitched in the layout; the RTL ties the chain outputs
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ctl_rst_n"]
-modes  = ["func"]
+modes  = ["func", "capture"]
 reason = "outside reset pins, each taken through its own two-stage synchronizer"
 
 # ---- bump feed points, written by scripts/bumps.py ----
@@ -74,6 +74,11 @@ sources.VSS = [["M9", 31.08, 44.0], ["M9", 31.08, 50.0], ["M9", 31.08, 56.0], ["
 # ============================================================================
 # Structure
 # ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[8]", "axi_awaddr[9]", "axi_awaddr[10]", "axi_awaddr[11]", "axi_awaddr[12]", "axi_awaddr[13]", "axi_awaddr[14]", "axi_awaddr[15]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[8]", "axi_araddr[9]", "axi_araddr[10]", "axi_araddr[11]", "axi_araddr[12]", "axi_araddr[13]", "axi_araddr[14]", "axi_araddr[15]"]
+reason = "the registers are decoded from address bits 7:2 (interface, section 5)"
 
 [[allow]]
 what   = "constant_output"

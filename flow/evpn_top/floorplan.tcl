@@ -49,15 +49,18 @@ foreach name [concat $banks $tables] {
 # The west edge takes the three wide interfaces in the forwarding pipe's
 # field order, because that neighbour abuts without a channel: the
 # notification at the north end, next to the band that holds the
-# notification queue, then the result, then the descriptor, whose intake
-# registers stand in the west strip. In run T8 the notification stood at the
-# south end, about 200 um from the queue, and ntf_data missed setup by
-# 100 ps at global routing behind the hold buffers that ntf_ready needs.
+# notification queue, then the result, then the descriptor. In run T8 the
+# notification stood at the south end, about 200 um from the queue, and
+# ntf_data missed setup by 100 ps at global routing. In run T9 the
+# descriptor stood there instead, and 330 of the 464 failing endpoints were
+# intake registers loaded from the hash stage in the band. The three take
+# the northern two thirds of the edge, so that every port register stands
+# within about 200 um of the band.
 # The rest stands on the north edge; the east and south edges have no pins.
 set descriptor   [concat desc_valid desc_ready [bus desc_data 175 0]]
 set result       [concat res_valid res_ready [bus res_data 95 0]]
 set notification [concat ntf_valid ntf_ready [bus ntf_data 127 0]]
-place_edge_pins west [concat $notification $result $descriptor] {M4 M6} 0.02 0.98
+place_edge_pins west [concat $notification $result $descriptor] {M4 M6} 0.015 0.65
 
 set axi [concat axi_awvalid axi_awready [bus axi_awaddr 15 0] axi_wvalid axi_wready \
                 [bus axi_wdata 31 0] [bus axi_wstrb 3 0] axi_bvalid axi_bready [bus axi_bresp 1 0] \
@@ -97,3 +100,31 @@ dict for {name chains} $scan_ports {
     incr index
   }
 }
+
+# ============================================================================
+# Control clock gate
+# ============================================================================
+
+# The gate's enable comes from ctl_clk_en half a core period after the
+# chip's registers, and the gate is clocked near the root of the tree, about
+# 340 ps ahead of the registers. In run T9 it was placed 84 um from the pin
+# and missed setup by 46.8 ps at global routing, of which 26 ps were wire
+# and the library setup of the RVT gate 69 ps. An inclusive region holds it
+# under the pin, and it takes the SLVT gate of the same size.
+set block [ord::get_db_block]
+set gate [$block findInst u_ctl_clock_gate.u_icg]
+if {$gate eq "NULL"} {
+  error "evpn_top: no control clock gate u_ctl_clock_gate.u_icg"
+}
+$gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set pin_box [[$block findBTerm ctl_clk_en] getBBox]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+lassign [core_box] xl yl xh yh
+set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set region [odb::dbRegion_create $block ctl_clock_gate]
+odb::dbBox_create $region [expr {$centre - 4 * $unit}] [expr {round(($yh - 2.16) * $unit)}] \
+  [expr {$centre + 4 * $unit}] [expr {round($yh * $unit)}]
+set group [odb::dbGroup_create $region ctl_clock_gate]
+$group addInst $gate
+puts "evpn_top: control clock gate held within 4 um of ctl_clk_en at x [expr {$centre / double($unit)}]"
+
