@@ -49,7 +49,7 @@ ROUTE_VARS     := EVPN_CLOCK_NDR PRE_GLOBAL_ROUTE_TCL RECOVER_POWER MAX_REPAIR_A
 FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUTE_TCL EVPN_ECO_LINK_CLEAR
 FLOORPLAN_FILES := $(PROJECT_DIR)/flow/lib/floorplan.tcl
 CTS_FILES       := $(PROJECT_DIR)/flow/lib/scan_stitch.tcl $(PROJECT_DIR)/flow/lib/tree_trim.tcl
-VIEWS_FILES     := $(PROJECT_DIR)/flow/lib/views.tcl $(PROJECT_DIR)/flow/lib/supply_taps.tcl
+VIEWS_FILES     := $(PROJECT_DIR)/flow/lib/views.tcl $(PROJECT_DIR)/flow/lib/abstract_lef.tcl
 JUDGE_FILES     := $(PROJECT_DIR)/flow/lib/judge.tcl
 PICTURE_FILES   := $(PROJECT_DIR)/flow/lib/picture.tcl
 

@@ -40,8 +40,7 @@ write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEWS_D
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$name.lef
-  # Current taps along the supply straps, so that the top's IR analysis
-  # draws the partition's current along them (flow/lib/supply_taps.tcl).
-  source $::env(FLOW_LIB)/supply_taps.tcl
-  puts "views: [supply_taps::add $::env(VIEWS_DIR)/$name.lef 4.0 1.0] supply taps"
+  source $::env(FLOW_LIB)/abstract_lef.tcl
+  puts "views: [abstract_lef::add_supply_taps $::env(VIEWS_DIR)/$name.lef 4.0 1.0] supply taps"
+  puts "views: [abstract_lef::fill_obstructions $::env(VIEWS_DIR)/$name.lef] obstructions filled"
 }

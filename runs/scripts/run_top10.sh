@@ -3,7 +3,8 @@
 # two thirds of the west edge, the control clock gate held under its enable
 # pin, and current taps in the partitions' supply pins, through global
 # routing, in variant t10, on a snapshot of the partitions' F5E views with
-# the taps added (flow/lib/supply_taps.tcl).
+# their LEFs given supply taps and whole-outline obstructions by
+# flow/lib/abstract_lef.tcl, as flow/lib/views.tcl now writes them.
 cd /work/main
 S=/var/cache/evpn/snap_t10
 O="-C /opt/orfs/flow DESIGN_CONFIG=/work/main/flow/evpn_top/config.mk WORK_HOME=/work/main/build/evpn_top NUM_CORES=6 FLOW_VARIANT=t10"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# supply_taps.tcl  Current taps along a partition's supply pins in its LEF
+# abstract_lef.tcl  Supply taps and obstructions in a partition's LEF
 # ----------------------------------------------------------------------------
 
 # The abstract LEF gives each supply strap of a partition as one rectangle,
@@ -11,18 +11,18 @@
 # 2.8 % at the standard cells beside them. A partition draws its current
 # along each strap, from every row that the strap crosses.
 #
-# supply_taps::add writes, inside each supply pin of a LEF, a short
+# abstract_lef::add_supply_taps writes, inside each supply pin of a LEF, a short
 # rectangle every STEP um along each of its rectangles on the pin's layer
 # (LENGTH um long, the strap's width), so that the analysis draws the
 # current along the whole strap. Each tap lies inside its strap: the pin's
 # metal is the same, and the top's grid makes the same vias onto it (pdngen
 # on T9's floorplan: 1,298 M5 to M6 vias a net over resolve either way).
 # On T8's top database with taps in both partitions' pins, the same analysis
-# read 1.71 % on VDD and 1.89 % on VSS (runs/fifth_pass.rst).
+# read 1.68 % on VDD and 1.93 % on VSS (runs/fifth_pass.rst).
 
-namespace eval supply_taps {}
+namespace eval abstract_lef {}
 
-proc supply_taps::add {path step length} {
+proc abstract_lef::add_supply_taps {path step length} {
   set handle [open $path]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -55,10 +55,52 @@ proc supply_taps::add {path step length} {
     }
   }
   if {$taps == 0} {
-    error "supply_taps: no supply pin rectangle found in $path"
+    error "abstract_lef: no supply pin rectangle found in $path"
   }
   set handle [open $path w]
   puts -nonewline $handle [join $out "\n"]
   close $handle
   return $taps
 }
+
+# The abstract's obstructions are the bounding box of the shapes on each
+# layer, so they move by a few tens of nm with every layout of the
+# partition (F5 and F5E of mac_bank: x from 0.421 to 0.427 um), and the
+# top's sign-off then reads its LEF as different from the one that the
+# top's layout was made with. Each obstruction becomes the partition's
+# whole outline on its layer; the top routes over the partitions above M5
+# only, and the rows stop 5.4 um short of them.
+proc abstract_lef::fill_obstructions {path} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set size {}
+  set out {}
+  set in_obs 0
+  set filled 0
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set size [list $width $height]
+    }
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      if {$size eq {}} {
+        error "abstract_lef: obstruction ahead of the macro's SIZE in $path"
+      }
+      set line [format "%sRECT  0 0 %s %s ;" $indent {*}$size]
+      incr filled
+    }
+    lappend out $line
+  }
+  if {$filled == 0} {
+    error "abstract_lef: no obstruction found in $path"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
+  return $filled
+}
+
