@@ -90,6 +90,11 @@ export EVPN_TREE_TRIM = 1
 # in run T8 they spread from 719 to 889 ps at the slow corner, the west
 # strip's latest behind resizer buffers on a 200 um branch.
 export EVPN_TREE_LEAVES = 1
+
+# Then clock nets whose pins see over 50 ps at the slow corner are split
+# (flow/lib/leaf_split.tcl). On T10's tree, offline, 151 clock pins over
+# 60 ps fell to none, worst 50.1 ps; sign-off's bound is 60 ps at TT.
+export EVPN_LEAF_SLEW = 50
 export EVPN_CLOCK_NDR = trunk
 
 # ============================================================================

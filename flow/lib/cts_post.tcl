@@ -125,6 +125,13 @@ if {[info exists ::env(EVPN_TREE_TRIM)] && $::env(EVPN_TREE_TRIM)} {
   detailed_placement
   estimate_parasitics -placement
 }
+if {[info exists ::env(EVPN_LEAF_SLEW)]} {
+  source $::env(FLOW_LIB)/leaf_split.tcl
+  if {[leaf_split::run $::env(EVPN_LEAF_SLEW)] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 catch {report_clock_skew -digits 1}
 # A run may ask for hold repair alone (EVPN_CTS_REPAIR = hold) where setup
 # repair cannot converge in the time of a first pass.
