@@ -1,0 +1,116 @@
+=====================================================================
+Fifth pass: top sign-off of T8, IR drop at the partitions, T10 and G1
+=====================================================================
+
+This session ran the first whole sign-off of the top (on T8's routed
+layout), found the cause of the top's IR drop, started ``mac_bank`` again
+from its floorplan on the current flow (run G1) and routed the top again
+(run T10). Figures are from the logs named; commits are those of the
+changes.
+
+Top T8, whole sign-off run
+==========================
+
+``signoff run signoff/evpn_top.toml`` on T8's layout (partitions by their
+F5E views and layouts; configuration and pending rows as at ``0931b1d``;
+log ``build/signoff_t8_whole.log``, out ``build/signoff/evpn_top_t8_whole``).
+
+SIGNOFF FAIL, 20 checks pass. It took 117 minutes, 96 of them in DRC.
+
+===========  ======  =======================================================
+Check        Result  Figure
+===========  ======  =======================================================
+structure    FAIL    20 unread inputs: ``axi_awaddr`` and ``axi_araddr``
+                     bits 1:0 and 15:8, which the registers do not decode
+                     (interface, section 5); listed under ``[[allow]]``
+crossings    FAIL    ``rst_n`` and ``ctl_rst_n`` into their synchronizers
+                     in capture mode; the reset entry now names func and
+                     capture
+macros       FAIL    the LEF of ``mac_bank`` differs from the one that T8
+                     was made with in 11 obstruction rectangles (below)
+levels       FAIL    ``mac_bank``'s own report says FAIL (F5E)
+drc          open    V5.S.1-2-3: 164 markers in the 314 of 1,568 windows
+                     that the deck ran, at (109.70, 257.46), (478.75,
+                     240.18) and so on; 209,917 markers in 18 rules that
+                     stock blocks break too are not judged
+ir           open    11.32 % on VDD, 13.08 % on VSS, at ``u_resolve``
+slack        open    setup -74.2 ps in func at SS (``ntf_ready`` into
+                     ``ntf_data``), output setup -57.5 ps, hold -78.2 ps in
+                     shift at FF
+clocks       open    port skew 167.1 ps at SS against 46.65 ps; clock-pin
+                     slew 82.1 ps at TT at 76 of 9,884 pins
+electrical   open    slew 0.323 ns at 2 pins
+record       open    no signed-off figures
+others       PASS    lock, size, placement, grid, design, equiv, parasitics,
+                     corners, bench, exceptions, constrained, sdc,
+                     coverage, power (377.9 mW), rtl, routing, gatesim,
+                     mutants, lvs, goals
+===========  ======  =======================================================
+
+Each V5 marker lies where a top M5 strap of the core grid runs over the
+edge of a partition, on the same track as one of the partition's own M5
+supply pins: T8's database holds two different M5 to M6 vias at 827 such
+places, one from the core grid and one, with its own cut pitch, from the
+partitions' grid. The partitions' obstructions stopped short of their outlines
+(F5 ``mac_bank``: 0.42 um at the west edge, 0.91 um at the east), so pdngen
+let the core's M5 straps run there.
+With the obstructions on the whole outline (below), T10's floorplan has no
+place with two kinds of V5 via (script in ``runs/scripts/diag``, run on
+both databases).
+
+IR drop at the partitions
+=========================
+
+T8's sign-off read 11.32 % of static drop on VDD and 13.08 % on VSS against
+the top's 2 %. The worst nodes were the partitions themselves: ``u_resolve``
+at 0.6208 V, then the four banks at 0.638 to 0.641 V, with the standard
+cells beside them at 0.6806 V (2.8 %). Of the 0.378 W that the analysis
+reads, the partitions draw 0.363 W (``resolve`` 82.6 mW, each bank
+70.3 mW, from their own sign-off runs).
+
+The analysis (OpenROAD's PSM) joins an instance's current to one node at
+the centre of each of its pin rectangles. Each partition's abstract gave its
+supply pins as 21 (``resolve``) or 26 (``mac_bank``) M5 straps a net, each one
+rectangle 254 um long, so that every partition's whole current entered the
+top's grid in a band across its mid-height (y = 128.7 um), through M5 at
+0.463 ohm a square. A partition draws its current along each strap, from
+every row that the strap crosses.
+
+``flow/lib/abstract_lef.tcl`` (commits ``dc7fcc1``, ``28705b7``) adds to
+each supply rectangle of the LEF a 1 um tap every 4 um, inside the strap.
+The metal is unchanged, and the top's grid makes the same vias onto it
+(pdngen on T9's floorplan: 1,298 M5 to M6 vias a net over ``resolve``
+with and without the taps). The same analysis, run on T8's top database
+with the tapped LEFs swapped in for the partitions' masters (signoff's own
+script for the run, pointed at that database):
+
+=====  ===========  ================  ===============
+Net    T8 as built  taps from ends    taps centred
+=====  ===========  ================  ===============
+VDD    11.32 %      1.71 %            1.68 %
+VSS    13.08 %      1.89 %            1.93 %
+=====  ===========  ================  ===============
+
+The last column is what ``flow/lib/views.tcl`` now writes. The worst nodes
+are still the partitions (``u_resolve`` and ``u_bank1`` on VDD, ``u_bank3``
+and ``u_resolve`` on VSS).
+
+The same check failed ``macros`` on T8: the LEF of ``mac_bank`` differed
+from the one that T8 was made with in 11 obstruction rectangles, each the
+bounding box of the shapes on a layer, which moved by tens of nm from F4 to
+F5E. Each obstruction now covers the partition's whole outline, so that a
+new layout of a partition with the same pins leaves its LEF unchanged.
+``resolve``'s views were written again from its F5E layout with the new
+script (``runs/scripts/views_resolve_f5e.sh``): its three Liberty views came
+out byte for byte as before, and its LEF equal to the one that T10 was made
+with.
+
+Top T10
+=======
+
+T10_TEXT
+
+mac_bank G1
+===========
+
+G1_TEXT
