@@ -24,6 +24,13 @@ The partitions' timing views are written from their routed databases with
 extracted parasitics and propagated clocks, from constraints without input
 drivers, each corner in a session of its own.
 
+A partition's abstract has obstructions over its whole outline on every
+layer that it uses, so that a new layout with the same pins leaves the LEF
+unchanged. Each rectangle of its supply pins also carries a 1 um tap every
+4 um inside the strap. Static IR analysis draws an instance's current at
+the middle of each pin rectangle, and the taps let it draw a partition's
+current along its straps, as the partition's rows do.
+
 2. Supplies and bumps
 =====================
 
