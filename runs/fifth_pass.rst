@@ -108,7 +108,58 @@ with.
 Top T10
 =======
 
-T10_TEXT
+T10 is T9's flow with three changes to the top's floorplan and views
+(commits ``dc7fcc1``, ``28705b7``), run from synthesis by
+``runs/scripts/run_top10.sh`` on a snapshot of the F5E views with the
+new LEFs (supply taps and whole-outline obstructions):
+
+- The descriptor, result and notification pins take the northern two
+  thirds of the west edge (from 1.5 % to 65 % of its length from the north
+  end), in the same order. In T9 the descriptor pins stood at the south
+  end, and 330 of the 464 failing endpoints at the slow corner were intake
+  registers loaded from the hash stage in the band.
+- The control clock gate is held by an inclusive region within 4 um of the
+  ``ctl_clk_en`` pin, and takes the SLVT gate of its size. In T9 it was
+  placed 84 um from the pin and missed setup by 46.8 ps at global routing:
+  its enable has half a core period less the 340 ps by which the gate is
+  clocked ahead of the registers. Placed, it stood at (52.9, 309.7) um,
+  next to the pin at (50.1, 312.2).
+- The partitions' LEFs as above.
+
+================  ===========  ===========  =============  ==============
+Stage             T9 setup     T10 setup    T9 hold        T10 hold
+================  ===========  ===========  =============  ==============
+placement repair  met          +5.5 ps      552 buffers    751 buffers
+after the tree    -42.5 ps     -16.9 ps     +9.9 ps,       +9.9 ps,
+                                            2,607 buffers  1,183 buffers
+================  ===========  ===========  =============  ==============
+
+Read on T10's tree with placement parasitics at the slow corner
+(``runs/scripts/diag/port_clock_diag.tcl``): the 666 port registers of
+``core_clk`` arrive from 721.4 to 863.1 ps, mean 837.8 ps, with one
+(``u_result/_2424_``) more than 46.65 ps from the mean (T9: 625.7 to 750.4
+ps, the same one over). 151 clock pins saw more than 60 ps of slew, worst
+135.9 ps at three clock gates of ``u_result`` behind one buffer that the
+resizer had put on their 145 um clock net, then the gated trees of the
+reorder buffer's entries (15 or 16 registers over 75 um on one leaf, up to
+92.3 ps). ``flow/lib/leaf_split.tcl`` (commit ``db87a41``) splits such
+nets after the trim; offline on T10's tree
+(``runs/scripts/diag/leaf_split_test.tcl``) it split 38 nets and left no
+clock pin over 60 ps (worst 50.1 ps), with setup unchanged and hold at
+-0.0 ps before the tree's repair.
+
+T10's global routing spent its repair on one path: ``scan_in[11]`` into
+the control reset synchronizer's scan input, through eight hold buffers,
+read -185 ps of setup (the scan input is timed over one core period into a
+``ctl_clk`` register that is clocked 309 ps ahead of the port registers).
+T9's global routing had spent 2 h 33 min on the same path. Sign-off's func
+mode holds ``scan_en`` at 0, so no scan input reaches a register's output,
+and the flow's merged mode now times the scan inputs over the scan period,
+as it does ``test_mode`` and ``scan_en`` (commit ``72bc1ff``). That global
+routing was stopped, and T10 was run again from its placement with the
+split and the new SDC (``runs/scripts/run_top10_cts.sh``): after the tree
+setup -16.6 ps, hold +9.9 ps (1,172 buffers), 38 nets split; global
+routing T10_GRT
 
 mac_bank G1
 ===========
