@@ -130,20 +130,24 @@ set_output_delay {*}$control -min 0             $axi_outputs
 # The merged flow mode leaves the test inputs free, so it times them as the
 # test modes do, over the 10 ns scan period, and not over one core period.
 if {$mode eq "all"} {
-  # test_mode, scan_en, scan_in: test-mode paths of ten core periods in the merged flow mode
-  set_multicycle_path -setup -end 10 -from [get_ports {test_mode scan_en scan_in[*]}]
-  # test_mode, scan_en, scan_in: the hold check returns to the launching edge
-  set_multicycle_path -hold -end 9 -from [get_ports {test_mode scan_en scan_in[*]}]
+  # test_mode, scan_en: test-mode paths of ten core periods in the merged flow mode
+  set_multicycle_path -setup -end 10 -from [get_ports {test_mode scan_en}]
+  # test_mode, scan_en: the hold check returns to the launching edge
+  set_multicycle_path -hold -end 9 -from [get_ports {test_mode scan_en}]
 }
 
-# In func, scan_en is held at 0, so no scan input reaches a register's
-# output; sign-off's equivalence check, which holds scan_en and test_mode
-# at 0, finds the layout equal to the RTL, in which the scan inputs drive
-# nothing. Run T10 took eight hold buffers into the control reset
-# synchronizer's scan input, which then read -185 ps of setup in func.
-if {$mode eq "func"} {
-  # scan_in: not read with scan_en at 0
-  set_false_path -from [get_ports {scan_in[*]}]
+# The scan inputs are timed over the scan period in func too. With scan_en
+# at 0 no scan input reaches a register's output: sign-off's equivalence
+# check, which holds scan_en and test_mode at 0, finds the layout equal to
+# the RTL, in which the scan inputs drive nothing. Run T10 took eight hold
+# buffers into the control reset synchronizer's scan input, which then read
+# -185 ps of setup over one core period. A false path would leave the first
+# scan input of each chain unconstrained.
+if {$mode in {all func}} {
+  # scan_in: scan-period paths, unread with scan_en at 0
+  set_multicycle_path -setup -end 10 -from [get_ports {scan_in[*]}]
+  # scan_in: the hold check returns to the launching edge
+  set_multicycle_path -hold -end 9 -from [get_ports {scan_in[*]}]
 }
 
 # Control clock enable, half the core period
