@@ -77,7 +77,8 @@ ECO_LEVELS := mac_bank resolve
 # named by EVPN_ECO_ROUTE_TCL in the level's configuration): tie cells for
 # each tie load, a buffer at each hold link near zero, a split for each
 # clock leaf over the slew bound, supply links pulled back from SRAM pins
-# where the level asks, and an incremental detailed route.
+# where the level asks, and every signal net routed again. The timing ECO
+# then runs once more on its result, with the slew swaps (EVPN_ECO_SLEW).
 ECO_ROUTE_LEVELS := mac_bank resolve
 # Both lists stand outside the rule template, which is expanded level by
 # level: at commit aa87516 they stood inside it, were still empty when
@@ -153,6 +154,9 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_ROUTE_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route))
+	$(if $(filter $(1),$(ECO_ROUTE_LEVELS)),EVPN_ECO_SLEW=1 ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_slew))
 	$(call orfs,$(1),do-6_report elapsed)
 	$(call orfs,$(1),do-gds)
 

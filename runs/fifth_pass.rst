@@ -159,7 +159,52 @@ as it does ``test_mode`` and ``scan_en`` (commit ``72bc1ff``). That global
 routing was stopped, and T10 was run again from its placement with the
 split and the new SDC (``runs/scripts/run_top10_cts.sh``): after the tree
 setup -16.6 ps, hold +9.9 ps (1,172 buffers), 38 nets split; global
-routing T10_GRT
+routing took 47.6 min (T9: 2 h 33 min): 0 overflow, 798,752 um, setup
+-16.2 ps at 238 endpoints (TNS -0.41 ns; ``u_intake.word[151]``), hold
++1.4 ps after 37 buffers (T9: -46.8 ps at 569 endpoints, hold +5.3 ps).
+Picture: ``runs/img/evpn_top_t10_grt.png``; the top's logic stands in the
+band and the northern half of the west strip.
+
+The same diagnostic on T10's global routing: port registers from 762.7 to
+930.5 ps, mean 900.9 ps, 14 more than 46.65 ps from the mean, all early
+(10 of ``u_notify/ntf_data``, three intake registers, and
+``u_result/_2424_``, a clock gate (ICGx1) on a port path, which is
+clocked a gate's depth ahead of the registers; whether sign-off counts a
+clock gate among the port registers was not read); 69 clock pins over 60 ps of slew at the slow corner, worst
+100.2 ps at the registers of one reorder-buffer entry, whose leaf the split
+had parted on placement parasitics. Sign-off's bound is 60 ps at TT.
+
+Flat timing (``runs/scripts/flat_t10.sh``: T10's top at global routing,
+netlist and placement parasitics, with the F5E partitions' routed netlists
+and SPEF; ``build/timing/flat_t10_summary.txt``):
+
+============  =========  ==========  ========  ==========
+Run           Setup WNS  Setup TNS   Hold WNS  Hold TNS
+============  =========  ==========  ========  ==========
+func SS       -70.3 ps   -2,352 ps   +9.8 ps   0
+func FF       +141.0 ps  0           -5.6 ps   -28.7 ps
+shift SS      +3,594 ps  0           -47.3 ps  -861.0 ps
+shift FF      +4,026 ps  0           -21.5 ps  -351.4 ps
+capture SS    +3,594 ps  0           -47.3 ps  -861.0 ps
+capture FF    +4,026 ps  0           -21.5 ps  -351.4 ps
+============  =========  ==========  ========  ==========
+
+The worst func setup path runs from the reorder buffer's head into an
+aliasing-group SRAM of ``resolve``: a BUFx2 at the top drives 31.4 fF to
+the partition's pin with 193.6 ps of slew, and the hold buffers behind that
+pin inside ``resolve`` then take 163.6 ps. The top's flow times the path
+through ``resolve``'s Liberty view and read -16.2 ps at worst. The func FF
+hold miss is the F5E bank's own (``cmp_data[128]``). The test-mode hold
+misses are AXI inputs into ``u_regs``: in shift and capture the control
+registers run on ``core_clk`` through the control clock gate, and the AXI
+ports count from ``core_clk``'s mean port arrival, a relation that the
+flow's merged mode, which times AXI against ``ctl_clk``, never repairs
+(T9: -1.2 ps). A first flat run, with the scan inputs false in func, left
+12 endpoints unconstrained (each chain's first scan input); the SDC now
+gives them the scan period as a multicycle (commit ``2cb334f``).
+
+T10 was not routed in detail: T8's detailed routing took 4 h 21 min, more
+than this session had left.
 
 mac_bank G1
 ===========

@@ -149,7 +149,55 @@ proc eco_vt::run {} {
   summary "after"
 }
 
+# Slew. After the routed ECO (flow/lib/eco_route.tcl) routed every net
+# again, F5E mac_bank read 0.3952 ns of slew against 0.32 ns at 4 pins
+# whose global routes had shown no miss with a 20 % margin: a hold buffer
+# (BUFx2, RVT) on 31 fF of wire to an SRAM pin and a buffer 80 um away,
+# and an INVx1 on 21 fF. The driver of each net with a load over its limit
+# takes its faster twin, once or twice, within the SLVT share.
+proc eco_vt::slew {} {
+  variable cap
+  lassign [counts] cells slvt
+  set swapped 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    sta::with_output_to_variable report {
+      report_check_types -max_slew -violators -digits 3
+    }
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} { continue }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { continue }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} { continue }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    if {[dict size $drivers] == 0} { break }
+    set done 0
+    dict for {name _} $drivers {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      if {$inst eq "NULL" || $inst eq ""} { continue }
+      set twin [faster [[$inst getMaster] getName]]
+      if {$twin eq ""} { continue }
+      if {[string match *_SL $twin] && ($slvt + 1) > $cap * $cells} { continue }
+      replace_cell [get_cells $name] $twin
+      if {[string match *_SL $twin]} { incr slvt }
+      puts "eco_vt: slew pass $pass: $name takes $twin"
+      incr done
+    }
+    incr swapped $done
+    if {$done == 0} { break }
+  }
+  puts [format "eco_vt: %d drivers swapped for slew; %d slew misses left" $swapped [sta::max_slew_violation_count]]
+}
+
 eco_vt::run
+if {[info exists ::env(EVPN_ECO_SLEW)] && $::env(EVPN_ECO_SLEW)} {
+  eco_vt::slew
+  eco_vt::summary "after the slew swaps"
+}
 
 # Extraction drops the router's patches from the wires of the database it
 # reads (sign-off of F5 resolve read 6,586 minimum-area misses on M2 where
