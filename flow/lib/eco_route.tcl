@@ -125,6 +125,29 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco_route: before: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
+# Design repair on the routed parasitics, ahead of the edits. The global
+# routes of the new routing read no slew miss on F5E mac_bank even with a
+# 20 % margin, where its detailed routes then read up to 0.3952 ns against
+# 0.32 ns (an INVx1 on 21 fF, a BUFx2 on 31 fF); the nets keep their ends,
+# so the old routes are the better guide. Drivers within
+# EVPN_ECO_REPAIR_MARGIN percent (30) of a limit are sized up or buffered,
+# and these cells are placed again with the new ones.
+set repair_margin [expr {[info exists ::env(EVPN_ECO_REPAIR_MARGIN)] ? $::env(EVPN_ECO_REPAIR_MARGIN) : 30}]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set repaired 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend eco_route::new_insts $inst
+    incr repaired
+  }
+}
+puts "eco_route: design repair on the routed parasitics: $repaired cells sized or added"
+
 # Tie nets with more than one load.
 set tie_edits {}
 foreach inst [[ord::get_db_block] getInsts] {
