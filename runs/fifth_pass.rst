@@ -1,11 +1,11 @@
 =====================================================================
-Fifth pass: top sign-off of T8, IR drop at the partitions, T10 and G1
+Fifth pass: top sign-off of T8, IR drop at the partitions, T10 and F6
 =====================================================================
 
-This session ran the first whole sign-off of the top (on T8's routed
+This pass ran the first whole sign-off of the top (on T8's routed
 layout), found the cause of the top's IR drop, started ``mac_bank`` again
-from its floorplan on the current flow (run G1) and routed the top again
-(run T10). Figures are from the logs named; commits are those of the
+from its floorplan on the current flow (run F6) and took the top through
+global routing again (run T10). Figures are from the logs named; commits are those of the
 changes.
 
 Top T8, whole sign-off run
@@ -206,7 +206,38 @@ gives them the scan period as a multicycle (commit ``2cb334f``).
 T10 was not routed in detail: T8's detailed routing took 4 h 21 min, more
 than this session had left.
 
-mac_bank G1
+mac_bank F6
 ===========
 
-G1_TEXT
+F6 is ``make final-mac_bank views-mac_bank`` on the flow of commit
+``dd4e6e1`` (log ``build/run_g1_mac_bank.log``), from the floorplan, since
+the link pull-back, the tree trim and the routed ECO had changed since F5.
+After the tree: setup +20.0 ps, hold +9.8 ps; global routing: 0 overflow,
+353,985 um, +12.4 ps; detailed routing: 0 violations after 2 h 39 min on
+six threads. The timing ECO swapped 28 cells (setup +0.3 ps, hold -1.9 ps,
+SLVT 26.5 %), and the routed ECO found the same edits as on F5E (24 tie
+cells for one TIELO of 25 loads, 2 hold buffers, 3 clock leaves split),
+its clock buffers now beside their drivers.
+
+The design repair that commit ``dd4e6e1`` put on the routed ECO's global
+routes found no slew or capacitance miss there even with a 20 % margin.
+On F5E's detailed routes the same nets read up to 0.3952 ns (``hold5647``,
+a BUFx2 of RVT on 31 fF of wire to an SRAM data pin and a buffer 80 um
+away) and 0.3694 ns (``u_compare/_3978_``, an INVx1 on 21 fF into
+``u_decide``), so the global routes are no guide for them. Two changes
+follow, neither yet in a sign-off run:
+
+- The timing ECO runs once more after the routed ECO, with slew swaps: the
+  driver of each net with a load over its limit takes its faster twin,
+  once or twice (commit ``65499cc``). Offline on F5E's final database it
+  took setup from -27.3 to +2.5 ps in four passes of 86 swaps, and
+  ``hold5647`` to SLVT, leaving the INVx1's net over its limit; hold stayed
+  at -12.0 ps (F5E's clock buffer below its driver).
+- The routed ECO repairs the design on the old routes' extracted
+  parasitics, with a 30 % margin, ahead of its edits, and places the
+  repaired cells again with the new ones (commit ``2a7abe4``). Run F6R
+  (``runs/scripts/run_f6r.sh``) takes F6's database after its timing ECO
+  through that routed ECO, the slew swaps, the final report and GDS, in a
+  work folder of its own: 24 cells were sized.
+
+F6_RESULT

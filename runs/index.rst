@@ -68,6 +68,9 @@ F5E        resolve   frozen, routed ECO      routed     18,876    \-        +3.2
 T8         evpn_top  notify fix, two corners routed     34,854    \-        \-        \-         \-        0         0      \-
 T9         evpn_top  pins moved, leaves      tree       34,854    \-        -42.5     \-         +9.9      \-        \-     \-
 T9         evpn_top  pins moved, leaves      global rt  34,854    \-        -46.8     -5,687     +5.3      0         \-     \-
+T10        evpn_top  west pins north, gate   tree       34,854    \-        -16.6     \-         +9.9      \-        \-     \-
+T10        evpn_top  west pins north, gate   global rt  34,854    \-        -16.2     -414       +1.4      0         \-     \-
+F6         mac_bank  frozen, flow of dd4e6e1 global rt  21,838    \-        +12.4     0          \-        0         \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -93,3 +96,7 @@ Records:
 * ``fourth_pass.rst``: the routed ECO stage and the F5E sign-off runs of
   both partitions, T8 routed with flat timing, scan flush and four-state
   reset on it, and run T9 (pins, scan ports, register leaves).
+* ``fifth_pass.rst``: the top's first whole sign-off run (T8), the IR drop
+  at the partitions and the LEF taps, run T10 to global routing with its
+  flat timing, and ``mac_bank`` run F6 with the slew work of the ECO
+  stages.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# G1 mac_bank after its routed ECO: the timing ECO once more with the slew
+# F6 mac_bank after its routed ECO: the timing ECO once more with the slew
 # swaps (EVPN_ECO_SLEW=1), as flow/flow.mk now runs it, then the final
 # report, GDS, the level's files, its views and picture. make final-mac_bank
 # of commit dd4e6e1 ran the stages before it; the make was stopped after
@@ -25,4 +25,4 @@ ODB=$B/final.odb IMAGE=/work/main/runs/img/${L}_routed.png QT_QPA_PLATFORM=offsc
 LEVEL=$L ODB=$B/final.odb SDC=/work/main/constraints/$L.sdc SPEF=$B/final.spef \
   make --no-print-directory $O "$D" run RUN_SCRIPT=/work/main/flow/lib/judge.tcl RUN_LOG_NAME_STEM=judge_final 2>&1 \
   | grep -v STA-1111 > $B/reports/judge_final.txt
-echo G1_FINISHED
+echo F6_FINISHED

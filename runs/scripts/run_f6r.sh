@@ -1,5 +1,5 @@
 #!/bin/bash
-# G1b: G1 mac_bank's final stage from its VT-swapped database (6_1_fill.odb
+# F6R: F6 mac_bank's final stage from its VT-swapped database (6_1_fill.odb
 # after eco_vt.tcl, copied before the routed ECO overwrote it) in a work
 # folder of its own, with the routed ECO of this pass (design repair on the
 # routed parasitics ahead of the edits), the slew swaps, the final report
@@ -15,4 +15,4 @@ EVPN_ECO_SLEW=1 ODB_IN=$R/6_1_fill.odb ODB_OUT=$R/6_1_fill.odb make --no-print-d
   run RUN_SCRIPT=/work/main/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_slew || exit 1
 make --no-print-directory $O "$D" do-6_report elapsed || exit 1
 make --no-print-directory $O "$D" do-gds || exit 1
-echo G1B_FINISHED
+echo F6R_FINISHED

@@ -13,59 +13,61 @@ times) and `resolve`.
 
 ## Status
 
-Fourth pass, after RTL freeze. **`resolve` is signed off**: its F5E layout
+Fifth pass, after RTL freeze. **`resolve` is signed off**: its F5E layout
 had SIGNOFF PASS from a whole `signoff run --record` (27 checks pass; record
-in `runs/signoff.csv`). `mac_bank` and the top are not signed off. Both
-partitions went through a routed ECO stage in the final flow stage
-(`flow/lib/eco_route.tcl`, run F5E on the F5 layouts: a tie cell per tie
-load, hold buffers, split clock leaves, M4 supply links pulled back from
-SRAM pins, every signal net routed again). `mac_bank` F5E: SIGNOFF FAIL, 25
-checks pass (LVS, routing, DRC, grid and clocks among them); it fails on
-slew at 4 pins that the new routing made longer, and stays open on setup
--27.3 ps and hold -5.6 ps, because the ECO hung its new clock buffers below
-the leaf drivers (mended in the flow at commit cfb85a0, not yet run). The
-top's run T8 was routed in detail with 0 violations and has a final database
-and GDS; flat timing over it and the F5E partitions reads func SS setup
--136.4 ps and FF hold -65.7 ps, its 12 scan chains flush and no control
-output is unknown after reset. The top has no whole sign-off run; with
-`--only`, its LVS, routing and grid checks pass, and slack (ports of the
-notification interface and the scan inputs), clocks (port skew 167 ps,
-clock-pin slew 82 ps at 76 pins), slew at 2 pins and static IR drop
-(11.3 % VDD, 13.1 % VSS against 2 %, over `resolve`) fail. Run T9 (notification pins next to their queue,
-each partition's scan ports above it, register leaves balanced) reached
-global routing with setup -46.8 ps and hold +5.3 ps (T8: -112.4 ps, -56.6
-ps), and flat timing with T9's top (placement estimate) reads func SS setup
--35.8 ps and FF hold -5.6 ps.
+in `runs/signoff.csv`). `mac_bank` and the top are not signed off.
 
-`resolve`'s signed-off layout was built by `make final-resolve` on the flow
-of commit 6277a6e. The flow at HEAD has changed since (commits 8abff43,
-7d82b88, ad380cc, cfb85a0: link pull-back at the floorplan, tree trim,
-ECO clock buffers), so `make` at HEAD rebuilds `resolve` from its floorplan
-and that layout has not been signed off yet.
+The top had its first whole sign-off run, on T8's routed layout: SIGNOFF
+FAIL, 20 checks pass (LVS, routing, grid, equivalence, bench, gate-level
+simulation, mutants, coverage and power among them). Four of its failures
+are mended in the flow or the configuration and not yet seen on a layout:
+static IR drop (11.32 % VDD, 13.08 % VSS against 2 %, which came from the
+analysis drawing each partition's current at the middle of its supply
+straps; with current taps along the straps in the partitions' LEF, the same
+analysis on T8 read 1.68 % and 1.93 %), DRC (V5 spacing at 164 sampled
+markers, from two via kinds where the core grid's M5 ran over partition
+edges; the partition obstructions now cover their outlines and T10's
+floorplan has none), the partition LEF comparison, and two configuration
+items (undecoded AXI address bits, the reset crossings in capture mode).
+Slack, clock skew and slew at the ports, and slew at 2 pins stay open on
+T8.
+
+Run T10 of the top (wide interfaces in the northern two thirds of the west
+edge, the control clock gate held at its enable pin, the new partition
+LEFs, slow clock nets split after the tree, scan inputs over the scan
+period) reached global routing with 0 overflow, setup -16.2 ps and hold
++1.4 ps (T9: -46.8 ps, +5.3 ps). Flat timing with the F5E partitions reads
+func SS setup -70.3 ps and FF hold -5.6 ps, and hold -47.3 ps in the test
+modes at the AXI inputs. T10 is not routed in detail.
+
+`mac_bank` run F6 (`make final-mac_bank` on the flow of commit dd4e6e1,
+from the floorplan) routed with 0 violations and was in its routed ECO at
+the time of this writing, with a second copy of that stage (F6R) on the
+routed ECO of commit 2a7abe4; neither has a sign-off run yet. The timing ECO
+now runs again after the routed ECO with slew swaps: offline on F5E it took
+setup from -27.3 to +2.5 ps and left one of the two slew nets.
 
 Figures come from the runs named below (`runs/index.rst`,
-`runs/fourth_pass.rst`, `runs/third_pass.rst`). F5E and T9 ran on the flow
-of commit 6277a6e (T9 with the top changes of commit 7d82b88; T8 on the
-flow of commit aafd19b, routed and finished by the scripts in
-`runs/scripts`); the flow at
-HEAD holds the fixes found since (commits 8abff43, ad380cc, cfb85a0), so
-`make` would rebuild both partitions from their floorplans. The bench,
-mutant and coverage figures are from the F5E sign-off runs (signoff 1.6d),
-which ran the bench through the top with the frozen RTL. `make test` passed
-in a fresh clone with an empty HOME at commit d5044cb (10 steps, about 40
-min on a loaded machine).
+`runs/fifth_pass.rst`, `runs/fourth_pass.rst`). F5E ran on the flow of
+commit 6277a6e, T8 on that of aafd19b; hand-run stages are kept in
+`runs/scripts`. The flow at HEAD holds every fix found since, so `make`
+rebuilds both partitions from their floorplans. The bench, mutant and
+coverage figures are from the F5E sign-off runs and T8's whole run
+(signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
+commit 98c57ca (10 steps).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | -27.3 ps, 57 endpoints, TNS -0.46 ns (cmp_stored[155] into a u_decide gate's enable, behind an ECO clock buffer) | run F5E, `signoff run` |
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
 | Hold WNS after routing | 0 (met) | mac_bank -5.6 ps at FF (2 endpoints); resolve met | run F5E, `signoff run` |
-| evpn_top setup and hold | met | T8 routed, flat with the partitions: func SS setup -136.4 ps, FF hold -65.7 ps; T9 after global routing (flow, SS and FF together): setup -46.8 ps at 569 endpoints, hold +5.3 ps | runs T8, T9 |
-| Flat timing across the hierarchy | met in every mode and corner | routed T8 with F5E: func SS -136.4 ps setup (TNS -26.3 ns) and -21.3 ps hold, func FF -65.7 ps hold (TNS -8.16 ns), shift and capture hold -27.1 ps SS and -65.7 ps FF; T9 at global routing with F5E: func SS -35.8 ps setup, FF -5.6 ps hold | `scripts/timing/timing.py flat`, runs T8, T9, F5E |
+| evpn_top setup and hold | met | T8 routed, sign-off: setup -74.2 ps at SS, hold -78.2 ps at FF; T10 after global routing (flow, SS and FF together): setup -16.2 ps at 238 endpoints, hold +1.4 ps | runs T8, T10 |
+| Flat timing across the hierarchy | met in every mode and corner | routed T8 with F5E: func SS -136.4 ps setup (TNS -26.3 ns) and -21.3 ps hold, func FF -65.7 ps hold (TNS -8.16 ns), shift and capture hold -27.1 ps SS and -65.7 ps FF; T10 at global routing with F5E: func SS -70.3 ps setup (TNS -2.35 ns), func FF -5.6 ps hold, shift and capture hold -47.3 ps SS and -21.5 ps FF | `scripts/timing/timing.py flat`, runs T8, T10, F5E |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: electrical (slew 0.3952 ns against 0.32 at 4 pins); open: slack (above), record; 25 checks pass, among them LVS, routing, DRC, grid, clocks, bench, mutants, coverage, equiv, gatesim, IR, power (70.3 mW) | run F5E |
+| Whole `signoff run`, evpn_top | SIGNOFF PASS | FAIL, 20 checks pass (LVS, routing, grid, equiv, bench, gatesim, mutants, coverage, power 377.9 mW among them); failed: structure, crossings, macros, levels; open: IR, DRC (V5 spacing, 164 sampled markers), slack, clocks, electrical, record | run T8 |
 | Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`; a first run failed only on three obsolete pending rows) | run F5E, flow 6277a6e |
-| Global routing overflow | 0 | mac_bank 0, resolve 0 (F5E); evpn_top 0 (T8, T9) | runs F5E, T8, T9 |
-| Router violations | 0 | mac_bank 0, resolve 0 (F5E); evpn_top 0 (T8) | runs F5E, T8 |
+| Global routing overflow | 0 | mac_bank 0 (F5E, F6), resolve 0 (F5E); evpn_top 0 (T8, T10) | runs F5E, F6, T8, T10 |
+| Router violations | 0 | mac_bank 0 (F5E, F6 before its routed ECO), resolve 0 (F5E); evpn_top 0 (T8) | runs F5E, F6, T8 |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
 | Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run`, F5E |
 | Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run`, F5E |
@@ -79,7 +81,7 @@ min on a loaded machine).
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T9 floorplan |
 | Scan chains flushed | every chain | all 12 through the routed T8 top and the F5E partitions; mac_bank and resolve alone | `make scan-sim-LEVEL`, T8, F5E |
 | No control output unknown after reset, four-state | all ten | pass on the routed T8 with the F5E partitions | `make xcheck` |
-| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.27 % VSS; resolve 0.28 %, 0.20 %; top 11.32 % VDD, 13.08 % VSS; sum up to 13.36 % (VSS through mac_bank) | `signoff run` (F5E; T8 with `--only`), `scripts/checks/ir_sum.py` |
+| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.27 % VSS; resolve 0.28 %, 0.20 %; top 11.32 % VDD, 13.08 % VSS (T8), 1.68 % and 1.93 % with the supply taps in the partitions' LEF (signoff's IR script on T8, not a sign-off run); sum up to 13.36 % (VSS through mac_bank, T8) | `signoff run` (F5E, T8), `scripts/checks/ir_sum.py` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
@@ -87,22 +89,19 @@ Open:
 * `mac_bank` and the top are not signed off; the open items stand in
   `signoff/pending` with their figures. `resolve` is signed off on the
   layout of commit 6277a6e's flow, not yet on HEAD's.
-* `mac_bank` F5E: setup and hold from the ECO's clock buffers (mended in
-  `eco_route.tcl` at cfb85a0, which also stops the stage if timing gets
-  worse), and 4 pins over the slew limit on nets that the ECO's routing
-  made longer; the ECO runs no design repair after routing again.
-* The ECO routes every signal net again: a detailed route over the kept
-  wiring read 1.2 million violations in its first round.
-* The top: no whole sign-off run yet; T8 is routed but misses timing by
-  136 ps flat (the scan input ports and the notification interface, which
-  T9 moves); T9 is not routed, and its 569 endpoints below zero after
-  global routing are mostly the intake registers, loaded from the hash
-  stage across the die now that the descriptor pins stand at the south
-  end (`runs/fourth_pass.rst`).
-* The top's static IR drop on T8 is 11.3 % on VDD and 13.1 % on VSS against
-  its 2 % share, worst over `resolve`; the cause has not been read. Hold from `ntf_ready` and the scan inputs
-  (minimum input delay 0 against 5 % OCV on an unshared clock path) needs
-  hold buffers in every run.
+* `mac_bank`: F5E fails on slew at 4 pins and misses setup by 27.3 ps and
+  hold by 5.6 ps. F6 and F6R (routed ECO with design repair on the old
+  routes, then the timing ECO with slew swaps) have no sign-off run yet.
+  One of F5E's two slew nets (an INVx1 on 21 fF) stays over its limit after
+  the swaps offline.
+* The top is routed only as T8. T10 needs detailed routing (T8's took
+  4 h 21 min), then a whole sign-off run, DRC included.
+* On T10 at global routing: port registers of `core_clk` are 14 over the
+  46.65 ps skew bound (early `ntf_data` registers and one clock gate), 69
+  clock pins over 60 ps at the slow corner, and the AXI inputs miss hold by
+  up to 47.3 ps in the test modes, where no flow step repairs them.
+* The top's IR drop with the supply taps is a diagnostic on T8 (1.68 % and
+  1.93 %), not a sign-off figure.
 * The starting utilizations of 30 % and 35 % miss the planned 52 % and 54 %:
   at those values no layout routed globally on M2 to M5
   (`runs/first_routing.rst`).
@@ -111,11 +110,10 @@ Open:
 * The top's own logic is about 35,000 cells against 12,000 planned, because
   of the flip-flops of the notification queue and the reorder buffer.
 * SLVT is over the plan's 20 % for the base in both partitions (28 % cap met).
-* The top's runs T5 to T9 were run stage by stage through
-  OpenROAD-flow-scripts in variants of their own (scripts kept outside the
-  repository), so the top's stage stamps do not match them; `make
-  final-evpn_top` runs the top from synthesis on the partitions' final
-  views.
+* The top's runs T5 to T10 were run stage by stage through
+  OpenROAD-flow-scripts in variants of their own (`runs/scripts`), so the
+  top's stage stamps do not match them; `make final-evpn_top` runs the top
+  from synthesis on the partitions' final views.
 
 ## Layout of the repository
 
