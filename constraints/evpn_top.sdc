@@ -127,6 +127,16 @@ set_input_delay  {*}$control -min 0             $axi_inputs
 set_output_delay {*}$control -max $half_control $axi_outputs
 set_output_delay {*}$control -min 0             $axi_outputs
 
+# In the test modes the control registers run on core_clk through the
+# control clock gate, and the AXI inputs count from core_clk's mean port
+# arrival. The merged flow mode times AXI against ctl_clk, so it holds the
+# inputs against core_clk as well, for hold repair: flat timing of T10 read
+# -47.3 ps of hold there in shift and capture at SS.
+if {$mode eq "all"} {
+  # AXI inputs: the test modes' hold relation in the merged flow mode
+  set_input_delay -add_delay {*}$core -min 0 $axi_inputs
+}
+
 # The merged flow mode leaves the test inputs free, so it times them as the
 # test modes do, over the 10 ns scan period, and not over one core period.
 if {$mode eq "all"} {
