@@ -200,7 +200,7 @@ registers run on ``core_clk`` through the control clock gate, and the AXI
 ports count from ``core_clk``'s mean port arrival, a relation that the
 flow's merged mode, which times AXI against ``ctl_clk``, never repairs
 (T9: -1.2 ps). The flow's merged mode now also holds the AXI inputs
-against ``core_clk`` (commit after ``c4b73c1``): on T10's global routing,
+against ``core_clk`` (commit ``a9e3ff7``): on T10's global routing,
 with the fast corner alone as ``flow/lib/hold_fast.tcl`` loads it,
 ``axi_wdata[24]`` reads -29.8 ps of hold there, which that stage repairs.
 A first flat run, with the scan inputs false in func, left
