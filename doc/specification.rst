@@ -603,7 +603,10 @@ evpn_top    480.114 x 312.66  \-          resolve and the four banks in one
 
 The top's die is 480.114 um by 312.66 um. resolve stands at the west end of
 the row next to the result pins, and the band north of the row holds the
-dispatch, reorder buffer, notification queue and register block. Channels
+dispatch, reorder buffer, notification queue and register block. The
+notification, result and descriptor pins take the northern two thirds of
+the west edge, in that order from the north, so that their port registers
+stand within about 200 um of the band. Channels
 are 10.8 um wide, within the 12 um limit, and hold no top cells. The top
 routes over the partitions on M6 and M7. A
 band of 40.5 um left about 320 gcells of horizontal overflow at global
