@@ -244,4 +244,12 @@ follow, neither yet in a sign-off run:
   through that routed ECO, the slew swaps, the final report and GDS, in a
   work folder of its own: 24 cells were sized.
 
-F6_RESULT
+F6's routed ECO rerouted with 0 violations and then stopped on its own
+guard: setup from +0.3 to -23.1 ps and hold from -1.9 to -9.6 ps, with 5
+slew misses (``runs/scripts/run_f6_finish.sh`` took it on from the
+database that the stage had written). The timing ECO after it, with the
+slew swaps, swapped 45 cells for setup (to +0.7 ps, SLVT 26.6 %) and two
+drivers for slew (``u_compare/_4144_`` to INVx1 LVT, ``u_decide/place3839``
+to BUFx5 SLVT), leaving no slew miss; hold stayed at -9.6 ps.
+
+F6_MORE
