@@ -193,10 +193,78 @@ proc eco_vt::slew {} {
   puts [format "eco_vt: %d drivers swapped for slew; %d slew misses left" $swapped [sta::max_slew_violation_count]]
 }
 
+# Hold. After the routed ECO, F6 mac_bank read -9.6 ps of hold at FF. The
+# cells on each failing hold path whose outputs keep EVPN_ECO_SETUP_GUARD
+# ps (30) of setup slack take their slower twin (SLVT to LVT, LVT to RVT),
+# which keeps every pin and wire where it is. A pass that costs setup below
+# zero is taken back.
+proc eco_vt::slower {name} {
+  if {[regexp {^(.*)_SL$} $name -> stem]} {
+    set twin "${stem}_L"
+  } elseif {[regexp {^(.*)_L$} $name -> stem]} {
+    set twin "${stem}_R"
+  } else {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+  return $twin
+}
+
+proc eco_vt::hold {} {
+  set guard [expr {[info exists ::env(EVPN_ECO_SETUP_GUARD)] ? $::env(EVPN_ECO_SETUP_GUARD) : 30.0}]
+  set swapped 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} { break }
+    # The path ends are read whole first: a timing query while they are
+    # held ends the session. Pins stay valid.
+    set pins {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} { lappend pins $pin }
+      }
+    }
+    set ends {}
+    set names {}
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $names $name]} { continue }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "" || $inst eq "NULL"} { continue }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { continue }
+      if {[string match ICG* [[$inst getMaster] getName]]} { continue }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF" || $slack < $guard} { continue }
+      set twin [slower [[$inst getMaster] getName]]
+      if {$twin eq ""} { continue }
+      dict set names $name [list [[$inst getMaster] getName] $twin]
+    }
+    if {[dict size $names] == 0} { break }
+    dict for {name masters} $names {
+      replace_cell [get_cells $name] [lindex $masters 1]
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+      puts "eco_vt: hold pass $pass cost setup below zero; taken back"
+      dict for {name masters} $names {
+        replace_cell [get_cells $name] [lindex $masters 0]
+      }
+      break
+    }
+    incr swapped [dict size $names]
+    summary "hold pass $pass, [dict size $names] cells slowed"
+  }
+  puts "eco_vt: $swapped cells slowed for hold"
+}
+
 eco_vt::run
 if {[info exists ::env(EVPN_ECO_SLEW)] && $::env(EVPN_ECO_SLEW)} {
   eco_vt::slew
-  eco_vt::summary "after the slew swaps"
+  eco_vt::hold
+  eco_vt::summary "after the slew and hold swaps"
 }
 
 # Extraction drops the router's patches from the wires of the database it
