@@ -252,4 +252,14 @@ slew swaps, swapped 45 cells for setup (to +0.7 ps, SLVT 26.6 %) and two
 drivers for slew (``u_compare/_4144_`` to INVx1 LVT, ``u_decide/place3839``
 to BUFx5 SLVT), leaving no slew miss; hold stayed at -9.6 ps.
 
-F6_MORE
+The guard that stopped the routed ECO now only reports, since the timing
+ECO after it repairs setup (commit ``b61758e``), and that ECO has a hold
+pass (commit ``73c918f``): cells on a failing hold path whose outputs keep 30 ps of setup slack
+take their slower twin, with the wires unchanged. Offline on F6's database
+after the slew swaps it slowed one cell and took hold from -9.6 to -3.2 ps,
+setup unchanged at +0.7 ps; with a 10 ps guard it found no further cell.
+F6's files in ``build/mac_bank`` (``runs/scripts/run_f6_finish.sh``) are
+from before the hold pass, with hold -9.6 ps (``judge_final``: 24,777
+cells, SLVT 26.6 %, setup +0.7 ps, hold -9.6 ps, TNS -11.1 ps).
+
+F6_SIGNOFF
