@@ -262,4 +262,45 @@ F6's files in ``build/mac_bank`` (``runs/scripts/run_f6_finish.sh``) are
 from before the hold pass, with hold -9.6 ps (``judge_final``: 24,777
 cells, SLVT 26.6 %, setup +0.7 ps, hold -9.6 ps, TNS -11.1 ps).
 
-F6_SIGNOFF
+F6R (``runs/scripts/run_f6r.sh``, on the routed ECO of commit
+``2a7abe4``): the design repair on the old routes sized 24 cells; the
+reroute ended with 0 violations, setup -16.3 ps, hold -8.2 ps and 6 slew
+misses; the timing ECO after it swapped 41 cells for setup (+0.4 ps) and
+two drivers for slew (``u_compare/_3976_``, ``u_decide/place3839``),
+leaving none; its hold pass would have cost setup and was taken back, and
+the session then read setup -484.9 ps although the database it wrote
+carries only the 43 setup and slew swaps (cause not read; the final report
+of that database reads +0.4 ps). ``judge_final`` on F6R: 24,780 cells, SLVT
+26.6 %, setup +0.4 ps, hold -8.2 ps (TNS -18.0 ps). F6R has no sign-off
+run. A second copy of its closing steps, started by hand while the script
+was still in its routed ECO, wrote a final database from the database
+before that ECO; the script's own steps then wrote the final files again,
+and those are the ones read here.
+
+F6, whole sign-off run (``signoff run signoff/mac_bank.toml``, pending as
+at the commit that took out the slew row; log
+``build/signoff_f6_mac_bank.log``):
+
+SIGNOFF OPEN, 26 checks pass, open only slack and record (F5E: FAIL, 25).
+
+==========  ======  ======================================================
+Check       Result  Figure
+==========  ======  ======================================================
+slack       open    setup +0.7 ps at SS (F5E -27.3 ps); hold -11.9 ps at
+                    FF at 2 endpoints and -2.2 ps at TT at 1, every mode,
+                    ``u_write_buffer/pending_data[107]`` into the scan
+                    input of ``pending_data[113]``: the first register's
+                    clock pin is one that the routed ECO moved to a split
+                    leaf
+electrical  PASS    no slew miss (F5E: 0.3952 ns at 4 pins)
+record      open    no signed-off figures
+others      PASS    lock, placement, grid, macros, size, structure, design,
+                    crossings, parasitics, corners, lvs, equiv, clocks,
+                    exceptions, constrained, sdc, routing, coverage, bench,
+                    drc (47 of 234 windows), rtl, mutants (2 survivors),
+                    power (70.3 mW), IR (0.20 % VDD, 0.28 % VSS), gatesim
+==========  ======  ======================================================
+
+The hold pass of commit ``73c918f``, which came after F6's files were
+written, took the flow's figure for this database from -9.6 to -3.2 ps
+offline; it has not been run through a sign-off.

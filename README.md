@@ -41,11 +41,12 @@ func SS setup -70.3 ps and FF hold -5.6 ps, and hold -47.3 ps in the test
 modes at the AXI inputs. T10 is not routed in detail.
 
 `mac_bank` run F6 (`make final-mac_bank` on the flow of commit dd4e6e1,
-from the floorplan) routed with 0 violations and was in its routed ECO at
-the time of this writing, with a second copy of that stage (F6R) on the
-routed ECO of commit 2a7abe4; neither has a sign-off run yet. The timing ECO
-now runs again after the routed ECO with slew swaps: offline on F5E it took
-setup from -27.3 to +2.5 ps and left one of the two slew nets.
+from the floorplan, finished by `runs/scripts/run_f6_finish.sh` with the
+timing ECO after the routed ECO) had a whole sign-off run: SIGNOFF OPEN,
+26 checks pass, open only on hold (-11.9 ps at FF at 2 endpoints) and the
+record; setup +0.7 ps, no slew miss (F5E: FAIL on slew, setup -27.3 ps).
+A hold pass added to the timing ECO afterwards took the flow's hold figure
+for F6 from -9.6 to -3.2 ps offline, without a sign-off run.
 
 Figures come from the runs named below (`runs/index.rst`,
 `runs/fifth_pass.rst`, `runs/fourth_pass.rst`). F5E ran on the flow of
@@ -58,12 +59,12 @@ commit 98c57ca (10 steps).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | -27.3 ps, 57 endpoints, TNS -0.46 ns (cmp_stored[155] into a u_decide gate's enable, behind an ECO clock buffer) | run F5E, `signoff run` |
+| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | +0.7 ps (met) | run F6, `signoff run` |
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
-| Hold WNS after routing | 0 (met) | mac_bank -5.6 ps at FF (2 endpoints); resolve met | run F5E, `signoff run` |
+| Hold WNS after routing | 0 (met) | mac_bank -11.9 ps at FF (2 endpoints, F6); resolve met (F5E) | runs F6, F5E, `signoff run` |
 | evpn_top setup and hold | met | T8 routed, sign-off: setup -74.2 ps at SS, hold -78.2 ps at FF; T10 after global routing (flow, SS and FF together): setup -16.2 ps at 238 endpoints, hold +1.4 ps | runs T8, T10 |
 | Flat timing across the hierarchy | met in every mode and corner | routed T8 with F5E: func SS -136.4 ps setup (TNS -26.3 ns) and -21.3 ps hold, func FF -65.7 ps hold (TNS -8.16 ns), shift and capture hold -27.1 ps SS and -65.7 ps FF; T10 at global routing with F5E: func SS -70.3 ps setup (TNS -2.35 ns), func FF -5.6 ps hold, shift and capture hold -47.3 ps SS and -21.5 ps FF | `scripts/timing/timing.py flat`, runs T8, T10, F5E |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | FAIL: electrical (slew 0.3952 ns against 0.32 at 4 pins); open: slack (above), record; 25 checks pass, among them LVS, routing, DRC, grid, clocks, bench, mutants, coverage, equiv, gatesim, IR, power (70.3 mW) | run F5E |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | OPEN: slack (hold above), record; 26 checks pass, among them LVS, routing, DRC, grid, electrical, clocks, bench, mutants, coverage, equiv, gatesim, IR, power (70.3 mW) | run F6 |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | FAIL, 20 checks pass (LVS, routing, grid, equiv, bench, gatesim, mutants, coverage, power 377.9 mW among them); failed: structure, crossings, macros, levels; open: IR, DRC (V5 spacing, 164 sampled markers), slack, clocks, electrical, record | run T8 |
 | Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`; a first run failed only on three obsolete pending rows) | run F5E, flow 6277a6e |
 | Global routing overflow | 0 | mac_bank 0 (F5E, F6), resolve 0 (F5E); evpn_top 0 (T8, T10) | runs F5E, F6, T8, T10 |
@@ -89,11 +90,11 @@ Open:
 * `mac_bank` and the top are not signed off; the open items stand in
   `signoff/pending` with their figures. `resolve` is signed off on the
   layout of commit 6277a6e's flow, not yet on HEAD's.
-* `mac_bank`: F5E fails on slew at 4 pins and misses setup by 27.3 ps and
-  hold by 5.6 ps. F6 and F6R (routed ECO with design repair on the old
-  routes, then the timing ECO with slew swaps) have no sign-off run yet.
-  One of F5E's two slew nets (an INVx1 on 21 fF) stays over its limit after
-  the swaps offline.
+* `mac_bank` F6 misses hold by 11.9 ps at FF at two scan-input endpoints
+  behind a clock leaf that the routed ECO split. The hold pass of the timing
+  ECO reached -3.2 ps offline and has no sign-off run; F6R (design repair
+  on the old routes) reads hold -8.2 ps in the flow and has no sign-off
+  run.
 * The top is routed only as T8. T10 needs detailed routing (T8's took
   4 h 21 min), then a whole sign-off run, DRC included.
 * On T10 at global routing: port registers of `core_clk` are 14 over the
