@@ -55,7 +55,8 @@ commit 6277a6e, T8 on that of aafd19b; hand-run stages are kept in
 rebuilds both partitions from their floorplans. The bench, mutant and
 coverage figures are from the F5E sign-off runs and T8's whole run
 (signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
-commit 98c57ca (10 steps).
+commit 1535108 (10 steps); later commits touch the partitions' ECO
+scripts, records and docs, which CI does not run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
