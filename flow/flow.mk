@@ -46,7 +46,7 @@ PLACE_VARS     := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END
                   POST_REPAIR_TIMING_POST_PLACE_TCL CORNERS
 CTS_VARS       := EVPN_TREE_TRIM EVPN_TREE_LEAVES EVPN_LEAF_SLEW EVPN_SDC PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS SKIP_REPORT_METRICS EVPN_FAST_HOLD_TCL
 ROUTE_VARS     := EVPN_CLOCK_NDR PRE_GLOBAL_ROUTE_TCL RECOVER_POWER MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT
-FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUTE_TCL EVPN_ECO_LINK_CLEAR
+FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUTE_TCL EVPN_ECO_HOLD_TCL EVPN_ECO_LINK_CLEAR
 FLOORPLAN_FILES := $(PROJECT_DIR)/flow/lib/floorplan.tcl
 CTS_FILES       := $(PROJECT_DIR)/flow/lib/scan_stitch.tcl $(PROJECT_DIR)/flow/lib/tree_trim.tcl $(PROJECT_DIR)/flow/lib/leaf_split.tcl
 VIEWS_FILES     := $(PROJECT_DIR)/flow/lib/views.tcl $(PROJECT_DIR)/flow/lib/abstract_lef.tcl
@@ -80,6 +80,11 @@ ECO_LEVELS := mac_bank resolve
 # where the level asks, and every signal net routed again. The timing ECO
 # then runs once more on its result, with the slew swaps (EVPN_ECO_SLEW).
 ECO_ROUTE_LEVELS := mac_bank resolve
+
+# Levels whose final stage then ends with the hold ECO (flow/lib/eco_hold.tcl,
+# named by EVPN_ECO_HOLD_TCL in the level's configuration): buffers ahead of
+# the endpoints still short of hold, only their nets routed again.
+ECO_HOLD_LEVELS := mac_bank resolve
 # Both lists stand outside the rule template, which is expanded level by
 # level: at commit aa87516 they stood inside it, were still empty when
 # mac_bank's rules were expanded, and mac_bank's final stage ran without the
@@ -107,7 +112,7 @@ $(call stamps,$(1))/route.sha: FORCE
 
 $(call stamps,$(1))/final.sha: FORCE
 	@$(STAMP) --level $(1) --stage final --out $$@ --vars $(FINAL_VARS) \
-	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1)
+	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1)
 
 $(call stamps,$(1))/views.sha: FORCE
 	@$(STAMP) --level $(1) --stage views --out $$@ --files $(VIEWS_FILES)
@@ -157,6 +162,12 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_ROUTE_LEVELS)),EVPN_ECO_SLEW=1 ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_slew))
+	$(if $(filter $(1),$(ECO_HOLD_LEVELS)),EVPN_ECO_HOLD_STEP=find ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_find))
+	$(if $(filter $(1),$(ECO_HOLD_LEVELS)),EVPN_ECO_HOLD_STEP=edit ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit))
 	$(call orfs,$(1),do-6_report elapsed)
 	$(call orfs,$(1),do-gds)
 

@@ -59,6 +59,10 @@ export EVPN_ECO_TCL = $(FLOW_LIB)/eco_vt.tcl
 # 1.9 ps short of hold and two register clock pins over 60 ps of slew.
 export EVPN_ECO_ROUTE_TCL = $(FLOW_LIB)/eco_route.tcl
 
+# Last, the hold ECO (flow/lib/eco_hold.tcl): buffers ahead of the endpoints
+# still short of hold after the swaps, their nets routed again incrementally.
+export EVPN_ECO_HOLD_TCL = $(FLOW_LIB)/eco_hold.tcl
+
 # ============================================================================
 # Placement
 # ============================================================================

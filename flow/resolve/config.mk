@@ -58,6 +58,10 @@ export EVPN_ECO_TCL = $(FLOW_LIB)/eco_vt.tcl
 # pins that the links pass at the pins' height; the ECO pulls those link ends
 # 1 um back from the pin edge and routes the nets again.
 export EVPN_ECO_ROUTE_TCL = $(FLOW_LIB)/eco_route.tcl
+
+# Last, the hold ECO (flow/lib/eco_hold.tcl): buffers ahead of the endpoints
+# still short of hold after the swaps, their nets routed again incrementally.
+export EVPN_ECO_HOLD_TCL = $(FLOW_LIB)/eco_hold.tcl
 export EVPN_ECO_LINK_CLEAR = 1.0
 
 # ============================================================================

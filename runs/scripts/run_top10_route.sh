@@ -2,7 +2,7 @@
 # T10 from its global route: detailed routing, fill, final report and GDS, in
 # variant t10, on the same snapshot of the partitions' views as its start
 cd /work/main
-O="-C /opt/orfs/flow DESIGN_CONFIG=/work/main/flow/evpn_top/config.mk WORK_HOME=/work/main/build/evpn_top NUM_CORES=6 FLOW_VARIANT=t10"
+O="-C /opt/orfs/flow DESIGN_CONFIG=/work/main/flow/evpn_top/config.mk WORK_HOME=/work/main/build/evpn_top NUM_CORES=8 FLOW_VARIANT=t10"
 S=/var/cache/evpn/snap_t10
 V="VIEWS=$S/mac_bank/views $S/resolve/views"
 D="DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
