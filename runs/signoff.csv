@@ -1,4 +1,18 @@
 name,figure,value
+mac_bank,bench_desc_per_cycle,1
+mac_bank,bench_latency_cycles,16
+mac_bank,cell_area_um2,3757.12
+mac_bank,core_area_um2,20076.4
+mac_bank,die_area_um2,20799.4
+mac_bank,excepted_endpoints,0
+mac_bank,exceptions,6
+mac_bank,hold_slack_ns,0.003936
+mac_bank,period_ns,0.933
+mac_bank,power_mw,70.2736
+mac_bank,setup_slack_ns,0.000708
+mac_bank,synth_cells,21838
+mac_bank,timed_endpoints,30147
+mac_bank,wire_length_um,303718
 resolve,bench_desc_per_cycle,1
 resolve,bench_latency_cycles,16
 resolve,cell_area_um2,3110.09
