@@ -1,0 +1,83 @@
+=====================================================================
+Sixth pass: mac_bank signed off (F6H), T10 routed and signed off whole
+=====================================================================
+
+This pass closed the last hold miss of ``mac_bank`` by a hold ECO on its
+routed database (run F6H), signed ``mac_bank`` and ``resolve`` off into the
+folders that the top's ``levels`` check reads, and took the top's T10 through
+detailed routing, fill and GDS to its whole sign-off run. Figures are from
+the logs named; commits are those of the changes.
+
+mac_bank F6H: hold ECO on F6
+============================
+
+F6's whole sign-off run (fifth pass) was SIGNOFF OPEN on hold alone: -11.9
+ps at FF at two endpoints, both scan links (``u_write_buffer/pending_data[107]``
+QN straight into the SI pin of ``pending_data[113]``), behind a clock leaf
+that the routed ECO had split. A swap cannot add delay on a link with no
+cell on it, so the final stage now ends with a hold ECO
+(``flow/lib/eco_hold.tcl``, commit ``2bfe4b4``): each endpoint under 6 ps
+of hold at a loaded corner, with at least 100 ps of setup slack, gets a
+BUFx2 (RVT) ahead of its pin, one more each round while it stays under
+(at most four); only the new cells are placed, and only the nets whose pins
+changed lose their wires and are routed again (incremental global route,
+then the detailed router over the routing that stands). It runs in two
+sessions, since extraction drops the router's patches from the database
+that it reads: one extracts and lists the endpoints, the other edits and
+routes.
+
+F6H (``runs/scripts/run_f6h.sh``, then ``runs/scripts/f6h_finish.sh``) is
+F6's final stage from its database after the slew swaps, on the flow of
+commit ``2bfe4b4``:
+
+==========================  ===========  ==========  ==========================
+Step                        Setup WNS    Hold WNS    Edits
+==========================  ===========  ==========  ==========================
+F6 after the slew swaps     +0.7 ps      -9.6 ps     \-
+timing ECO (hold pass)      +0.7 ps      -3.2 ps     1 cell slowed
+hold ECO, listed            +0.7 ps      -3.2 ps     10 endpoints under 6 ps
+hold ECO, one round         +0.7 ps      +6.2 ps     10 buffers, 20 nets
+hold ECO, detailed route    \-           \-          0 violations
+==========================  ===========  ==========  ==========================
+
+Figures are the flow's (slow and fast corners loaded, extracted parasitics;
+the new nets unannotated until the final report). Nine of the ten
+endpoints are scan inputs, one an SRAM write-data pin
+(``g_way[4].u_ram/u_ram/wd_in[107]``). The detailed router took about
+45 minutes on four threads for the 20 nets, most of it in its first two
+passes over the whole die; it ended with 0 violations. Final judge
+(``build/mac_bank/reports/judge_final.txt``): 24,787 cells, SLVT 26.6 %.
+
+Whole sign-off run (``signoff run signoff/mac_bank.toml -j 4 --record``,
+log ``build/signoff_mac_bank_f6h.log``, out ``build/signoff/mac_bank``;
+configuration and pending rows as at ``2bfe4b4`` less the two rows of
+``mac_bank``): **SIGNOFF PASS**, 27 checks pass, 84 minutes.
+
+==============================  ==========================================
+Figure                          F6H
+==============================  ==========================================
+setup, func SS                  +0.7 ps (``cmp_stored[191]`` into
+                                ``decided_valid``)
+hold, func FF                   +3.9 ps (``pending_data[76]`` into the scan
+                                input of ``cmp_stored[619]``)
+hold, func TT                   +11.7 ps
+port skew, SS                   20.7 ps against 46.65 ps
+clock-pin slew, TT              51.1 ps against 60 ps
+IR drop                         0.20 % VDD, 0.28 % VSS
+power                           70.3 mW
+==============================  ==========================================
+
+The record is in ``runs/signoff.csv`` (14 figures). F6's files are kept in
+``build/mac_bank/f6``.
+
+resolve, signed again
+=====================
+
+The top's ``levels`` check reads each partition's report in its default
+folder, where ``resolve``'s was an older failing run; the signed-off F5E
+run had gone to ``build/signoff/resolve_rec``. The same layout was signed
+again into the default folder (``signoff run signoff/resolve.toml -j 3
+--record``, log ``build/signoff_resolve_s7.log``): SIGNOFF PASS, 27 checks
+pass, the same 14 figures (setup +3.2 ps, hold +2.1 ps, power 82.6 mW).
+``resolve`` is F5E, on the flow of commit ``6277a6e``; HEAD's flow would
+build it again from synthesis, which was not run.
