@@ -81,3 +81,36 @@ again into the default folder (``signoff run signoff/resolve.toml -j 3
 pass, the same 14 figures (setup +3.2 ps, hold +2.1 ps, power 82.6 mW).
 ``resolve`` is F5E, on the flow of commit ``6277a6e``; HEAD's flow would
 build it again from synthesis, which was not run.
+
+Top T10, routed
+===============
+
+T10's global routing (fifth pass) was routed in detail from its database by
+``runs/scripts/run_top10_route.sh`` (eight threads; the same snapshot of the
+partitions' views, F5E's with the tapped LEFs), then filled, reported and
+written to GDS, and merged with the partitions' final layouts by
+``runs/scripts/top10_finish.sh`` (``mac_bank`` F6H, ``resolve`` F5E; the
+``mac_bank`` LEF that T10 was made with is byte for byte the one written
+from F6 and F6H).
+
+=====================  ===================  ===================
+Step                   T8                   T10
+=====================  ===================  ===================
+detailed route         4 h 11 min, 6        2 h 34 min, 8
+                       threads              threads
+first pass violations  28,840               23,373
+after passes 1, 2, 3   5,430, 4,505, 192    3,755, 2,509, 67
+final violations       0                    0
+wire length            \-                   709,542 um
+antenna (router)       \-                   0 pin, 0 net
+=====================  ===================  ===================
+
+Read on T10's final database and SPEF in one session of the slow corner
+(``runs/scripts/diag/routed_elec.tcl``, a diagnostic ahead of the sign-off
+run): setup -18.1 ps, hold -19.4 ps; slew over 320 ps at four pins,
+396.3 ps at ``u_dispatch/place8144/A`` and 388.1 ps at
+``u_dispatch/_3941_/B`` (one long net), 330.8 ps at ``u_rob/_14725_/Y``,
+329.3 ps at ``u_dispatch/_3829_/Y``. The top's flow has no design repair
+after global routing and no hold ECO; T10 was placed before the AXI inputs'
+test-mode hold relation came into the flow's SDC. Picture:
+``runs/img/evpn_top_routed.png``.

@@ -15,7 +15,8 @@
 # it stays under, at most EVPN_ECO_HOLD_CHAIN of them, where its setup slack
 # is at least EVPN_ECO_HOLD_SETUP ps (100). Only the new cells are placed,
 # and only the nets whose pins changed are routed again, globally and in
-# detail, over the routing that stands.
+# detail, over the routing that stands. With EVPN_ECO_HOLD_REPAIR (a margin
+# in percent), a design repair on the routed parasitics comes first.
 #
 # Two steps, each in a session of its own, since extraction drops the
 # router's patches from the database that it reads:
@@ -133,7 +134,8 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "eco_hold: [llength $listed] endpoints listed"
 
-if {[llength $listed] == 0} {
+set repair_margin [expr {[info exists ::env(EVPN_ECO_HOLD_REPAIR)] ? $::env(EVPN_ECO_HOLD_REPAIR) : ""}]
+if {[llength $listed] == 0 && $repair_margin eq ""} {
   write_db $::env(ODB_OUT)
   file delete $eco_hold::spef_file
   puts "eco_hold: nothing to do"
@@ -173,6 +175,35 @@ proc eco_hold::insert {iterm} {
   [$inst findITerm Y] connect $net
   $net setSigType SIGNAL
   dict set touched [$net getName] 1
+}
+
+# Design repair first, where the level asks (EVPN_ECO_HOLD_REPAIR, a margin
+# in percent on slew and capacitance), on the routed parasitics: the top has
+# no other repair after its global routing, and T10's final database read
+# 396.3 ps of slew at SS against 320 ps at four pins. Resized and new cells
+# are placed again, and every net on their pins is routed again.
+if {$repair_margin ne ""} {
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} { continue }
+    lappend eco_hold::new_insts $inst
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set eco_hold::touched [$net getName] 1 }
+    }
+  }
+  puts "eco_hold: design repair with a $repair_margin % margin: $repaired cells sized or added"
+  eco_hold::summary "after the design repair"
 }
 
 set open $listed
