@@ -71,6 +71,9 @@ T9         evpn_top  pins moved, leaves      global rt  34,854    \-        -46.
 T10        evpn_top  west pins north, gate   tree       34,854    \-        -16.6     \-         +9.9      \-        \-     \-
 T10        evpn_top  west pins north, gate   global rt  34,854    \-        -16.2     -414       +1.4      0         \-     \-
 F6         mac_bank  frozen, flow of dd4e6e1 global rt  21,838    \-        +12.4     0          \-        0         \-     \-
+F6         mac_bank  frozen, flow of dd4e6e1 routed     21,838    \-        +0.7      0          -9.6      0         0      \-
+F6H        mac_bank  F6, hold ECO            routed     21,838    \-        +0.7      0          +6.2      0         0      3,756
+T10        evpn_top  west pins north, gate   routed     34,854    \-        \-        \-         \-        0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -100,3 +103,7 @@ Records:
   at the partitions and the LEF taps, run T10 to global routing with its
   flat timing, and ``mac_bank`` run F6 with the slew work of the ECO
   stages.
+* ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
+  off, ``resolve`` signed again, T10 routed with its flat timing and its
+  whole sign-off run, and T10H (the hold ECO with design repair at the
+  top).

@@ -114,3 +114,48 @@ run): setup -18.1 ps, hold -19.4 ps; slew over 320 ps at four pins,
 after global routing and no hold ECO; T10 was placed before the AXI inputs'
 test-mode hold relation came into the flow's SDC. Picture:
 ``runs/img/evpn_top_routed.png``.
+
+Flat timing, T10 routed
+-----------------------
+
+``runs/scripts/flat_t10r.sh``: T10's final netlist and SPEF with
+``mac_bank`` F6H and ``resolve`` F5E (their final netlists and SPEF), every
+mode, SS and FF, six sessions, 378 s wall (``build/timing/flat_t10r_summary.txt``):
+
+=========  ==========  ===========  ==========  ===========
+Mode       Corner      Setup WNS    Setup TNS   Hold WNS,
+                                                TNS
+=========  ==========  ===========  ==========  ===========
+func       SS          -77.4 ps     -0.79 ns    +6.0 ps
+func       FF          +153.8 ps    0           -60.9 ps,
+                                                -4.70 ns
+shift      SS          +3,559 ps    0           -30.0 ps,
+                                                -0.43 ns
+shift      FF          +4,001 ps    0           -60.9 ps,
+                                                -4.75 ns
+capture    SS, FF      as shift     as shift    as shift
+=========  ==========  ===========  ==========  ===========
+
+Worst paths: func SS setup ``u_rob/hd_data[16]`` into ``resolve``'s
+aliasing-group table SRAM (as at global routing); FF hold
+``u_install_fifo/g_entry[2].u_entry.q[33]`` (``ctl_clk``) into
+``u_intake.word[33]`` (``core_clk``); shift and capture SS hold
+``axi_wdata[17]`` into ``u_regs/w_data[17]`` (the AXI inputs' test-mode
+relation, which T10's flow did not have).
+
+The FF hold miss is in the capture clock. Read with input pins on T10's
+final database and SPEF at FF alone (``runs/scripts/diag/clock_stage.tcl``),
+two wires of the register tree's trunk carry 142 ps between them:
+``wire12059/Y`` to ``wire12058/A`` 38.1 ps (slew 114.5 ps at the end) and
+``wire12058/Y`` to ``clkbuf_leaf_24_clk_regs/A`` 104.3 ps (slew 314.5 ps).
+Every other stage of the path takes 10 to 30 ps. In T10's final DEF
+(``runs/scripts/diag/def_net_length.py``) the first net, with one load, is
+133.3 um long (111.5 um on M4), and the second, with 16 leaf buffers, 152.1
+um (86.1 um on M5, 62.2 um on M4), both under the rule ``CLK_2W2S``: the
+trunk between the register tree's balancing taps (``tree_trim_wire12059_tap_*``,
+next to the root) and its leaf buffers runs 285 um with two buffers on it.
+At global routing the same flat run read FF hold -5.6 ps, so the loss comes
+with these nets' detailed routes, which the global estimate did not
+foresee. The mend belongs to the tree (taps placed along the trunk, or the
+trunk split as ``flow/lib/leaf_split.tcl`` splits leaves), not to hold
+buffers on the data; it was not made in this pass.
