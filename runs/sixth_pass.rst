@@ -159,3 +159,80 @@ with these nets' detailed routes, which the global estimate did not
 foresee. The mend belongs to the tree (taps placed along the trunk, or the
 trunk split as ``flow/lib/leaf_split.tcl`` splits leaves), not to hold
 buffers on the data; it was not made in this pass.
+
+Top T10, whole sign-off run
+===========================
+
+``signoff run signoff/evpn_top.toml -j 8 --record`` on T10's layout with
+``mac_bank`` F6H and ``resolve`` F5E (configuration and pending rows as at
+``7c521c0``; log ``build/signoff_t10_whole.log``, out
+``build/signoff/evpn_top``), 101 minutes, most of them in DRC (6,095 s):
+
+**SIGNOFF FAIL**, 26 checks pass. The one failure is the pending list's
+own: the row for ``record`` stood although nothing failed under it (the
+record check wrote T10's 16 figures to ``runs/signoff.csv``, which marks no
+sign-off); without that row the verdict would have been SIGNOFF OPEN. The
+row is gone.
+
+===========  ======  =======================================================
+Check        Result  Figure
+===========  ======  =======================================================
+slack        open    setup -18.1 ps in func at SS (``u_notify/land_turn[0]``
+                     into ``u_notify/g_array[16].u_entry.q[12]``); hold
+                     -60.9 ps at FF (``u_install_fifo`` into
+                     ``u_intake.word[33]``, as in flat timing above) and
+                     -26.1 ps at SS in shift and capture (``axi_wdata[17]``
+                     into ``u_regs/w_data[17]``)
+clocks       open    clock-pin slew 75.5 ps at TT against 60 ps at 10 of
+                     9,884 pins (``u_rob/g_entry[27].u_da_info``); port skew
+                     56.8 ps at TT and 68.6 ps at FF against 46.65 ps
+                     (``u_intake.word[81]`` late; 135 and 192 of 668 port
+                     registers over); SS within the bound
+electrical   open    slew 0.3963 ns at ``u_dispatch/place8144/A`` and
+                     0.3881 ns at ``u_dispatch/_3941_/B`` against 0.32 ns,
+                     4 pins at SS, 2 at TT, 1 at FF
+record       FAIL    the stale pending row above
+ir           PASS    1.69 % VDD, 1.94 % VSS against 2 % (T8: 11.32 % and
+                     13.08 %): the partitions' supply taps hold
+drc          PASS    258 rules in 314 of 1,568 windows, no judged marker
+                     (206,634 markers in 18 rules that stock blocks break
+                     too are not judged); T8's V5 spacing is gone
+macros       PASS    the partitions' LEFs match the layout
+levels       PASS    ``mac_bank`` and ``resolve`` reports say PASS
+power        PASS    381.7 mW (each bank at its own run's 70.27 mW)
+others       PASS    lock, design, bench, coverage, mutants, gatesim,
+                     size, equiv, rtl, structure, crossings, placement,
+                     grid, routing, lvs, corners, parasitics, sdc,
+                     constrained, exceptions, goals
+===========  ======  =======================================================
+
+The own checks on the same layouts: ``make scan-sim`` passed at every
+level (12 chains through the top, 9,884 shift cycles; two chains in each
+partition alone); ``make xcheck`` passed (no control output unknown after
+reset, four-state); ``make check-ir``: the sum of top and partition drop
+is at most 2.215 % (VSS through ``mac_bank``) against 3 % per rail;
+``make check-slvt``: ``mac_bank`` 26.54 % (F6H), ``resolve`` 21.33 %,
+``evpn_top`` 12.34 %, all under the 28 % cap, both partitions over the
+plan's 20 % for the base.
+
+T10H: the hold ECO at the top
+=============================
+
+``runs/scripts/run_top10h.sh`` ran the hold ECO on T10's filled database
+(variant ``t10h``, four threads) with its design repair at a 20 % margin
+(``EVPN_ECO_HOLD_REPAIR``, commit ``3e331fe``). The flow's session loads
+both corners, where the flow's SDC drops the hold checks between
+``core_clk`` and ``ctl_clk``: it read hold -4.0 ps and listed 26 endpoints
+under 6 ps with 100 ps of setup slack (four more, setup-bound, were left).
+The repair sized or added 18 cells, one BUFx2 each took the 26 endpoints
+over the target, and the detailed router took 1 h 23 min for the 92 nets
+(0 violations). The stage's last line counted the repair's cells among the
+buffers ("44 buffers"); it now counts them apart.
+
+Read on T10H's final database as on T10 (``runs/scripts/diag/routed_elec.tcl``,
+one corner a session): setup -18.0 ps and hold -19.4 ps at SS, hold -61.0
+ps at FF; slew 396.1 ps and 387.9 ps at SS at ``u_dispatch/place8144/A``
+and ``_3941_/B`` (the other two pins mended). Those two hang on ``net6682``
+(a BUFx6f, ``place6683``, driving 43 loads over 50.8 um), which the repair
+on the routed parasitics did not buffer. T10H mends neither the FF hold
+(the trunk's clock wires) nor the worst slew, and has no sign-off run.

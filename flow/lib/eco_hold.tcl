@@ -221,7 +221,7 @@ for {set round 1} {$round <= $eco_hold::chain && [llength $open] > 0} {incr roun
     }
   }
   set open $left
-  eco_hold::summary "round $round, [llength $eco_hold::new_insts] buffers"
+  eco_hold::summary "round $round"
 }
 # Endpoints still under the target after the last round keep their buffers
 # and are reported; sign-off judges them.
@@ -291,4 +291,6 @@ global_connect
 check_placement
 write_db $::env(ODB_OUT)
 file delete $eco_hold::spef_file
-puts "eco_hold: [llength $eco_hold::new_insts] buffers at [dict size $chains] endpoints written"
+set buffers 0
+dict for {name n} $chains { incr buffers $n }
+puts "eco_hold: $buffers hold buffers at [dict size $chains] endpoints, [llength $eco_hold::new_insts] new or resized cells in all, written"

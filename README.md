@@ -9,101 +9,100 @@ split-horizon filtering, and returns one result per descriptor in order. It is
 built in ASAP7 as three hardened levels: `evpn_top`, `mac_bank` (placed four
 times) and `resolve`.
 
-![resolve routed](runs/img/resolve_routed.png)
+![evpn_top routed, T10](runs/img/evpn_top_routed.png)
 
 ## Status
 
-Fifth pass, after RTL freeze. **`resolve` is signed off**: its F5E layout
-had SIGNOFF PASS from a whole `signoff run --record` (27 checks pass; record
-in `runs/signoff.csv`). `mac_bank` and the top are not signed off.
+Sixth pass, after RTL freeze. **`mac_bank` and `resolve` are signed
+off**: each had SIGNOFF PASS from a whole `signoff run --record` (27 checks
+pass each; records in `runs/signoff.csv`), `mac_bank` on its F6H layout,
+`resolve` on F5E. The top is not signed off.
 
-The top had its first whole sign-off run, on T8's routed layout: SIGNOFF
-FAIL, 20 checks pass (LVS, routing, grid, equivalence, bench, gate-level
-simulation, mutants, coverage and power among them). Four of its failures
-are mended in the flow or the configuration and not yet seen on a layout:
-static IR drop (11.32 % VDD, 13.08 % VSS against 2 %, which came from the
-analysis drawing each partition's current at the middle of its supply
-straps; with current taps along the straps in the partitions' LEF, the same
-analysis on T8 read 1.68 % and 1.93 %), DRC (V5 spacing at 164 sampled
-markers, from two via kinds where the core grid's M5 ran over partition
-edges; the partition obstructions now cover their outlines and T10's
-floorplan has none), the partition LEF comparison, and two configuration
-items (undecoded AXI address bits, the reset crossings in capture mode).
-Slack, clock skew and slew at the ports, and slew at 2 pins stay open on
-T8.
+`mac_bank` F6H is F6 (`make final-mac_bank` on the flow of commit dd4e6e1,
+finished by hand-run scripts) with the timing ECO's hold pass and the new
+hold ECO (`flow/lib/eco_hold.tcl`: a buffer ahead of each endpoint short of
+hold, only those nets routed again), run by `runs/scripts/run_f6h.sh` on the
+flow of commit 2bfe4b4: 10 buffers, 0 routing violations; sign-off setup
++0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW. `resolve` F5E (flow
+of commit 6277a6e) was signed again into the folder that the top's `levels`
+check reads, with the same figures.
 
-Run T10 of the top (wide interfaces in the northern two thirds of the west
-edge, the control clock gate held at its enable pin, the new partition
-LEFs, slow clock nets split after the tree, scan inputs over the scan
-period) reached global routing with 0 overflow, setup -16.2 ps and hold
-+1.4 ps (T9: -46.8 ps, +5.3 ps). Flat timing with the F5E partitions reads
-func SS setup -70.3 ps and FF hold -5.6 ps, and hold -47.3 ps in the test
-modes at the AXI inputs. T10 is not routed in detail.
-
-`mac_bank` run F6 (`make final-mac_bank` on the flow of commit dd4e6e1,
-from the floorplan, finished by `runs/scripts/run_f6_finish.sh` with the
-timing ECO after the routed ECO) had a whole sign-off run: SIGNOFF OPEN,
-26 checks pass, open only on hold (-11.9 ps at FF at 2 endpoints) and the
-record; setup +0.7 ps, no slew miss (F5E: FAIL on slew, setup -27.3 ps).
-A hold pass added to the timing ECO afterwards took the flow's hold figure
-for F6 from -9.6 to -3.2 ps offline, without a sign-off run.
+The top's run T10 was routed in detail (2 h 34 min on eight threads, 0
+violations, 709,542 um) and had a whole sign-off run: SIGNOFF FAIL, 26 checks pass; its one failure
+was a stale pending row (`record`, now removed), without which it would
+have been SIGNOFF OPEN. The run's `--record` wrote T10's 16 figures to
+`runs/signoff.csv` as well; those rows mark no sign-off.
+The partition LEF fixes of the fifth pass hold on it: IR drop 1.69 % VDD and
+1.94 % VSS against 2 % (T8: 11.32 % and 13.08 %), DRC (314 of 1,568 windows), `macros` and
+`levels` pass, as do LVS, routing, grid, bench, mutants, coverage, gatesim
+and power (381.7 mW). Open: slack (setup -18.1 ps at SS, hold -60.9 ps at FF),
+clocks and electrical (slew up to 396.3 ps against 320 ps at 4 pins). The FF hold miss comes from the register tree's trunk: two clock
+nets of 133 and 152 um behind the tree's balancing taps take 142 ps of wire
+at FF, which global routing did not foresee (`runs/sixth_pass.rst`).
 
 Figures come from the runs named below (`runs/index.rst`,
-`runs/fifth_pass.rst`, `runs/fourth_pass.rst`). F5E ran on the flow of
-commit 6277a6e, T8 on that of aafd19b; hand-run stages are kept in
+`runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`).
+F6 ran on the flow of commit dd4e6e1, F6H's closing steps on 2bfe4b4, F5E
+on 6277a6e, T10 on the flow of its commits (fifth pass) with its final
+stage by `runs/scripts/run_top10_route.sh`; hand-run stages are kept in
 `runs/scripts`. The flow at HEAD holds every fix found since, so `make`
-rebuilds both partitions from their floorplans. The bench, mutant and
-coverage figures are from the F5E sign-off runs and T8's whole run
-(signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
-commit 1535108 (10 steps); later commits touch the partitions' ECO
-scripts, records and docs, which CI does not run.
+rebuilds every level (from synthesis, since the stage stamps changed);
+that rebuild was not run. The
+bench, mutant and coverage figures are from the partitions' and T10's
+whole runs (signoff 1.6d). `make test` passed in a fresh clone with an
+empty HOME at commit 3e331fe (10 steps, 22 min); later commits touch
+records, diagnostics, the hold ECO's report lines, pending rows and docs,
+which CI does not run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | +0.7 ps (met) | run F6, `signoff run` |
+| mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | +0.7 ps (met) | run F6H, `signoff run` |
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
-| Hold WNS after routing | 0 (met) | mac_bank -11.9 ps at FF (2 endpoints, F6); resolve met (F5E) | runs F6, F5E, `signoff run` |
-| evpn_top setup and hold | met | T8 routed, sign-off: setup -74.2 ps at SS, hold -78.2 ps at FF; T10 after global routing (flow, SS and FF together): setup -16.2 ps at 238 endpoints, hold +1.4 ps | runs T8, T10 |
-| Flat timing across the hierarchy | met in every mode and corner | routed T8 with F5E: func SS -136.4 ps setup (TNS -26.3 ns) and -21.3 ps hold, func FF -65.7 ps hold (TNS -8.16 ns), shift and capture hold -27.1 ps SS and -65.7 ps FF; T10 at global routing with F5E: func SS -70.3 ps setup (TNS -2.35 ns), func FF -5.6 ps hold, shift and capture hold -47.3 ps SS and -21.5 ps FF | `scripts/timing/timing.py flat`, runs T8, T10, F5E |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | OPEN: slack (hold above), record; 26 checks pass, among them LVS, routing, DRC, grid, electrical, clocks, bench, mutants, coverage, equiv, gatesim, IR, power (70.3 mW) | run F6 |
-| Whole `signoff run`, evpn_top | SIGNOFF PASS | FAIL, 20 checks pass (LVS, routing, grid, equiv, bench, gatesim, mutants, coverage, power 377.9 mW among them); failed: structure, crossings, macros, levels; open: IR, DRC (V5 spacing, 164 sampled markers), slack, clocks, electrical, record | run T8 |
-| Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`; a first run failed only on three obsolete pending rows) | run F5E, flow 6277a6e |
-| Global routing overflow | 0 | mac_bank 0 (F5E, F6), resolve 0 (F5E); evpn_top 0 (T8, T10) | runs F5E, F6, T8, T10 |
-| Router violations | 0 | mac_bank 0 (F5E, F6 before its routed ECO), resolve 0 (F5E); evpn_top 0 (T8) | runs F5E, F6, T8 |
+| Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E) | runs F6H, F5E, `signoff run` |
+| evpn_top setup and hold | met | T10 routed, sign-off: setup -18.1 ps at SS (`u_notify/land_turn[0]` into `g_array[16]`), hold -60.9 ps at FF (`u_install_fifo` into `u_intake.word[33]`, capture clock late on the register trunk), -26.1 ps at SS in shift (AXI inputs) | run T10, `signoff run` |
+| Flat timing across the hierarchy | met in every mode and corner | routed T10 with F6H and F5E: func SS -77.4 ps setup (TNS -0.79 ns), +6.0 ps hold; func FF -60.9 ps hold (TNS -4.70 ns); shift and capture hold -30.0 ps SS (TNS -0.43 ns) and -60.9 ps FF (TNS -4.75 ns) | `scripts/timing/timing.py flat` (`runs/scripts/flat_t10r.sh`), runs T10, F6H, F5E |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
+| Whole `signoff run`, evpn_top | SIGNOFF PASS | FAIL, 26 checks pass (LVS, DRC, IR, routing, grid, macros, levels, equiv, bench, gatesim, mutants, coverage, power 381.7 mW among them); open: slack, clocks, electrical; failed: record (a stale pending row, since removed) | run T10 |
+| Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass) | run F5E, flow 6277a6e |
+| Global routing overflow | 0 | mac_bank 0 (F6), resolve 0 (F5E); evpn_top 0 (T10) | runs F6, F5E, T10 |
+| Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T10) | runs F6, F6H, F5E, T10 |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
 | Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run`, F5E |
 | Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run`, F5E |
 | Mutants | 85 % of 30, 70 % of 20 in control | mac_bank 28 of 30 and 20 of 20; resolve 29 of 30 and 20 of 20 | `signoff run`, F5E |
-| Cells, mac_bank | 22,000 planned | 21,838 synthesized, 24,777 routed | run F5E |
+| Cells, mac_bank | 22,000 planned | 21,838 synthesized, 24,787 routed | run F6H |
 | Cells, resolve | 19,000 planned | 18,876 synthesized, 20,754 routed | run F5E |
-| Cells, evpn_top | 12,000 planned | 34,854 synthesized | runs T8, T9 |
+| Cells, evpn_top | 12,000 planned | 34,854 synthesized | run T10 |
 | SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.45 %, resolve 21.33 % (F5E routed), evpn_top 14.02 % (T9 at global routing) | `scripts/checks/slvt_share.py` |
+| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.34 % (T10), all routed | `scripts/checks/slvt_share.py` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 30 %, 35 % | specification 9.3 |
-| Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T9 floorplan |
-| Scan chains flushed | every chain | all 12 through the routed T8 top and the F5E partitions; mac_bank and resolve alone | `make scan-sim-LEVEL`, T8, F5E |
-| No control output unknown after reset, four-state | all ten | pass on the routed T8 with the F5E partitions | `make xcheck` |
-| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.27 % VSS; resolve 0.28 %, 0.20 %; top 11.32 % VDD, 13.08 % VSS (T8), 1.68 % and 1.93 % with the supply taps in the partitions' LEF (signoff's IR script on T8, not a sign-off run); sum up to 13.36 % (VSS through mac_bank, T8) | `signoff run` (F5E, T8), `scripts/checks/ir_sum.py` |
+| Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T10 floorplan |
+| Scan chains flushed | every chain | all 12 through the routed T10 top with F6H and F5E; mac_bank and resolve alone | `make scan-sim`, T10, F6H, F5E |
+| No control output unknown after reset, four-state | all ten | pass on the routed T10 with F6H and F5E | `make xcheck` |
+| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.28 % VSS (F6H); resolve 0.28 %, 0.20 % (F5E); top 1.69 % VDD, 1.94 % VSS (T10); sum at most 2.215 % (VSS through mac_bank) | `signoff run` (F6H, F5E, T10), `scripts/checks/ir_sum.py` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
 
-* `mac_bank` and the top are not signed off; the open items stand in
-  `signoff/pending` with their figures. `resolve` is signed off on the
-  layout of commit 6277a6e's flow, not yet on HEAD's.
-* `mac_bank` F6 misses hold by 11.9 ps at FF at two scan-input endpoints
-  behind a clock leaf that the routed ECO split. The hold pass of the timing
-  ECO reached -3.2 ps offline and has no sign-off run; F6R (design repair
-  on the old routes) reads hold -8.2 ps in the flow and has no sign-off
+* The top is not signed off; its open items stand in `signoff/pending`
+  with their figures. `mac_bank` (F6H) and `resolve` (F5E) are signed off
+  on layouts of older flows than HEAD's (dd4e6e1 with 2bfe4b4's closing
+  steps, and 6277a6e); HEAD's `make` would build both again, which was not
   run.
-* The top is routed only as T8. T10 needs detailed routing (T8's took
-  4 h 21 min), then a whole sign-off run, DRC included.
-* On T10 at global routing: port registers of `core_clk` are 14 over the
-  46.65 ps skew bound (early `ntf_data` registers and one clock gate), 69
-  clock pins over 60 ps at the slow corner, and the AXI inputs miss hold by
-  up to 47.3 ps in the test modes, where no flow step repairs them.
-* The top's IR drop with the supply taps is a diagnostic on T8 (1.68 % and
-  1.93 %), not a sign-off figure.
+* T10 misses hold by 60.9 ps at FF (ctl_clk into core_clk, 4.70 ns in all):
+  the register tree's trunk has two clock nets of 133 and 152 um, with 142
+  ps of wire at FF. The mend belongs to the tree (taps along the trunk or a
+  trunk split), then routing again.
+* T10 misses setup by 18.1 ps at SS at the top (77.4 ps flat, into
+  `resolve`'s aliasing-group SRAM from `u_rob/hd_data`), and hold by up to
+  30 ps at SS in the test modes at the AXI inputs, whose test-mode relation
+  came into the flow SDC after T10 was placed.
+* T10's clocks: port skew and clock-pin slew over their bounds (clock-pin slew 75.5 ps at TT at 10 pins against 60 ps; port skew 56.8 ps at TT and 68.6 ps at FF against 46.65 ps, `u_intake.word[81]` late).
+* T10 has 4 pins over the 320 ps slew limit (396.3 ps worst): the top has
+  no design repair after global routing. T10H (`runs/scripts/run_top10h.sh`,
+  the hold ECO with a design repair at 20 %) mended two of the four and
+  left the worst (396.1 ps on a BUFx6f net of 43 loads), which the repair
+  on routed parasitics did not buffer; T10H has no sign-off run.
 * The starting utilizations of 30 % and 35 % miss the planned 52 % and 54 %:
   at those values no layout routed globally on M2 to M5
   (`runs/first_routing.rst`).
