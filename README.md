@@ -50,9 +50,8 @@ rebuilds every level (from synthesis, since the stage stamps changed);
 that rebuild was not run. The
 bench, mutant and coverage figures are from the partitions' and T10's
 whole runs (signoff 1.6d). `make test` passed in a fresh clone with an
-empty HOME at commit 3e331fe (10 steps, 22 min); later commits touch
-records, diagnostics, the hold ECO's report lines, pending rows and docs,
-which CI does not run.
+empty HOME at commit e5ced9e (10 steps, 21 min); the commit after it
+touches only this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
