@@ -21,6 +21,14 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS) $(2)
 
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+
+# Environment of the top's hold ECO steps after its clock ECO: the database
+# and list that eco_clock.tcl wrote, its parasitics, and the counts file.
+eco_top_hold = ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb \
+  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+  EVPN_ECO_HOLD_TOUCHED=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb.touched \
+  EVPN_ECO_HOLD_SPEF=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb.spef \
+  EVPN_ECO_HOLD_COUNTS=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.counts
 stamps  = $(BUILD_DIR)/$(1)/stamps
 
 # ============================================================================
@@ -46,7 +54,8 @@ PLACE_VARS     := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END
                   POST_REPAIR_TIMING_POST_PLACE_TCL CORNERS
 CTS_VARS       := EVPN_TREE_TRIM EVPN_TREE_LEAVES EVPN_LEAF_SLEW EVPN_SDC PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS SKIP_REPORT_METRICS EVPN_FAST_HOLD_TCL
 ROUTE_VARS     := EVPN_CLOCK_NDR PRE_GLOBAL_ROUTE_TCL RECOVER_POWER MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT
-FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUTE_TCL EVPN_ECO_HOLD_TCL EVPN_ECO_LINK_CLEAR
+FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUTE_TCL EVPN_ECO_HOLD_TCL EVPN_ECO_LINK_CLEAR \
+                  EVPN_ECO_CLOCK_TCL EVPN_ECO_TRUNK_DRIVERS EVPN_ECO_CLOCK_SLEW EVPN_ECO_SIGNAL_SLEW EVPN_ECO_HOLD_CHAIN
 FLOORPLAN_FILES := $(PROJECT_DIR)/flow/lib/floorplan.tcl
 CTS_FILES       := $(PROJECT_DIR)/flow/lib/scan_stitch.tcl $(PROJECT_DIR)/flow/lib/tree_trim.tcl $(PROJECT_DIR)/flow/lib/leaf_split.tcl
 VIEWS_FILES     := $(PROJECT_DIR)/flow/lib/views.tcl $(PROJECT_DIR)/flow/lib/abstract_lef.tcl
@@ -85,6 +94,18 @@ ECO_ROUTE_LEVELS := mac_bank resolve
 # named by EVPN_ECO_HOLD_TCL in the level's configuration): buffers ahead of
 # the endpoints still short of hold, only their nets routed again.
 ECO_HOLD_LEVELS := mac_bank resolve
+
+# Levels whose final stage runs the top's routed ECO instead: clock leaves
+# over the slew bound split, slow loads given a strong driver
+# (flow/lib/eco_clock.tcl, EVPN_ECO_CLOCK_TCL), the slow corner's setup slack
+# read at every input pin (flow/lib/eco_hold.tcl, step slack), hold buffers
+# counted at the fast corner alone and then at the slow corner alone, each
+# at the pin of its path nearest the endpoint with 100 ps of setup slack at
+# the slow corner (step count),
+# inserted and routed with the changed nets (step edit), and last the
+# threshold-voltage swaps on the setup misses (flow/lib/eco_vt.tcl). Run
+# T11 (runs/scripts/run_t11.sh) made these steps on T10's database.
+ECO_TOP_LEVELS := evpn_top
 # Both lists stand outside the rule template, which is expanded level by
 # level: at commit aa87516 they stood inside it, were still empty when
 # mac_bank's rules were expanded, and mac_bank's final stage ran without the
@@ -112,7 +133,8 @@ $(call stamps,$(1))/route.sha: FORCE
 
 $(call stamps,$(1))/final.sha: FORCE
 	@$(STAMP) --level $(1) --stage final --out $$@ --vars $(FINAL_VARS) \
-	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1)
+	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1) \
+	  $(if $(filter $(1),$(ECO_TOP_LEVELS)),--values ECO_TOP=1 --files $(PROJECT_DIR)/flow/lib/spef_drop.py)
 
 $(call stamps,$(1))/views.sha: FORCE
 	@$(STAMP) --level $(1) --stage views --out $$@ --files $(VIEWS_FILES)
@@ -168,6 +190,23 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_HOLD_LEVELS)),EVPN_ECO_HOLD_STEP=edit ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit))
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock))
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),rm -f $(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.counts $(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.slacks)
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),EVPN_ECO_HOLD_STEP=slack EVPN_ECO_HOLD_ONE_CORNER=1 \
+	  EVPN_ECO_HOLD_SLACKS=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.slacks \
+	  $(call eco_top_hold,$(1)) $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_eco_hold_slack))
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 \
+	  EVPN_ECO_HOLD_SLACKS=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.slacks \
+	  $(call eco_top_hold,$(1)) $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl CORNERS=fast RUN_LOG_NAME_STEM=6_0_eco_hold_count_fast))
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 \
+	  $(call eco_top_hold,$(1)) $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_eco_hold_count_slow))
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),EVPN_ECO_HOLD_STEP=edit $(call eco_top_hold,$(1)) \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit))
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt))
 	$(call orfs,$(1),do-6_report elapsed)
 	$(call orfs,$(1),do-gds)
 

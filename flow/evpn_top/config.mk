@@ -39,6 +39,33 @@ export EVPN_UNGATED = ntf_data
 # and setup after global routing fell from -68.1 to -96.8 ps.
 export EVPN_FAST_HOLD_TCL = $(FLOW_LIB)/hold_fast.tcl
 
+# Routed ECO of the final stage (flow/flow.mk, ECO_TOP_LEVELS). Run T10's
+# whole sign-off run read clock-pin slew of 75.5 ps at the typical corner
+# against 60 on one reorder-buffer leaf (79.5 ps at the slow corner), and
+# 396.3 ps of slew against 320 at two loads of a BUFx2 in the dispatch
+# stage: leaves over 66 ps at the slow corner are split, and loads over
+# 320 ps get a strong driver (flow/lib/eco_clock.tcl). No trunk is split:
+# split under wire12058 (its 16 intake leaves in four groups), the estimate
+# put those leaves 90 ps earlier at the slow corner and a setup path from
+# the dispatch stage into u_intake.word at -69 ps (run T11, first try).
+# Hold buffers are counted at each corner alone, up to 16 a pin: T10's worst
+# miss between the two clocks was -60.9 ps at the fast corner, where a BUFx2
+# adds 5 to 6 ps, and eight rounds left it at -40.4 ps (run T11, first
+# count). Each buffer stands at the pin nearest the endpoint with 100 ps of
+# setup slack at the slow corner, read from a session of that corner alone,
+# less 25 ps for each buffer placed there before: at the fast corner alone
+# u_intake.word[66]/D had 326 ps against about 20 at the slow corner. With
+# the sites at the most setup slack instead, one buffer a round mended one
+# slot of the install queue's read multiplexer, and 16 rounds left -29.0 ps
+# (run T11, second count).
+export EVPN_ECO_CLOCK_TCL     = $(FLOW_LIB)/eco_clock.tcl
+export EVPN_ECO_HOLD_TCL      = $(FLOW_LIB)/eco_hold.tcl
+export EVPN_ECO_TCL           = $(FLOW_LIB)/eco_vt.tcl
+export EVPN_ECO_TRUNK_DRIVERS =
+export EVPN_ECO_CLOCK_SLEW    = 66
+export EVPN_ECO_SIGNAL_SLEW   = 320
+export EVPN_ECO_HOLD_CHAIN    = 16
+
 # ============================================================================
 # Sources
 # ============================================================================

@@ -27,12 +27,44 @@
 # The report goes to the log, with the endpoints still under the target
 # after the last round. The stage stops if setup gets worse or if the list
 # names a pin that the database lacks.
+#
+# After the top's clock ECO (flow/lib/eco_clock.tcl), whose changed nets have
+# no routes yet, the steps read parasitics mixed: every net estimated from
+# placement, then the routed parasitics (EVPN_ECO_HOLD_SPEF) of the nets not
+# listed in EVPN_ECO_HOLD_TOUCHED read over them. There two other steps come
+# instead of find:
+#   EVPN_ECO_HOLD_STEP=slack writes the setup slack of every cell input pin
+#                            at the loaded corner (the slow one) to
+#                            EVPN_ECO_HOLD_SLACKS;
+#   EVPN_ECO_HOLD_STEP=count inserts the buffers of the counts file
+#                            (EVPN_ECO_HOLD_COUNTS) that an earlier count
+#                            wrote, takes one off an endpoint whose setup
+#                            slack at the loaded corner falls under
+#                            EVPN_ECO_HOLD_SETUP_FLOOR ps (5) for each 25 ps
+#                            it lacks, then adds buffers in rounds as edit
+#                            does, and writes the counts file again. Each
+#                            buffer stands at the pin of the miss's path
+#                            nearest the endpoint with EVPN_ECO_HOLD_SITE_SETUP
+#                            ps of setup slack (that of EVPN_ECO_HOLD_SETUP
+#                            by default), read from the slacks file where
+#                            one is given, less 25 ps a buffer placed there;
+#   edit with EVPN_ECO_HOLD_COUNTS inserts the counted buffers, no rounds.
+# With EVPN_ECO_HOLD_ONE_CORNER the SDC is read as for one corner
+# (::evpn_one_corner), with the hold checks between core_clk and ctl_clk,
+# which the top's flow mode leaves out with two corners loaded; the session
+# must then load one corner alone.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_IN)
 set ::clock_tree_built 1
+if {[info exists ::env(EVPN_ECO_HOLD_ONE_CORNER)] && $::env(EVPN_ECO_HOLD_ONE_CORNER) ne ""} {
+  if {[llength $::env(CORNERS)] != 1} {
+    error "eco_hold: EVPN_ECO_HOLD_ONE_CORNER with CORNERS '$::env(CORNERS)': load one corner alone"
+  }
+  set ::evpn_one_corner 1
+}
 source $::env(EVPN_SDC)
 set_propagated_clock [all_clocks]
 
@@ -44,6 +76,61 @@ namespace eval eco_hold {
   variable list_file "$::env(ODB_OUT).holds"
   variable spef_file "$::env(ODB_OUT).spef"
   variable count 0
+  variable counts_file [expr {[info exists ::env(EVPN_ECO_HOLD_COUNTS)] ? $::env(EVPN_ECO_HOLD_COUNTS) : ""}]
+  variable setup_floor [expr {[info exists ::env(EVPN_ECO_HOLD_SETUP_FLOOR)] ? $::env(EVPN_ECO_HOLD_SETUP_FLOOR) : 5.0}]
+  variable site_setup  [expr {[info exists ::env(EVPN_ECO_HOLD_SITE_SETUP)] ? $::env(EVPN_ECO_HOLD_SITE_SETUP) : $setup}]
+  variable slacks_file [expr {[info exists ::env(EVPN_ECO_HOLD_SLACKS)] ? $::env(EVPN_ECO_HOLD_SLACKS) : ""}]
+  # Setup slack of each cell input pin at the slow corner, read from the
+  # slacks file where there is one, by "instance pin".
+  variable slacks [dict create]
+  # Buffers placed so far at each pin in this session, by "instance pin".
+  variable placed [dict create]
+  # Setup that one BUFx2 costs at the slow corner, in ps.
+  variable buffer_cost 25.0
+}
+
+# Parasitics after the clock ECO: every net estimated from placement, then
+# the routed parasitics of the unchanged nets read over them.
+proc eco_hold::mixed_parasitics {} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+  set kept "$::env(ODB_OUT).kept.spef"
+  exec python3 [file join $::env(FLOW_LIB) spef_drop.py] $::env(EVPN_ECO_HOLD_SPEF) $kept $::env(EVPN_ECO_HOLD_TOUCHED)
+  read_spef $kept
+  file delete $kept
+}
+
+# Counts file: one line an endpoint, instance, pin and buffers.
+proc eco_hold::read_counts {} {
+  variable counts_file
+  set counts [dict create]
+  if {$counts_file eq "" || ![file exists $counts_file]} { return $counts }
+  set handle [open $counts_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} { continue }
+    lassign $line inst pin n
+    dict set counts [list $inst $pin] $n
+  }
+  close $handle
+  return $counts
+}
+
+proc eco_hold::write_counts {counts} {
+  variable counts_file
+  set handle [open $counts_file w]
+  dict for {key n} $counts {
+    if {$n > 0} { puts $handle [concat $key $n] }
+  }
+  close $handle
+}
+
+proc eco_hold::iterm_of {key} {
+  lassign $key inst_name mterm_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { error "eco_hold: no instance $inst_name" }
+  set iterm [$inst findITerm $mterm_name]
+  if {$iterm eq "NULL"} { error "eco_hold: no pin $mterm_name on $inst_name" }
+  return $iterm
 }
 
 proc eco_hold::summary {label} {
@@ -70,6 +157,137 @@ proc eco_hold::misses {} {
     lappend misses [list $iterm $slack [get_property $pin slack_max] [get_full_name $pin]]
   }
   return $misses
+}
+
+# The same misses, each with the pin on its hold path where a buffer costs
+# least: the cell input pin (endpoint included) with the most setup slack
+# through it. On T10 the worst hold miss, from the control clock's install
+# queue into u_intake.word[33], ended on a D pin shared with a setup path
+# from the dispatch stage that had about 20 ps to spare at the slow corner;
+# the install queue's own input to the last gate had far more. Pins are read
+# from each path and dropped before any other query.
+# A pin where a hold buffer may stand: a cell's data input, not one of this
+# stage's own buffers (which stand ahead of the pin they serve), not on a
+# clock net.
+proc eco_hold::site_ok {pin} {
+  if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} { return 0 }
+  if {[get_property $pin is_hierarchical]} { return 0 }
+  if {[string match eco_hold_* [get_full_name [get_cells -of_objects $pin]]]} { return 0 }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { return 0 }
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+  return 1
+}
+
+# Setup slack at a pin as the site choice reads it: the slow corner's from
+# the slacks file less what the buffers already placed there cost, where
+# there is a file; else the loaded corner's.
+proc eco_hold::site_setup_of {pin} {
+  variable slacks_file
+  variable slacks
+  variable placed
+  variable buffer_cost
+  if {$slacks_file eq ""} { return [get_property $pin slack_max] }
+  set iterm [sta::sta_to_db_pin $pin]
+  set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  if {![dict exists $slacks $key]} { return INF }
+  set n [expr {[dict exists $placed $key] ? [dict get $placed $key] : 0}]
+  return [expr {[dict get $slacks $key] - $buffer_cost * ($n + 1)}]
+}
+
+proc eco_hold::misses_sited {} {
+  variable target
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max $target] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} { continue }
+    # The path's points run from the clock source through the launching
+    # clock tree; only those after the startpoint are data pins.
+    set start [get_full_name [get_property $path startpoint]]
+    set all {}
+    foreach point [get_property $path points] {
+      lappend all [get_property $point pin]
+    }
+    set pins {}
+    set seen 0
+    foreach p $all {
+      if {$seen} { lappend pins $p } elseif {[get_full_name $p] eq $start} { set seen 1 }
+    }
+    if {!$seen} { error "eco_hold: startpoint $start not on its own path" }
+    lappend found [list $pin [get_property $path slack] $pins]
+  }
+  set misses {}
+  foreach entry $found {
+    lassign $entry endpoint slack pins
+    set best $endpoint
+    set best_setup [eco_hold::site_setup_of $endpoint]
+    # The nearest pin to the endpoint with at least site_setup ps of setup
+    # slack serves all the branches that meet there (a queue's read
+    # multiplexer has one a slot); failing that, the pin with the most.
+    set near ""
+    foreach pin [lreverse $pins] {
+      if {[eco_hold::site_ok $pin]} {
+        set setup [eco_hold::site_setup_of $pin]
+        if {$setup ne "" && $setup ne "INF" && $setup >= $eco_hold::site_setup} {
+          set near $pin
+          set near_setup $setup
+          break
+        }
+      }
+    }
+    if {$near ne ""} {
+      set iterm [sta::sta_to_db_pin $near]
+      lappend misses [list $iterm $slack $near_setup "[get_full_name $endpoint] at [get_full_name $near]"]
+      continue
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} { continue }
+      if {[get_property $pin is_hierarchical]} { continue }
+      # A buffer of this stage's own stands ahead of the pin it serves,
+      # which stays on the path: the chain grows at that pin.
+      if {[string match eco_hold_* [get_full_name [get_cells -of_objects $pin]]]} { continue }
+      set candidate [sta::sta_to_db_pin $pin]
+      if {$candidate eq "" || $candidate eq "NULL"} { continue }
+      if {[[$candidate getNet] getSigType] eq "CLOCK"} { continue }
+      set setup [eco_hold::site_setup_of $pin]
+      if {$setup eq "" || $setup eq "INF"} { continue }
+      if {$best_setup eq "" || $best_setup eq "INF" || $setup > $best_setup} {
+        set best $pin
+        set best_setup $setup
+      }
+    }
+    set iterm [sta::sta_to_db_pin $best]
+    if {$iterm eq "" || $iterm eq "NULL"} { error "eco_hold: no database pin for [get_full_name $best]" }
+    lappend misses [list $iterm $slack $best_setup "[get_full_name $endpoint] at [get_full_name $best]"]
+  }
+  return $misses
+}
+
+# One buffer ahead of a pin, at the pin (the detailed placer legalizes it).
+proc eco_hold::insert {iterm} {
+  variable master
+  variable new_insts
+  variable touched
+  variable count
+  set block [ord::get_db_block]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [odb::dbInst_create $block $master "eco_hold_$count"]
+  set net [odb::dbNet_create $block "eco_hold_net_$count"]
+  incr count
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend new_insts $inst
+  set old [$iterm getNet]
+  dict set touched [$old getName] 1
+  $iterm disconnect
+  $iterm connect $net
+  [$inst findITerm A] connect $old
+  [$inst findITerm Y] connect $net
+  $net setSigType SIGNAL
+  dict set touched [$net getName] 1
 }
 
 set step [expr {[info exists ::env(EVPN_ECO_HOLD_STEP)] ? $::env(EVPN_ECO_HOLD_STEP) : ""}]
@@ -101,15 +319,120 @@ if {$step eq "find"} {
   exit 0
 }
 
+# ============================================================================
+# slack
+# ============================================================================
+
+# Setup slack of every cell input pin at the loaded corner (the slow one),
+# for the count step's site choice at the fast corner, where setup reads
+# too kindly: on T11's first count a site with 403 ps there had less than
+# 100 at the slow corner.
+if {$step eq "slack"} {
+  if {$eco_hold::slacks_file eq ""} { error "eco_hold: step slack without EVPN_ECO_HOLD_SLACKS" }
+  eco_hold::mixed_parasitics
+  eco_hold::summary "slack"
+  set handle [open $eco_hold::slacks_file w]
+  set written 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} { continue }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} { continue }
+    puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [format %.1f $slack]]
+    incr written
+  }
+  close $handle
+  if {$written == 0} { error "eco_hold: slack: no pin with a setup slack" }
+  puts "eco_hold: slack: $written pins written to $eco_hold::slacks_file"
+  exit 0
+}
+
+# ============================================================================
+# count
+# ============================================================================
+
+if {$step eq "count"} {
+  if {$eco_hold::counts_file eq ""} { error "eco_hold: step count without EVPN_ECO_HOLD_COUNTS" }
+  eco_hold::mixed_parasitics
+  set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
+  set eco_hold::new_insts {}
+  set eco_hold::touched [dict create]
+  set counts [eco_hold::read_counts]
+  if {$eco_hold::slacks_file ne ""} {
+    set handle [open $eco_hold::slacks_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[string trim $line] eq ""} { continue }
+      lassign $line inst pin slack
+      dict set eco_hold::slacks [list $inst $pin] $slack
+    }
+    close $handle
+    puts "eco_hold: count: [dict size $eco_hold::slacks] pins' setup slack read from $eco_hold::slacks_file"
+  }
+  eco_hold::summary "count: before"
+  # The buffers counted before, at another corner.
+  dict for {key n} $counts {
+    set iterm [eco_hold::iterm_of $key]
+    for {set i 0} {$i < $n} {incr i} { eco_hold::insert $iterm }
+  }
+  if {[dict size $counts] > 0} {
+    eco_hold::summary "count: with the [dict size $counts] endpoints counted before"
+    dict for {key n} $counts {
+      set pin [get_pins -quiet "[string map {\\ {}} [lindex $key 0]]/[lindex $key 1]"]
+      if {$pin eq ""} { error "eco_hold: count: no timing pin for [join $key /]" }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF" || $setup >= $eco_hold::setup_floor} { continue }
+      set off [expr {min($n, int(ceil(($eco_hold::setup_floor - $setup) / 25.0)))}]
+      puts [format "eco_hold: count: %s: setup %.1f ps with %d buffers here, %d taken off" [join $key /] $setup $n $off]
+      dict set counts $key [expr {$n - $off}]
+    }
+  }
+  for {set round 1} {$round <= $eco_hold::chain} {incr round} {
+    set added 0
+    set this_round [dict create]
+    foreach miss [eco_hold::misses_sited] {
+      lassign $miss iterm slack setup name
+      set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      # One buffer a pin a round, where several misses share their pin.
+      if {[dict exists $this_round $key]} { continue }
+      dict set this_round $key 1
+      if {$setup eq "" || $setup eq "INF" || $setup < $eco_hold::setup} {
+        if {$round == 1} { puts [format "eco_hold: count: hold at %s: %.1f ps, left, setup slack %s ps" $name $slack $setup] }
+        continue
+      }
+      eco_hold::insert $iterm
+      dict incr counts $key
+      dict incr eco_hold::placed $key
+      incr added
+      if {$round == 1} { puts [format "eco_hold: count: hold at %s: %.1f ps, setup slack %.1f ps" $name $slack $setup] }
+    }
+    eco_hold::summary "count: round $round, $added buffers"
+    if {$added == 0} { break }
+  }
+  foreach miss [eco_hold::misses] {
+    lassign $miss iterm slack setup name
+    puts [format "eco_hold: count: still under the target: %s %.1f ps (setup %s ps)" $name $slack $setup]
+  }
+  eco_hold::write_counts $counts
+  set total 0
+  dict for {key n} $counts { incr total $n }
+  puts "eco_hold: count: $total buffers at [dict size $counts] endpoints in $eco_hold::counts_file"
+  exit 0
+}
+
 if {$step ne "edit"} {
-  error "eco_hold: EVPN_ECO_HOLD_STEP must be find or edit, not '$step'"
+  error "eco_hold: EVPN_ECO_HOLD_STEP must be find, slack, count or edit, not '$step'"
 }
 
 # ============================================================================
 # edit
 # ============================================================================
 
-read_spef $eco_hold::spef_file
+if {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""} {
+  eco_hold::mixed_parasitics
+} else {
+  read_spef $eco_hold::spef_file
+}
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {
@@ -121,21 +444,31 @@ eco_hold::summary "before"
 
 set block [ord::get_db_block]
 set listed {}
-set handle [open $eco_hold::list_file]
-foreach line [split [read $handle] "\n"] {
-  if {[string trim $line] eq ""} { continue }
-  lassign $line inst_name mterm_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { error "eco_hold: no instance $inst_name" }
-  set iterm [$inst findITerm $mterm_name]
-  if {$iterm eq "NULL"} { error "eco_hold: no pin $mterm_name on $inst_name" }
-  lappend listed $iterm
+set counted [dict create]
+if {$eco_hold::counts_file ne ""} {
+  dict for {key n} [eco_hold::read_counts] {
+    set iterm [eco_hold::iterm_of $key]
+    lappend listed $iterm
+    dict set counted $iterm $n
+  }
+} else {
+  set handle [open $eco_hold::list_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} { continue }
+    lassign $line inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco_hold: no instance $inst_name" }
+    set iterm [$inst findITerm $mterm_name]
+    if {$iterm eq "NULL"} { error "eco_hold: no pin $mterm_name on $inst_name" }
+    lappend listed $iterm
+  }
+  close $handle
 }
-close $handle
 puts "eco_hold: [llength $listed] endpoints listed"
 
 set repair_margin [expr {[info exists ::env(EVPN_ECO_HOLD_REPAIR)] ? $::env(EVPN_ECO_HOLD_REPAIR) : ""}]
-if {[llength $listed] == 0 && $repair_margin eq ""} {
+set after_clock_eco [expr {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""}]
+if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco} {
   write_db $::env(ODB_OUT)
   file delete $eco_hold::spef_file
   puts "eco_hold: nothing to do"
@@ -151,31 +484,6 @@ set eco_hold::new_insts {}
 set eco_hold::touched [dict create]
 set chains [dict create]
 
-# One buffer ahead of a pin, at the pin (the detailed placer legalizes it).
-proc eco_hold::insert {iterm} {
-  variable master
-  variable new_insts
-  variable touched
-  variable count
-  set block [ord::get_db_block]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set inst [odb::dbInst_create $block $master "eco_hold_$count"]
-  set net [odb::dbNet_create $block "eco_hold_net_$count"]
-  incr count
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend new_insts $inst
-  set old [$iterm getNet]
-  dict set touched [$old getName] 1
-  $iterm disconnect
-  $iterm connect $net
-  [$inst findITerm A] connect $old
-  [$inst findITerm Y] connect $net
-  $net setSigType SIGNAL
-  dict set touched [$net getName] 1
-}
 
 # Design repair first, where the level asks (EVPN_ECO_HOLD_REPAIR, a margin
 # in percent on slew and capacitance), on the routed parasitics: the top has
@@ -206,6 +514,16 @@ if {$repair_margin ne ""} {
   eco_hold::summary "after the design repair"
 }
 
+if {[dict size $counted] > 0} {
+  # Counted buffers, no rounds: the hold checks between the two clocks are
+  # not all timed in this session (two corners loaded).
+  dict for {iterm n} $counted {
+    for {set i 0} {$i < $n} {incr i} { eco_hold::insert $iterm }
+    dict set chains "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $n
+  }
+  eco_hold::summary "counted buffers in"
+  set listed {}
+}
 set open $listed
 for {set round 1} {$round <= $eco_hold::chain && [llength $open] > 0} {incr round} {
   foreach iterm $open {

@@ -1,0 +1,13 @@
+#!/bin/bash
+# T11 after its final stage (runs/scripts/run_t11.sh): the level's files
+# copied to build/evpn_top (its synthesis, floorplan, placement and tree
+# files stay T10's, from which T11 was made by the routed ECO), and its
+# picture.
+cd /work/main
+R=/work/main/build/evpn_top/results/asap7/evpn_top/t11
+B=/work/main/build/evpn_top
+for f in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do test -s $R/$f || { echo "missing $R/$f"; exit 1; }; done
+cp $R/6_final.odb $B/final.odb; cp $R/6_final.gds $B/final.gds; cp $R/6_final.v $B/final.v; cp $R/6_final.spef $B/final.spef
+ODB=$B/final.odb IMAGE=/work/main/runs/img/evpn_top_routed.png QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -threads 2 -exit /work/main/flow/lib/picture.tcl > $B/picture_routed.log 2>&1
+echo T11_COPIED

@@ -14,6 +14,12 @@ each level through `flow/flow.mk`.
 | `run_top8_route.sh` | T8's detailed routing and final stage from its global routing |
 | `top8_finish.sh` | T8's GDS merged again with the partitions' final layouts, its files copied to build/evpn_top, its picture |
 | `run_top9.sh` | top run T9 from synthesis to global routing, variant t9, on a copy of the F5 views |
+| `run_f5e.sh`, `run_f6_finish.sh`, `run_f6r.sh`, `run_f6h.sh`, `f6h_finish.sh`, `views_resolve_f5e.sh` | partition runs F5E, F6, F6R and F6H, and resolve's views |
+| `run_top10.sh`, `run_top10_cts.sh`, `run_top10_route.sh`, `top10_finish.sh` | top run T10 to global routing, its tree, its detailed routing and final stage, its files copied |
+| `run_top10h.sh` | T10H: T10's final stage again with the hold ECO and its design repair |
+| `flat_t10.sh`, `flat_t10r.sh`, `flat_t11.sh` | flat timing of T10 at global routing, T10 routed and T11 |
+| `run_t11.sh` | T11: the top's routed ECO (clock ECO, slack, hold counts, edit and routing, swaps) on T10's filled database, then its final report and GDS |
+| `t11_finish.sh` | T11's files copied to build/evpn_top, its picture |
 
 `diag/` holds the diagnostic OpenROAD scripts whose readings the records
 quote, run through the flow's `make run RUN_SCRIPT=...` on a level's
@@ -21,4 +27,9 @@ database: `hold_diag.tcl` (hold misses by clock pair and pin at the fast
 corner, T8), `leaf_diag.tcl` (register leaf arrivals, T8), `leaf_test.tcl`
 (tree_trim::balance_leaves offline on T8's tree), `setup_diag.tcl` (setup
 misses by start and end group, T9), `tie_count.tcl` (tie cells and their
-largest load count per stage database, F5 mac_bank).
+largest load count per stage database, F5 mac_bank), `routed_elec.tcl`
+(slew and capacitance misses on a routed database, one corner),
+`clock_stage.tcl` (one clock path with input pins), `def_net_length.py`
+(routed length of named nets in a DEF, by layer), `trunk_survey.tcl`
+(port registers of core_clk grouped by leaf clock buffer, with each leaf's
+chain to the root, T10 and T11).
