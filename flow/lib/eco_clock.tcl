@@ -17,7 +17,8 @@
 #   miss of -60.9 ps from the control clock's install queue. Each named
 #   driver's loads are grouped by place, at most EVPN_ECO_TRUNK_GROUP (4) a
 #   group, and each group gets a buffer of the tree's master at its centre,
-#   driven from the named driver.
+#   driven from the named driver, behind EVPN_ECO_TRUNK_DELAY buffers in
+#   series beside it (0 by default).
 # - Clock leaves. A leaf net with a register clock pin over
 #   EVPN_ECO_CLOCK_SLEW ps of slew at the slow corner (sign-off bounds 60 ps
 #   at the typical corner) is split: the pins nearer to the slow pins than
@@ -64,6 +65,7 @@ read_spef $eco_clock_spef
 namespace eval eco_clock {
   variable trunk_drivers [expr {[info exists ::env(EVPN_ECO_TRUNK_DRIVERS)] ? $::env(EVPN_ECO_TRUNK_DRIVERS) : ""}]
   variable trunk_group   [expr {[info exists ::env(EVPN_ECO_TRUNK_GROUP)] ? $::env(EVPN_ECO_TRUNK_GROUP) : 4}]
+  variable trunk_delay   [expr {[info exists ::env(EVPN_ECO_TRUNK_DELAY)] ? $::env(EVPN_ECO_TRUNK_DELAY) : 0}]
   variable clock_slew    [expr {[info exists ::env(EVPN_ECO_CLOCK_SLEW)] ? $::env(EVPN_ECO_CLOCK_SLEW) : 60.0}]
   variable signal_slew   [expr {[info exists ::env(EVPN_ECO_SIGNAL_SLEW)] ? $::env(EVPN_ECO_SIGNAL_SLEW) : 290.0}]
   variable new_insts {}
@@ -257,7 +259,13 @@ remove_fillers
 set trunks 0
 foreach name $eco_clock::trunk_drivers {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco_clock: no trunk driver $name" }
+  if {$inst eq "NULL"} {
+    # The list names buffers of one routed tree (T10's); a tree built again
+    # names its buffers anew and needs its own survey
+    # (runs/scripts/diag/trunk_survey.tcl).
+    puts "eco_clock: WARNING: trunk driver $name not in this database, not split"
+    continue
+  }
   set out [[$inst findITerm Y] getNet]
   set loads {}
   foreach iterm [$out getITerms] {
@@ -267,11 +275,27 @@ foreach name $eco_clock::trunk_drivers {
   # The tree's own master for the new buffers (the named driver may be a
   # repair buffer of another flavour).
   set tree_master BUFx16f_ASAP7_75t_L
+  # EVPN_ECO_TRUNK_DELAY buffers in series after the driver, beside it, so
+  # that cell delay stands in for the wire delay taken out: the arrival then
+  # keeps its value at the slow corner and comes earlier at the fast one,
+  # where cells gain more than wires.
+  set source $out
+  lassign [eco_clock::center [$inst findITerm Y]] dx dy
+  for {set i 0} {$i < $eco_clock::trunk_delay} {incr i} {
+    set buffer [eco_clock::new_inst $tree_master trunk_delay $dx $dy]
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block "eco_trunk_delay_net_$eco_clock::count"]
+    incr eco_clock::count
+    $source setSigType CLOCK
+    [$buffer findITerm Y] connect $source
+    dict set eco_clock::created [$source getName] 1
+    incr trunks
+  }
   foreach group [eco_clock::groups $loads $eco_clock::trunk_group] {
     lassign $group seed pins
     lassign $seed x y
     set buffer [eco_clock::new_inst $tree_master trunk $x $y]
-    [$buffer findITerm A] connect $out
+    [$buffer findITerm A] connect $source
     eco_clock::split $pins $buffer Y trunk CLOCK
     incr trunks
   }

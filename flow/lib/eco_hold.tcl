@@ -466,6 +466,10 @@ if {$eco_hold::counts_file ne ""} {
 }
 puts "eco_hold: [llength $listed] endpoints listed"
 
+# The rest of the edit step runs under catch, so that a failure prints its
+# full trace before the stage stops (T11's first edit stopped with a bare
+# "can't read" message that a second run did not repeat).
+if {[catch {
 set repair_margin [expr {[info exists ::env(EVPN_ECO_HOLD_REPAIR)] ? $::env(EVPN_ECO_HOLD_REPAIR) : ""}]
 set after_clock_eco [expr {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""}]
 if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco} {
@@ -564,6 +568,14 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -global -left 0 -right 0
+# A site of room on each side of a new buffer, so that it does not close a
+# neighbour's pin: T11's detailed route stopped after an hour with DRT-1231
+# (no access point) at u_intake.word[135]/SE beside its hold buffers.
+if {[llength $eco_hold::new_insts] > 0} {
+  set names {}
+  foreach inst $eco_hold::new_insts { lappend names [$inst getName] }
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -591,7 +603,46 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $drc -verbose 1 {*}$route_args
+# Where the router stops on a pin with no access point (DRT-1231), the
+# wires of every net on that pin's cell go too and it runs again, up to
+# four times, as 'signoff help closing' advises for an ECO on a routed
+# block. The pins are read from this session's log.
+set log [expr {[info exists ::env(EVPN_ECO_HOLD_LOG)] ? $::env(EVPN_ECO_HOLD_LOG) : [file join $::env(LOG_DIR) 6_0_eco_hold_edit.log]}]
+set mended [dict create]
+for {set try 1} {1} {incr try} {
+  if {![catch {detailed_route -output_drc $drc -verbose 1 {*}$route_args} message]} { break }
+  if {![string match *DRT-1231* $message] || $try >= 4} {
+    error "eco_hold: detailed route stopped (try $try): $message"
+  }
+  flush stdout
+  set text ""
+  for {set wait 0} {$wait < 5 && ![string match "*DRT-1231\] Pin*" $text]} {incr wait} {
+    after 2000
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+  }
+  set found 0
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {[dict exists $mended $pin]} { continue }
+    dict set mended $pin 1
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco_hold: DRT-1231 names $pin, whose cell is not in the database" }
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
+    }
+    puts "eco_hold: DRT-1231 at $pin (try $try): the wires of $nets nets on its cell destroyed, routing again"
+    incr found
+  }
+  if {$found == 0} { error "eco_hold: DRT-1231 with no new pin in $log" }
+}
 set violations 0
 if {[file exists $drc]} {
   set handle [open $drc]
@@ -612,3 +663,8 @@ file delete $eco_hold::spef_file
 set buffers 0
 dict for {name n} $chains { incr buffers $n }
 puts "eco_hold: $buffers hold buffers at [dict size $chains] endpoints, [llength $eco_hold::new_insts] new or resized cells in all, written"
+
+} message]} {
+  puts "eco_hold: edit failed: $::errorInfo"
+  exit 1
+}

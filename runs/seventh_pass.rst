@@ -1,0 +1,107 @@
+==================================================================
+Seventh pass: the top's routed ECO (run T11) and its sign-off run
+==================================================================
+
+This pass mended what T10's whole sign-off run left open at the top by an
+ECO on T10's routed and filled database (run T11), instead of a new tree:
+a top run from the tree takes about five hours to routing on this machine
+(T10: tree 1 h 25 min, global route 48 min, detailed route 2 h 34 min on
+eight threads), more than a session leaves after its own sign-off run.
+Figures are from the logs named; commits are those of the changes.
+
+What T10 left open
+==================
+
+From T10's whole sign-off run (sixth pass): setup -18.1 ps at SS
+(``u_notify/land_turn[0]`` into ``u_notify/g_array[16]``); hold -60.9 ps at
+FF and -30.1 ps at TT from the control clock's install queue
+(``u_install_fifo``, ``ctl_clk``) into ``u_intake.word[33]`` (``core_clk``),
+and -26.1 ps at SS in the test modes at the AXI inputs; clock-pin slew
+75.5 ps at TT against 60 at 10 pins of one reorder-buffer leaf; port skew
+56.8 ps at TT and 68.6 ps at FF against 46.65; slew 396.3 ps against 320 at
+two loads in the dispatch stage.
+
+The register trunk (read, not mended)
+=====================================
+
+``runs/scripts/diag/trunk_survey.tcl`` groups the port registers of
+``core_clk`` by their leaf buffer and prints each leaf's chain to the root.
+On T10's final database and SPEF, one corner a session (logs
+``diag_trunk_fast.log`` and ``diag_trunk_slow.log`` of variant t10): the
+latest port registers, 192 of them under 16 leaves in the west strip
+(x 6 to 36 um, y 229 to 250 um), all hang on ``wire12058``, a BUFx16f at
+(61.5, 258.7) um driving those 16 leaves over one net (86 um of pin box,
+152 um routed), itself fed by ``wire12059`` 111 um east. At FF they are
+29 to 47 ps after the mean (the mean of 666 port registers 569.9 ps), at SS
+21 to 38 ps. The earliest are three leaves behind the dispatch stage's taps
+(``clkbuf_leaf_19``, ``80``, ``81``; 58 to 62 ps before the mean at FF) and
+the result interface's gated tree (46 to 50 ps before).
+
+A trunk split was tried on the estimate, not routed: ``flow/lib/eco_clock.tcl``
+with ``EVPN_ECO_TRUNK_DRIVERS=wire12058`` puts the 16 leaves under new
+buffers of the tree's master at the centres of groups of four (or eight),
+driven from ``wire12058``. With the changed nets estimated from placement
+and every other net's routed parasitics read over them, the 16 leaves moved
+about 90 ps earlier at SS with four groups, and as much with two (run T11,
+first try, and variant t11b). Hold from the install queue then passed at
+FF, but a setup path from the dispatch stage into the same D pins
+(``u_dispatch/u_stage.q[148]`` into ``u_intake.word[17]``) read -69.3 ps at
+SS (-65.0 ps with two groups): those pins take both a core-clock path with
+about 20 ps to spare at SS and the control clock's path that misses hold at
+FF. The split alone is left out of T11.
+
+The same estimate with four buffers in series beside ``wire12058`` ahead of
+the four groups (``EVPN_ECO_TRUNK_DELAY=4``, variant t11c, logs
+``diag_trunk_fast.log`` and ``diag_trunk_slow.log`` of variant t11b): cell
+delay then stands in for the wire delay taken out, and cells gain more at
+FF than wires do. The 16 leaves came 15 to 21 ps earlier at SS
+(``clkbuf_leaf_24``: 900.5 to 879.7 ps) and 51 to 56 ps earlier at FF
+(615.8 to 559.8 ps); the worst setup into ``u_intake.word`` read -10.6 ps
+at SS, and the worst hold into it -16.7 ps at FF (against -60.9 ps), with
+no hold buffer. Run T12 takes this with five buffers in series.
+
+Run T11: the routed ECO
+=======================
+
+``runs/scripts/run_t11.sh`` on T10's filled database (variant t10 copied to
+variant t11), same snapshot of the partitions' views as T10
+(``/var/cache/evpn/snap_t10``), flow of commit ``989b1fa``:
+
+1. ``flow/lib/eco_clock.tcl`` (four threads): the leaf
+   ``clknet_1_1_0_u_rob/g_entry[27].u_da_info.gated_clk``, with seven clock
+   pins over 66 ps at SS (up to 79.5 ps), split: 8 of its pins under a new
+   buffer of the driver's master beside the driver, on its input net; the
+   BUFx2 ``u_dispatch/place8145`` that drove ``place8144/A`` and
+   ``_3941_/B`` (396.3 and 388.1 ps at SS) swapped for a BUFx12f. The other
+   loads read over 290 ps at SS were all under 320 ps on standard cells;
+   partition pins read up to 537.4 ps (``u_bank3/age_window[1]``), which
+   sign-off's electrical check does not count, and are left.
+2. ``flow/lib/eco_hold.tcl``: step ``slack`` at SS alone (the setup slack
+   of 114,950 input pins), step ``count`` at FF alone, then at SS alone.
+   Each hold miss under 6 ps gets a BUFx2 (RVT) at the pin of its path
+   nearest the endpoint that has 100 ps of setup slack at SS, less 25 ps for
+   each buffer placed there before, one more each round, up to 16 rounds.
+   Two earlier choices of the site failed and were replaced before any
+   routing: the pin with the most setup slack (one buffer a round mended
+   one slot of the install queue's read multiplexer; after 16 rounds FF
+   hold stood at -29.0 ps), and the nearest pin with 400 ps at FF (at SS
+   those pins then missed setup by up to 69.8 ps).
+   Counts (logs ``6_0_eco_hold_count_fast.log`` and ``_slow.log`` of
+   variant t11): at FF alone hold went from -60.9 ps to +4.3 ps on the
+   worst endpoint of each round until round 10, where the sites left with
+   100 ps of setup at SS ran out; after 16 rounds 82 endpoints stayed under
+   6 ps, the worst ``u_intake.word[14]`` at -37.6 ps, all between the
+   install queue and ``u_intake.word``. At SS alone, with those buffers in,
+   hold read +3.8 ps and setup -18.1 ps (as before); six sites lost one
+   buffer for setup and one buffer was added: 1,574 buffers at 744 pins.
+3. Step ``edit``: the counted buffers (744 sites), placed with every other
+   cell locked, their 2,212 nets routed again (incremental global route,
+   detailed route over the routing that stands, eight threads). This step
+   ran from a copy of ``eco_hold.tcl`` with an error trace around its edit
+   (``/var/cache/evpn/t11/eco_hold_dbg.tcl``, output
+   ``/var/cache/evpn/t11/dbg_out.odb``): the step's first run had stopped
+   after listing its endpoints with ``can't read "mterm_name"``, which the
+   copy did not repeat.
+4. ``flow/lib/eco_vt.tcl``: threshold-voltage swaps on the setup misses at
+   SS (no routing).
+5. Final report and GDS.
