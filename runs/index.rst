@@ -17,7 +17,11 @@ global routing did not converge. The
 overflow is the sum that the congestion report lists. T5 to T8 are the
 flow's own figures after its repair at the stage named (slow corner,
 estimated parasitics; T5's hold at the slow corner alone, T8's at both);
-T5 and T6 ran the flow at the slow corner alone. F5E is F5 after the
+T5 and T6 ran the flow at the slow corner alone. T11 and T12 stopped in
+detailed routing with nothing written; T12S's row is read on its final
+database and SPEF one corner a session (setup and TNS at SS after the
+swaps, from the swap stage's log; hold at FF with the hold checks between
+the two clocks). F5E is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
 (``fourth_pass.rst``). The records give the causes and fixes.
@@ -74,6 +78,9 @@ F6         mac_bank  frozen, flow of dd4e6e1 global rt  21,838    \-        +12.
 F6         mac_bank  frozen, flow of dd4e6e1 routed     21,838    \-        +0.7      0          -9.6      0         0      \-
 F6H        mac_bank  F6, hold ECO            routed     21,838    \-        +0.7      0          +6.2      0         0      3,756
 T10        evpn_top  west pins north, gate   routed     34,854    \-        \-        \-         \-        0         0      \-
+T11        evpn_top  T10, routed ECO         stopped    34,854    \-        \-        \-         \-        \-        \-     \-
+T12        evpn_top  T10, ECO, trunk split   stopped    34,854    \-        \-        \-         \-        \-        \-     \-
+T12S       evpn_top  T12, DRT-1231 cell      routed     34,854    \-        -10.3     -145.5     -2.5      0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -103,6 +110,10 @@ Records:
   at the partitions and the LEF taps, run T10 to global routing with its
   flat timing, and ``mac_bank`` run F6 with the slew work of the ECO
   stages.
+* ``seventh_pass.rst``: the top's routed ECO (runs T11, T12 and T12S on
+  T10's layout: clock leaf and slow load, trunk split behind cell delay,
+  hold buffers counted one corner a session), the router's DRT-1231 stop,
+  and T12S's sign-off run without DRC and the RTL-only checks.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

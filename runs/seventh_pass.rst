@@ -98,10 +98,82 @@ variant t11), same snapshot of the partitions' views as T10
    cell locked, their 2,212 nets routed again (incremental global route,
    detailed route over the routing that stands, eight threads). This step
    ran from a copy of ``eco_hold.tcl`` with an error trace around its edit
-   (``/var/cache/evpn/t11/eco_hold_dbg.tcl``, output
-   ``/var/cache/evpn/t11/dbg_out.odb``): the step's first run had stopped
-   after listing its endpoints with ``can't read "mterm_name"``, which the
-   copy did not repeat.
-4. ``flow/lib/eco_vt.tcl``: threshold-voltage swaps on the setup misses at
-   SS (no routing).
-5. Final report and GDS.
+   (``/var/cache/evpn/t11/eco_hold_dbg.tcl``, log ``dbg_edit.log`` of
+   variant t11): the step's first run had stopped after listing its
+   endpoints with ``can't read "mterm_name"``, which the copy did not
+   repeat; the cause was not found, and the edit step now runs under a
+   catch that prints the trace.
+
+   The detailed route stopped after 61 minutes, in its second optimization
+   iteration (319 violations left), with ``DRT-1231`` (no access point) at
+   ``u_intake.word[135]$_DFFE_PP_/SE``, a pin beside its hold buffers and on
+   no changed net, the trap that 'signoff help closing' names for ECOs on a
+   routed block. Nothing was written: **T11 has no routed result.** The
+   edit step now gives each new buffer a site of padding on each side, and
+   where the router stops with DRT-1231 it destroys the wires of every net
+   on the named pin's cell and routes again, up to four times (commit
+   ``540e2ac``).
+
+Run T12: trunk split with cell delay, hold counted on it
+========================================================
+
+``runs/scripts/run_t12.sh``: T11's steps on T10's filled database (variant
+t12), with the trunk split (``EVPN_ECO_TRUNK_DRIVERS=wire12058``, four
+groups, four BUFx16f in series beside ``wire12058``: 9 trunk buffers, the
+same leaf split and driver swap as T11). Hold counted on that tree (logs
+``6_0_eco_hold_count_fast.log`` and ``_slow.log`` of variant t12): at FF
+alone hold went from -25.3 ps to -1.9 ps in seven rounds, six endpoints
+left under 6 ps (``u_notify/array_count[2]`` the worst); at SS alone, with
+those buffers in, hold +11.1 ps and setup -18.1 ps (as before); 443 buffers
+at 276 pins. Its edit step (seven threads) ran on the hold ECO of commit
+``989b1fa`` with the catch, before the padding and the DRT-1231 retry.
+
+T12's detailed route stopped as T11's had, in its second optimization
+iteration (135 violations left) after 49 minutes, with ``DRT-1231`` at the
+same pin, ``u_intake.word[135]$_DFFE_PP_/SE``: the pin is T10's, not the
+ECO's (T11 and T12 placed different buffers, and T12 has the trunk split
+that T11 lacks). ``runs/scripts/run_t12r.sh`` (variant t12r, the same edit
+on the hold ECO of commit ``540e2ac``, whose retry would have destroyed
+that cell's nets and routed again from the start) was stopped in its first
+optimization iteration in favour of T12S.
+
+Run T12S
+========
+
+``runs/scripts/run_t12s.sh`` (variant t12s): T12's edit step from T12's
+clock ECO database and counts, with the wires of every net on
+``u_intake.word[135]`` destroyed before routing
+(``EVPN_ECO_HOLD_REROUTE_CELLS``), a site of padding beside each new
+buffer, and fourteen threads; then the swaps, the final report and GDS.
+
+T12S's edit (log ``6_0_eco_hold_edit.log`` of variant t12s): with the
+counted buffers in, setup -18.1 ps and hold -5.1 ps in the session of both
+corners (which times no hold between the two clocks); the cell
+``u_intake.word[135]`` had five nets' wires destroyed; 675 nets routed
+again. Detailed route, 34 minutes on fourteen threads: 1,269 violations
+after the first pass, then 162, 113, 5 and 0. The swaps
+(``6_0_eco_vt.log``): setup from -18.1 ps (TNS -213.6 ps) to -10.3 ps (TNS
+-145.5 ps) with 22 cells, one pass, SLVT 12.3 % of 46,892 cells; hold -5.2
+ps at both corners in that session.
+
+Read on T12S's final database and SPEF, one corner a session
+(``runs/scripts/diag/routed_elec.tcl``, with the hold checks between the
+two clocks; logs ``diag_elec_*.log`` of variant t12s):
+
+======  ==========  =========  ===============================================
+Corner  Setup WNS   Hold WNS   Slew over the SDC's 320 ps
+======  ==========  =========  ===============================================
+SS      -10.3 ps    +2.2 ps    2 pins: ``u_rob/_14725_/Y`` 330.8 ps,
+                               ``u_dispatch/_3829_/Y`` 330.4 ps
+TT      +117.7 ps   -3.9 ps    none
+FF      +165.7 ps   -2.5 ps    none
+======  ==========  =========  ===============================================
+
+The port registers of ``core_clk`` by the project's survey
+(``runs/scripts/diag/trunk_survey.tcl``, 666 registers with a path from or
+to the intake, result and notification ports; not sign-off's list): the
+intake leaves are no longer the latest at FF (the latest, three leaves of
+the reorder buffer's north side, +27.4 ps from the mean); the earliest are
+the three leaves behind the dispatch stage's taps, ``clkbuf_leaf_19``,
+``80`` and ``81``, 48.7 ps (FF), 49.3 ps (TT) and 51.4 ps (SS) before the
+mean, against the bound of 46.65 ps. The ECO did not touch them.

@@ -482,11 +482,39 @@ if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco} {
 remove_fillers
 global_route -start_incremental
 
+
 set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
 if {$eco_hold::master eq "NULL"} { error "eco_hold: no master $eco_hold::buffer" }
 set eco_hold::new_insts {}
 set eco_hold::touched [dict create]
 set chains [dict create]
+
+# The nets that the clock ECO changed or made (EVPN_ECO_HOLD_TOUCHED) are
+# routed here too: each loses its wire, and its pins are taken off and put
+# back, so that the incremental global route takes it up. On T12S, where
+# only this session's own nets were taken up, the nine nets that the clock
+# ECO had made (its trunk and leaf nets) were left without wires, and
+# sign-off's parasitics check found them unannotated.
+set eco_hold::rerouted 0
+if {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""} {
+  set handle [open $::env(EVPN_ECO_HOLD_TOUCHED)]
+  foreach line [split [read $handle] "\n"] {
+    set name [string trimleft [string trim $line] +]
+    if {$name eq ""} { continue }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco_hold: no net $name from the clock ECO" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set eco_hold::touched $name 1
+    incr eco_hold::rerouted
+  }
+  close $handle
+  puts "eco_hold: $eco_hold::rerouted nets of the clock ECO taken up for routing"
+}
 
 
 # Design repair first, where the level asks (EVPN_ECO_HOLD_REPAIR, a margin
@@ -587,6 +615,28 @@ foreach name [dict keys $eco_hold::touched] {
   if {$net eq "NULL"} { error "eco_hold: net $name is gone" }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+# Cells named in EVPN_ECO_HOLD_REROUTE_CELLS lose the wires of every net on
+# their pins as well: in T11 and T12 the router stopped with DRT-1231 at
+# u_intake.word[135]/SE of T10's layout, a pin on no changed net, after an
+# hour each.
+if {[info exists ::env(EVPN_ECO_HOLD_REROUTE_CELLS)]} {
+  # Split on blanks, not read as a Tcl list, so that the names' escapes
+  # stay as the database has them.
+  foreach name [split [string trim $::env(EVPN_ECO_HOLD_REROUTE_CELLS)] " "] {
+    if {$name eq ""} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "eco_hold: no cell $name to route again" }
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
+    }
+    puts "eco_hold: $name: the wires of $nets nets on its pins destroyed"
+  }
 }
 puts "eco_hold: [dict size $eco_hold::touched] nets routed again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) eco_hold_congestion.rpt]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flat timing of T11 routed top (its final netlist and SPEF) with the
+# Flat timing of T12 routed top (its final netlist and SPEF) with the
 # partitions as signed off or last built: mac_bank F6H, resolve F5E (their
 # final netlists and SPEF under build/), all modes, SS and FF.
 cd /work/main
@@ -8,4 +8,4 @@ python3 scripts/timing/timing.py flat --top evpn_top:build/evpn_top/final.v:buil
   --partition resolve:build/resolve/final.v:build/resolve/final.spef \
   --libs build/timing/libs --threads 2 --parallel 3 \
   --sdc constraints/evpn_top.sdc --modes func shift capture --corners slow fast \
-  --out build/timing/flat_t11 --summary build/timing/flat_t11_summary.txt
+  --out build/timing/flat_t12 --summary build/timing/flat_t12_summary.txt

@@ -1,13 +1,14 @@
 #!/bin/bash
-# T11 after its final stage (runs/scripts/run_t11.sh): the level's files
+# T12 (or T12R, by its variant as $1) after its final stage (runs/scripts/run_t12.sh, run_t12r.sh): the level's files
 # copied to build/evpn_top (its synthesis, floorplan, placement and tree
-# files stay T10's, from which T11 was made by the routed ECO), and its
+# files stay T10's, from which T12 was made by the routed ECO), and its
 # picture.
 cd /work/main
-R=/work/main/build/evpn_top/results/asap7/evpn_top/t11
+VAR=${1:-t12}
+R=/work/main/build/evpn_top/results/asap7/evpn_top/$VAR
 B=/work/main/build/evpn_top
 for f in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do test -s $R/$f || { echo "missing $R/$f"; exit 1; }; done
 cp $R/6_final.odb $B/final.odb; cp $R/6_final.gds $B/final.gds; cp $R/6_final.v $B/final.v; cp $R/6_final.spef $B/final.spef
 ODB=$B/final.odb IMAGE=/work/main/runs/img/evpn_top_routed.png QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads 2 -exit /work/main/flow/lib/picture.tcl > $B/picture_routed.log 2>&1
-echo T11_COPIED
+echo T12_COPIED $VAR

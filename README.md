@@ -9,49 +9,59 @@ split-horizon filtering, and returns one result per descriptor in order. It is
 built in ASAP7 as three hardened levels: `evpn_top`, `mac_bank` (placed four
 times) and `resolve`.
 
-![evpn_top routed, T10](runs/img/evpn_top_routed.png)
+![evpn_top routed, T12S](runs/img/evpn_top_routed.png)
 
 ## Status
 
-Sixth pass, after RTL freeze. **`mac_bank` and `resolve` are signed
+Seventh pass, after RTL freeze. **`mac_bank` and `resolve` are signed
 off**: each had SIGNOFF PASS from a whole `signoff run --record` (27 checks
 pass each; records in `runs/signoff.csv`), `mac_bank` on its F6H layout,
-`resolve` on F5E. The top is not signed off.
+`resolve` on F5E (sixth pass). **The top is not signed off.**
 
-`mac_bank` F6H is F6 (`make final-mac_bank` on the flow of commit dd4e6e1,
-finished by hand-run scripts) with the timing ECO's hold pass and the new
-hold ECO (`flow/lib/eco_hold.tcl`: a buffer ahead of each endpoint short of
-hold, only those nets routed again), run by `runs/scripts/run_f6h.sh` on the
-flow of commit 2bfe4b4: 10 buffers, 0 routing violations; sign-off setup
-+0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW. `resolve` F5E (flow
-of commit 6277a6e) was signed again into the folder that the top's `levels`
-check reads, with the same figures.
+The top's layout is now T12S: T10's routed and filled database with a
+routed ECO (`runs/seventh_pass.rst`), made by `runs/scripts/run_t12.sh`
+and `runs/scripts/run_t12s.sh` on the flow of commit 540e2ac and after:
 
-The top's run T10 was routed in detail (2 h 34 min on eight threads, 0
-violations, 709,542 um) and had a whole sign-off run: SIGNOFF FAIL, 26 checks pass; its one failure
-was a stale pending row (`record`, now removed), without which it would
-have been SIGNOFF OPEN. The run's `--record` wrote T10's 16 figures to
-`runs/signoff.csv` as well; those rows mark no sign-off.
-The partition LEF fixes of the fifth pass hold on it: IR drop 1.69 % VDD and
-1.94 % VSS against 2 % (T8: 11.32 % and 13.08 %), DRC (314 of 1,568 windows), `macros` and
-`levels` pass, as do LVS, routing, grid, bench, mutants, coverage, gatesim
-and power (381.7 mW). Open: slack (setup -18.1 ps at SS, hold -60.9 ps at FF),
-clocks and electrical (slew up to 396.3 ps against 320 ps at 4 pins). The FF hold miss comes from the register tree's trunk: two clock
-nets of 133 and 152 um behind the tree's balancing taps take 142 ps of wire
-at FF, which global routing did not foresee (`runs/sixth_pass.rst`).
+* the register trunk under `wire12058` split: its 16 intake leaves in four
+  groups, each under a new BUFx16f, behind four BUFx16f in series, so that
+  cell delay stands in for the 152 um of clock wire taken out; the intake
+  leaves went from 47 ps after the port registers' mean at FF to within 28
+  ps of it (`flow/lib/eco_clock.tcl`);
+* the reorder-buffer clock leaf over the clock-pin slew bound split, and
+  the BUFx2 behind the 396.3 ps slew of T10 swapped for a BUFx12f;
+* 443 hold buffers at 276 pins, counted at FF alone and at SS alone (the
+  hold checks between `core_clk` and `ctl_clk` are timed right only with
+  one corner loaded), each at the pin of its path nearest the endpoint
+  with 100 ps of setup slack at SS (`flow/lib/eco_hold.tcl`);
+* 22 threshold-voltage swaps on the SS setup misses (`flow/lib/eco_vt.tcl`).
+
+Its detailed route left 0 violations. Read one corner a session on its
+final database and SPEF (`runs/scripts/diag/routed_elec.tcl`): setup -10.3
+ps at SS (T10: -18.1), hold -2.5 ps at FF (T10: -60.9) and -3.9 ps at TT,
+slew 330.8 ps against 320 at two driver outputs at SS. T12S's sign-off run
+(`signoff run --only`, every layout and timing check but DRC, and none of
+the RTL-only checks bench, coverage, mutants and rtl, which T10's whole run
+passed on the same RTL): {{T12S_VERDICT}}
+
+Two ECO runs before it stopped in detailed routing with nothing written:
+T11 (the same ECO without the trunk split, 1,574 hold buffers) and T12
+(T12S's ECO), each after about an hour with DRT-1231 at the same pin of
+T10's layout (`u_intake.word[135]/SE`, on no changed net). T12S destroys
+that cell's nets before routing; the hold ECO now also routes again with
+the nets of any such pin's cell destroyed.
 
 Figures come from the runs named below (`runs/index.rst`,
-`runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`).
+`runs/seventh_pass.rst`, `runs/sixth_pass.rst`, `runs/fifth_pass.rst`).
 F6 ran on the flow of commit dd4e6e1, F6H's closing steps on 2bfe4b4, F5E
 on 6277a6e, T10 on the flow of its commits (fifth pass) with its final
-stage by `runs/scripts/run_top10_route.sh`; hand-run stages are kept in
-`runs/scripts`. The flow at HEAD holds every fix found since, so `make`
-rebuilds every level (from synthesis, since the stage stamps changed);
-that rebuild was not run. The
-bench, mutant and coverage figures are from the partitions' and T10's
-whole runs (signoff 1.6d). `make test` passed in a fresh clone with an
-empty HOME at commit e5ced9e (10 steps, 21 min); the commit after it
-touches only this README.
+stage by `runs/scripts/run_top10_route.sh`, T12S as above; hand-run stages
+are kept in `runs/scripts`. The flow at HEAD holds every fix found since,
+the top's routed ECO included (`ECO_TOP_LEVELS` in `flow/flow.mk`), so
+`make` rebuilds every level (from synthesis, since the stage stamps
+changed); that rebuild was not run, and on a tree built again the trunk
+split finds no `wire12058` and warns. The bench, mutant and coverage
+figures are from the partitions' and T10's whole runs (signoff 1.6d).
+{{CI_LINE}}
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

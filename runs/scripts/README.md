@@ -17,9 +17,10 @@ each level through `flow/flow.mk`.
 | `run_f5e.sh`, `run_f6_finish.sh`, `run_f6r.sh`, `run_f6h.sh`, `f6h_finish.sh`, `views_resolve_f5e.sh` | partition runs F5E, F6, F6R and F6H, and resolve's views |
 | `run_top10.sh`, `run_top10_cts.sh`, `run_top10_route.sh`, `top10_finish.sh` | top run T10 to global routing, its tree, its detailed routing and final stage, its files copied |
 | `run_top10h.sh` | T10H: T10's final stage again with the hold ECO and its design repair |
-| `flat_t10.sh`, `flat_t10r.sh`, `flat_t11.sh` | flat timing of T10 at global routing, T10 routed and T11 |
-| `run_t11.sh` | T11: the top's routed ECO (clock ECO, slack, hold counts, edit and routing, swaps) on T10's filled database, then its final report and GDS |
-| `t11_finish.sh` | T11's files copied to build/evpn_top, its picture |
+| `flat_t10.sh`, `flat_t10r.sh`, `flat_t12.sh` | flat timing of T10 at global routing, T10 routed and T12 |
+| `run_t11.sh` | T11: the top's routed ECO (clock ECO, slack, hold counts, edit and routing, swaps) on T10's filled database, then its final report and GDS; its detailed route stopped (DRT-1231) |
+| `run_t12.sh`, `run_t12r.sh` | T12: T11 with the trunk split behind cell delay; T12R: T12's edit step again with the DRT-1231 retry |
+| `t12_finish.sh` | T12's (or T12R's) files copied to build/evpn_top, its picture |
 
 `diag/` holds the diagnostic OpenROAD scripts whose readings the records
 quote, run through the flow's `make run RUN_SCRIPT=...` on a level's
