@@ -21,7 +21,9 @@ T5 and T6 ran the flow at the slow corner alone. T11 and T12 stopped in
 detailed routing with nothing written; T12S's row is read on its final
 database and SPEF one corner a session (setup and TNS at SS after the
 swaps, from the swap stage's log; hold at FF with the hold checks between
-the two clocks). F5E is F5 after the
+the two clocks); its nine ECO clock nets have no wires and read as ideal, as
+in T12T and T12U, whose routes of those nets left them without wires. F5E
+is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
 (``fourth_pass.rst``). The records give the causes and fixes.
@@ -81,6 +83,8 @@ T10        evpn_top  west pins north, gate   routed     34,854    \-        \-  
 T11        evpn_top  T10, routed ECO         stopped    34,854    \-        \-        \-         \-        \-        \-     \-
 T12        evpn_top  T10, ECO, trunk split   stopped    34,854    \-        \-        \-         \-        \-        \-     \-
 T12S       evpn_top  T12, DRT-1231 cell      routed     34,854    \-        -10.3     -145.5     -2.5      0         0      \-
+T12T       evpn_top  T12S, 9 nets again      routed     34,854    \-        \-        \-         \-        \-        0      \-
+T12U       evpn_top  T12S, 9 nets as signal  routed     34,854    \-        \-        \-         \-        \-        0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

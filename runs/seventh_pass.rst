@@ -177,3 +177,75 @@ the reorder buffer's north side, +27.4 ps from the mean); the earliest are
 the three leaves behind the dispatch stage's taps, ``clkbuf_leaf_19``,
 ``80`` and ``81``, 48.7 ps (FF), 49.3 ps (TT) and 51.4 ps (SS) before the
 mean, against the bound of 46.65 ps. The ECO did not touch them.
+
+T12S's sign-off run, stopped
+============================
+
+``signoff run signoff/evpn_top.toml -j 14 --only`` with every layout and
+timing check but DRC (log ``build/signoff_t12s.log``, out
+``build/signoff/evpn_top_t12s``), started on T12S's files as copied by
+``runs/scripts/t12_finish.sh t12s``. Checks finished before it was
+stopped: design, size, placement, structure, grid, equiv, corners,
+crossings and macros pass; electrical open (the two driver outputs above);
+slack open on setup alone (-10.3 ps at SS, ``u_hash.slot_valid`` into
+``u_intake.word[151]``; hold passed at every corner); **parasitics failed**:
+nine loaded nets without parasitics at every corner, all nine made by the
+clock ECO (``eco_trunk_delay_net_1`` to ``_7``, ``eco_trunk_net_9`` to
+``_15``, ``eco_leaf_net_17``). A scan of T12S's database for nets of two
+or more pins without a wire found those nine and no other: the edit step's
+incremental global route had taken up only the nets changed in its own
+session, so the detailed router never saw them, and the timing above read
+them as ideal wires. The run was stopped, since the layout has opens.
+
+The hold ECO's edit step now takes up every net that the clock ECO lists
+(its pins taken off and put back, its wire destroyed). Run T12T
+(``runs/scripts/run_t12t.sh``) routes the nine on T12S's database after the
+swaps, with no other edit.
+
+T12T and T12U
+=============
+
+T12T's edit step (log ``6_0_eco_hold_edit.log`` of variant t12t) took the
+nine nets up (wires destroyed, pins taken off and put back after its
+incremental global route had started) and its detailed route ended with 0
+violations after 16 minutes on fourteen threads, yet the same scan of its
+final database found the nine still without wires: the router was never
+given them. They are clock nets (made so by the clock ECO); the nets of
+T12S's own edit that did get wires are signal nets, and ``net12057``, an
+old clock net with its routing rule, was routed. T12U
+(``runs/scripts/run_t12u.sh``) takes them up before the incremental global
+route starts, as signal nets, and makes them clock nets again after the
+detailed route.
+
+T12U's edit (log ``6_0_eco_hold_edit.log`` of variant t12u) took the nine
+up before its incremental global route started, as signal nets; its
+detailed route ended with 0 violations after 13 minutes on fourteen
+threads, and the scan again found the nine without wires. The cause is not
+found: the hold buffers' nets, made in the edit's own session, were routed
+in every run, and the nine, made in the clock ECO's session, in none. A
+full global route (not incremental) ahead of the detailed route, or the
+clock ECO's edits made in the edit's session, are the next things to try.
+
+Outcome
+=======
+
+**The top has no new complete layout in this pass.** T12S (and T12T, T12U,
+which differ from it in nothing routed) has nine clock nets without wires:
+the split trunk under ``wire12058`` and the split reorder-buffer leaf. The
+top's last complete layout stays T10 with its whole sign-off run of the
+sixth pass. What T12S shows, with those nine read as ideal wires:
+sign-off's hold met at every corner (T10: -60.9 ps at FF), setup -10.3 ps at
+SS (T10: -18.1 ps), and flat hold met in every mode and corner (T10: -60.9
+ps at FF). The nine nets' real delay is not in those figures.
+
+Own checks on T12S's netlist, which T12T and T12U share: ``make scan-sim``
+PASS at every level (12 chains through the top, 9,884 shift cycles),
+``make xcheck`` PASS, SLVT 12.26 % of 46,896 cells (``make check-slvt``;
+the base plan's 20 % missed in both partitions, as before). Flat timing
+(``runs/scripts/flat_t12.sh``, 577 s): func SS setup -77.4 ps, TNS -0.72 ns
+(``u_rob/hd_data`` into ``resolve``'s aliasing-group SRAM), hold +20.1 ps;
+func FF setup +156.0 ps, hold +1.2 ps; shift and capture hold +1.7 ps at SS
+and +1.2 ps at FF, setup +3,559 and +4,001 ps.
+
+``make test`` passed in a fresh clone with an empty HOME at commit
+``46a2e73`` (10 steps).

@@ -480,15 +480,6 @@ if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco} {
 }
 
 remove_fillers
-global_route -start_incremental
-
-
-set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
-if {$eco_hold::master eq "NULL"} { error "eco_hold: no master $eco_hold::buffer" }
-set eco_hold::new_insts {}
-set eco_hold::touched [dict create]
-set chains [dict create]
-
 # The nets that the clock ECO changed or made (EVPN_ECO_HOLD_TOUCHED) are
 # routed here too: each loses its wire, and its pins are taken off and put
 # back, so that the incremental global route takes it up. On T12S, where
@@ -496,6 +487,8 @@ set chains [dict create]
 # ECO had made (its trunk and leaf nets) were left without wires, and
 # sign-off's parasitics check found them unannotated.
 set eco_hold::rerouted 0
+set eco_hold::as_signal {}
+set eco_hold::taken_up {}
 if {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""} {
   set handle [open $::env(EVPN_ECO_HOLD_TOUCHED)]
   foreach line [split [read $handle] "\n"] {
@@ -509,12 +502,28 @@ if {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) 
       $iterm disconnect
       $iterm connect $net
     }
-    dict set eco_hold::touched $name 1
+    # As signal nets while routed: T12T took the nine up as clock nets and
+    # they stayed without wires after a clean detailed route.
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setSigType SIGNAL
+      lappend eco_hold::as_signal $net
+    }
+    lappend eco_hold::taken_up $name
     incr eco_hold::rerouted
   }
   close $handle
   puts "eco_hold: $eco_hold::rerouted nets of the clock ECO taken up for routing"
 }
+global_route -start_incremental
+
+
+set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
+if {$eco_hold::master eq "NULL"} { error "eco_hold: no master $eco_hold::buffer" }
+set eco_hold::new_insts {}
+set eco_hold::touched [dict create]
+set chains [dict create]
+foreach name $eco_hold::taken_up { dict set eco_hold::touched $name 1 }
+
 
 
 # Design repair first, where the level asks (EVPN_ECO_HOLD_REPAIR, a margin
@@ -705,6 +714,7 @@ if {[file exists $drc]} {
 # checks to read.
 puts "eco_hold: $violations routing violations left (report $drc)"
 
+foreach net $eco_hold::as_signal { $net setSigType CLOCK }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -18,15 +18,16 @@ off**: each had SIGNOFF PASS from a whole `signoff run --record` (27 checks
 pass each; records in `runs/signoff.csv`), `mac_bank` on its F6H layout,
 `resolve` on F5E (sixth pass). **The top is not signed off.**
 
-The top's layout is now T12S: T10's routed and filled database with a
+The top's newest layout is T12S: T10's routed and filled database with a
 routed ECO (`runs/seventh_pass.rst`), made by `runs/scripts/run_t12.sh`
 and `runs/scripts/run_t12s.sh` on the flow of commit 540e2ac and after:
 
 * the register trunk under `wire12058` split: its 16 intake leaves in four
   groups, each under a new BUFx16f, behind four BUFx16f in series, so that
-  cell delay stands in for the 152 um of clock wire taken out; the intake
-  leaves went from 47 ps after the port registers' mean at FF to within 28
-  ps of it (`flow/lib/eco_clock.tcl`);
+  cell delay stands in for the 152 um of clock wire taken out; read with
+  its new nets as ideal wires (below), the intake leaves went from 47 ps
+  after the port registers' mean at FF to within 28 ps of it
+  (`flow/lib/eco_clock.tcl`);
 * the reorder-buffer clock leaf over the clock-pin slew bound split, and
   the BUFx2 behind the 396.3 ps slew of T10 swapped for a BUFx12f;
 * 443 hold buffers at 276 pins, counted at FF alone and at SS alone (the
@@ -35,13 +36,23 @@ and `runs/scripts/run_t12s.sh` on the flow of commit 540e2ac and after:
   with 100 ps of setup slack at SS (`flow/lib/eco_hold.tcl`);
 * 22 threshold-voltage swaps on the SS setup misses (`flow/lib/eco_vt.tcl`).
 
-Its detailed route left 0 violations. Read one corner a session on its
+Its detailed route left 0 violations on the nets it was given. Read one
+corner a session on its
 final database and SPEF (`runs/scripts/diag/routed_elec.tcl`): setup -10.3
 ps at SS (T10: -18.1), hold -2.5 ps at FF (T10: -60.9) and -3.9 ps at TT,
 slew 330.8 ps against 320 at two driver outputs at SS. T12S's sign-off run
 (`signoff run --only`, every layout and timing check but DRC, and none of
 the RTL-only checks bench, coverage, mutants and rtl, which T10's whole run
-passed on the same RTL): {{T12S_VERDICT}}
+passed on the same RTL) was stopped after 12 of its checks: design, size,
+placement, structure, grid, equiv, corners, crossings and macros pass,
+electrical and slack open (hold passed at every corner, setup -10.3 ps at
+SS), and **parasitics failed: nine clock nets that the clock ECO made (its
+trunk and leaf nets) have no wires**. The ECO's edit step routes only the
+nets that its own session changes; runs T12T and T12U took the nine up
+(as clock nets, then as signal nets before the incremental global route)
+and their detailed routes ended clean, yet the nine still had no wires.
+The cause is not found. **T12S has opens; the top's last complete layout
+is T10**, whose whole sign-off run (sixth pass) stands.
 
 Two ECO runs before it stopped in detailed routing with nothing written:
 T11 (the same ECO without the trunk split, 1,574 hold buffers) and T12
@@ -56,25 +67,28 @@ F6 ran on the flow of commit dd4e6e1, F6H's closing steps on 2bfe4b4, F5E
 on 6277a6e, T10 on the flow of its commits (fifth pass) with its final
 stage by `runs/scripts/run_top10_route.sh`, T12S as above; hand-run stages
 are kept in `runs/scripts`. The flow at HEAD holds every fix found since,
-the top's routed ECO included (`ECO_TOP_LEVELS` in `flow/flow.mk`), so
+the top's routed ECO included (`ECO_TOP_LEVELS` in `flow/flow.mk`, whose
+clock ECO nets its edit step does not yet get routed), so
 `make` rebuilds every level (from synthesis, since the stage stamps
 changed); that rebuild was not run, and on a tree built again the trunk
 split finds no `wire12058` and warns. The bench, mutant and coverage
 figures are from the partitions' and T10's whole runs (signoff 1.6d).
-{{CI_LINE}}
+`make test` passed in a fresh clone with an empty HOME at commit 46a2e73
+(10 steps); the later commits touch the top's final-stage ECO scripts,
+which CI does not run, the records and this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | +0.7 ps (met) | run F6H, `signoff run` |
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
 | Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E) | runs F6H, F5E, `signoff run` |
-| evpn_top setup and hold | met | T10 routed, sign-off: setup -18.1 ps at SS (`u_notify/land_turn[0]` into `g_array[16]`), hold -60.9 ps at FF (`u_install_fifo` into `u_intake.word[33]`, capture clock late on the register trunk), -26.1 ps at SS in shift (AXI inputs) | run T10, `signoff run` |
-| Flat timing across the hierarchy | met in every mode and corner | routed T10 with F6H and F5E: func SS -77.4 ps setup (TNS -0.79 ns), +6.0 ps hold; func FF -60.9 ps hold (TNS -4.70 ns); shift and capture hold -30.0 ps SS (TNS -0.43 ns) and -60.9 ps FF (TNS -4.75 ns) | `scripts/timing/timing.py flat` (`runs/scripts/flat_t10r.sh`), runs T10, F6H, F5E |
+| evpn_top setup and hold | met | T12S (nine ECO clock nets unrouted, read as ideal), sign-off: setup -10.3 ps at SS (`u_hash.slot_valid` into `u_intake.word[151]`), hold met at every corner; T10 routed, sign-off: setup -18.1 ps at SS, hold -60.9 ps at FF (`u_install_fifo` into `u_intake.word[33]`), -26.1 ps at SS in shift (AXI inputs) | runs T12T, T10, `signoff run` |
+| Flat timing across the hierarchy | met in every mode and corner | T12S with F6H and F5E (its nine trunk and leaf nets then unrouted, read as unannotated): func SS -77.4 ps setup (TNS -0.72 ns, `u_rob/hd_data` into `resolve`'s aliasing-group SRAM), +20.1 ps hold; func FF +1.2 ps hold; shift and capture +1.7 ps hold at SS, +1.2 ps at FF; T10: func FF hold -60.9 ps | `scripts/timing/timing.py flat` (`runs/scripts/flat_t12.sh`), runs T12S, F6H, F5E |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
-| Whole `signoff run`, evpn_top | SIGNOFF PASS | FAIL, 26 checks pass (LVS, DRC, IR, routing, grid, macros, levels, equiv, bench, gatesim, mutants, coverage, power 381.7 mW among them); open: slack, clocks, electrical; failed: record (a stale pending row, since removed) | run T10 |
+| Whole `signoff run`, evpn_top | SIGNOFF PASS | not run on T12S (stopped run without DRC: 9 pass, slack and electrical open, parasitics failed on nine unrouted ECO clock nets); T10: FAIL, 26 checks pass (LVS, DRC, IR, routing, grid, macros, levels, equiv, bench, gatesim, mutants, coverage, power 381.7 mW among them), open: slack, clocks, electrical, failed: record (a stale pending row, since removed) | runs T12T, T10 |
 | Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass) | run F5E, flow 6277a6e |
 | Global routing overflow | 0 | mac_bank 0 (F6), resolve 0 (F5E); evpn_top 0 (T10) | runs F6, F5E, T10 |
-| Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T10) | runs F6, F6H, F5E, T10 |
+| Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T10; T12S, T12T and T12U, whose nine ECO clock nets the router was never given) | runs F6, F6H, F5E, T10, T12S, T12T |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
 | Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run`, F5E |
 | Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run`, F5E |
@@ -83,11 +97,11 @@ figures are from the partitions' and T10's whole runs (signoff 1.6d).
 | Cells, resolve | 19,000 planned | 18,876 synthesized, 20,754 routed | run F5E |
 | Cells, evpn_top | 12,000 planned | 34,854 synthesized | run T10 |
 | SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.34 % (T10), all routed | `scripts/checks/slvt_share.py` |
+| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.26 % (T12S, 46,896 cells), all routed | `scripts/checks/slvt_share.py` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 30 %, 35 % | specification 9.3 |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T10 floorplan |
-| Scan chains flushed | every chain | all 12 through the routed T10 top with F6H and F5E; mac_bank and resolve alone | `make scan-sim`, T10, F6H, F5E |
-| No control output unknown after reset, four-state | all ten | pass on the routed T10 with F6H and F5E | `make xcheck` |
+| Scan chains flushed | every chain | all 12 through the routed T12S top with F6H and F5E (9,884 shift cycles); mac_bank and resolve alone | `make scan-sim`, T12S, F6H, F5E |
+| No control output unknown after reset, four-state | all ten | pass on the routed T12S with F6H and F5E | `make xcheck` |
 | Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.28 % VSS (F6H); resolve 0.28 %, 0.20 % (F5E); top 1.69 % VDD, 1.94 % VSS (T10); sum at most 2.215 % (VSS through mac_bank) | `signoff run` (F6H, F5E, T10), `scripts/checks/ir_sum.py` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
@@ -98,20 +112,28 @@ Open:
   on layouts of older flows than HEAD's (dd4e6e1 with 2bfe4b4's closing
   steps, and 6277a6e); HEAD's `make` would build both again, which was not
   run.
-* T10 misses hold by 60.9 ps at FF (ctl_clk into core_clk, 4.70 ns in all):
-  the register tree's trunk has two clock nets of 133 and 152 um, with 142
-  ps of wire at FF. The mend belongs to the tree (taps along the trunk or a
-  trunk split), then routing again.
-* T10 misses setup by 18.1 ps at SS at the top (77.4 ps flat, into
-  `resolve`'s aliasing-group SRAM from `u_rob/hd_data`), and hold by up to
-  30 ps at SS in the test modes at the AXI inputs, whose test-mode relation
-  came into the flow SDC after T10 was placed.
-* T10's clocks: port skew and clock-pin slew over their bounds (clock-pin slew 75.5 ps at TT at 10 pins against 60 ps; port skew 56.8 ps at TT and 68.6 ps at FF against 46.65 ps, `u_intake.word[81]` late).
-* T10 has 4 pins over the 320 ps slew limit (396.3 ps worst): the top has
-  no design repair after global routing. T10H (`runs/scripts/run_top10h.sh`,
-  the hold ECO with a design repair at 20 %) mended two of the four and
-  left the worst (396.1 ps on a BUFx6f net of 43 loads), which the repair
-  on routed parasitics did not buffer; T10H has no sign-off run.
+* T12S, the top's ECO on T10, has nine clock nets without wires (the
+  trunk split and the reorder-buffer leaf split); two further routes did
+  not give them wires. Until they are routed the top's layout is T10, with
+  its open items: setup -18.1 ps at SS, hold -60.9 ps at FF between the
+  two clocks (the intake leaves 47 ps late on a 152 um trunk net), port
+  skew 56.8 and 68.6 ps at TT and FF, clock-pin slew 75.5 ps at TT, slew
+  396.3 ps at two loads (`runs/sixth_pass.rst`). On T12S sign-off read
+  setup -10.3 ps at SS and hold met, with those nets ideal; slew 330.8 ps
+  against 320 at two driver outputs remains.
+* The top's own ECO is a list of names of T10's tree (`wire12058`) and one
+  cell of T10's layout (`u_intake.word[135]`, whose SE pin lost its access
+  point twice in an ECO route): a top built again from synthesis needs its
+  own trunk survey, and the ECO then warns that the name is missing.
+* Flat timing misses setup by 77.4 ps at SS from `u_rob/hd_data` into
+  `resolve`'s aliasing-group SRAM, a path that the top's sign-off times
+  against `resolve`'s view and passes.
+* Port skew: three clock leaves behind the dispatch stage's taps stand
+  about 49 ps before the mean of the port registers at every corner by the
+  project's own reading (bound 46.65 ps); the ECO did not touch them.
+* Partition pins read slews up to 537.4 ps at SS on T10
+  (`u_bank3/age_window[1]`), which sign-off's electrical check does not
+  count; they were left.
 * The starting utilizations of 30 % and 35 % miss the planned 52 % and 54 %:
   at those values no layout routed globally on M2 to M5
   (`runs/first_routing.rst`).
@@ -120,7 +142,7 @@ Open:
 * The top's own logic is about 35,000 cells against 12,000 planned, because
   of the flip-flops of the notification queue and the reorder buffer.
 * SLVT is over the plan's 20 % for the base in both partitions (28 % cap met).
-* The top's runs T5 to T10 were run stage by stage through
+* The top's runs T5 to T12T were run stage by stage through
   OpenROAD-flow-scripts in variants of their own (`runs/scripts`), so the
   top's stage stamps do not match them; `make final-evpn_top` runs the top
   from synthesis on the partitions' final views.

@@ -19,7 +19,8 @@ each level through `flow/flow.mk`.
 | `run_top10h.sh` | T10H: T10's final stage again with the hold ECO and its design repair |
 | `flat_t10.sh`, `flat_t10r.sh`, `flat_t12.sh` | flat timing of T10 at global routing, T10 routed and T12 |
 | `run_t11.sh` | T11: the top's routed ECO (clock ECO, slack, hold counts, edit and routing, swaps) on T10's filled database, then its final report and GDS; its detailed route stopped (DRT-1231) |
-| `run_t12.sh`, `run_t12r.sh` | T12: T11 with the trunk split behind cell delay; T12R: T12's edit step again with the DRT-1231 retry |
+| `run_t12.sh`, `run_t12r.sh`, `run_t12s.sh` | T12: T11 with the trunk split behind cell delay (stopped, DRT-1231); T12R: T12's edit step again with the DRT-1231 retry (stopped by hand); T12S: the same with the DRT-1231 cell's nets destroyed first |
+| `run_t12t.sh`, `run_t12u.sh` | T12T and T12U: T12S's nine unrouted ECO clock nets taken up again (as clock nets, then as signal nets); both left them without wires |
 | `t12_finish.sh` | T12's (or T12R's) files copied to build/evpn_top, its picture |
 
 `diag/` holds the diagnostic OpenROAD scripts whose readings the records
