@@ -249,3 +249,16 @@ and +1.2 ps at FF, setup +3,559 and +4,001 ps.
 
 ``make test`` passed in a fresh clone with an empty HOME at commit
 ``46a2e73`` (10 steps).
+
+T12V: a plain global route
+==========================
+
+``runs/scripts/diag/full_route_test.tcl`` on T12U's filled database
+(variant t12v, fourteen threads; log ``full_route_test.log`` of variant
+t12v): a plain ``global_route`` (not incremental) routed exactly the nine
+nets and no other (GRT-0014: 9 nets, 239 um, 10 s), and the detailed router
+then worked on them: 50 violations after its first pass, in the nets'
+neighbourhood. The incremental global route of the edit step had never
+taken them up. The hold ECO's edit step now runs a plain global route
+after the incremental one when it has taken up the clock ECO's nets; that
+was tried only standalone, in T12V, not within the step.

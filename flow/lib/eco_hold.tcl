@@ -649,6 +649,16 @@ if {[info exists ::env(EVPN_ECO_HOLD_REROUTE_CELLS)]} {
 }
 puts "eco_hold: [dict size $eco_hold::touched] nets routed again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) eco_hold_congestion.rpt]
+# The incremental global route takes up only the nets that this session
+# changes: the clock ECO's nets, made in a session of their own, got no
+# guides and no wires in T12S, T12T and T12U. A plain global route on T12U's
+# database routed those nine nets and no other (GRT-0014, 9 nets, 239 um;
+# runs/scripts/diag/full_route_test.tcl, run T12V); it comes here when the
+# clock ECO's nets were taken up. Run standalone in T12V, not yet within
+# this step.
+if {$eco_hold::rerouted > 0} {
+  global_route -congestion_report_file [file join $::env(REPORTS_DIR) eco_hold_congestion_full.rpt]
+}
 
 set drc [file join $::env(REPORTS_DIR) eco_hold_drc.rpt]
 # The flow's detailed routing arguments (scripts/detail_route.tcl of the
