@@ -258,7 +258,9 @@ T12V: a plain global route
 t12v): a plain ``global_route`` (not incremental) routed exactly the nine
 nets and no other (GRT-0014: 9 nets, 239 um, 10 s), and the detailed router
 then worked on them: 50 violations after its first pass, in the nets'
-neighbourhood. The incremental global route of the edit step had never
+neighbourhood, and its second pass was still running when this pass
+landed (23:36): T12V's result is not known, and it has no final report,
+GDS or sign-off run. The incremental global route of the edit step had never
 taken them up. The hold ECO's edit step now runs a plain global route
 after the incremental one when it has taken up the clock ECO's nets; that
 was tried only standalone, in T12V, not within the step.

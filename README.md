@@ -51,8 +51,13 @@ trunk and leaf nets) have no wires**. The ECO's edit step routes only the
 nets that its own session changes; runs T12T and T12U took the nine up
 (as clock nets, then as signal nets before the incremental global route)
 and their detailed routes ended clean, yet the nine still had no wires.
-The cause is not found. **T12S has opens; the top's last complete layout
-is T10**, whose whole sign-off run (sixth pass) stands.
+A plain global route on T12U's database (T12V) then routed exactly those
+nine and no other: the edit step's incremental global route had never
+taken them up, and the step now adds a plain global route when it takes
+up the clock ECO's nets (not yet run within the step). T12V's detailed route had 50 violations after its first pass and was
+still running when this pass landed; its result is not known. **T12S
+has opens; the top's last complete layout is T10**, whose whole sign-off
+run (sixth pass) stands.
 
 Two ECO runs before it stopped in detailed routing with nothing written:
 T11 (the same ECO without the trunk split, 1,574 hold buffers) and T12

@@ -34,4 +34,6 @@ largest load count per stage database, F5 mac_bank), `routed_elec.tcl`
 `clock_stage.tcl` (one clock path with input pins), `def_net_length.py`
 (routed length of named nets in a DEF, by layer), `trunk_survey.tcl`
 (port registers of core_clk grouped by leaf clock buffer, with each leaf's
-chain to the root, T10 and T11).
+chain to the root, T10 and T11), `full_route_test.tcl` (a plain global
+route and a detailed route on a routed database, with the nets of two or
+more pins left without a wire before and after, T12V).
