@@ -87,6 +87,10 @@ namespace eval eco_hold {
   variable placed [dict create]
   # Setup that one BUFx2 costs at the slow corner, in ps.
   variable buffer_cost 25.0
+  # Nets made by the clock delays, clock nets once routed.
+  variable clock_nets {}
+  variable new_insts {}
+  variable touched [dict create]
 }
 
 # Parasitics after the clock ECO: every net estimated from placement, then
@@ -131,6 +135,99 @@ proc eco_hold::iterm_of {key} {
   set iterm [$inst findITerm $mterm_name]
   if {$iterm eq "NULL"} { error "eco_hold: no pin $mterm_name on $inst_name" }
   return $iterm
+}
+
+# Edits named by the level ahead of the hold buffers, applied in the slack,
+# count and edit steps alike, so that the setup slacks and hold counts are
+# read with them in place:
+#   EVPN_ECO_HOLD_RESIZE       "cell=master ..." swaps each cell to the
+#                              master named (same pins; a larger cell is
+#                              placed again, and its nets are routed again);
+#   EVPN_ECO_HOLD_CLOCK_DELAY  "cell:master:n ..." puts n cells of master in
+#                              series ahead of the named clock buffer's
+#                              input A, to make its registers' clock later
+#                              (port skew: on T12S three leaves behind the
+#                              dispatch stage's taps stood 45 to 51 ps
+#                              before the port registers' mean against
+#                              46.65 ps, by runs/scripts/diag/trunk_survey.tcl).
+# Names are split on blanks, not read as Tcl lists, so that the database's
+# escapes stay; a name that the database lacks stops the step.
+proc eco_hold::find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  if {$inst eq "NULL"} { error "eco_hold: no cell $name" }
+  return $inst
+}
+
+proc eco_hold::pre_edits {} {
+  variable new_insts
+  variable touched
+  variable count
+  variable clock_nets
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set done 0
+  if {[info exists ::env(EVPN_ECO_HOLD_RESIZE)]} {
+    foreach item [split [string trim $::env(EVPN_ECO_HOLD_RESIZE)] " "] {
+      if {$item eq ""} { continue }
+      set cut [string last = $item]
+      if {$cut < 1} { error "eco_hold: resize item '$item' is not cell=master" }
+      set inst [eco_hold::find_inst [string range $item 0 [expr {$cut - 1}]]]
+      set name [string range $item [expr {$cut + 1}] end]
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} { error "eco_hold: no master $name" }
+      set old [[$inst getMaster] getName]
+      if {![$inst swapMaster $master]} { error "eco_hold: [$inst getName] cannot take $name" }
+      lappend new_insts $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+      }
+      puts "eco_hold: [$inst getName]: $old resized to $name"
+      incr done
+    }
+  }
+  if {[info exists ::env(EVPN_ECO_HOLD_CLOCK_DELAY)]} {
+    foreach item [split [string trim $::env(EVPN_ECO_HOLD_CLOCK_DELAY)] " "] {
+      if {$item eq ""} { continue }
+      set parts [split $item :]
+      if {[llength $parts] != 3 || ![string is integer -strict [lindex $parts 2]]} {
+        error "eco_hold: clock delay item '$item' is not cell:master:n"
+      }
+      lassign $parts cell name n
+      set leaf [eco_hold::find_inst $cell]
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} { error "eco_hold: no master $name" }
+      set iterm [$leaf findITerm A]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_hold: $cell has no connected input A" }
+      if {[[$iterm getNet] getSigType] ne "CLOCK"} { error "eco_hold: $cell's input is not on a clock net" }
+      for {set i 0} {$i < $n} {incr i} {
+        set box [$iterm getBBox]
+        set inst [odb::dbInst_create $block $master "eco_clock_delay_$count"]
+        set net [odb::dbNet_create $block "eco_clock_delay_net_$count"]
+        incr count
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+        lappend new_insts $inst
+        set old [$iterm getNet]
+        dict set touched [$old getName] 1
+        $iterm disconnect
+        $iterm connect $net
+        [$inst findITerm A] connect $old
+        [$inst findITerm Y] connect $net
+        # Routed as a signal net and made a clock net again after the
+        # detailed route, as the clock ECO's nets are.
+        $net setSigType SIGNAL
+        lappend clock_nets $net
+        dict set touched [$net getName] 1
+      }
+      puts "eco_hold: $cell: $n $name ahead of its input"
+      incr done
+    }
+  }
+  if {$done > 0} { eco_hold::summary "with $done resizes and clock delays" }
+  return $done
 }
 
 proc eco_hold::summary {label} {
@@ -330,6 +427,8 @@ if {$step eq "find"} {
 if {$step eq "slack"} {
   if {$eco_hold::slacks_file eq ""} { error "eco_hold: step slack without EVPN_ECO_HOLD_SLACKS" }
   eco_hold::mixed_parasitics
+  set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
+  eco_hold::pre_edits
   eco_hold::summary "slack"
   set handle [open $eco_hold::slacks_file w]
   set written 0
@@ -358,6 +457,7 @@ if {$step eq "count"} {
   set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
   set eco_hold::new_insts {}
   set eco_hold::touched [dict create]
+  eco_hold::pre_edits
   set counts [eco_hold::read_counts]
   if {$eco_hold::slacks_file ne ""} {
     set handle [open $eco_hold::slacks_file]
@@ -472,7 +572,9 @@ puts "eco_hold: [llength $listed] endpoints listed"
 if {[catch {
 set repair_margin [expr {[info exists ::env(EVPN_ECO_HOLD_REPAIR)] ? $::env(EVPN_ECO_HOLD_REPAIR) : ""}]
 set after_clock_eco [expr {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""}]
-if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco} {
+set pre_edits [expr {([info exists ::env(EVPN_ECO_HOLD_RESIZE)] && [string trim $::env(EVPN_ECO_HOLD_RESIZE)] ne "") ||
+  ([info exists ::env(EVPN_ECO_HOLD_CLOCK_DELAY)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_DELAY)] ne "")}]
+if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco && !$pre_edits} {
   write_db $::env(ODB_OUT)
   file delete $eco_hold::spef_file
   puts "eco_hold: nothing to do"
@@ -523,6 +625,10 @@ set eco_hold::new_insts {}
 set eco_hold::touched [dict create]
 set chains [dict create]
 foreach name $eco_hold::taken_up { dict set eco_hold::touched $name 1 }
+# The resizes and clock delays that the slack and count steps read.
+if {[eco_hold::pre_edits] > 0} {
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
 
 
 
@@ -725,6 +831,7 @@ if {[file exists $drc]} {
 puts "eco_hold: $violations routing violations left (report $drc)"
 
 foreach net $eco_hold::as_signal { $net setSigType CLOCK }
+foreach net $eco_hold::clock_nets { $net setSigType CLOCK }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
