@@ -150,6 +150,18 @@ proc eco_hold::iterm_of {key} {
 #                              dispatch stage's taps stood 45 to 51 ps
 #                              before the port registers' mean against
 #                              46.65 ps, by runs/scripts/diag/trunk_survey.tcl).
+#   EVPN_ECO_HOLD_CLOCK_BYPASS "cell ..." takes each named clock buffer out
+#                              of its path: its loads move to its input net,
+#                              and the cell and its output net go (on T12V
+#                              the clock ECO's four delay buffers in series
+#                              left the intake leaves 54 ps after the port
+#                              registers' mean at SS once their nets had
+#                              wires).
+#   EVPN_ECO_HOLD_CLOCK_MOVE   "cell ..." moves each named register's clock
+#                              pin one stage up its tree, from its leaf net
+#                              to the net at the leaf buffer's input, so
+#                              that it launches earlier (a setup path that
+#                              starts there and has no faster cell left).
 # Names are split on blanks, not read as Tcl lists, so that the database's
 # escapes stay; a name that the database lacks stops the step.
 proc eco_hold::find_inst {name} {
@@ -185,6 +197,61 @@ proc eco_hold::pre_edits {} {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
       }
       puts "eco_hold: [$inst getName]: $old resized to $name"
+      incr done
+    }
+  }
+  if {[info exists ::env(EVPN_ECO_HOLD_CLOCK_BYPASS)]} {
+    foreach name [split [string trim $::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] " "] {
+      if {$name eq ""} { continue }
+      set inst [eco_hold::find_inst $name]
+      set a [$inst findITerm A]
+      set y [$inst findITerm Y]
+      if {$a eq "NULL" || $y eq "NULL" || [$a getNet] eq "NULL" || [$y getNet] eq "NULL"} {
+        error "eco_hold: $name is not a connected buffer"
+      }
+      set in [$a getNet]
+      set out [$y getNet]
+      if {[$in getSigType] ne "CLOCK" || [$out getSigType] ne "CLOCK"} { error "eco_hold: $name is not on a clock net" }
+      if {[$out getBTermCount] > 0} { error "eco_hold: $name drives a port" }
+      set moved 0
+      foreach iterm [$out getITerms] {
+        if {$iterm eq $y} { continue }
+        $iterm disconnect
+        $iterm connect $in
+        incr moved
+      }
+      if {[dict exists $touched [$out getName]]} { dict unset touched [$out getName] }
+      set wire [$out getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      dict set touched [$in getName] 1
+      puts "eco_hold: $name taken out of its clock path, $moved loads moved to [$in getName]"
+      incr done
+    }
+  }
+  if {[info exists ::env(EVPN_ECO_HOLD_CLOCK_MOVE)]} {
+    foreach name [split [string trim $::env(EVPN_ECO_HOLD_CLOCK_MOVE)] " "] {
+      if {$name eq ""} { continue }
+      set inst [eco_hold::find_inst $name]
+      set clk [$inst findITerm CLK]
+      if {$clk eq "NULL" || [$clk getNet] eq "NULL"} { error "eco_hold: $name has no connected CLK pin" }
+      set leaf_net [$clk getNet]
+      set driver ""
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { error "eco_hold: $name: its clock net [$leaf_net getName] has no cell driver" }
+      set a [$driver findITerm A]
+      if {$a eq "NULL" || [$a getNet] eq "NULL" || [[$a getNet] getSigType] ne "CLOCK"} {
+        error "eco_hold: $name: [$driver getName] is not a clock buffer"
+      }
+      set up [$a getNet]
+      $clk disconnect
+      $clk connect $up
+      dict set touched [$leaf_net getName] 1
+      dict set touched [$up getName] 1
+      puts "eco_hold: $name: clock pin moved from [$leaf_net getName] to [$up getName], ahead of [$driver getName]"
       incr done
     }
   }
@@ -272,7 +339,14 @@ proc eco_hold::site_ok {pin} {
   if {[string match eco_hold_* [get_full_name [get_cells -of_objects $pin]]]} { return 0 }
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "" || $iterm eq "NULL"} { return 0 }
-  if {[[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+  # A pin whose database net is not found is no site (T13's first count
+  # stopped on one with "invalid command name NULL").
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    puts "eco_hold: site: [get_full_name $pin] has no database net, not a site"
+    return 0
+  }
+  if {[$net getSigType] eq "CLOCK"} { return 0 }
   return 1
 }
 
@@ -430,6 +504,9 @@ if {$step eq "slack"} {
   set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
   eco_hold::pre_edits
   eco_hold::summary "slack"
+  report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay max -digits 1
   set handle [open $eco_hold::slacks_file w]
   set written 0
   foreach pin [get_pins -hierarchical *] {
@@ -573,6 +650,8 @@ if {[catch {
 set repair_margin [expr {[info exists ::env(EVPN_ECO_HOLD_REPAIR)] ? $::env(EVPN_ECO_HOLD_REPAIR) : ""}]
 set after_clock_eco [expr {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""}]
 set pre_edits [expr {([info exists ::env(EVPN_ECO_HOLD_RESIZE)] && [string trim $::env(EVPN_ECO_HOLD_RESIZE)] ne "") ||
+  ([info exists ::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] ne "") ||
+  ([info exists ::env(EVPN_ECO_HOLD_CLOCK_MOVE)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_MOVE)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_DELAY)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_DELAY)] ne "")}]
 if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco && !$pre_edits} {
   write_db $::env(ODB_OUT)

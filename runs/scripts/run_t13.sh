@@ -5,14 +5,15 @@
 # T13_RESIZE (slew over 320 ps at two driver outputs, and slow partition
 # inputs on the reorder buffer's hd_data paths into resolve's aliasing-group
 # SRAMs, which flat timing reads 77 ps short at SS), puts clock delays ahead
-# of the leaves in T13_CLOCK_DELAY (port skew), counts hold buffers at FF
+# of the leaves in T13_CLOCK_DELAY and takes the clock buffers in
+# T13_CLOCK_BYPASS out of their paths (port skew), counts hold buffers at FF
 # and SS with those edits in place, routes the changes incrementally, then
 # swaps Vt on setup misses, and writes the final report and GDS
 # (flow/lib/eco_hold.tcl steps slack, count, edit; flow/lib/eco_vt.tcl).
 # The partitions' views are those that sign-off reads (build/*/views).
 set -e
 cd /work/main
-: "${T13_RESIZE:?}" "${T13_CLOCK_DELAY?}"
+: "${T13_RESIZE:?}" "${T13_CLOCK_DELAY?}" "${T13_CLOCK_BYPASS?}"
 VAR=${T13_VARIANT:-t13}
 D="DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 B=/work/main/build/evpn_top/results/asap7/evpn_top
@@ -24,7 +25,8 @@ for f in 1_2_yosys.v 1_synth.sdc 4_cts.sdc 5_route.sdc 6_1_fill.sdc 6_final.sdc 
 cp $SRC/6_final.odb $R/6_1_fill_in.odb
 : > $R/empty.touched
 rm -f $R/6_0_eco_hold.counts $R/6_0_eco_hold.slacks
-export EVPN_ECO_HOLD_RESIZE="$T13_RESIZE" EVPN_ECO_HOLD_CLOCK_DELAY="$T13_CLOCK_DELAY"
+export EVPN_ECO_HOLD_RESIZE="$T13_RESIZE" EVPN_ECO_HOLD_CLOCK_DELAY="$T13_CLOCK_DELAY" \
+  EVPN_ECO_HOLD_CLOCK_BYPASS="$T13_CLOCK_BYPASS" EVPN_ECO_HOLD_CLOCK_MOVE="${T13_CLOCK_MOVE:-}"
 E="EVPN_ECO_HOLD_TOUCHED=$R/empty.touched EVPN_ECO_HOLD_SPEF=$SRC/6_final.spef EVPN_ECO_HOLD_COUNTS=$R/6_0_eco_hold.counts ODB_IN=$R/6_1_fill_in.odb ODB_OUT=$R/6_1_fill.odb"
 env $E EVPN_ECO_HOLD_STEP=slack EVPN_ECO_HOLD_ONE_CORNER=1 EVPN_ECO_HOLD_SLACKS=$R/6_0_eco_hold.slacks \
   make --no-print-directory $O NUM_CORES=1 "$D" CORNERS=slow run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_slack
@@ -34,10 +36,10 @@ env $E EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 \
   make --no-print-directory $O NUM_CORES=1 "$D" CORNERS=slow run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_count_slow
 echo T13_COUNTED
 env $E EVPN_ECO_HOLD_STEP=edit \
-  make --no-print-directory $O NUM_CORES=14 "$D" run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit
+  make --no-print-directory $O NUM_CORES=${T13_THREADS:-8} "$D" run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit
 echo T13_ROUTED
 env ODB_IN=$R/6_1_fill.odb ODB_OUT=$R/6_1_fill.odb \
-  make --no-print-directory $O NUM_CORES=14 "$D" run RUN_SCRIPT=/work/main/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
-make --no-print-directory $O NUM_CORES=14 "$D" do-6_report elapsed
-make --no-print-directory $O NUM_CORES=14 "$D" do-gds
+  make --no-print-directory $O NUM_CORES=${T13_THREADS:-8} "$D" run RUN_SCRIPT=/work/main/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+make --no-print-directory $O NUM_CORES=${T13_THREADS:-8} "$D" do-6_report elapsed
+make --no-print-directory $O NUM_CORES=${T13_THREADS:-8} "$D" do-gds
 echo T13_FINISHED
