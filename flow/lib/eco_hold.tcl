@@ -93,6 +93,21 @@ namespace eval eco_hold {
   variable touched [dict create]
 }
 
+# New cells and nets are numbered on from the highest number that an
+# earlier round left in the database: T13, a second round on T12S's
+# buffers, stopped when eco_hold_0 already stood.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^eco_(?:hold|clock_delay)_([0-9]+)$} [$inst getName] -> n] && $n >= $eco_hold::count} {
+    set eco_hold::count [expr {$n + 1}]
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^eco_(?:hold|clock_delay)_net_([0-9]+)$} [$net getName] -> n] && $n >= $eco_hold::count} {
+    set eco_hold::count [expr {$n + 1}]
+  }
+}
+puts "eco_hold: new cells and nets numbered from $eco_hold::count"
+
 # Parasitics after the clock ECO: every net estimated from placement, then
 # the routed parasitics of the unchanged nets read over them.
 proc eco_hold::mixed_parasitics {} {
@@ -273,6 +288,7 @@ proc eco_hold::pre_edits {} {
         set box [$iterm getBBox]
         set inst [odb::dbInst_create $block $master "eco_clock_delay_$count"]
         set net [odb::dbNet_create $block "eco_clock_delay_net_$count"]
+        if {$inst eq "NULL" || $net eq "NULL"} { error "eco_hold: eco_clock_delay_$count or its net could not be made" }
         incr count
         $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $inst setPlacementStatus PLACED
@@ -447,6 +463,7 @@ proc eco_hold::insert {iterm} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set inst [odb::dbInst_create $block $master "eco_hold_$count"]
   set net [odb::dbNet_create $block "eco_hold_net_$count"]
+  if {$inst eq "NULL" || $net eq "NULL"} { error "eco_hold: eco_hold_$count or eco_hold_net_$count could not be made" }
   incr count
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -529,6 +546,9 @@ if {$step eq "slack"} {
 # ============================================================================
 
 if {$step eq "count"} {
+# Under a catch, so that a failure prints its full trace (T13's first
+# counts stopped with a bare "invalid command name NULL").
+if {[catch {
   if {$eco_hold::counts_file eq ""} { error "eco_hold: step count without EVPN_ECO_HOLD_COUNTS" }
   eco_hold::mixed_parasitics
   set eco_hold::master [[ord::get_db] findMaster $eco_hold::buffer]
@@ -594,6 +614,10 @@ if {$step eq "count"} {
   set total 0
   dict for {key n} $counts { incr total $n }
   puts "eco_hold: count: $total buffers at [dict size $counts] endpoints in $eco_hold::counts_file"
+} message]} {
+  puts "eco_hold: count failed: $::errorInfo"
+  exit 1
+}
   exit 0
 }
 
