@@ -79,6 +79,13 @@ namespace eval eco_hold {
   variable counts_file [expr {[info exists ::env(EVPN_ECO_HOLD_COUNTS)] ? $::env(EVPN_ECO_HOLD_COUNTS) : ""}]
   variable setup_floor [expr {[info exists ::env(EVPN_ECO_HOLD_SETUP_FLOOR)] ? $::env(EVPN_ECO_HOLD_SETUP_FLOOR) : 5.0}]
   variable site_setup  [expr {[info exists ::env(EVPN_ECO_HOLD_SITE_SETUP)] ? $::env(EVPN_ECO_HOLD_SITE_SETUP) : $setup}]
+  # The count step buffers a miss whose best site keeps this much setup
+  # slack at the slow corner once the buffer stands (EVPN_ECO_HOLD_ACCEPT,
+  # that of EVPN_ECO_HOLD_SETUP by default). Sites are still chosen at
+  # EVPN_ECO_HOLD_SITE_SETUP first; a lower bar here reaches only the
+  # misses with no such site. T13's first counts left six endpoints at FF
+  # (u_notify/array_count[2] at -1.9 ps) whose best sites kept 27 to 80 ps.
+  variable accept [expr {[info exists ::env(EVPN_ECO_HOLD_ACCEPT)] ? $::env(EVPN_ECO_HOLD_ACCEPT) : $setup}]
   variable slacks_file [expr {[info exists ::env(EVPN_ECO_HOLD_SLACKS)] ? $::env(EVPN_ECO_HOLD_SLACKS) : ""}]
   # Setup slack of each cell input pin at the slow corner, read from the
   # slacks file where there is one, by "instance pin".
@@ -593,7 +600,7 @@ if {[catch {
       # One buffer a pin a round, where several misses share their pin.
       if {[dict exists $this_round $key]} { continue }
       dict set this_round $key 1
-      if {$setup eq "" || $setup eq "INF" || $setup < $eco_hold::setup} {
+      if {$setup eq "" || $setup eq "INF" || $setup < $eco_hold::accept} {
         if {$round == 1} { puts [format "eco_hold: count: hold at %s: %.1f ps, left, setup slack %s ps" $name $slack $setup] }
         continue
       }

@@ -30,9 +30,9 @@ export EVPN_ECO_HOLD_RESIZE="$T13_RESIZE" EVPN_ECO_HOLD_CLOCK_DELAY="$T13_CLOCK_
 E="EVPN_ECO_HOLD_TOUCHED=$R/empty.touched EVPN_ECO_HOLD_SPEF=$SRC/6_final.spef EVPN_ECO_HOLD_COUNTS=$R/6_0_eco_hold.counts ODB_IN=$R/6_1_fill_in.odb ODB_OUT=$R/6_1_fill.odb"
 env $E EVPN_ECO_HOLD_STEP=slack EVPN_ECO_HOLD_ONE_CORNER=1 EVPN_ECO_HOLD_SLACKS=$R/6_0_eco_hold.slacks \
   make --no-print-directory $O NUM_CORES=1 "$D" CORNERS=slow run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_slack
-env $E EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 EVPN_ECO_HOLD_SLACKS=$R/6_0_eco_hold.slacks \
+env $E EVPN_ECO_HOLD_ACCEPT=${T13_ACCEPT:-100} EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 EVPN_ECO_HOLD_SLACKS=$R/6_0_eco_hold.slacks \
   make --no-print-directory $O NUM_CORES=1 "$D" CORNERS=fast run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_count_fast
-env $E EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 \
+env $E EVPN_ECO_HOLD_ACCEPT=${T13_ACCEPT:-100} EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 \
   make --no-print-directory $O NUM_CORES=1 "$D" CORNERS=slow run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_count_slow
 echo T13_COUNTED
 env $E EVPN_ECO_HOLD_STEP=edit \
