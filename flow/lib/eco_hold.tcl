@@ -872,9 +872,16 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 # runs/scripts/diag/full_route_test.tcl, run T12V); it comes here when the
 # clock ECO's nets were taken up. Run standalone in T12V, not yet within
 # this step.
-if {$eco_hold::rerouted > 0} {
-  global_route -congestion_report_file [file join $::env(REPORTS_DIR) eco_hold_congestion_full.rpt]
+# It runs every time now: a net that this session changed only by a
+# resize or by a destroyed wire must not depend on the incremental route's
+# own record of changes. Every net with a wire keeps it.
+set eco_hold::unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} { continue }
+  if {[$net getWire] eq "NULL"} { incr eco_hold::unwired }
 }
+puts "eco_hold: $eco_hold::unwired nets of two or more pins without a wire after the incremental global route; a plain global route follows"
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) eco_hold_congestion_full.rpt]
 
 set drc [file join $::env(REPORTS_DIR) eco_hold_drc.rpt]
 # The flow's detailed routing arguments (scripts/detail_route.tcl of the

@@ -10,6 +10,8 @@
 # and SS with those edits in place, routes the changes incrementally, then
 # swaps Vt on setup misses, and writes the final report and GDS
 # (flow/lib/eco_hold.tcl steps slack, count, edit; flow/lib/eco_vt.tcl).
+# T13_FROM=edit starts at the edit step on the counts already written
+# (edits to T13_RESIZE made then are not in the counts).
 # The partitions' views are those that sign-off reads (build/*/views).
 set -e
 cd /work/main
@@ -20,14 +22,18 @@ B=/work/main/build/evpn_top/results/asap7/evpn_top
 R=$B/$VAR
 SRC=${T13_SOURCE:-$B/t12v}
 O="-C /opt/orfs/flow DESIGN_CONFIG=/work/main/flow/evpn_top/config.mk WORK_HOME=/work/main/build/evpn_top FLOW_VARIANT=$VAR"
+FROM=${T13_FROM:-slack}
+if [ "$FROM" = slack ]; then
 mkdir -p $R
 for f in 1_2_yosys.v 1_synth.sdc 4_cts.sdc 5_route.sdc 6_1_fill.sdc 6_final.sdc clock_period.txt mem.json; do cp $SRC/$f $R/; done
 cp $SRC/6_final.odb $R/6_1_fill_in.odb
 : > $R/empty.touched
 rm -f $R/6_0_eco_hold.counts $R/6_0_eco_hold.slacks
+fi
 export EVPN_ECO_HOLD_RESIZE="$T13_RESIZE" EVPN_ECO_HOLD_CLOCK_DELAY="$T13_CLOCK_DELAY" \
   EVPN_ECO_HOLD_CLOCK_BYPASS="$T13_CLOCK_BYPASS" EVPN_ECO_HOLD_CLOCK_MOVE="${T13_CLOCK_MOVE:-}"
 E="EVPN_ECO_HOLD_TOUCHED=$R/empty.touched EVPN_ECO_HOLD_SPEF=$SRC/6_final.spef EVPN_ECO_HOLD_COUNTS=$R/6_0_eco_hold.counts ODB_IN=$R/6_1_fill_in.odb ODB_OUT=$R/6_1_fill.odb"
+if [ "$FROM" = slack ]; then
 env $E EVPN_ECO_HOLD_STEP=slack EVPN_ECO_HOLD_ONE_CORNER=1 EVPN_ECO_HOLD_SLACKS=$R/6_0_eco_hold.slacks \
   make --no-print-directory $O NUM_CORES=1 "$D" CORNERS=slow run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_slack
 env $E EVPN_ECO_HOLD_ACCEPT=${T13_ACCEPT:-100} EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 EVPN_ECO_HOLD_SLACKS=$R/6_0_eco_hold.slacks \
@@ -35,6 +41,7 @@ env $E EVPN_ECO_HOLD_ACCEPT=${T13_ACCEPT:-100} EVPN_ECO_HOLD_STEP=count EVPN_ECO
 env $E EVPN_ECO_HOLD_ACCEPT=${T13_ACCEPT:-100} EVPN_ECO_HOLD_STEP=count EVPN_ECO_HOLD_ONE_CORNER=1 \
   make --no-print-directory $O NUM_CORES=1 "$D" CORNERS=slow run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_count_slow
 echo T13_COUNTED
+fi
 env $E EVPN_ECO_HOLD_STEP=edit \
   make --no-print-directory $O NUM_CORES=${T13_THREADS:-8} "$D" run RUN_SCRIPT=/work/main/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit
 echo T13_ROUTED
