@@ -22,7 +22,8 @@ detailed routing with nothing written; T12S's row is read on its final
 database and SPEF one corner a session (setup and TNS at SS after the
 swaps, from the swap stage's log; hold at FF with the hold checks between
 the two clocks); its nine ECO clock nets have no wires and read as ideal, as
-in T12T and T12U, whose routes of those nets left them without wires. F5E
+in T12T and T12U, whose routes of those nets left them without wires. T12V's row is
+its whole sign-off run's (setup at SS, hold at FF, every net routed). F5E
 is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
@@ -85,6 +86,7 @@ T12        evpn_top  T10, ECO, trunk split   stopped    34,854    \-        \-  
 T12S       evpn_top  T12, DRT-1231 cell      routed     34,854    \-        -10.3     -145.5     -2.5      0         0      \-
 T12T       evpn_top  T12S, 9 nets again      routed     34,854    \-        \-        \-         \-        \-        0      \-
 T12U       evpn_top  T12S, 9 nets as signal  routed     34,854    \-        \-        \-         \-        \-        0      \-
+T12V       evpn_top  T12U, plain global rt   routed     34,854    \-        -26.7     -283       -30.3     0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -118,6 +120,10 @@ Records:
   T10's layout: clock leaf and slow load, trunk split behind cell delay,
   hold buffers counted one corner a session), the router's DRT-1231 stop,
   and T12S's sign-off run without DRC and the RTL-only checks.
+* ``eighth_pass.rst``: T12V routed whole and its sign-off run (port skew
+  against the mean of all registers), and run T13, a second routed ECO
+  round (resizes of slow partition-input drivers, the trunk shortened,
+  dispatch-tap leaves delayed, hold counted with them in place).
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

@@ -6,6 +6,6 @@ cd /work/main
 python3 scripts/timing/timing.py flat --top evpn_top:build/evpn_top/final.v:build/evpn_top/final.spef \
   --partition mac_bank:build/mac_bank/final.v:build/mac_bank/final.spef \
   --partition resolve:build/resolve/final.v:build/resolve/final.spef \
-  --libs build/timing/libs --threads 2 --parallel 3 \
+  --libs build/timing/libs --threads 1 --parallel 2 \
   --sdc constraints/evpn_top.sdc --modes func shift capture --corners slow fast \
   --out build/timing/flat_t13 --summary build/timing/flat_t13_summary.txt
