@@ -168,3 +168,60 @@ setup -10.3 ps.
 
 The edit step now runs a plain global route after every incremental one
 (397 nets without a wire at that point in T13, the nets it had changed).
+
+T13's route and final stage
+---------------------------
+
+The edit step put in the 188 counted buffers (hold -3.9 ps read with both
+corners loaded and mixed parasitics), routed 397 changed nets again
+(incremental, then plain global route), and the detailed router took its
+violations from 1,018 after the first pass to 92, 59 and 0 (1 h 05 min
+on eight threads, beside T12V's sign-off run and CI). A scan of the
+written database found no net of two or more pins without a wire. The Vt
+step swapped 2 cells (setup -8.8 ps at SS in its session; SLVT 12.2 %).
+Read one corner a session on the final database and SPEF
+(``runs/scripts/diag/routed_elec.tcl``): no slew, capacitance or fanout
+miss at SS, FF or TT; setup -8.8 ps at SS; hold -0.9 ps at SS, +0.2 ps at
+FF and +5.4 ps at TT. By the project's survey the intake leaves moved
+39 ps earlier at SS (887 ps against 925 on T12V).
+
+Flat timing of T13
+------------------
+
+``runs/scripts/flat_t13.sh`` (T13 with F6H and F5E, every loaded net
+annotated; two sessions at a time, one thread each, beside sign-off):
+
+=========  ==========  ===========  ==========  ===========
+Mode       Corner      Setup WNS    Setup TNS   Hold WNS
+=========  ==========  ===========  ==========  ===========
+func       SS          -42.9 ps     -0.33 ns    +19.5 ps
+func       FF          +163.8 ps    0           +1.1 ps
+shift      SS          +3,558 ps    0           +6.9 ps
+shift      FF          +4,002 ps    0           +1.1 ps
+capture    SS, FF      as shift     as shift    as shift
+=========  ==========  ===========  ==========  ===========
+
+Hold is met flat in every mode and corner. The func SS miss is still the
+reorder buffer's ``hd_data`` into ``resolve``'s aliasing-group SRAMs, now
+on bits that the resizes did not reach (``hd_data[20]`` at -42.9 ps,
+``[18]``, ``[24]``, ``[21]``; ``[16]``, ``[17]`` and ``[28]`` left the list).
+Their top-level drivers are not all slow (``hd_data[20]`` read 134 ps of
+slew at SS): the path's inputs inside ``resolve`` carry hold buffers
+ahead of the SRAM, and the partition's view times that arc faster than
+the flat netlist does. The mend belongs to ``resolve`` (its input budget
+for these pins) or to every ``hd_data`` driver at once, not to single
+bits.
+
+Own checks on T13's files: SLVT 12.21 % of 47,085 cells
+(``make check-slvt``; the partitions' figures as before).
+
+Run T13H: stopped
+-----------------
+
+``runs/scripts/run_t13h.sh`` took the two placement buffers on every path
+of T13's setup miss out of their nets (``place6844``, ``place6836``, both
+behind stronger drivers; ``EVPN_ECO_HOLD_BYPASS``) and resized ``_2260_``
+to AND3x2. Its edit session read setup -3.2 ps at SS with the five
+changed nets estimated from placement (from -8.8 ps); the detailed route
+was at 30 % of its first pass when it was stopped, to leave the cores to
+T13's sign-off run. Nothing was written.

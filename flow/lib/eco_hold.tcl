@@ -179,6 +179,9 @@ proc eco_hold::iterm_of {key} {
 #                              left the intake leaves 54 ps after the port
 #                              registers' mean at SS once their nets had
 #                              wires).
+#   EVPN_ECO_HOLD_BYPASS       "cell ..." does the same for buffers on signal
+#                              nets (T13's last setup miss ran through two
+#                              placement buffers behind stronger drivers);
 #   EVPN_ECO_HOLD_CLOCK_MOVE   "cell ..." moves each named register's clock
 #                              pin one stage up its tree, from its leaf net
 #                              to the net at the leaf buffer's input, so
@@ -222,8 +225,9 @@ proc eco_hold::pre_edits {} {
       incr done
     }
   }
-  if {[info exists ::env(EVPN_ECO_HOLD_CLOCK_BYPASS)]} {
-    foreach name [split [string trim $::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] " "] {
+  foreach {variable_name kind} {EVPN_ECO_HOLD_CLOCK_BYPASS CLOCK EVPN_ECO_HOLD_BYPASS SIGNAL} {
+    if {![info exists ::env($variable_name)]} { continue }
+    foreach name [split [string trim $::env($variable_name)] " "] {
       if {$name eq ""} { continue }
       set inst [eco_hold::find_inst $name]
       set a [$inst findITerm A]
@@ -233,7 +237,8 @@ proc eco_hold::pre_edits {} {
       }
       set in [$a getNet]
       set out [$y getNet]
-      if {[$in getSigType] ne "CLOCK" || [$out getSigType] ne "CLOCK"} { error "eco_hold: $name is not on a clock net" }
+      if {[$in getSigType] ne $kind || [$out getSigType] ne $kind} { error "eco_hold: $name is not on [string tolower $kind] nets" }
+      if {![[$inst getMaster] isCore] || [string first BUF [[$inst getMaster] getName]] != 0} { error "eco_hold: $name is not a buffer" }
       if {[$out getBTermCount] > 0} { error "eco_hold: $name drives a port" }
       set moved 0
       foreach iterm [$out getITerms] {
@@ -248,7 +253,7 @@ proc eco_hold::pre_edits {} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
       dict set touched [$in getName] 1
-      puts "eco_hold: $name taken out of its clock path, $moved loads moved to [$in getName]"
+      puts "eco_hold: $name taken out of its [string tolower $kind] path, $moved loads moved to [$in getName]"
       incr done
     }
   }
@@ -682,6 +687,7 @@ set repair_margin [expr {[info exists ::env(EVPN_ECO_HOLD_REPAIR)] ? $::env(EVPN
 set after_clock_eco [expr {[info exists ::env(EVPN_ECO_HOLD_TOUCHED)] && $::env(EVPN_ECO_HOLD_TOUCHED) ne ""}]
 set pre_edits [expr {([info exists ::env(EVPN_ECO_HOLD_RESIZE)] && [string trim $::env(EVPN_ECO_HOLD_RESIZE)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] ne "") ||
+  ([info exists ::env(EVPN_ECO_HOLD_BYPASS)] && [string trim $::env(EVPN_ECO_HOLD_BYPASS)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_MOVE)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_MOVE)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_DELAY)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_DELAY)] ne "")}]
 if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco && !$pre_edits} {
