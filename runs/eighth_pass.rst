@@ -225,3 +225,48 @@ to AND3x2. Its edit session read setup -3.2 ps at SS with the five
 changed nets estimated from placement (from -8.8 ps); the detailed route
 was at 30 % of its first pass when it was stopped, to leave the cores to
 T13's sign-off run. Nothing was written.
+
+Own checks on T13's netlist: ``make scan-sim`` PASS at every level (12
+chains through the top, 9,884 shift cycles), ``make xcheck`` PASS.
+
+The reorder-buffer leaf resized to BUFx24 stays where it stood (332.5,
+296.7 um) with the same loads, yet sign-off reads 62.8 ps of clock-pin
+slew at TT at three of its pins (60.9 ps on T12V with the BUFx16f): its net
+was routed again with the resize, and the new route is the likely cause
+(not read further). A split of the leaf, as the clock ECO splits leaves,
+is the mend that remains.
+
+T13's sign-off run
+------------------
+
+``signoff run signoff/evpn_top.toml -j 14 --record --out
+build/signoff/evpn_top_t13`` (log ``runs/signoff_t13.log``), a whole run
+on T13's files with ``mac_bank`` F6H and ``resolve`` F5E, pending rows
+for slack and the own checks only (03:28 to 04:53; DRC 4,990 s).
+Verdict: **SIGNOFF FAIL**, 27 checks pass; failed: clocks; open: slack;
+not applicable: frozen, antenna, rebuilt, faults, record (its 16 figures
+written to ``runs/signoff.csv``).
+
+* pass: lock, size, placement, structure, grid, design, crossings,
+  parasitics, electrical (no slew, capacitance or fanout miss), corners,
+  equiv, coverage, macros, bench, gatesim, rtl, exceptions, constrained,
+  sdc, routing, power (381.7 mW), LVS, IR, mutants, DRC, levels, goals;
+* slack open: setup -8.8 ps at SS in func (``u_hash.slot_valid`` into
+  ``u_intake.word[151]``, 35 endpoints, TNS -0.095 ns); hold met at every
+  corner in every mode (worst +5.9 ps);
+* clocks failed: clock-pin slew 62.8 ps against 60 ps at TT at three pins
+  of the reorder-buffer leaf that T13 resized (above); port skew met at
+  every corner (the intake registers 72.1 ps after the mean at SS on
+  T12V). It failed rather than stood open because T13's pending rows had
+  no clocks row: the project's survey had read no port-skew miss and the
+  leaf was resized for its slew. The row has since been added with this
+  figure.
+
+Outcome
+=======
+
+T13 is the top's first layout with every net wired, DRC and LVS clean,
+electrical met and port skew met; two items stand between it and sign-off
+at 1.071 GHz: 8.8 ps of setup at SS on one start point's paths, and 2.8 ps
+of clock-pin slew on one leaf. Flat timing still misses setup by 42.9 ps
+on ``hd_data`` into ``resolve``, which the partition's view does not show.

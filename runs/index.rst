@@ -22,8 +22,9 @@ detailed routing with nothing written; T12S's row is read on its final
 database and SPEF one corner a session (setup and TNS at SS after the
 swaps, from the swap stage's log; hold at FF with the hold checks between
 the two clocks); its nine ECO clock nets have no wires and read as ideal, as
-in T12T and T12U, whose routes of those nets left them without wires. T12V's row is
-its whole sign-off run's (setup at SS, hold at FF, every net routed). F5E
+in T12T and T12U, whose routes of those nets left them without wires. T12V's and T13's
+rows are their whole sign-off runs' (setup at SS, worst hold, every net
+routed). F5E
 is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
@@ -87,6 +88,7 @@ T12S       evpn_top  T12, DRT-1231 cell      routed     34,854    \-        -10.
 T12T       evpn_top  T12S, 9 nets again      routed     34,854    \-        \-        \-         \-        \-        0      \-
 T12U       evpn_top  T12S, 9 nets as signal  routed     34,854    \-        \-        \-         \-        \-        0      \-
 T12V       evpn_top  T12U, plain global rt   routed     34,854    \-        -26.7     -283       -30.3     0         0      \-
+T13        evpn_top  T12V, second ECO round  routed     34,854    \-        -8.8      -95        +5.9      0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

@@ -9,91 +9,74 @@ split-horizon filtering, and returns one result per descriptor in order. It is
 built in ASAP7 as three hardened levels: `evpn_top`, `mac_bank` (placed four
 times) and `resolve`.
 
-![evpn_top routed, T12S](runs/img/evpn_top_routed.png)
+![evpn_top routed, T13](runs/img/evpn_top_routed.png)
 
 ## Status
 
-Seventh pass, after RTL freeze. **`mac_bank` and `resolve` are signed
+Eighth pass, after RTL freeze. **`mac_bank` and `resolve` are signed
 off**: each had SIGNOFF PASS from a whole `signoff run --record` (27 checks
 pass each; records in `runs/signoff.csv`), `mac_bank` on its F6H layout,
 `resolve` on F5E (sixth pass). **The top is not signed off.**
 
-The top's newest layout is T12S: T10's routed and filled database with a
-routed ECO (`runs/seventh_pass.rst`), made by `runs/scripts/run_t12.sh`
-and `runs/scripts/run_t12s.sh` on the flow of commit 540e2ac and after:
+The top's newest layout is **T13** (`runs/eighth_pass.rst`): T10's routed
+database after two routed ECO rounds, every net wired and the detailed
+route clean.
 
-* the register trunk under `wire12058` split: its 16 intake leaves in four
-  groups, each under a new BUFx16f, behind four BUFx16f in series, so that
-  cell delay stands in for the 152 um of clock wire taken out; read with
-  its new nets as ideal wires (below), the intake leaves went from 47 ps
-  after the port registers' mean at FF to within 28 ps of it
-  (`flow/lib/eco_clock.tcl`);
-* the reorder-buffer clock leaf over the clock-pin slew bound split, and
-  the BUFx2 behind the 396.3 ps slew of T10 swapped for a BUFx12f;
-* 443 hold buffers at 276 pins, counted at FF alone and at SS alone (the
-  hold checks between `core_clk` and `ctl_clk` are timed right only with
-  one corner loaded), each at the pin of its path nearest the endpoint
-  with 100 ps of setup slack at SS (`flow/lib/eco_hold.tcl`);
-* 22 threshold-voltage swaps on the SS setup misses (`flow/lib/eco_vt.tcl`).
+* T12V, the first round (T12S's clock ECO, 443 hold buffers and 22 Vt
+  swaps) with the clock ECO's nine trunk and leaf nets at last routed by a
+  plain global route, had a whole sign-off run: SIGNOFF FAIL, 26 checks
+  pass (DRC, LVS, routing, parasitics, IR, power, equiv, bench, gatesim,
+  mutants, coverage among them), record failed (its hold against T10's
+  recorded figure), open: setup -26.7 ps at SS and hold -30.3 ps at FF
+  (the intake registers' clock 58 to 72 ps after the registers' mean once
+  the trunk nets had wires), port skew, and slew 330.8 ps at two drivers.
+* T13, the second round (`runs/scripts/run_t13.sh`): 19 resizes (the two
+  slow drivers, slow drivers of `resolve`'s `hd_data` pins and of the
+  banks' age inputs, one reorder-buffer clock leaf to BUFx24), two of the
+  trunk's four delay buffers taken out, one clock buffer ahead of each of
+  three dispatch-tap leaves, 188 hold buffers counted at FF and at SS with
+  those edits in place, and 2 Vt swaps (`flow/lib/eco_hold.tcl`,
+  `flow/lib/eco_vt.tcl`).
 
-Its detailed route left 0 violations on the nets it was given. Read one
-corner a session on its
-final database and SPEF (`runs/scripts/diag/routed_elec.tcl`): setup -10.3
-ps at SS (T10: -18.1), hold -2.5 ps at FF (T10: -60.9) and -3.9 ps at TT,
-slew 330.8 ps against 320 at two driver outputs at SS. T12S's sign-off run
-(`signoff run --only`, every layout and timing check but DRC, and none of
-the RTL-only checks bench, coverage, mutants and rtl, which T10's whole run
-passed on the same RTL) was stopped after 12 of its checks: design, size,
-placement, structure, grid, equiv, corners, crossings and macros pass,
-electrical and slack open (hold passed at every corner, setup -10.3 ps at
-SS), and **parasitics failed: nine clock nets that the clock ECO made (its
-trunk and leaf nets) have no wires**. The ECO's edit step routes only the
-nets that its own session changes; runs T12T and T12U took the nine up
-(as clock nets, then as signal nets before the incremental global route)
-and their detailed routes ended clean, yet the nine still had no wires.
-A plain global route on T12U's database (T12V) then routed exactly those
-nine and no other: the edit step's incremental global route had never
-taken them up, and the step now adds a plain global route when it takes
-up the clock ECO's nets (not yet run within the step). T12V's detailed route had 50 violations after its first pass and was
-still running when this pass landed; its result is not known. **T12S
-has opens; the top's last complete layout is T10**, whose whole sign-off
-run (sixth pass) stands.
-
-Two ECO runs before it stopped in detailed routing with nothing written:
-T11 (the same ECO without the trunk split, 1,574 hold buffers) and T12
-(T12S's ECO), each after about an hour with DRT-1231 at the same pin of
-T10's layout (`u_intake.word[135]/SE`, on no changed net). T12S destroys
-that cell's nets before routing; the hold ECO now also routes again with
-the nets of any such pin's cell destroyed.
+T13's whole sign-off run (`signoff run --record`, log
+`runs/signoff_t13.log`): **SIGNOFF FAIL, 27 checks pass** (DRC, LVS,
+routing, parasitics, electrical, IR, power, equiv, crossings, bench,
+gatesim, mutants, coverage and levels among them); **failed: clocks**
+(clock-pin slew 62.8 ps against 60 ps at TT at three pins of one
+reorder-buffer leaf); **open: slack** (setup -8.8 ps at SS in func, 35
+endpoints, TNS -0.095 ns, all from `u_hash.slot_valid` into `u_intake`;
+hold met at every corner in every mode). Port skew, which T12V missed by
+25 ps, is met at every corner. Its figures are in `runs/signoff.csv`.
 
 Figures come from the runs named below (`runs/index.rst`,
-`runs/seventh_pass.rst`, `runs/sixth_pass.rst`, `runs/fifth_pass.rst`).
+`runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`).
 F6 ran on the flow of commit dd4e6e1, F6H's closing steps on 2bfe4b4, F5E
 on 6277a6e, T10 on the flow of its commits (fifth pass) with its final
-stage by `runs/scripts/run_top10_route.sh`, T12S as above; hand-run stages
-are kept in `runs/scripts`. The flow at HEAD holds every fix found since,
-the top's routed ECO included (`ECO_TOP_LEVELS` in `flow/flow.mk`, whose
-clock ECO nets its edit step does not yet get routed), so
-`make` rebuilds every level (from synthesis, since the stage stamps
-changed); that rebuild was not run, and on a tree built again the trunk
-split finds no `wire12058` and warns. The bench, mutant and coverage
-figures are from the partitions' and T10's whole runs (signoff 1.6d).
-`make test` passed in a fresh clone with an empty HOME at commit 46a2e73
-(10 steps); the later commits touch the top's final-stage ECO scripts,
-which CI does not run, the records and this README.
+stage by `runs/scripts/run_top10_route.sh`; T12S, T12V and T13 by the run
+scripts in `runs/scripts` (`run_t12.sh`, `run_t12s.sh`, `run_t12u.sh`,
+`run_t12v.sh`, `run_t13.sh`) on the flow of their commits. The flow at
+HEAD holds every fix found since; `make` rebuilds every level (from
+synthesis, since the stage stamps changed), which was not run. HEAD's
+`make` chain runs the top's first ECO round only: T13's second round is a
+hand-run stage that names cells of T12V's layout, and a top built again
+from synthesis needs its own survey of both rounds. The bench, mutant and
+coverage figures are from the partitions' runs and the top's whole runs
+(signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
+commit f7a78b0 (10 steps, 1,467 s); the later commits touch the hold ECO
+script (not run by CI), run scripts, records and this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | +0.7 ps (met) | run F6H, `signoff run` |
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
 | Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E) | runs F6H, F5E, `signoff run` |
-| evpn_top setup and hold | met | T12S (nine ECO clock nets unrouted, read as ideal), sign-off: setup -10.3 ps at SS (`u_hash.slot_valid` into `u_intake.word[151]`), hold met at every corner; T10 routed, sign-off: setup -18.1 ps at SS, hold -60.9 ps at FF (`u_install_fifo` into `u_intake.word[33]`), -26.1 ps at SS in shift (AXI inputs) | runs T12T, T10, `signoff run` |
-| Flat timing across the hierarchy | met in every mode and corner | T12S with F6H and F5E (its nine trunk and leaf nets then unrouted, read as unannotated): func SS -77.4 ps setup (TNS -0.72 ns, `u_rob/hd_data` into `resolve`'s aliasing-group SRAM), +20.1 ps hold; func FF +1.2 ps hold; shift and capture +1.7 ps hold at SS, +1.2 ps at FF; T10: func FF hold -60.9 ps | `scripts/timing/timing.py flat` (`runs/scripts/flat_t12.sh`), runs T12S, F6H, F5E |
+| evpn_top setup and hold | met | T13, sign-off: setup -8.8 ps at SS in func (35 endpoints, TNS -0.095 ns, all from `u_hash.slot_valid` into `u_intake`), hold met at every corner in every mode; T12V: setup -26.7 ps at SS, hold -30.3 ps at FF | runs T13, T12V, `signoff run` |
+| Flat timing across the hierarchy | met in every mode and corner | T13 with F6H and F5E: func SS setup -42.9 ps (TNS -0.33 ns, `u_rob/hd_data[20]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +1.1 ps, test modes +6.9 ps at SS, +1.1 ps at FF); T12V: -77.4 ps setup, -30.3 ps hold at FF | `scripts/timing/timing.py flat` (`runs/scripts/flat_t13.sh`), runs T13, F6H, F5E |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
-| Whole `signoff run`, evpn_top | SIGNOFF PASS | not run on T12S (stopped run without DRC: 9 pass, slack and electrical open, parasitics failed on nine unrouted ECO clock nets); T10: FAIL, 26 checks pass (LVS, DRC, IR, routing, grid, macros, levels, equiv, bench, gatesim, mutants, coverage, power 381.7 mW among them), open: slack, clocks, electrical, failed: record (a stale pending row, since removed) | runs T12T, T10 |
+| Whole `signoff run`, evpn_top | SIGNOFF PASS | **SIGNOFF FAIL** on T13: 27 checks pass (DRC, LVS, routing, parasitics, electrical, IR, power 381.7 mW, equiv, bench, gatesim, mutants, coverage, levels among them), failed: clocks (clock-pin slew 62.8 ps at TT, three pins), open: slack (setup -8.8 ps at SS); T12V: FAIL, 26 pass, failed: record, open: slack, clocks, electrical (run with `--record` on T13) | runs T13, T12V |
 | Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass) | run F5E, flow 6277a6e |
-| Global routing overflow | 0 | mac_bank 0 (F6), resolve 0 (F5E); evpn_top 0 (T10) | runs F6, F5E, T10 |
-| Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T10; T12S, T12T and T12U, whose nine ECO clock nets the router was never given) | runs F6, F6H, F5E, T10, T12S, T12T |
+| Global routing overflow | 0 | mac_bank 0 (F6), resolve 0 (F5E); evpn_top 0 (T10, and the ECO rounds' routes) | runs F6, F5E, T10, T13 |
+| Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T13: 1,018 after the first pass of its ECO route, then 92, 59, 0), every net wired | runs F6, F6H, F5E, T13 |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
 | Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run`, F5E |
 | Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run`, F5E |
@@ -102,43 +85,39 @@ which CI does not run, the records and this README.
 | Cells, resolve | 19,000 planned | 18,876 synthesized, 20,754 routed | run F5E |
 | Cells, evpn_top | 12,000 planned | 34,854 synthesized | run T10 |
 | SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.26 % (T12S, 46,896 cells), all routed | `scripts/checks/slvt_share.py` |
+| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.21 % (T13, 47,085 cells), all routed | `scripts/checks/slvt_share.py` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 30 %, 35 % | specification 9.3 |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T10 floorplan |
-| Scan chains flushed | every chain | all 12 through the routed T12S top with F6H and F5E (9,884 shift cycles); mac_bank and resolve alone | `make scan-sim`, T12S, F6H, F5E |
-| No control output unknown after reset, four-state | all ten | pass on the routed T12S with F6H and F5E | `make xcheck` |
+| Scan chains flushed | every chain | all 12 through the routed T13 top with F6H and F5E (9,884 shift cycles); mac_bank and resolve alone | `make scan-sim`, T13, F6H, F5E |
+| No control output unknown after reset, four-state | all ten | pass on the routed T13 with F6H and F5E | `make xcheck` |
 | Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.28 % VSS (F6H); resolve 0.28 %, 0.20 % (F5E); top 1.69 % VDD, 1.94 % VSS (T10); sum at most 2.215 % (VSS through mac_bank) | `signoff run` (F6H, F5E, T10), `scripts/checks/ir_sum.py` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
 
-* The top is not signed off; its open items stand in `signoff/pending`
-  with their figures. `mac_bank` (F6H) and `resolve` (F5E) are signed off
-  on layouts of older flows than HEAD's (dd4e6e1 with 2bfe4b4's closing
-  steps, and 6277a6e); HEAD's `make` would build both again, which was not
-  run.
-* T12S, the top's ECO on T10, has nine clock nets without wires (the
-  trunk split and the reorder-buffer leaf split); two further routes did
-  not give them wires. Until they are routed the top's layout is T10, with
-  its open items: setup -18.1 ps at SS, hold -60.9 ps at FF between the
-  two clocks (the intake leaves 47 ps late on a 152 um trunk net), port
-  skew 56.8 and 68.6 ps at TT and FF, clock-pin slew 75.5 ps at TT, slew
-  396.3 ps at two loads (`runs/sixth_pass.rst`). On T12S sign-off read
-  setup -10.3 ps at SS and hold met, with those nets ideal; slew 330.8 ps
-  against 320 at two driver outputs remains.
-* The top's own ECO is a list of names of T10's tree (`wire12058`) and one
-  cell of T10's layout (`u_intake.word[135]`, whose SE pin lost its access
-  point twice in an ECO route): a top built again from synthesis needs its
-  own trunk survey, and the ECO then warns that the name is missing.
-* Flat timing misses setup by 77.4 ps at SS from `u_rob/hd_data` into
-  `resolve`'s aliasing-group SRAM, a path that the top's sign-off times
-  against `resolve`'s view and passes.
-* Port skew: three clock leaves behind the dispatch stage's taps stand
-  about 49 ps before the mean of the port registers at every corner by the
-  project's own reading (bound 46.65 ps); the ECO did not touch them.
-* Partition pins read slews up to 537.4 ps at SS on T10
-  (`u_bank3/age_window[1]`), which sign-off's electrical check does not
-  count; they were left.
+* The top is not signed off. On T13 sign-off reads setup -8.8 ps at SS
+  in func mode (`u_hash.slot_valid` through the dispatch stage's select
+  logic into `u_intake`; no faster cell left on the path, and two
+  placement buffers on it were taken out in run T13H, which was stopped
+  before its route was written) and clock-pin slew 62.8 ps against 60 at
+  TT at three pins of one reorder-buffer leaf (resized to BUFx24 in T13;
+  60.9 ps on T12V); its open items stand in `signoff/pending` with their
+  figures. `mac_bank` (F6H) and `resolve` (F5E) are signed off on layouts
+  of older flows than HEAD's (dd4e6e1 with 2bfe4b4's closing steps, and
+  6277a6e); HEAD's `make` would build both again, which was not run.
+* Flat timing misses setup by 42.9 ps at SS from the reorder buffer's
+  `hd_data` into `resolve`'s aliasing-group SRAMs, a path that the top's
+  sign-off times against `resolve`'s view and passes; T13's resizes of the
+  slowest drivers took it from -77.4 ps, and the bits left are not slow at
+  the top's pins: `resolve`'s input budget for these pins is the mend.
+* The top's ECO rounds name cells of earlier layouts (`wire12058` of T10
+  in the first, T12V's cells in the second, which HEAD's `make` chain does
+  not run): a top built again from synthesis needs its own survey.
+* About 200 partition input pins read over 120 ps of slew at SS (up to
+  about 300 ps on the dispatch stage's `req_data` into the banks), which
+  sign-off's electrical check does not count; T13 mended the worst on
+  `hd_data` and the age inputs and left the `req_data` drivers, through
+  which flat timing's worst FF hold runs.
 * The starting utilizations of 30 % and 35 % miss the planned 52 % and 54 %:
   at those values no layout routed globally on M2 to M5
   (`runs/first_routing.rst`).
@@ -147,7 +126,7 @@ Open:
 * The top's own logic is about 35,000 cells against 12,000 planned, because
   of the flip-flops of the notification queue and the reorder buffer.
 * SLVT is over the plan's 20 % for the base in both partitions (28 % cap met).
-* The top's runs T5 to T12T were run stage by stage through
+* The top's runs T5 to T13 were run stage by stage through
   OpenROAD-flow-scripts in variants of their own (`runs/scripts`), so the
   top's stage stamps do not match them; `make final-evpn_top` runs the top
   from synthesis on the partitions' final views.
