@@ -21,7 +21,11 @@ each level through `flow/flow.mk`.
 | `run_t11.sh` | T11: the top's routed ECO (clock ECO, slack, hold counts, edit and routing, swaps) on T10's filled database, then its final report and GDS; its detailed route stopped (DRT-1231) |
 | `run_t12.sh`, `run_t12r.sh`, `run_t12s.sh` | T12: T11 with the trunk split behind cell delay (stopped, DRT-1231); T12R: T12's edit step again with the DRT-1231 retry (stopped by hand); T12S: the same with the DRT-1231 cell's nets destroyed first |
 | `run_t12t.sh`, `run_t12u.sh` | T12T and T12U: T12S's nine unrouted ECO clock nets taken up again (as clock nets, then as signal nets); both left them without wires |
-| `t12_finish.sh` | T12's (or T12R's) files copied to build/evpn_top, its picture |
+| `run_t12v.sh` | T12V: `diag/full_route_test.tcl` on T12U's filled database (a plain global route and a detailed route), then its final report and GDS |
+| `run_t13.sh` | T13: the second routed ECO round on T12V (resizes, clock buffers taken out or added, hold counted with them in place, edit and routing, swaps), then its final report and GDS; the edits come from the environment (`T13_RESIZE`, `T13_CLOCK_BYPASS`, `T13_CLOCK_DELAY`, `T13_ACCEPT`; as run, in `t13_env.sh`) |
+| `run_t13h.sh` | T13H: two placement buffers on T13's last setup path taken out (stopped in its route) |
+| `flat_t12v.sh`, `flat_t13.sh` | flat timing of T12V and T13 |
+| `t12_finish.sh` | a top variant's files (T12, T12S, T12V, T13) copied to build/evpn_top, its picture |
 
 `diag/` holds the diagnostic OpenROAD scripts whose readings the records
 quote, run through the flow's `make run RUN_SCRIPT=...` on a level's
@@ -36,4 +40,6 @@ largest load count per stage database, F5 mac_bank), `routed_elec.tcl`
 (port registers of core_clk grouped by leaf clock buffer, with each leaf's
 chain to the root, T10 and T11), `full_route_test.tcl` (a plain global
 route and a detailed route on a routed database, with the nets of two or
-more pins left without a wire before and after, T12V).
+more pins left without a wire before and after, T12V), `eco_candidates.tcl`
+(partition input pins with slow slews and their drivers' slacks, and the
+slacks at named leaves' registers, T12S and T12V).
