@@ -54,7 +54,9 @@ F6 ran on the flow of commit dd4e6e1, F6H's closing steps on 2bfe4b4, F5E
 on 6277a6e, T10 on the flow of its commits (fifth pass) with its final
 stage by `runs/scripts/run_top10_route.sh`; T12S, T12V and T13 by the run
 scripts in `runs/scripts` (`run_t12.sh`, `run_t12s.sh`, `run_t12u.sh`,
-`run_t12v.sh`, `run_t13.sh`) on the flow of their commits. The flow at
+`run_t12v.sh`, `run_t13.sh` with `t13_env.sh`): T12V with the route
+script of commit fbd5f11, T13's slack and count steps on the flow of
+f7a78b0 and its edit, Vt and final steps on edf2a32. The flow at
 HEAD holds every fix found since; `make` rebuilds every level (from
 synthesis, since the stage stamps changed), which was not run. HEAD's
 `make` chain runs the top's first ECO round only: T13's second round is a
