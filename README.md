@@ -64,8 +64,8 @@ hand-run stage that names cells of T12V's layout, and a top built again
 from synthesis needs its own survey of both rounds. The bench, mutant and
 coverage figures are from the partitions' runs and the top's whole runs
 (signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
-commit f7a78b0 (10 steps, 1,467 s); the later commits touch the hold ECO
-script (not run by CI), run scripts, records and this README.
+commit 2a09b58 (10 steps, 1,313 s); the later commits touch only the run
+scripts' index, T13's environment file and this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
