@@ -187,6 +187,14 @@ proc eco_hold::iterm_of {key} {
 #                              to the net at the leaf buffer's input, so
 #                              that it launches earlier (a setup path that
 #                              starts there and has no faster cell left).
+#   EVPN_ECO_HOLD_CLOCK_SPLIT  "cell:master:n ..." parts a clock leaf: a new
+#                              cell of master on the named leaf buffer's
+#                              input net, placed at the centre of the n
+#                              clock pins farthest from that buffer, takes
+#                              those pins (T13: three pins at the far end of
+#                              a reorder-buffer leaf read 62.8 ps of clock
+#                              slew at TT against 60, 30 um of wire from a
+#                              BUFx24 whose own output read 13 ps).
 # Names are split on blanks, not read as Tcl lists, so that the database's
 # escapes stay; a name that the database lacks stops the step.
 proc eco_hold::find_inst {name} {
@@ -279,6 +287,62 @@ proc eco_hold::pre_edits {} {
       dict set touched [$leaf_net getName] 1
       dict set touched [$up getName] 1
       puts "eco_hold: $name: clock pin moved from [$leaf_net getName] to [$up getName], ahead of [$driver getName]"
+      incr done
+    }
+  }
+  if {[info exists ::env(EVPN_ECO_HOLD_CLOCK_SPLIT)]} {
+    foreach item [split [string trim $::env(EVPN_ECO_HOLD_CLOCK_SPLIT)] " "] {
+      if {$item eq ""} { continue }
+      set parts [split $item :]
+      if {[llength $parts] != 3 || ![string is integer -strict [lindex $parts 2]] || [lindex $parts 2] < 1} {
+        error "eco_hold: clock split item '$item' is not cell:master:n"
+      }
+      lassign $parts cell name n
+      set leaf [eco_hold::find_inst $cell]
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} { error "eco_hold: no master $name" }
+      set a [$leaf findITerm A]
+      set y [$leaf findITerm Y]
+      if {$a eq "NULL" || $y eq "NULL" || [$a getNet] eq "NULL" || [$y getNet] eq "NULL"} { error "eco_hold: $cell is not a connected buffer" }
+      if {[[$a getNet] getSigType] ne "CLOCK" || [[$y getNet] getSigType] ne "CLOCK"} { error "eco_hold: $cell is not on clock nets" }
+      set box [$y getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set pins {}
+      foreach iterm [[$y getNet] getITerms] {
+        if {$iterm eq $y || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+        set b [$iterm getBBox]
+        set x [expr {([$b xMin] + [$b xMax]) / 2}]
+        set yy [expr {([$b yMin] + [$b yMax]) / 2}]
+        lappend pins [list $iterm [expr {abs($x - $dx) + abs($yy - $dy)}] $x $yy]
+      }
+      if {[llength $pins] <= $n} { error "eco_hold: $cell has [llength $pins] clock pins, not more than $n" }
+      set far [lrange [lsort -integer -decreasing -index 1 $pins] 0 [expr {$n - 1}]]
+      set sx 0
+      set sy 0
+      foreach pin $far { set sx [expr {$sx + [lindex $pin 2]}]; set sy [expr {$sy + [lindex $pin 3]}] }
+      set inst [odb::dbInst_create $block $master "eco_clock_delay_$count"]
+      set net [odb::dbNet_create $block "eco_clock_delay_net_$count"]
+      if {$inst eq "NULL" || $net eq "NULL"} { error "eco_hold: eco_clock_delay_$count or its net could not be made" }
+      incr count
+      $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+      $inst setPlacementStatus PLACED
+      lappend new_insts $inst
+      [$inst findITerm A] connect [$a getNet]
+      [$inst findITerm Y] connect $net
+      dict set touched [[$a getNet] getName] 1
+      dict set touched [[$y getNet] getName] 1
+      foreach pin $far {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      # Routed as a signal net and made a clock net again after the
+      # detailed route, as the clock ECO's nets are.
+      $net setSigType SIGNAL
+      lappend clock_nets $net
+      dict set touched [$net getName] 1
+      puts "eco_hold: $cell: $n of [llength $pins] clock pins moved to [$inst getName] ($name)"
       incr done
     }
   }
@@ -689,6 +753,7 @@ set pre_edits [expr {([info exists ::env(EVPN_ECO_HOLD_RESIZE)] && [string trim 
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_BYPASS)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_BYPASS)] && [string trim $::env(EVPN_ECO_HOLD_BYPASS)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_MOVE)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_MOVE)] ne "") ||
+  ([info exists ::env(EVPN_ECO_HOLD_CLOCK_SPLIT)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_SPLIT)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_DELAY)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_DELAY)] ne "")}]
 if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco && !$pre_edits} {
   write_db $::env(ODB_OUT)
