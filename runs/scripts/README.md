@@ -24,8 +24,10 @@ each level through `flow/flow.mk`.
 | `run_t12v.sh` | T12V: `diag/full_route_test.tcl` on T12U's filled database (a plain global route and a detailed route), then its final report and GDS |
 | `run_t13.sh` | T13: the second routed ECO round on T12V (resizes, clock buffers taken out or added, hold counted with them in place, edit and routing, swaps), then its final report and GDS; the edits come from the environment (`T13_RESIZE`, `T13_CLOCK_BYPASS`, `T13_CLOCK_DELAY`, `T13_ACCEPT`; as run, in `t13_env.sh`) |
 | `run_t13h.sh` | T13H: two placement buffers on T13's last setup path taken out (stopped in its route) |
-| `flat_t12v.sh`, `flat_t13.sh` | flat timing of T12V and T13 |
-| `t12_finish.sh` | a top variant's files (T12, T12S, T12V, T13) copied to build/evpn_top, its picture |
+| `run_t14.sh` | T14: the third routed ECO round on T13 (signal buffers taken out, resizes, two clock leaves parted, hold counted with them in place, edit and routing, swaps), then its final report and GDS; edits from `T14_BYPASS`, `T14_RESIZE`, `T14_CLOCK_SPLIT`, `T14_CLOCK_MOVE`, `T14_ACCEPT`, `T14_THREADS` (as run, in `t14_env.sh`) |
+| `leaf_slew_t13.sh` | `diag/leaf_slew.tcl` on T13 at TT: the two leaves that T14 parts, every clock pin over 45 ps, the net above `slot_valid`'s leaf |
+| `flat_t12v.sh`, `flat_t13.sh`, `flat_t14.sh` | flat timing of T12V, T13 and T14 |
+| `t12_finish.sh` | a top variant's files (T12, T12S, T12V, T13, T14) copied to build/evpn_top, its picture |
 
 `diag/` holds the diagnostic OpenROAD scripts whose readings the records
 quote, run through the flow's `make run RUN_SCRIPT=...` on a level's
@@ -42,4 +44,6 @@ chain to the root, T10 and T11), `full_route_test.tcl` (a plain global
 route and a detailed route on a routed database, with the nets of two or
 more pins left without a wire before and after, T12V), `eco_candidates.tcl`
 (partition input pins with slow slews and their drivers' slacks, and the
-slacks at named leaves' registers, T12S and T12V).
+slacks at named leaves' registers, T12S and T12V), `leaf_slew.tcl`
+(clock-pin slew of named leaves' loads, every clock pin over a bound, and
+the pins of named nets, one corner, T13).
