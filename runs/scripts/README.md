@@ -46,4 +46,4 @@ more pins left without a wire before and after, T12V), `eco_candidates.tcl`
 (partition input pins with slow slews and their drivers' slacks, and the
 slacks at named leaves' registers, T12S and T12V), `leaf_slew.tcl`
 (clock-pin slew of named leaves' loads, every clock pin over a bound, and
-the pins of named nets, one corner, T13).
+the pins of named nets, one corner, T13), `worst_paths.tcl` (worst setup and hold endpoints and paths, one corner, T14).
