@@ -109,9 +109,10 @@ ECO_HOLD_LEVELS := mac_bank resolve
 ECO_TOP_LEVELS := evpn_top
 # Later routed ECO rounds of those levels (flow/lib/eco_round.sh), each on
 # the final report of the round before it; the round files name the edits
-# that the hand-run stages T13 and T14 made (runs/scripts/run_t13.sh,
+# that the hand-run stages T13, T14 and T14B made (runs/scripts/run_t13.sh,
 # run_t14.sh).
-ECO_TOP_ROUNDS := $(PROJECT_DIR)/flow/evpn_top/eco_round2.sh $(PROJECT_DIR)/flow/evpn_top/eco_round3.sh
+ECO_TOP_ROUNDS := $(PROJECT_DIR)/flow/evpn_top/eco_round2.sh $(PROJECT_DIR)/flow/evpn_top/eco_round3.sh \
+                  $(PROJECT_DIR)/flow/evpn_top/eco_round4.sh
 # Both lists stand outside the rule template, which is expanded level by
 # level: at commit aa87516 they stood inside it, were still empty when
 # mac_bank's rules were expanded, and mac_bank's final stage ran without the
