@@ -6,3 +6,9 @@
 EVPN_ECO_HOLD_RESIZE='rebuffer12114=BUFx4f_ASAP7_75t_SL'
 EVPN_ECO_HOLD_BYPASS='rebuffer12086'
 EVPN_ECO_HOLD_ACCEPT=20
+# Then the Vt swaps of hand-run stage T14C (runs/scripts/run_t14c.sh), made
+# by the round's flow/lib/eco_vt.tcl step: two of T14's hold buffers on the
+# ntf_ready input path into u_notify/array_count[4], and two cells on the
+# res_ready path into u_result's clock gate _2424_, to SLVT. The hold
+# buffers' names are those that T14 gave them.
+EVPN_ECO_VT_SWAPS='eco_hold_719=BUFx2_ASAP7_75t_SL eco_hold_663=BUFx2_ASAP7_75t_SL u_result/hold18007=BUFx2_ASAP7_75t_SL u_result/_2387_=OA21x2_ASAP7_75t_SL'

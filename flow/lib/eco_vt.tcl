@@ -15,7 +15,8 @@
 # router's patches. It runs in
 # the final stage on the filled database, before the final report writes the
 # level's database, netlist, DEF and parasitics. Input ODB_IN, output
-# ODB_OUT; the report goes to the log.
+# ODB_OUT; the report goes to the log. EVPN_ECO_VT_SWAPS names swaps that
+# are made first (below).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -260,6 +261,27 @@ proc eco_vt::hold {} {
   puts "eco_vt: $swapped cells slowed for hold"
 }
 
+# Named swaps (EVPN_ECO_VT_SWAPS, "cell=master ..."), made ahead of the
+# passes: T14B's sign-off run read two input-port paths short at SS that
+# this stage's session read as met (the port budgets' reference register,
+# chosen in each session by /opt/signoff/sdc.tcl, differed), and the hold
+# slack that sign-off read on them at FF left room for faster cells there.
+if {[info exists ::env(EVPN_ECO_VT_SWAPS)] && [string trim $::env(EVPN_ECO_VT_SWAPS)] ne ""} {
+  foreach item [split [string trim $::env(EVPN_ECO_VT_SWAPS)] " "] {
+    if {$item eq ""} { continue }
+    set cut [string last = $item]
+    if {$cut < 1} { error "eco_vt: swap item '$item' is not cell=master" }
+    set name [string range $item 0 [expr {$cut - 1}]]
+    set master [string range $item [expr {$cut + 1}] end]
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} { error "eco_vt: no cell $name" }
+    if {[[ord::get_db] findMaster $master] eq "NULL"} { error "eco_vt: no master $master" }
+    set old [get_property $cell ref_name]
+    replace_cell $cell $master
+    puts "eco_vt: named swap $name: $old to $master"
+  }
+  eco_vt::summary "with the named swaps"
+}
 eco_vt::run
 if {[info exists ::env(EVPN_ECO_SLEW)] && $::env(EVPN_ECO_SLEW)} {
   eco_vt::slew
