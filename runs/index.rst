@@ -24,7 +24,9 @@ swaps, from the swap stage's log; hold at FF with the hold checks between
 the two clocks); its nine ECO clock nets have no wires and read as ideal, as
 in T12T and T12U, whose routes of those nets left them without wires. T12V's and T13's
 rows are their whole sign-off runs' (setup at SS, worst hold, every net
-routed). F5E
+routed). T14's row is read on its final database and SPEF one corner a
+session (setup and TNS at SS, hold at FF); T14B's is that of its sign-off
+run, stopped after its timing checks (``ninth_pass.rst``). F5E
 is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
@@ -89,6 +91,8 @@ T12T       evpn_top  T12S, 9 nets again      routed     34,854    \-        \-  
 T12U       evpn_top  T12S, 9 nets as signal  routed     34,854    \-        \-        \-         \-        \-        0      \-
 T12V       evpn_top  T12U, plain global rt   routed     34,854    \-        -26.7     -283       -30.3     0         0      \-
 T13        evpn_top  T12V, second ECO round  routed     34,854    \-        -8.8      -95        +5.9      0         0      \-
+T14        evpn_top  T13, third ECO round    routed     34,854    \-        -1.3      -3.9       +1.3      0         0      \-
+T14B       evpn_top  T14, one buffer out     routed     34,854    \-        -11.5     -11.5      +6.2      0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -126,6 +130,11 @@ Records:
   against the mean of all registers), and run T13, a second routed ECO
   round (resizes of slow partition-input drivers, the trunk shortened,
   dispatch-tap leaves delayed, hold counted with them in place).
+* ``ninth_pass.rst``: runs T14, T14B and T14C, third and fourth routed ECO
+  rounds of the top (clock leaves parted for clock slew, buffers taken out
+  of the last setup paths, the top's ``hd_data`` drivers resized, named Vt
+  swaps for two input-port paths that sign-off read tighter than the
+  flow), with their sign-off runs and flat timing.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the
