@@ -26,7 +26,8 @@ in T12T and T12U, whose routes of those nets left them without wires. T12V's and
 rows are their whole sign-off runs' (setup at SS, worst hold, every net
 routed). T14's row is read on its final database and SPEF one corner a
 session (setup and TNS at SS, hold at FF); T14B's is that of its sign-off
-run, stopped after its timing checks (``ninth_pass.rst``). F5E
+run, stopped after its timing checks, and T14C's that of its whole
+sign-off run, SIGNOFF PASS (``ninth_pass.rst``). F5E
 is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
@@ -93,6 +94,7 @@ T12V       evpn_top  T12U, plain global rt   routed     34,854    \-        -26.
 T13        evpn_top  T12V, second ECO round  routed     34,854    \-        -8.8      -95        +5.9      0         0      \-
 T14        evpn_top  T13, third ECO round    routed     34,854    \-        -1.3      -3.9       +1.3      0         0      \-
 T14B       evpn_top  T14, one buffer out     routed     34,854    \-        -11.5     -11.5      +6.2      0         0      \-
+T14C       evpn_top  T14B, four Vt swaps     routed     34,854    \-        +0.9      0          +6.2      0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

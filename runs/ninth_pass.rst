@@ -171,6 +171,11 @@ shift      FF          +4,002 ps    0           +0.9 ps      +4,002 ps
 capture    SS, FF      as shift     as shift    as shift     as shift
 =========  ==========  ===========  ==========  ===========  ==========
 
+T14C (``flat_t14.sh t14c``, one session at a time) reads the same as
+T14B in every mode and corner but for the func SS TNS, -0.16 ns: its Vt
+swaps lie on two input-port paths, away from the ``hd_data`` paths that
+carry the misses.
+
 Hold is met flat in every mode and corner. The resized drivers took
 ``hd_data[20]`` and ``[24]`` off the list of misses (T13: -42.9 and
 -35.1 ps) and the func SS TNS from -0.33 to -0.17 ns. What is left starts
@@ -225,3 +230,43 @@ and ``u_result/_2387_`` (OA21x2) RVT to SLVT on ``_2424_``'s path. Its
 session read setup +3.1 ps and hold +0.9 ps at FF (from +4.2, the flow's
 reading of ``array_count``'s hold, about 12 ps under sign-off's); its own
 passes swapped nothing. The final report and GDS followed.
+
+T14C's sign-off run
+-------------------
+
+``signoff run signoff/evpn_top.toml -j 14 --record --out
+build/signoff/evpn_top_t14c`` (log ``runs/signoff_t14c.log``), a whole run
+on T14C's files with ``mac_bank`` F6H and ``resolve`` F5E, with no
+``evpn_top`` row in ``signoff/pending`` (09:06 to 10:29; DRC 4,785 s,
+314 windows; CI ran in a fresh clone beside it). Verdict: **SIGNOFF
+PASS**, 29 checks pass; not applicable: frozen, antenna, rebuilt, faults,
+record (its 16 figures written to ``runs/signoff.csv``).
+
+* slack, 45 of 45 items: setup +0.9 ps at SS in func (``ntf_ready`` into
+  ``u_notify/ntf_data[79]``; ``array_count[4]`` +11.6 ps, ``_2424_/ENA``
+  +44.9 ps), hold +6.2 ps at FF (``u_result/res_data[54]``), met at every
+  corner in every mode;
+* clocks, 18 of 18 items: clock-pin slew 57.2 ps at TT against 60
+  (``u_rob/g_entry[2]``'s leaf, which no round touched), port skew
+  43.0 ps against 46.65 ps;
+* DRC (258 rules), LVS (traced to the cells' pins; no device deck in the
+  kit), routing, parasitics, electrical, IR (VDD 1.69 %, VSS 1.94 %
+  against 2 %), power 381.7 mW, equiv, crossings, bench, gatesim, mutants,
+  coverage, levels and goals pass.
+
+Own checks: ``make scan-sim`` PASS at every level and ``make xcheck`` PASS,
+run on T14B's netlist (T14C differs from it by four cells' masters, each
+of the same function); SLVT 12.18 % of 47,179 cells on T14C
+(``make check-slvt``).
+
+Outcome
+=======
+
+T14C is the top's first layout with SIGNOFF PASS, at 1.071 GHz (0.933 ns),
+beside ``mac_bank`` F6H and ``resolve`` F5E, both signed off in the sixth
+pass. Its margins are thin: setup +0.9 ps at SS on an input-port path,
+clock-pin slew 2.8 ps under the bound on a leaf that no round touched,
+port skew 3.6 ps under its bound. Flat timing still misses setup by
+33.3 ps at SS on ``hd_data`` into ``resolve``, which the partition's view
+does not show; it stays a listed own-check item. The 1.116 GHz timing ECO
+of the plan has not started.

@@ -1,20 +1,20 @@
 name,figure,value
 evpn_top,bench_desc_per_cycle,1
 evpn_top,bench_latency_cycles,16
-evpn_top,cell_area_um2,7778.97
+evpn_top,cell_area_um2,7786.55
 evpn_top,core_area_um2,148405
 evpn_top,die_area_um2,150112
 evpn_top,excepted_endpoints,36
 evpn_top,exceptions,13
-evpn_top,hold_slack_ns,0.005855
+evpn_top,hold_slack_ns,0.006227
 evpn_top,max_delays_ns,12.799
 evpn_top,multicycles,19
 evpn_top,period_ns,0.933
-evpn_top,power_mw,381.692
-evpn_top,setup_slack_ns,-0.008786
+evpn_top,power_mw,381.703
+evpn_top,setup_slack_ns,0.000905
 evpn_top,synth_cells,34854
 evpn_top,timed_endpoints,62868
-evpn_top,wire_length_um,709763
+evpn_top,wire_length_um,709875
 mac_bank,bench_desc_per_cycle,1
 mac_bank,bench_latency_cycles,16
 mac_bank,cell_area_um2,3757.12

@@ -1,5 +1,5 @@
 #!/bin/bash
-# A variant of the top (T12, T12S, T12V, T13, T14, by its variant as $1) after its final stage:
+# A variant of the top (T12, T12S, T12V, T13, T14B, T14C, by its variant as $1) after its final stage:
 # copied to build/evpn_top (its synthesis, floorplan, placement and tree
 # files stay T10's, from which T12 was made by the routed ECO), and its
 # picture.

@@ -9,76 +9,87 @@ split-horizon filtering, and returns one result per descriptor in order. It is
 built in ASAP7 as three hardened levels: `evpn_top`, `mac_bank` (placed four
 times) and `resolve`.
 
-![evpn_top routed, T13](runs/img/evpn_top_routed.png)
+![evpn_top routed, T14C](runs/img/evpn_top_routed.png)
 
 ## Status
 
-Eighth pass, after RTL freeze. **`mac_bank` and `resolve` are signed
+Ninth pass, after RTL freeze. **`mac_bank` and `resolve` are signed
 off**: each had SIGNOFF PASS from a whole `signoff run --record` (27 checks
 pass each; records in `runs/signoff.csv`), `mac_bank` on its F6H layout,
-`resolve` on F5E (sixth pass). **The top is not signed off.**
+`resolve` on F5E (sixth pass). **The top is signed off too**: T14C had SIGNOFF PASS from a whole
+`signoff run --record` (29 checks pass; log `runs/signoff_t14c.log`), at
+the 1.071 GHz target. The 1.116 GHz timing ECO has not started.
 
-The top's newest layout is **T13** (`runs/eighth_pass.rst`): T10's routed
-database after two routed ECO rounds, every net wired and the detailed
+The top's newest layout is **T14C** (`runs/ninth_pass.rst`): T10's routed
+database after four routed ECO rounds, every net wired and the detailed
 route clean.
 
-* T12V, the first round (T12S's clock ECO, 443 hold buffers and 22 Vt
-  swaps) with the clock ECO's nine trunk and leaf nets at last routed by a
-  plain global route, had a whole sign-off run: SIGNOFF FAIL, 26 checks
-  pass (DRC, LVS, routing, parasitics, IR, power, equiv, bench, gatesim,
-  mutants, coverage among them), record failed (its hold against T10's
-  recorded figure), open: setup -26.7 ps at SS and hold -30.3 ps at FF
-  (the intake registers' clock 58 to 72 ps after the registers' mean once
-  the trunk nets had wires), port skew, and slew 330.8 ps at two drivers.
-* T13, the second round (`runs/scripts/run_t13.sh`): 19 resizes (the two
-  slow drivers, slow drivers of `resolve`'s `hd_data` pins and of the
-  banks' age inputs, one reorder-buffer clock leaf to BUFx24), two of the
-  trunk's four delay buffers taken out, one clock buffer ahead of each of
-  three dispatch-tap leaves, 188 hold buffers counted at FF and at SS with
-  those edits in place, and 2 Vt swaps (`flow/lib/eco_hold.tcl`,
-  `flow/lib/eco_vt.tcl`).
+* T13, the second round, had a whole sign-off run with SIGNOFF FAIL: 27
+  checks pass; failed: clocks (clock-pin slew 62.8 ps against 60 at TT at
+  three pins of one reorder-buffer leaf); open: slack (setup -8.8 ps at
+  SS, 35 endpoints, all from `u_hash.slot_valid` into `u_intake`).
+* T14, the third round (`runs/scripts/run_t14.sh`, `t14_env.sh`): the two
+  reorder-buffer leaves nearest the slew bound parted (their far pins now
+  read 12 to 23 ps at TT: the slew had been the wire's), six placement and
+  repair buffers taken out of the `slot_valid` paths and three gates on
+  them resized, seven top drivers of the `hd_data` paths into `resolve`
+  resized for flat timing, 89 hold buffers counted at FF and SS with those
+  edits in place. Setup -1.3 ps at SS in its own reading.
+* T14B, on T14: one more repair buffer out and one resized on the last
+  setup paths. Its sign-off run, stopped after its timing checks, read
+  clocks met (18 of 18 items) and slack failed at two input-port paths
+  (-11.5 ps at `u_notify/array_count[4]` from `ntf_ready`, -0.007 ps at a
+  clock gate's enable from `res_ready`) that the flow's sessions read as
+  met: the port budgets' reference register, which each session chooses,
+  read 12 ps later in sign-off.
+* T14C, on T14B (`runs/scripts/run_t14c.sh`): four named Vt swaps on those
+  two paths (two of T14's hold buffers and two cells to SLVT,
+  `flow/lib/eco_vt.tcl`), no new routing.
 
-T13's whole sign-off run (`signoff run --record`, log
-`runs/signoff_t13.log`): **SIGNOFF FAIL, 27 checks pass** (DRC, LVS,
-routing, parasitics, electrical, IR, power, equiv, crossings, bench,
-gatesim, mutants, coverage and levels among them); **failed: clocks**
-(clock-pin slew 62.8 ps against 60 ps at TT at three pins of one
-reorder-buffer leaf); **open: slack** (setup -8.8 ps at SS in func, 35
-endpoints, TNS -0.095 ns, all from `u_hash.slot_valid` into `u_intake`;
-hold met at every corner in every mode). Port skew, which T12V missed by
-25 ps, is met at every corner. Its figures are in `runs/signoff.csv`.
+T14C's whole sign-off run (`signoff run --record`, with `mac_bank` F6H
+and `resolve` F5E): **SIGNOFF PASS, 29 checks pass**: setup +0.9 ps at SS
+(`ntf_ready` into `u_notify/ntf_data[79]`), hold +6.2 ps at FF, clock-pin
+slew 57.2 ps against 60 at TT, port skew 43.0 ps against 46.65 ps, DRC,
+LVS, routing, parasitics, electrical, IR (1.69 % VDD, 1.94 % VSS against
+2 %), power 381.7 mW, equiv, crossings, bench, gatesim, mutants, coverage,
+levels and goals. Its figures are in `runs/signoff.csv`. The margins are
+thin (see Open).
 
 Figures come from the runs named below (`runs/index.rst`,
-`runs/eighth_pass.rst`, `runs/seventh_pass.rst`, `runs/sixth_pass.rst`).
-F6 ran on the flow of commit dd4e6e1, F6H's closing steps on 2bfe4b4, F5E
-on 6277a6e, T10 on the flow of its commits (fifth pass) with its final
-stage by `runs/scripts/run_top10_route.sh`; T12S, T12V and T13 by the run
-scripts in `runs/scripts` (`run_t12.sh`, `run_t12s.sh`, `run_t12u.sh`,
-`run_t12v.sh`, `run_t13.sh` with `t13_env.sh`): T12V with the route
-script of commit fbd5f11, T13's slack and count steps on the flow of
-f7a78b0 and its edit, Vt and final steps on edf2a32. The flow at
-HEAD holds every fix found since; `make` rebuilds every level (from
-synthesis, since the stage stamps changed), which was not run. HEAD's
-`make` chain runs the top's first ECO round only: T13's second round is a
-hand-run stage that names cells of T12V's layout, and a top built again
-from synthesis needs its own survey of both rounds. The bench, mutant and
-coverage figures are from the partitions' runs and the top's whole runs
-(signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
-commit 2a09b58 (10 steps, 1,313 s); the later commits touch only the run
-scripts' index, T13's environment file and this README.
+`runs/ninth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst`,
+`runs/sixth_pass.rst`). F6 ran on the flow of commit dd4e6e1, F6H's
+closing steps on 2bfe4b4, F5E on 6277a6e, T10 on the flow of its commits
+(fifth pass) with its final stage by `runs/scripts/run_top10_route.sh`;
+T12S to T13 by the run scripts in `runs/scripts` (T12V with the route
+script of fbd5f11, T13's slack and count steps on the flow of f7a78b0 and
+its edit, Vt and final steps on edf2a32); T14 and T14B on the flow of
+e015703 (`run_t14.sh` with `t14_env.sh`, `t14b_env.sh`), T14C on that of
+d6b569a (`run_t14c.sh`). The flow at HEAD holds every fix found since;
+its `make` chain now runs the top's later rounds after the first
+(`flow/lib/eco_round.sh` with the round files `flow/evpn_top/eco_round2.sh`
+to `eco_round4.sh`, which hold the edits of T13, T14, T14B and T14C), but
+that chain has not run end to end: the round files name cells of the
+hand-run layouts, and a top built again from synthesis needs its own
+survey. The round script was run up to its slack step on T13's database.
+`make` rebuilds every level from synthesis, which was not run. The bench,
+mutant and coverage figures are from the partitions' runs and the top's
+whole runs (signoff 1.6d). `make test` passed in a fresh clone with an
+empty HOME at commit 5facba8 (10 steps, 2,558 s beside T14C's sign-off
+run); the later commits touch only the records, the run scripts' index
+and this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | +0.7 ps (met) | run F6H, `signoff run` |
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
 | Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E) | runs F6H, F5E, `signoff run` |
-| evpn_top setup and hold | met | T13, sign-off: setup -8.8 ps at SS in func (35 endpoints, TNS -0.095 ns, all from `u_hash.slot_valid` into `u_intake`), hold met at every corner in every mode; T12V: setup -26.7 ps at SS, hold -30.3 ps at FF | runs T13, T12V, `signoff run` |
-| Flat timing across the hierarchy | met in every mode and corner | T13 with F6H and F5E: func SS setup -42.9 ps (TNS -0.33 ns, `u_rob/hd_data[20]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +1.1 ps, test modes +6.9 ps at SS, +1.1 ps at FF); T12V: -77.4 ps setup, -30.3 ps hold at FF | `scripts/timing/timing.py flat` (`runs/scripts/flat_t13.sh`), runs T13, F6H, F5E |
+| evpn_top setup and hold | met | T14C, sign-off: setup +0.9 ps at SS in func (`ntf_ready` into `u_notify/ntf_data[79]`), hold +6.2 ps at FF, met at every corner in every mode; T14B: setup -11.5 ps at SS (two input-port endpoints); T13: setup -8.8 ps at SS (35 endpoints) | runs T14C, T14B, T13, `signoff run` |
+| Flat timing across the hierarchy | met in every mode and corner | T14B with F6H and F5E: func SS setup -33.3 ps (TNS -0.17 ns, `u_rob/hd_data[21]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +0.9 ps, test modes +18.9 ps at SS, +0.9 ps at FF); T13: -42.9 ps setup, TNS -0.33 ns | `scripts/timing/timing.py flat` (`runs/scripts/flat_t14.sh`), runs T14B, T13, F6H, F5E |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
-| Whole `signoff run`, evpn_top | SIGNOFF PASS | **SIGNOFF FAIL** on T13: 27 checks pass (DRC, LVS, routing, parasitics, electrical, IR, power 381.7 mW, equiv, bench, gatesim, mutants, coverage, levels among them), failed: clocks (clock-pin slew 62.8 ps at TT, three pins), open: slack (setup -8.8 ps at SS); T12V: FAIL, 26 pass, failed: record, open: slack, clocks, electrical (run with `--record` on T13) | runs T13, T12V |
+| Whole `signoff run`, evpn_top | SIGNOFF PASS | **SIGNOFF PASS** on T14C: 29 checks pass, setup +0.9 ps, hold +6.2 ps, clock-pin slew 57.2 ps, port skew 43.0 ps, IR 1.69 % / 1.94 %, power 381.7 mW (run with `--record`); T14B: stopped after slack failed (-11.5 ps, two input-port endpoints); T13: FAIL, 27 pass, failed: clocks, open: slack | runs T14C, T14B, T13 |
 | Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass) | run F5E, flow 6277a6e |
-| Global routing overflow | 0 | mac_bank 0 (F6), resolve 0 (F5E); evpn_top 0 (T10, and the ECO rounds' routes) | runs F6, F5E, T10, T13 |
-| Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T13: 1,018 after the first pass of its ECO route, then 92, 59, 0), every net wired | runs F6, F6H, F5E, T13 |
+| Global routing overflow | 0 | mac_bank 0 (F6), resolve 0 (F5E); evpn_top 0 (T10, and the ECO rounds' routes) | runs F6, F5E, T10, T14B |
+| Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T14: 756 after the first pass of its ECO route, then 46, 29, 2, 2, 0; T14B: 70, 7, 8, 2, 2, 0; T14C adds no wire), every net wired | runs F6, F6H, F5E, T14, T14B |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
 | Descriptor to result without conflicts | at most 16 cycles | 16 (15 without an SA/DA bank clash) | `signoff run`, F5E |
 | Line and branch coverage | at least 90 % | 100 % lines and branches, mac_bank and resolve | `signoff run`, F5E |
@@ -87,39 +98,52 @@ scripts' index, T13's environment file and this README.
 | Cells, resolve | 19,000 planned | 18,876 synthesized, 20,754 routed | run F5E |
 | Cells, evpn_top | 12,000 planned | 34,854 synthesized | run T10 |
 | SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.21 % (T13, 47,085 cells), all routed | `scripts/checks/slvt_share.py` |
+| SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.18 % (T14C, 47,179 cells), all routed | `scripts/checks/slvt_share.py` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 30 %, 35 % | specification 9.3 |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T10 floorplan |
-| Scan chains flushed | every chain | all 12 through the routed T13 top with F6H and F5E (9,884 shift cycles); mac_bank and resolve alone | `make scan-sim`, T13, F6H, F5E |
-| No control output unknown after reset, four-state | all ten | pass on the routed T13 with F6H and F5E | `make xcheck` |
-| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.28 % VSS (F6H); resolve 0.28 %, 0.20 % (F5E); top 1.69 % VDD, 1.94 % VSS (T10); sum at most 2.215 % (VSS through mac_bank) | `signoff run` (F6H, F5E, T10), `scripts/checks/ir_sum.py` |
+| Scan chains flushed | every chain | all 12 through the routed T14B top with F6H and F5E (9,884 shift cycles; T14C differs by four cells' Vt); mac_bank and resolve alone | `make scan-sim`, T14B, F6H, F5E |
+| No control output unknown after reset, four-state | all ten | pass on the routed T14B with F6H and F5E | `make xcheck` |
+| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.28 % VSS (F6H); resolve 0.28 %, 0.20 % (F5E); top 1.69 % VDD, 1.94 % VSS (T14C; T10 read the same); sum at most 2.215 % (VSS through mac_bank, summed on T10) | `signoff run` (F6H, F5E, T14C, T10), `scripts/checks/ir_sum.py` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
 
-* The top is not signed off. On T13 sign-off reads setup -8.8 ps at SS
-  in func mode (`u_hash.slot_valid` through the dispatch stage's select
-  logic into `u_intake`; no faster cell left on the path, and two
-  placement buffers on it were taken out in run T13H, which was stopped
-  before its route was written) and clock-pin slew 62.8 ps against 60 at
-  TT at three pins of one reorder-buffer leaf (resized to BUFx24 in T13;
-  60.9 ps on T12V); its open items stand in `signoff/pending` with their
-  figures. `mac_bank` (F6H) and `resolve` (F5E) are signed off on layouts
-  of older flows than HEAD's (dd4e6e1 with 2bfe4b4's closing steps, and
-  6277a6e); HEAD's `make` would build both again, which was not run.
-* Flat timing misses setup by 42.9 ps at SS from the reorder buffer's
-  `hd_data` into `resolve`'s aliasing-group SRAMs, a path that the top's
-  sign-off times against `resolve`'s view and passes; T13's resizes of the
-  slowest drivers took it from -77.4 ps, and the bits left are not slow at
-  the top's pins: `resolve`'s input budget for these pins is the mend.
-* The top's ECO rounds name cells of earlier layouts (`wire12058` of T10
-  in the first, T12V's cells in the second, which HEAD's `make` chain does
-  not run): a top built again from synthesis needs its own survey.
+* The top's margins at sign-off are thin: setup +0.9 ps at SS on an
+  input-port path, clock-pin slew 2.8 ps under its bound at TT on a
+  reorder-buffer leaf that no round touched (`u_rob/g_entry[2]`), port
+  skew 3.6 ps under its bound. The 1.116 GHz timing ECO of the plan has
+  not started.
+* Flat timing misses setup by 33.3 ps at SS (TNS -0.17 ns) from the
+  reorder buffer's `hd_data` into `resolve`'s aliasing-group SRAMs, a path
+  that the top's sign-off times against `resolve`'s view and passes. T14's
+  resizes of the top's drivers took it from -42.9 ps; what is left is a
+  chain of repeaters across the reorder buffer (`hd_data[21]`) and about
+  110 ps of hold buffers inside `resolve` ahead of the SRAM's address, so
+  the mend is `resolve`'s input budget for these pins (a new hardening of
+  `resolve`) or the registers placed nearer to it.
+* The flow's own sessions read the top's input-port paths about 12 ps
+  looser in setup (and tighter in hold) than sign-off does: the port
+  budgets' reference register is chosen in each session by
+  `/opt/signoff/sdc.tcl` on that session's parasitics and corners, and the
+  choices differ. T14's hold buffers on `ntf_ready`'s path were counted on
+  the flow's reading, and T14C's Vt swaps were named from sign-off's. The
+  worst setup left at SS, +0.9 ps, is such a path (`ntf_ready` into
+  `u_notify/ntf_data[79]`).
+* The clock tree's upper nets carry slow edges where no register sits:
+  `clknet_4_6_0_clk_regs` reads 133 to 177 ps of slew at TT at its leaf
+  buffers' inputs (`runs/scripts/leaf_slew_t13.sh`, T13). Sign-off bounds
+  slew at register clock pins only, where it is met.
+* The top's ECO rounds name cells of the hand-run layouts (`wire12058` of
+  T10 in the first; T12V's, T13's and T14's cells in the later rounds that
+  `make` now runs): a top built again from synthesis needs its own survey.
+  `mac_bank` (F6H) and `resolve` (F5E) are signed off on layouts of older
+  flows than HEAD's (dd4e6e1 with 2bfe4b4's closing steps, and 6277a6e);
+  HEAD's `make` would build both again, which was not run.
 * About 200 partition input pins read over 120 ps of slew at SS (up to
-  about 300 ps on the dispatch stage's `req_data` into the banks), which
-  sign-off's electrical check does not count; T13 mended the worst on
-  `hd_data` and the age inputs and left the `req_data` drivers, through
-  which flat timing's worst FF hold runs.
+  about 300 ps on the dispatch stage's `req_data` into the banks; counted on
+  T12V), which sign-off's electrical check does not count; T13 and T14
+  mended the worst on `hd_data` and the age inputs and left the `req_data`
+  drivers, through which flat timing's worst FF hold runs.
 * The starting utilizations of 30 % and 35 % miss the planned 52 % and 54 %:
   at those values no layout routed globally on M2 to M5
   (`runs/first_routing.rst`).
@@ -128,7 +152,7 @@ Open:
 * The top's own logic is about 35,000 cells against 12,000 planned, because
   of the flip-flops of the notification queue and the reorder buffer.
 * SLVT is over the plan's 20 % for the base in both partitions (28 % cap met).
-* The top's runs T5 to T13 were run stage by stage through
+* The top's runs T5 to T14C were run stage by stage through
   OpenROAD-flow-scripts in variants of their own (`runs/scripts`), so the
   top's stage stamps do not match them; `make final-evpn_top` runs the top
   from synthesis on the partitions' final views.

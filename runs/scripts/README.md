@@ -25,9 +25,11 @@ each level through `flow/flow.mk`.
 | `run_t13.sh` | T13: the second routed ECO round on T12V (resizes, clock buffers taken out or added, hold counted with them in place, edit and routing, swaps), then its final report and GDS; the edits come from the environment (`T13_RESIZE`, `T13_CLOCK_BYPASS`, `T13_CLOCK_DELAY`, `T13_ACCEPT`; as run, in `t13_env.sh`) |
 | `run_t13h.sh` | T13H: two placement buffers on T13's last setup path taken out (stopped in its route) |
 | `run_t14.sh` | T14: the third routed ECO round on T13 (signal buffers taken out, resizes, two clock leaves parted, hold counted with them in place, edit and routing, swaps), then its final report and GDS; edits from `T14_BYPASS`, `T14_RESIZE`, `T14_CLOCK_SPLIT`, `T14_CLOCK_MOVE`, `T14_ACCEPT`, `T14_THREADS` (as run, in `t14_env.sh`) |
+| `run_t14.sh` with `t14b_env.sh` | T14B: the same script on T14's final database (one buffer out, one resize) |
+| `run_t14c.sh` | T14C: four named Vt swaps (`EVPN_ECO_VT_SWAPS`) on T14B's filled database, no new routing, then its final report and GDS |
 | `leaf_slew_t13.sh` | `diag/leaf_slew.tcl` on T13 at TT: the two leaves that T14 parts, every clock pin over 45 ps, the net above `slot_valid`'s leaf |
-| `flat_t12v.sh`, `flat_t13.sh`, `flat_t14.sh` | flat timing of T12V, T13 and T14 |
-| `t12_finish.sh` | a top variant's files (T12, T12S, T12V, T13, T14) copied to build/evpn_top, its picture |
+| `flat_t12v.sh`, `flat_t13.sh`, `flat_t14.sh` | flat timing of T12V, T13, and T14, T14B or T14C (the variant as its argument) |
+| `t12_finish.sh` | a top variant's files (T12, T12S, T12V, T13, T14B, T14C) copied to build/evpn_top, its picture |
 
 `diag/` holds the diagnostic OpenROAD scripts whose readings the records
 quote, run through the flow's `make run RUN_SCRIPT=...` on a level's
