@@ -84,7 +84,7 @@ and this README.
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
 | Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E) | runs F6H, F5E, `signoff run` |
 | evpn_top setup and hold | met | T14C, sign-off: setup +0.9 ps at SS in func (`ntf_ready` into `u_notify/ntf_data[79]`), hold +6.2 ps at FF, met at every corner in every mode; T14B: setup -11.5 ps at SS (two input-port endpoints); T13: setup -8.8 ps at SS (35 endpoints) | runs T14C, T14B, T13, `signoff run` |
-| Flat timing across the hierarchy | met in every mode and corner | T14B with F6H and F5E: func SS setup -33.3 ps (TNS -0.17 ns, `u_rob/hd_data[21]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +0.9 ps, test modes +18.9 ps at SS, +0.9 ps at FF); T13: -42.9 ps setup, TNS -0.33 ns | `scripts/timing/timing.py flat` (`runs/scripts/flat_t14.sh`), runs T14B, T13, F6H, F5E |
+| Flat timing across the hierarchy | met in every mode and corner | T14C with F6H and F5E: func SS setup -33.3 ps (TNS -0.16 ns; T14B -0.17 ns; `u_rob/hd_data[21]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +0.9 ps, test modes +18.9 ps at SS, +0.9 ps at FF); T13: -42.9 ps setup, TNS -0.33 ns | `scripts/timing/timing.py flat` (`runs/scripts/flat_t14.sh`), runs T14C, T14B, T13, F6H, F5E |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | **SIGNOFF PASS** on T14C: 29 checks pass, setup +0.9 ps, hold +6.2 ps, clock-pin slew 57.2 ps, port skew 43.0 ps, IR 1.69 % / 1.94 %, power 381.7 mW (run with `--record`); T14B: stopped after slack failed (-11.5 ps, two input-port endpoints); T13: FAIL, 27 pass, failed: clocks, open: slack | runs T14C, T14B, T13 |
 | Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass) | run F5E, flow 6277a6e |
@@ -113,7 +113,7 @@ Open:
   reorder-buffer leaf that no round touched (`u_rob/g_entry[2]`), port
   skew 3.6 ps under its bound. The 1.116 GHz timing ECO of the plan has
   not started.
-* Flat timing misses setup by 33.3 ps at SS (TNS -0.17 ns) from the
+* Flat timing misses setup by 33.3 ps at SS (TNS -0.16 ns, T14C) from the
   reorder buffer's `hd_data` into `resolve`'s aliasing-group SRAMs, a path
   that the top's sign-off times against `resolve`'s view and passes. T14's
   resizes of the top's drivers took it from -42.9 ps; what is left is a
