@@ -254,10 +254,10 @@ record (its 16 figures written to ``runs/signoff.csv``).
   against 2 %), power 381.7 mW, equiv, crossings, bench, gatesim, mutants,
   coverage, levels and goals pass.
 
-Own checks: ``make scan-sim`` PASS at every level and ``make xcheck`` PASS,
-run on T14B's netlist (T14C differs from it by four cells' masters, each
-of the same function); SLVT 12.18 % of 47,179 cells on T14C
-(``make check-slvt``).
+Own checks: ``make scan-sim`` PASS at every level (12 chains through the
+top, 9,884 shift cycles) and ``make xcheck`` PASS (10 control outputs
+known for 400 cycles after reset), on T14B's netlist and again on T14C's;
+SLVT 12.18 % of 47,179 cells on T14C (``make check-slvt``).
 
 Outcome
 =======

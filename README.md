@@ -82,7 +82,7 @@ and this README.
 |---|---|---|---|
 | mac_bank setup WNS at SS after routing, 0.933 ns | 0 (met) | +0.7 ps (met) | run F6H, `signoff run` |
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
-| Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E) | runs F6H, F5E, `signoff run` |
+| Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E); evpn_top +6.2 ps at FF (T14C) | runs F6H, F5E, T14C, `signoff run` |
 | evpn_top setup and hold | met | T14C, sign-off: setup +0.9 ps at SS in func (`ntf_ready` into `u_notify/ntf_data[79]`), hold +6.2 ps at FF, met at every corner in every mode; T14B: setup -11.5 ps at SS (two input-port endpoints); T13: setup -8.8 ps at SS (35 endpoints) | runs T14C, T14B, T13, `signoff run` |
 | Flat timing across the hierarchy | met in every mode and corner | T14C with F6H and F5E: func SS setup -33.3 ps (TNS -0.16 ns; T14B -0.17 ns; `u_rob/hd_data[21]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +0.9 ps, test modes +18.9 ps at SS, +0.9 ps at FF); T13: -42.9 ps setup, TNS -0.33 ns | `scripts/timing/timing.py flat` (`runs/scripts/flat_t14.sh`), runs T14C, T14B, T13, F6H, F5E |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
@@ -101,8 +101,8 @@ and this README.
 | SLVT share | at most 28 %, 20 % planned for the base | mac_bank 26.54 % (F6H), resolve 21.33 % (F5E), evpn_top 12.18 % (T14C, 47,179 cells), all routed | `scripts/checks/slvt_share.py` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 30 %, 35 % | specification 9.3 |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py` on the T10 floorplan |
-| Scan chains flushed | every chain | all 12 through the routed T14B top with F6H and F5E (9,884 shift cycles; T14C differs by four cells' Vt); mac_bank and resolve alone | `make scan-sim`, T14B, F6H, F5E |
-| No control output unknown after reset, four-state | all ten | pass on the routed T14B with F6H and F5E | `make xcheck` |
+| Scan chains flushed | every chain | all 12 through the routed T14C top with F6H and F5E (9,884 shift cycles); mac_bank and resolve alone | `make scan-sim`, T14C, F6H, F5E |
+| No control output unknown after reset, four-state | all ten | pass on the routed T14C with F6H and F5E | `make xcheck` |
 | Static IR drop per rail | 3 %: 2 % top, 1 % each partition | mac_bank 0.20 % VDD, 0.28 % VSS (F6H); resolve 0.28 %, 0.20 % (F5E); top 1.69 % VDD, 1.94 % VSS (T14C; T10 read the same); sum at most 2.215 % (VSS through mac_bank, summed on T10) | `signoff run` (F6H, F5E, T14C, T10), `scripts/checks/ir_sum.py` |
 | Die | derived from the utilizations | top 480.114 x 312.66 um, mac_bank 81.432 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
