@@ -75,8 +75,9 @@ survey. The round script was run up to its slack step on T13's database.
 mutant and coverage figures are from the partitions' runs and the top's
 whole runs (signoff 1.6d). `make test` passed in a fresh clone with an
 empty HOME at commit 5facba8 (10 steps, 2,558 s beside T14C's sign-off
-run); the later commits touch only the records, the run scripts' index
-and this README.
+run); the later commits touch only the records (`runs/`, with the sign-off
+log and `runs/signoff.csv`), a comment in `runs/scripts/t12_finish.sh`,
+the flat-timing row of `signoff/pending` and this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
