@@ -77,6 +77,16 @@ set link_in    [expr {50 + $link_wire}]
 set link_out   [expr {$link_wire + 30}]
 set link_hold  20
 
+# The reorder-buffer head comes from the buffer's own registers, across the
+# spine in repeated wire: 163 ps from their clock pin to this edge at FF and
+# about 340 ps at SS (hd_data[21], flat timing of run T14C). At the 20 ps
+# hold budget this level put about 130 ps of hold buffers (at SS) ahead of
+# the aliasing-group SRAMs, which latch hd_data directly, and flat timing
+# missed setup by 33.3 ps there. These inputs therefore get budgets of their
+# own. The top is held to them through this level's timing views.
+set head_in    250
+set head_hold  100
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -91,8 +101,8 @@ set_input_delay  {*}$outside -max $link_in   [get_ports {cfg_engine[*] cfg_diges
 set_input_delay  {*}$outside -min $link_hold [get_ports {cfg_engine[*] cfg_digest[*]}]
 
 # Reorder-buffer head
-set_input_delay  {*}$outside -max $link_in   [get_ports {hd_valid hd_tag[*] hd_data[*]}]
-set_input_delay  {*}$outside -min $link_hold [get_ports {hd_valid hd_tag[*] hd_data[*]}]
+set_input_delay  {*}$outside -max $head_in   [get_ports {hd_valid hd_tag[*] hd_data[*]}]
+set_input_delay  {*}$outside -min $head_hold [get_ports {hd_valid hd_tag[*] hd_data[*]}]
 
 # Result
 set_output_delay {*}$outside -max $link_out  [get_ports {rs_valid rs_data[*]}]

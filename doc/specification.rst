@@ -620,6 +620,17 @@ register across at most about 120 um of link wire, which costs about 0.2 ns
 at the slow corner. Each partition input therefore has an input delay of
 190 ps and each output an output delay of 170 ps in the partition's
 constraints, and the top's link registers stand next to the partition edge.
+An input's hold budget is 20 ps, the fastest clock to output of a top
+register at FF.
+
+The reorder-buffer head (``hd_valid``, ``hd_tag``, ``hd_data``) is the
+exception. Its registers stand in the reorder buffer, across the spine from
+``resolve``, and reach its edge through repeated wire: 163 ps after their
+clock at FF and about 340 ps at SS in run T14C. ``resolve`` latches
+``hd_data`` straight into its aliasing-group SRAMs, so at the common 20 ps
+hold budget it placed about 130 ps (at SS) of hold buffers there, and flat
+timing missed setup by 33.3 ps on that path. These inputs therefore have an
+input delay of 250 ps and a hold budget of 100 ps.
 
 9.5 Planned sizes against measured
 ----------------------------------

@@ -55,7 +55,7 @@ PLACE_VARS     := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TNS_END
 CTS_VARS       := EVPN_TREE_TRIM EVPN_TREE_LEAVES EVPN_LEAF_SLEW EVPN_SDC PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS SKIP_REPORT_METRICS EVPN_FAST_HOLD_TCL
 ROUTE_VARS     := EVPN_CLOCK_NDR PRE_GLOBAL_ROUTE_TCL RECOVER_POWER MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT
 FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUTE_TCL EVPN_ECO_HOLD_TCL EVPN_ECO_LINK_CLEAR \
-                  EVPN_ECO_CLOCK_TCL EVPN_ECO_TRUNK_DRIVERS EVPN_ECO_TRUNK_GROUP EVPN_ECO_TRUNK_DELAY \
+                  EVPN_ECO_CLOCK_TCL EVPN_ECO_TRUNK_DRIVERS EVPN_ECO_TRUNK_PRINT EVPN_ECO_TRUNK_GROUP EVPN_ECO_TRUNK_DELAY \
                   EVPN_ECO_CLOCK_SLEW EVPN_ECO_SIGNAL_SLEW EVPN_ECO_HOLD_CHAIN
 FLOORPLAN_FILES := $(PROJECT_DIR)/flow/lib/floorplan.tcl
 CTS_FILES       := $(PROJECT_DIR)/flow/lib/scan_stitch.tcl $(PROJECT_DIR)/flow/lib/tree_trim.tcl $(PROJECT_DIR)/flow/lib/leaf_split.tcl
@@ -141,7 +141,7 @@ $(call stamps,$(1))/route.sha: FORCE
 $(call stamps,$(1))/final.sha: FORCE
 	@$(STAMP) --level $(1) --stage final --out $$@ --vars $(FINAL_VARS) \
 	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1) \
-	  $(if $(filter $(1),$(ECO_TOP_LEVELS)),--values ECO_TOP=1 --files $(PROJECT_DIR)/flow/lib/spef_drop.py $(PROJECT_DIR)/flow/lib/eco_round.sh $(ECO_TOP_ROUNDS))
+	  $(if $(filter $(1),$(ECO_TOP_LEVELS)),--values ECO_TOP=1 --files $(PROJECT_DIR)/flow/lib/spef_drop.py $(PROJECT_DIR)/flow/lib/layout_print.tcl $(PROJECT_DIR)/flow/lib/eco_round.sh $(ECO_TOP_ROUNDS))
 
 $(call stamps,$(1))/views.sha: FORCE
 	@$(STAMP) --level $(1) --stage views --out $$@ --files $(VIEWS_FILES)

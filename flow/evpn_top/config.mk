@@ -68,7 +68,11 @@ export EVPN_FAST_HOLD_TCL = $(FLOW_LIB)/hold_fast.tcl
 export EVPN_ECO_CLOCK_TCL     = $(FLOW_LIB)/eco_clock.tcl
 export EVPN_ECO_HOLD_TCL      = $(FLOW_LIB)/eco_hold.tcl
 export EVPN_ECO_TCL           = $(FLOW_LIB)/eco_vt.tcl
+# The trunk driver is named on T10's routed layout, whose print
+# (flow/lib/layout_print.tcl, on T10's 6_1_fill.odb) follows: on a top built
+# again the name may stand on another cell, and the split is left out.
 export EVPN_ECO_TRUNK_DRIVERS = wire12058
+export EVPN_ECO_TRUNK_PRINT   = 74898c815eb7237b48c2548d1793b85488875f2789e9c8c6c3d7c64177cd707e
 export EVPN_ECO_TRUNK_GROUP   = 4
 export EVPN_ECO_TRUNK_DELAY   = 4
 export EVPN_ECO_CLOCK_SLEW    = 66

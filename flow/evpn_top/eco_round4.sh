@@ -3,6 +3,10 @@
 # environment in runs/scripts/t14b_env.sh): one more repair buffer out of the
 # slot_valid-to-intake setup paths (rebuffer12086, a BUFx6f behind another)
 # and rebuffer12114, a BUFx2 on the same paths, to BUFx4f.
+# The layout that these edits were named on: T14's final database
+# (flow/lib/layout_print.tcl); flow/lib/eco_round.sh leaves the round out
+# on any other.
+ROUND_LAYOUT_PRINT=3b11b77ed38ce14b839eb9d04a2030554f3698a503cf82bd9502fe352e102716
 EVPN_ECO_HOLD_RESIZE='rebuffer12114=BUFx4f_ASAP7_75t_SL'
 EVPN_ECO_HOLD_BYPASS='rebuffer12086'
 EVPN_ECO_HOLD_ACCEPT=20

@@ -255,8 +255,23 @@ foreach pin [get_pins -hierarchical *] {
 
 remove_fillers
 
-# Trunk split.
+# Trunk split. The drivers are named on one layout, whose print
+# (flow/lib/layout_print.tcl) EVPN_ECO_TRUNK_PRINT gives: on any other
+# layout the same name may stand on another cell, so the split is left out.
 set trunks 0
+if {[llength $eco_clock::trunk_drivers]} {
+  source $::env(FLOW_LIB)/layout_print.tcl
+  if {![info exists ::env(EVPN_ECO_TRUNK_PRINT)] || $::env(EVPN_ECO_TRUNK_PRINT) eq ""} {
+    error "eco_clock: EVPN_ECO_TRUNK_DRIVERS without EVPN_ECO_TRUNK_PRINT"
+  }
+  set print [layout_print::of_block $block]
+  if {$print ne $::env(EVPN_ECO_TRUNK_PRINT)} {
+    puts "eco_clock: WARNING: trunk drivers named on layout $::env(EVPN_ECO_TRUNK_PRINT), this one is $print: trunk split left out; this layout needs its own survey (runs/scripts/diag/trunk_survey.tcl)"
+    set eco_clock::trunk_drivers {}
+  } else {
+    puts "eco_clock: trunk drivers named on this layout ($print)"
+  }
+}
 foreach name $eco_clock::trunk_drivers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {

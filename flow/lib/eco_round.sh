@@ -26,12 +26,31 @@ test -s "$RESULTS/6_final.odb" || { echo "eco_round: no $RESULTS/6_final.odb" >&
 test -s "$RESULTS/6_final.spef" || { echo "eco_round: no $RESULTS/6_final.spef" >&2; exit 1; }
 test -s "$ROUND_FILE" || { echo "eco_round: no round file $ROUND_FILE" >&2; exit 1; }
 
-unset EVPN_ECO_HOLD_RESIZE EVPN_ECO_HOLD_BYPASS EVPN_ECO_HOLD_CLOCK_BYPASS EVPN_ECO_HOLD_CLOCK_MOVE \
+unset ROUND_LAYOUT_PRINT EVPN_ECO_HOLD_RESIZE EVPN_ECO_HOLD_BYPASS EVPN_ECO_HOLD_CLOCK_BYPASS EVPN_ECO_HOLD_CLOCK_MOVE \
   EVPN_ECO_HOLD_CLOCK_SPLIT EVPN_ECO_HOLD_CLOCK_DELAY EVPN_ECO_HOLD_ACCEPT EVPN_ECO_VT_SWAPS
 set -a
 # shellcheck disable=SC1090
 . "$ROUND_FILE"
 set +a
+
+# The round's edits name cells of the layout that they were chosen on, whose
+# print (flow/lib/layout_print.tcl) the round file gives as
+# ROUND_LAYOUT_PRINT. The tools name cells by counters, so on another layout
+# (a top built again from synthesis) the same names may stand on other
+# cells: the round is then left out, and written down in
+# 6_0_ROUND_NAME.skipped, since that layout needs its own survey.
+: "${ROUND_LAYOUT_PRINT:?round file $ROUND_FILE gives no ROUND_LAYOUT_PRINT}"
+PRINT=$(LAYOUT_PRINT_ODB="$RESULTS/6_final.odb" openroad -no_init -no_splash -exit "$PROJECT_DIR/flow/lib/layout_print.tcl" 2>&1 |
+  sed -n 's/^layout_print: \([0-9a-f]\{64\}\)$/\1/p')
+test -n "$PRINT" || { echo "eco_round: no print of $RESULTS/6_final.odb" >&2; exit 1; }
+rm -f "$RESULTS/6_0_${ROUND_NAME}.skipped"
+if [ "$PRINT" != "$ROUND_LAYOUT_PRINT" ]; then
+  echo "eco_round: $LEVEL $ROUND_NAME left out: its edits were named on layout $ROUND_LAYOUT_PRINT, this one is $PRINT" |
+    tee "$RESULTS/6_0_${ROUND_NAME}.skipped"
+  # 6_1_fill.odb is still the round before's, which the next final report reads.
+  exit 0
+fi
+echo "eco_round: $LEVEL $ROUND_NAME on its own layout ($PRINT)"
 
 IN="$RESULTS/6_0_${ROUND_NAME}_in"
 cp "$RESULTS/6_final.odb" "$IN.odb"
