@@ -14,8 +14,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # counts: two partitions run side by side on a machine of 15 cores.
 THREADS := 6
 
-# One ORFS run: level, then targets.
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# One ORFS run: level, then targets. Its stages are phony targets without
+# order between them, so they run one at a time whatever -j this make has:
+# under make -j2, do-1_synth once started before do-yosys had written its
+# netlist.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
          WORK_HOME=$(PROJECT_DIR)/$(BUILD_DIR)/$(1) \
          NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS) $(2)
