@@ -26,11 +26,12 @@ orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
 # Environment of the top's hold ECO steps after its clock ECO: the database
-# and list that eco_clock.tcl wrote, its parasitics, and the counts file.
+# and list that eco_clock.tcl wrote, the final report's parasitics of the
+# filled database it started from, and the counts file.
 eco_top_hold = ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb \
   ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
   EVPN_ECO_HOLD_TOUCHED=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb.touched \
-  EVPN_ECO_HOLD_SPEF=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb.spef \
+  EVPN_ECO_HOLD_SPEF=$(PROJECT_DIR)/$(call results,$(1))/6_final.spef \
   EVPN_ECO_HOLD_COUNTS=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.counts
 stamps  = $(BUILD_DIR)/$(1)/stamps
 
@@ -99,8 +100,9 @@ ECO_ROUTE_LEVELS := mac_bank resolve
 # the endpoints still short of hold, only their nets routed again.
 ECO_HOLD_LEVELS := mac_bank resolve
 
-# Levels whose final stage runs the top's routed ECO instead: clock leaves
-# over the slew bound split, slow loads given a strong driver
+# Levels whose final stage runs the top's routed ECO instead: a final report
+# of the filled database for its parasitics, then clock leaves over the slew
+# bound split, slow loads given a strong driver
 # (flow/lib/eco_clock.tcl, EVPN_ECO_CLOCK_TCL), the slow corner's setup slack
 # read at every input pin (flow/lib/eco_hold.tcl, step slack), hold buffers
 # counted at the fast corner alone and then at the slow corner alone, each
@@ -200,8 +202,9 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_HOLD_LEVELS)),EVPN_ECO_HOLD_STEP=edit ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit))
+	$(if $(filter $(1),$(ECO_TOP_LEVELS)),$(call orfs,$(1),do-6_report))
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
-	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb \
+	  SPEF_IN=$(PROJECT_DIR)/$(call results,$(1))/6_final.spef ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock))
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),rm -f $(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.counts $(PROJECT_DIR)/$(call results,$(1))/6_0_eco_hold.slacks)
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),EVPN_ECO_HOLD_STEP=slack EVPN_ECO_HOLD_ONE_CORNER=1 \

@@ -4,8 +4,7 @@
 
 # First step of the top's routed ECO, on its filled database (6_1_fill.odb)
 # and that database's own parasitics (SPEF_IN, the final report's SPEF of the
-# same run, or extracted here and written to ODB_OUT.spef where SPEF_IN is
-# not given). Three kinds of edit:
+# same run). Three kinds of edit:
 #
 # - Trunk split (EVPN_ECO_TRUNK_DRIVERS, clock buffers by name). On run T10
 #   the register tree's buffer wire12058 drove 16 leaf buffers of the intake
@@ -49,17 +48,16 @@ read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 source $::env(EVPN_SDC)
 set_propagated_clock [all_clocks]
-# The routed parasitics: SPEF_IN where given (the same database's final
-# SPEF), else extracted here as the final report extracts, and written to
-# ODB_OUT.spef for the later steps.
-if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
-  set eco_clock_spef $::env(SPEF_IN)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set eco_clock_spef "$::env(ODB_OUT).spef"
-  write_spef $eco_clock_spef
+# The routed parasitics come from the same database's final report
+# (SPEF_IN). Extraction in this session would drop the router's patches
+# from the wires that are written out: the make chain's first run of this
+# step extracted here, and the hold ECO's detailed route on its database
+# then read 1.1 million violations at 30 % of its first pass (T12, given
+# T10's final SPEF, read 261 there).
+if {![info exists ::env(SPEF_IN)] || $::env(SPEF_IN) eq ""} {
+  error "eco_clock: no SPEF_IN (the final report's SPEF of ODB_IN)"
 }
+set eco_clock_spef $::env(SPEF_IN)
 read_spef $eco_clock_spef
 
 namespace eval eco_clock {
