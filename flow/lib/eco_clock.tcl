@@ -52,8 +52,8 @@ set_propagated_clock [all_clocks]
 # (SPEF_IN). Extraction in this session would drop the router's patches
 # from the wires that are written out: the make chain's first run of this
 # step extracted here, and the hold ECO's detailed route on its database
-# then read 1.1 million violations at 30 % of its first pass (T12, given
-# T10's final SPEF, read 261 there).
+# then read 1.1 million violations at 30 % of its first pass (T12S, given
+# T10's final SPEF, read 302 there).
 if {![info exists ::env(SPEF_IN)] || $::env(SPEF_IN) eq ""} {
   error "eco_clock: no SPEF_IN (the final report's SPEF of ODB_IN)"
 }

@@ -13,12 +13,33 @@ times) and `resolve`.
 
 ## Status
 
-Ninth pass, after RTL freeze. **`mac_bank` and `resolve` are signed
-off**: each had SIGNOFF PASS from a whole `signoff run --record` (27 checks
-pass each; records in `runs/signoff.csv`), `mac_bank` on its F6H layout,
-`resolve` on F5E (sixth pass). **The top is signed off too**: T14C had SIGNOFF PASS from a whole
-`signoff run --record` (29 checks pass; log `runs/signoff_t14c.log`), at
-the 1.071 GHz target. The 1.116 GHz timing ECO has not started.
+Tenth pass, after RTL freeze. **Every level has had SIGNOFF PASS at
+1.071 GHz** from a whole `signoff run --record`: `mac_bank` on its F6H
+layout and `resolve` on F5E (27 checks pass each, sixth pass), the top on
+T14C (29 checks pass; log `runs/signoff_t14c.log`), with the
+configurations of commit be60d2d. The 1.116 GHz timing ECO has not
+started.
+
+Since then (`runs/tenth_pass.rst`):
+
+* `resolve`'s reorder-buffer head inputs (`hd_valid`, `hd_tag`,
+  `hd_data`) have a port budget of their own, input delay 250 ps and hold
+  budget 100 ps (were 190 and 20), because flat timing of T14C missed
+  setup on them through about 130 ps of `resolve`'s hold buffers that the
+  20 ps budget had asked for. F5E was signed off under the old budget; no
+  `resolve` built on the new one has been signed off yet.
+* `make signoff` has begun from a clean checkout (a fresh clone, an
+  empty build folder). `mac_bank`'s floorplan, placement, tree and
+  detailed route came out byte for byte as F6's databases (its netlist
+  and global routes the same but for path names).
+* Named ECO edits of the top (the trunk split and the later rounds) now
+  carry the print of the layout they were chosen on
+  (`flow/lib/layout_print.tcl`) and are left out on any other, so that a
+  top built again cannot edit another cell of the same name.
+* Run T10M, the top's whole final stage of `make` on T10's route, found
+  that the clock ECO wrote a database whose wires its own extraction had
+  stripped of the router's patches (1.1 million violations in the next
+  detailed route); the chain now takes the parasitics from a final report.
 
 The top's newest layout is **T14C** (`runs/ninth_pass.rst`): T10's routed
 database after four routed ECO rounds, every net wired and the detailed
