@@ -41,9 +41,10 @@ model:
 # Sign-off
 # ============================================================================
 
-# Each level is rebuilt to GDS first. A partition's run must pass before
-# the top's, which reads it.
-signoff-%: final-%
+# Each level is rebuilt to GDS first, with its synthesis netlist copied
+# out for the checks that read it. A partition's run must pass before the
+# top's, which reads it.
+signoff-%: final-% synth-%
 	signoff run signoff/$*.toml -j $(THREADS)
 
 # Early sign-off judges what CI built: the main partition placed, the other
