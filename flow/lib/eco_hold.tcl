@@ -1006,13 +1006,39 @@ for {set try 1} {1} {incr try} {
   }
   if {$found == 0} { error "eco_hold: DRT-1231 with no new pin in $log" }
 }
-set violations 0
-if {[file exists $drc]} {
-  set handle [open $drc]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} { incr violations }
+proc eco_hold::drc_report {drc} {
+  set violations 0
+  set nets [dict create]
+  if {[file exists $drc]} {
+    set handle [open $drc]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} { incr violations }
+      if {[string match "*srcs:*" $line]} {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] { dict set nets $name 1 }
+      }
+    }
+    close $handle
   }
-  close $handle
+  return [list $violations [dict keys $nets]]
+}
+
+# Violations that the router leaves (resolve's clean build: 45, 24 of them
+# shorts, after the DRT-1231 retry) go with the wires of every signal net
+# that they name, and the router runs again, up to twice.
+lassign [eco_hold::drc_report $drc] violations named
+for {set again 1} {$violations > 0 && $again <= 2} {incr again} {
+  set nets 0
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
+  }
+  if {$nets == 0} { break }
+  puts "eco_hold: $violations routing violations left; the wires of the $nets signal nets they name destroyed, routing again ($again)"
+  detailed_route -output_drc $drc -verbose 1 {*}$route_args
+  lassign [eco_hold::drc_report $drc] violations named
 }
 # Violations left stand in the database for sign-off's routing and layout
 # checks to read.
