@@ -27,7 +27,10 @@ rows are their whole sign-off runs' (setup at SS, worst hold, every net
 routed). T14's row is read on its final database and SPEF one corner a
 session (setup and TNS at SS, hold at FF); T14B's is that of its sign-off
 run, stopped after its timing checks, and T14C's that of its whole
-sign-off run, SIGNOFF PASS (``ninth_pass.rst``). F5E
+sign-off run, SIGNOFF PASS (``ninth_pass.rst``). F7 is ``make`` from a
+clean checkout on HEAD's flow (``tenth_pass.rst``), its routed rows the
+flow's final report (``judge_final``); ``resolve`` F7's 45 are the
+violations that its hold ECO's route left. F5E
 is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
@@ -95,6 +98,11 @@ T13        evpn_top  T12V, second ECO round  routed     34,854    \-        -8.8
 T14        evpn_top  T13, third ECO round    routed     34,854    \-        -1.3      -3.9       +1.3      0         0      \-
 T14B       evpn_top  T14, one buffer out     routed     34,854    \-        -11.5     -11.5      +6.2      0         0      \-
 T14C       evpn_top  T14B, four Vt swaps     routed     34,854    \-        +0.9      0          +6.2      0         0      \-
+F7         mac_bank  frozen, clean checkout  global rt  21,838    \-        +12.4     0          \-        0         \-     \-
+F7         resolve   head budget, clean      global rt  18,876    \-        +23.6     0          \-        0         \-     \-
+F7         mac_bank  frozen, clean checkout  routed     21,838    \-        +0.4      0          +5.4      0         0      3,759
+F7         resolve   head budget, clean      routed     18,876    \-        +2.2      0          +5.6      0         45     3,093
+T10M       evpn_top  T10, make final stage   stopped    34,854    \-        \-        \-         \-        \-        \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -137,6 +145,10 @@ Records:
   of the last setup paths, the top's ``hd_data`` drivers resized, named Vt
   swaps for two input-port paths that sign-off read tighter than the
   flow), with their sign-off runs and flat timing.
+* ``tenth_pass.rst``: the layout print of named ECO edits, ``resolve``'s
+  reorder-buffer head budget, run F7 (``make`` from a clean checkout) and
+  its flat timing with T14C, and run T10M (the top's final stage of
+  ``make`` on T10's route).
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

@@ -86,8 +86,83 @@ started at commit ab3cbe3 and again at b4f1702 after the ``-j1`` fix
 (only ``resolve`` restarted from synthesis; ``mac_bank`` went on from its
 tree stage, its earlier stamps unchanged).
 
-``mac_bank``'s synthesis netlist (path strings aside), floorplan, global
-placement and repaired placement are byte for byte those of F6.
+Run F7 is that build. ``mac_bank``'s floorplan, global and repaired
+placement, tree and detailed route databases are byte for byte those of
+F6 (its synthesis netlist and global routes equal but for path names),
+so HEAD's flow rebuilds F6 exactly up to the final stage on six threads.
+``resolve`` was built anew on the new head budget.
+
+The stages of the build are listed below with the flow's own figures
+(SS, func; the final row from ``judge_final``).
+
+================  ======================  ======================
+Stage             ``mac_bank`` F7         ``resolve`` F7
+================  ======================  ======================
+tree              as F6                   setup +29.9 ps, hold +9.9 ps,
+                                          659 hold buffers
+global route      +12.4 ps, overflow 0    +23.6 ps, overflow 0
+detailed route    0 violations, 2 h 04    0 violations, 1 h 38
+                  min, 303,769 um         min, 195,418 um
+routed ECO        24 tie cells, 2 hold    87 tie cells, 6 hold
+                  buffers, 3 leaves       buffers, 1 leaf split;
+                  split; -16.3 ps after   +2.0 ps after
+Vt and slew       41 and 2 swaps,         7 swaps
+                  +0.4 ps
+hold ECO          25 endpoints, 0         7 endpoints, **45
+                  violations              violations left**
+final             +0.4 ps, hold +5.4 ps,  +2.2 ps, hold +5.6 ps,
+                  24,806 cells, SLVT      20,619 cells, SLVT
+                  26.5 %                  21.6 %
+================  ======================  ======================
+
+``resolve``'s hold ECO route stopped at a pin without access point
+(DRT-1231 at ``u_context/entry[5][1]``'s SE pin), destroyed the wires of
+that cell's five nets as the stage provides, and then stayed at 45
+violations (24 shorts, 12 Lef58EolKeepOut, 4 cut-spacing, 3 metal
+spacing, 2 others) through 50 optimization iterations, on 12 nets. The
+stage wrote that database, as it did when a route left violations for
+sign-off to read. ``eco_hold.tcl`` now destroys the wires of every signal
+net that the router's report names and routes again, up to twice; it has
+not run on a layout yet, and both partitions' final stages must run again
+on it (it is an input of their final stamp).
+
+In ``mac_bank``'s slew stage, the Vt script's hold pass took back a swap
+that had cost setup and then printed setup -484.9 ps; the database that it
+wrote holds only the 43 setup and slew swaps, and the hold ECO's next
+session read +0.4 ps on it. The printed figure is most likely timing that
+the session did not bring up to date; the cause was not looked into.
+
+The ``make`` chain's sign-off target then stopped for want of
+``build/LEVEL/synth.v``, which the sign-off configurations name and which
+``final-LEVEL`` does not make; ``signoff-LEVEL`` now makes it too.
+
+Flat timing with the rebuilt partitions
+=======================================
+
+``resolve`` F7's abstract LEF is byte for byte F5E's, so T14C's layout
+stands beside it unchanged. ``runs/scripts/flat_t14c_clean.sh`` (T14C
+with F7's netlists and SPEF; every net annotated; F7 ``resolve`` with
+its 45 routing violations, so its figures are estimates there):
+
+=========  ==========  ==================  ==================  ===========
+Mode       Corner      T14C, F6H, F5E      T14C, F6H, F7       T14C, F7, F7
+                       (setup / TNS)       (setup / TNS)       hold
+=========  ==========  ==================  ==================  ===========
+func       SS          -33.3 / -0.16 ns    -12.8 / -0.013 ns   +19.5 ps
+func       FF          +164.2              +167.4              +2.6 ps
+shift      SS          +3,561              +3,564              +15.7 ps
+shift      FF          +4,002              +4,003              +2.6 ps
+capture    SS, FF      as shift            as shift            as shift
+=========  ==========  ==================  ==================  ===========
+
+With both partitions of F7 the func SS setup is the same, -12.8 ps at one
+endpoint. The ``hd_data`` paths left the list. The one miss left runs from
+``u_intake.word[14]`` through two repeaters and ``_2318_``, an INVx1 that
+drives 12.3 fF with 190.7 ps of slew, into ``resolve``'s ``in_data``
+input buffer (a BUFx2 on 27.8 fF, 188.5 ps of slew) and on to
+``g_bd_table[3]``'s write data. Its mend is a stronger driver on either
+side of the edge: the top's, in a top built on F7's views, or
+``resolve``'s input buffer.
 
 Run T10M: the top's final stage of ``make`` on T10's route
 ==========================================================

@@ -29,9 +29,13 @@ Since then (`runs/tenth_pass.rst`):
   20 ps budget had asked for. F5E was signed off under the old budget; no
   `resolve` built on the new one has been signed off yet.
 * `make signoff` has begun from a clean checkout (a fresh clone, an
-  empty build folder). `mac_bank`'s floorplan, placement, tree and
+  empty build folder; run F7). `mac_bank`'s floorplan, placement, tree and
   detailed route came out byte for byte as F6's databases (its netlist
-  and global routes the same but for path names).
+  and global routes the same but for path names), and its final stage
+  read setup +0.4 ps and hold +5.4 ps. `resolve`'s final stage read +2.2
+  ps and +5.6 ps, but its hold ECO's route left 45 violations (24
+  shorts); that stage now routes the named nets again, which has not run
+  yet. The top has not been built from synthesis.
 * Named ECO edits of the top (the trunk split and the later rounds) now
   carry the print of the layout they were chosen on
   (`flow/lib/layout_print.tcl`) and are left out on any other, so that a
@@ -85,20 +89,22 @@ T12S to T13 by the run scripts in `runs/scripts` (T12V with the route
 script of fbd5f11, T13's slack and count steps on the flow of f7a78b0 and
 its edit, Vt and final steps on edf2a32); T14 and T14B on the flow of
 e015703 (`run_t14.sh` with `t14_env.sh`, `t14b_env.sh`), T14C on that of
-d6b569a (`run_t14c.sh`). The flow at HEAD holds every fix found since;
-its `make` chain now runs the top's later rounds after the first
+d6b569a (`run_t14c.sh`). The flow at HEAD holds every fix found since.
+Its `make` chain runs the top's later rounds after the first
 (`flow/lib/eco_round.sh` with the round files `flow/evpn_top/eco_round2.sh`
-to `eco_round4.sh`, which hold the edits of T13, T14, T14B and T14C), but
-that chain has not run end to end: the round files name cells of the
-hand-run layouts, and a top built again from synthesis needs its own
-survey. The round script was run up to its slack step on T13's database.
-`make` rebuilds every level from synthesis, which was not run. The bench,
-mutant and coverage figures are from the partitions' runs and the top's
-whole runs (signoff 1.6d). `make test` passed in a fresh clone with an
-empty HOME at commit 5facba8 (10 steps, 2,558 s beside T14C's sign-off
-run); the later commits touch only the records (`runs/`, with the sign-off
-log and `runs/signoff.csv`), a comment in `runs/scripts/t12_finish.sh`,
-the flat-timing row of `signoff/pending` and this README.
+to `eco_round4.sh`, which hold the edits of T13, T14, T14B and T14C), each
+only on the layout that its edits were chosen on; on a top built again
+from synthesis they are left out, and that top needs its own survey. The
+top's final stage of `make` has run on T10's route (run T10M, below and
+in `runs/tenth_pass.rst`). `make signoff` from a clean checkout has
+rebuilt the partitions up to their final stage and not yet the top, so
+none of the figures below comes from it yet. The bench, mutant and
+coverage figures are from the partitions' runs and the top's whole runs
+(signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
+commit 23ea1cf (10 steps, 1,383 s, beside the clean build's final
+stages); the later commits touch the Makefile's sign-off target, the
+hold ECO's route (a final-stage step that CI does not run), the records
+and this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -106,7 +112,7 @@ the flat-timing row of `signoff/pending` and this README.
 | resolve setup WNS at SS after routing | 0 (met) | met | run F5E, `signoff run` |
 | Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E); evpn_top +6.2 ps at FF (T14C) | runs F6H, F5E, T14C, `signoff run` |
 | evpn_top setup and hold | met | T14C, sign-off: setup +0.9 ps at SS in func (`ntf_ready` into `u_notify/ntf_data[79]`), hold +6.2 ps at FF, met at every corner in every mode; T14B: setup -11.5 ps at SS (two input-port endpoints); T13: setup -8.8 ps at SS (35 endpoints) | runs T14C, T14B, T13, `signoff run` |
-| Flat timing across the hierarchy | met in every mode and corner | T14C with F6H and F5E: func SS setup -33.3 ps (TNS -0.16 ns; T14B -0.17 ns; `u_rob/hd_data[21]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +0.9 ps, test modes +18.9 ps at SS, +0.9 ps at FF); T13: -42.9 ps setup, TNS -0.33 ns | `scripts/timing/timing.py flat` (`runs/scripts/flat_t14.sh`), runs T14C, T14B, T13, F6H, F5E |
+| Flat timing across the hierarchy | met in every mode and corner | T14C with F6H and F5E: func SS setup -33.3 ps (TNS -0.16 ns; `u_rob/hd_data[21]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +0.9 ps, test modes +18.9 ps at SS, +0.9 ps at FF). T14C with the clean build's F7 partitions (`resolve` on the new head budget, with 45 routing violations): func SS setup -12.8 ps at one endpoint (`u_intake.word[14]` into `resolve`'s BD table), hold met (+2.6 ps at FF) | `scripts/timing/timing.py flat` (`runs/scripts/flat_t14.sh`, `flat_t14c_clean.sh`), runs T14C, F6H, F5E, F7 |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | **SIGNOFF PASS** on T14C: 29 checks pass, setup +0.9 ps, hold +6.2 ps, clock-pin slew 57.2 ps, port skew 43.0 ps, IR 1.69 % / 1.94 %, power 381.7 mW (run with `--record`); T14B: stopped after slack failed (-11.5 ps, two input-port endpoints); T13: FAIL, 27 pass, failed: clocks, open: slack | runs T14C, T14B, T13 |
 | Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass) | run F5E, flow 6277a6e |
@@ -135,14 +141,18 @@ Open:
   reorder-buffer leaf that no round touched (`u_rob/g_entry[2]`), port
   skew 3.6 ps under its bound. The 1.116 GHz timing ECO of the plan has
   not started.
-* Flat timing misses setup by 33.3 ps at SS (TNS -0.16 ns, T14C) from the
-  reorder buffer's `hd_data` into `resolve`'s aliasing-group SRAMs, a path
-  that the top's sign-off times against `resolve`'s view and passes. T14's
-  resizes of the top's drivers took it from -42.9 ps; what is left is a
-  chain of repeaters across the reorder buffer (`hd_data[21]`) and about
-  110 ps of hold buffers inside `resolve` ahead of the SRAM's address, so
-  the mend is `resolve`'s input budget for these pins (a new hardening of
-  `resolve`) or the registers placed nearer to it.
+* Flat timing misses setup by 33.3 ps at SS (TNS -0.16 ns, T14C with F6H
+  and F5E) from the reorder buffer's `hd_data` into `resolve`'s
+  aliasing-group SRAMs, a path that the top's sign-off times against
+  `resolve`'s view and passes. The path holds a chain of repeaters across
+  the reorder buffer (`hd_data[21]`) and, inside F5E, about 130 ps (at SS)
+  of hold buffers ahead of the SRAM's address, which `resolve`'s former
+  hold budget of 20 ps asked for. The budget is now 100 ps for these
+  inputs, and the clean build's `resolve` (F7) has no hold buffer behind
+  them after its tree stage (F5E: 123). T14C read flat with F7's
+  partitions misses setup by 12.8 ps at one endpoint (`u_intake.word[14]`
+  through a weak INVx1 at the top and `resolve`'s BUFx2 input buffer into
+  its BD table); a top built on F7's views has not been run.
 * The flow's own sessions read the top's input-port paths about 12 ps
   looser in setup (and tighter in hold) than sign-off does: the port
   budgets' reference register is chosen in each session by
@@ -156,11 +166,19 @@ Open:
   buffers' inputs (`runs/scripts/leaf_slew_t13.sh`, T13). Sign-off bounds
   slew at register clock pins only, where it is met.
 * The top's ECO rounds name cells of the hand-run layouts (`wire12058` of
-  T10 in the first; T12V's, T13's and T14's cells in the later rounds that
-  `make` now runs): a top built again from synthesis needs its own survey.
-  `mac_bank` (F6H) and `resolve` (F5E) are signed off on layouts of older
-  flows than HEAD's (dd4e6e1 with 2bfe4b4's closing steps, and 6277a6e);
-  HEAD's `make` would build both again, which was not run.
+  T10 in the first; T12V's, T13's and T14's cells in the later rounds), so
+  `make` applies them only on those layouts: a top built again from
+  synthesis gets the first round's own counts and swaps and needs its own
+  survey for the rest. `mac_bank` (F6H) and `resolve` (F5E) are signed off
+  on layouts of older flows than HEAD's (dd4e6e1 with 2bfe4b4's closing
+  steps, and 6277a6e); the clean build has rebuilt both on HEAD's flow, and
+  neither rebuilt layout has had a sign-off run.
+* In `mac_bank`'s clean build, the Vt stage's hold pass (on the slew
+  stage) printed setup -484.9 ps after taking back a swap that had cost
+  setup; the database it wrote holds only the setup and slew swaps, and
+  the next stage read +0.4 ps on it. The printed figure is most likely
+  timing that the session did not bring up to date; the cause was not
+  looked into.
 * About 200 partition input pins read over 120 ps of slew at SS (up to
   about 300 ps on the dispatch stage's `req_data` into the banks; counted on
   T12V), which sign-off's electrical check does not count; T13 and T14
