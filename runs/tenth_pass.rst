@@ -188,3 +188,51 @@ database first, and gives its SPEF to the clock ECO and to the hold
 steps; ``eco_clock.tcl`` stops without one. Started again, the same
 detailed route read 316, 376 and 769 violations at 20, 30 and 40 % of its
 first pass.
+
+F7's sign-off runs
+==================
+
+``make -k -j2 signoff-mac_bank signoff-resolve`` in the clean clone
+(``signoff run -j 6`` each, side by side; that clone has no lock folder
+beside it, so the lock check reads not applicable there). Both read
+**SIGNOFF FAIL**, on clocks alone: 26 checks pass each, among them slack,
+DRC (3 of 3), LVS, routing, electrical, IR and power.
+
+=================  ==========================  ==========================
+Item               ``mac_bank`` F7             ``resolve`` F7
+=================  ==========================  ==========================
+setup, SS          +0.4 ps                     +2.2 ps
+hold, FF           +3.4 ps                     +4.1 ps
+clock-pin slew,    **60.806 ps** at 1 pin      **60.375 ps** at 3 pins
+TT (at most 60)    (``u_compare/cmp_bypass     (``u_df/g_peer_weight[0]``
+                   [1]``)                      registers)
+port skew          25.9 ps at SS               **46.844 ps** at FF (at most
+                                               46.65), 2 of 334 registers
+                                               (``u_result.rs_data``)
+IR drop, VDD/VSS   0.20 % / 0.28 %             0.18 % / 0.22 %
+power (TT)         70.27 mW                    82.62 mW
+=================  ==========================  ==========================
+
+Sign-off's DRC and LVS pass on ``resolve`` F7 although its router reported
+45 violations. The routed ECO of each partition splits clock leaves whose
+pins read over 60 ps of slew at SS in its own session: ``mac_bank``'s
+failing pin was not among those it read over, and ``resolve``'s
+``g_peer_weight[0]`` leaf (72 ps there) was among the listed pins, yet
+reads 60.4 ps at TT in sign-off after the stage. F6H had passed clocks on
+the same routed ECO; F7's hold ECO and its routes came after it on
+HEAD's flow. Both misses are within 1 ps, and the mend belongs in the
+final stage (a margin on the split, and a clock-slew reading after the
+hold ECO); it was not made in this pass.
+
+Run T10M, its end
+=================
+
+The second start's hold edit put 439 buffers at 272 endpoints; its
+detailed route stopped at ``u_intake.word[135]``'s SE pin (DRT-1231, as
+in T11 and T12), destroyed that cell's five nets' wires, routed again
+(1,627 violations after the first pass), and then stayed at 136 violations.
+The stage wrote that database, as it then did. The Vt stage read setup
+-24.9 ps (TNS -314.9 ps) at SS and swapped 36 cells, to -9.8 ps (TNS
+-124.4 ps). Rounds 2 and 3 were left out by the print gate
+(``6_0_eco_round2.skipped``, ``6_0_eco_round3.skipped``), as they must be
+on a layout other than T12V's and T13's.

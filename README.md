@@ -31,11 +31,15 @@ Since then (`runs/tenth_pass.rst`):
 * `make signoff` has begun from a clean checkout (a fresh clone, an
   empty build folder; run F7). `mac_bank`'s floorplan, placement, tree and
   detailed route came out byte for byte as F6's databases (its netlist
-  and global routes the same but for path names), and its final stage
-  read setup +0.4 ps and hold +5.4 ps. `resolve`'s final stage read +2.2
-  ps and +5.6 ps, but its hold ECO's route left 45 violations (24
-  shorts); that stage now routes the named nets again, which has not run
-  yet. The top has not been built from synthesis.
+  and global routes the same but for path names). Both partitions' whole
+  sign-off runs from that build read **SIGNOFF FAIL on clocks alone** (26
+  checks pass each, DRC and LVS among them): clock-pin slew 60.806 ps at
+  one `mac_bank` pin and 60.375 ps at three `resolve` pins against 60 ps
+  at TT, and `resolve`'s port skew 46.844 ps against 46.65 ps at FF. Setup
+  +0.4 and +2.2 ps, hold +3.4 and +4.1 ps. `resolve`'s hold ECO route had
+  left 45 router violations, which sign-off's DRC did not find; that stage
+  now routes the named nets again, which has not run on a layout yet. The
+  top has not been built from synthesis.
 * Named ECO edits of the top (the trunk split and the later rounds) now
   carry the print of the layout they were chosen on
   (`flow/lib/layout_print.tcl`) and are left out on any other, so that a
@@ -97,8 +101,9 @@ only on the layout that its edits were chosen on; on a top built again
 from synthesis they are left out, and that top needs its own survey. The
 top's final stage of `make` has run on T10's route (run T10M, below and
 in `runs/tenth_pass.rst`). `make signoff` from a clean checkout has
-rebuilt the partitions up to their final stage and not yet the top, so
-none of the figures below comes from it yet. The bench, mutant and
+rebuilt the partitions and run their sign-off (run F7, SIGNOFF FAIL on
+clocks at both) and has not yet built the top; the F7 figures below say
+so. The bench, mutant and
 coverage figures are from the partitions' runs and the top's whole runs
 (signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
 commit 23ea1cf (10 steps, 1,383 s, beside the clean build's final
@@ -113,9 +118,9 @@ and this README.
 | Hold WNS after routing | 0 (met) | mac_bank +3.9 ps at FF (F6H); resolve +2.1 ps (F5E); evpn_top +6.2 ps at FF (T14C) | runs F6H, F5E, T14C, `signoff run` |
 | evpn_top setup and hold | met | T14C, sign-off: setup +0.9 ps at SS in func (`ntf_ready` into `u_notify/ntf_data[79]`), hold +6.2 ps at FF, met at every corner in every mode; T14B: setup -11.5 ps at SS (two input-port endpoints); T13: setup -8.8 ps at SS (35 endpoints) | runs T14C, T14B, T13, `signoff run` |
 | Flat timing across the hierarchy | met in every mode and corner | T14C with F6H and F5E: func SS setup -33.3 ps (TNS -0.16 ns; `u_rob/hd_data[21]` into `resolve`'s aliasing-group SRAM), hold met in every mode and corner (func FF +0.9 ps, test modes +18.9 ps at SS, +0.9 ps at FF). T14C with the clean build's F7 partitions (`resolve` on the new head budget, with 45 routing violations): func SS setup -12.8 ps at one endpoint (`u_intake.word[14]` into `resolve`'s BD table), hold met (+2.6 ps at FF) | `scripts/timing/timing.py flat` (`runs/scripts/flat_t14.sh`, `flat_t14c_clean.sh`), runs T14C, F6H, F5E, F7 |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`) | run F6H |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +0.7 ps, hold +3.9 ps, IR 0.20 % / 0.28 %, power 70.3 mW (run with `--record`); F7 (clean checkout): SIGNOFF FAIL, 26 pass, failed: clocks (slew 60.806 ps at one pin) | runs F6H, F7 |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | **SIGNOFF PASS** on T14C: 29 checks pass, setup +0.9 ps, hold +6.2 ps, clock-pin slew 57.2 ps, port skew 43.0 ps, IR 1.69 % / 1.94 %, power 381.7 mW (run with `--record`); T14B: stopped after slack failed (-11.5 ps, two input-port endpoints); T13: FAIL, 27 pass, failed: clocks, open: slack | runs T14C, T14B, T13 |
-| Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass) | run F5E, flow 6277a6e |
+| Whole `signoff run`, resolve | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, setup +3.2 ps, hold +2.1 ps, power 82.6 mW (run with `--record`, signed again into the default folder in the sixth pass); F7 (clean checkout, new head budget): SIGNOFF FAIL, 26 pass, failed: clocks (slew 60.375 ps at three pins, port skew 46.844 ps at FF) | runs F5E (flow 6277a6e), F7 |
 | Global routing overflow | 0 | mac_bank 0 (F6), resolve 0 (F5E); evpn_top 0 (T10, and the ECO rounds' routes) | runs F6, F5E, T10, T14B |
 | Router violations | 0 | mac_bank 0 (F6, and F6H's hold ECO), resolve 0 (F5E); evpn_top 0 (T14: 756 after the first pass of its ECO route, then 46, 29, 2, 2, 0; T14B: 70, 7, 8, 2, 2, 0; T14C adds no wire), every net wired | runs F6, F6H, F5E, T14, T14B |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0 | `signoff run`, F5E |
