@@ -30,7 +30,9 @@ run, stopped after its timing checks, and T14C's that of its whole
 sign-off run, SIGNOFF PASS (``ninth_pass.rst``). F7 is ``make`` from a
 clean checkout on HEAD's flow (``tenth_pass.rst``), its routed rows the
 flow's final report (``judge_final``); ``resolve`` F7's 45 are the
-violations that its hold ECO's route left. F5E
+violations that its hold ECO's route left. T10M's first row is its first
+start, stopped; its second is the Vt stage's reading (SS, mixed
+parasitics) and the 136 violations that its hold ECO's route left. F5E
 is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
@@ -103,6 +105,7 @@ F7         resolve   head budget, clean      global rt  18,876    \-        +23.
 F7         mac_bank  frozen, clean checkout  routed     21,838    \-        +0.4      0          +5.4      0         0      3,759
 F7         resolve   head budget, clean      routed     18,876    \-        +2.2      0          +5.6      0         45     3,093
 T10M       evpn_top  T10, make final stage   stopped    34,854    \-        \-        \-         \-        \-        \-     \-
+T10M       evpn_top  T10, make final stage   routed     34,854    \-        -9.8      -124       \-        \-        136    \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

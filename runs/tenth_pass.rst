@@ -236,3 +236,22 @@ The stage wrote that database, as it then did. The Vt stage read setup
 -124.4 ps). Rounds 2 and 3 were left out by the print gate
 (``6_0_eco_round2.skipped``, ``6_0_eco_round3.skipped``), as they must be
 on a layout other than T12V's and T13's.
+
+The retry on T10M's database
+----------------------------
+
+``runs/scripts/diag/retry_route.tcl`` (the report reader of
+``eco_hold.tcl``'s new retry, on T10M's hold-ECO database and its router
+report, twelve threads): the 136 violations named 181 nets, of which 179
+signal nets lost their wires; after a plain global route the detailed
+router read 899 violations after its first pass, then 44, 23, 1, 1 and
+0, in about 55 minutes. The retry that ``eco_hold.tcl`` now makes is the
+same one, in the stage's own session; it has not yet run there.
+
+Not done in this pass
+=====================
+
+The partitions' final stages on the new retry, with a mend for their
+clock-pin slew and ``resolve``'s port skew; the top built from synthesis
+on their views and its own ECO survey; ``make signoff`` to its end; the
+1.116 GHz ECO.
