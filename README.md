@@ -48,6 +48,10 @@ Since then (`runs/tenth_pass.rst`):
   that the clock ECO wrote a database whose wires its own extraction had
   stripped of the router's patches (1.1 million violations in the next
   detailed route); the chain now takes the parasitics from a final report.
+  Started again, T10M ran to GDS: the print gate left rounds 2 to 4 out,
+  and its hold ECO's route left 136 violations after a DRT-1231 retry.
+  Routing the nets that they name again, as `eco_hold.tcl` now does, took
+  them to 0 in a trial on that database (`runs/scripts/diag/retry_route.tcl`).
 
 The top's newest layout is **T14C** (`runs/ninth_pass.rst`): T10's routed
 database after four routed ECO rounds, every net wired and the detailed
