@@ -17,9 +17,10 @@
 # - Clock-pin slew. A register clock pin whose slew at the slow corner is
 #   over EVPN_ECO_CLOCK_SLEW ps (60; sign-off's bound is 60 ps at the typical
 #   corner, and F5 mac_bank's worst pin read 78.3 ps there and 83.6 ps at
-#   the slow corner) has its leaf net split: the pins nearer to the far pins
-#   than to the driver get a clock buffer of the driver's size among them,
-#   driven from the driver's input net.
+#   the slow corner) has its leaf net split: the pins over the bound are
+#   grouped by distance, and the register clock pins nearer to a group's
+#   centre than to the driver get a clock buffer of the driver's size
+#   there, driven from the driver's input net.
 # - Supply links beside SRAM pins (where EVPN_ECO_LINK_CLEAR is set, in um).
 #   flow/lib/pdn_post.tcl runs an M4 link through each gap above an SRAM,
 #   across the core, cut 48 nm short of the SRAM bodies beside it. Where such
@@ -30,7 +31,8 @@
 #   from it, and its vias in the piece taken out go.
 #
 # Only new cells are placed; every other cell is locked while the detailed
-# placer runs. Then every signal net is routed again, globally and in detail,
+# placer runs. Then every signal net, and each clock net whose pins changed,
+# is routed again, globally and in detail,
 # with the flow's settings, and a design repair on the global routes (slew
 # and capacitance, with a margin) comes between the two. Fillers are taken out first and put back last.
 # Input ODB_IN, output ODB_OUT; the report goes to the log, with the number
@@ -54,6 +56,7 @@ namespace eval eco_route {
   variable hold_margin [expr {[info exists ::env(EVPN_ECO_HOLD_MARGIN)] ? $::env(EVPN_ECO_HOLD_MARGIN) : 3.0}]
   variable hold_setup  [expr {[info exists ::env(EVPN_ECO_HOLD_SETUP)] ? $::env(EVPN_ECO_HOLD_SETUP) : 40.0}]
   variable clock_slew  [expr {[info exists ::env(EVPN_ECO_CLOCK_SLEW)] ? $::env(EVPN_ECO_CLOCK_SLEW) : 60.0}]
+  variable clock_group [expr {[info exists ::env(EVPN_ECO_CLOCK_GROUP)] ? $::env(EVPN_ECO_CLOCK_GROUP) : 15.0}]
   variable hold_buffer BUFx2_ASAP7_75t_R
   variable new_insts {}
   variable touched [dict create]
@@ -338,31 +341,71 @@ dict for {net_name slow} $slow_leaves {
     puts "eco_route: clock net $net_name: driver is no buffer, left"
     continue
   }
-  # The pins over the bound and every register clock pin nearer to them
-  # than to the driver move to the new buffer, placed at their centre.
+  # The pins over the bound fall into groups, a pin joining a group when it
+  # lies within EVPN_ECO_CLOCK_GROUP um (15) of one of its pins. On resolve
+  # F7 one leaf had eleven such pins in three places; the one buffer at
+  # their common centre took five pins between them, and sign-off still
+  # read 60.375 ps at TT on three of the rest and a port skew 0.19 ps over
+  # its bound on two others. Each group gets a buffer at its centre, and
+  # every register clock pin of the net goes to the nearest of the driver
+  # and those centres.
   lassign [eco_route::center [$driver findITerm Y]] dx dy
-  set sx 0; set sy 0
+  set reach [expr {$eco_route::clock_group * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set groups {}
   foreach iterm $slow {
     lassign [eco_route::center $iterm] x y
-    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    set joined {}
+    set kept {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        lassign [eco_route::center $other] ox oy
+        if {abs($x - $ox) + abs($y - $oy) <= $reach} { set near 1; break }
+      }
+      if {$near} { set joined [concat $joined $group] } else { lappend kept $group }
+    }
+    lappend joined $iterm
+    set groups [concat $kept [list $joined]]
   }
-  set cx [expr {$sx / [llength $slow]}]
-  set cy [expr {$sy / [llength $slow]}]
+  set centres {}
+  foreach group $groups {
+    set sx 0; set sy 0
+    foreach iterm $group {
+      lassign [eco_route::center $iterm] x y
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    }
+    lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  }
   # Register clock pins only: the tree's own buffers stay where they hang.
-  set moved {}
+  set moved [lrepeat [llength $centres] {}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
     lassign [eco_route::center $iterm] x y
-    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} { lappend moved $iterm }
+    set best -1
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    for {set i 0} {$i < [llength $centres]} {incr i} {
+      lassign [lindex $centres $i] cx cy
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$d < $distance} { set best $i; set distance $d }
+    }
+    if {$best >= 0} { lset moved $best [concat [lindex $moved $best] [list $iterm]] }
   }
-  # The new buffer hangs beside the driver, on the driver's own input net,
+  # Each new buffer hangs beside the driver, on the driver's own input net,
   # so that the pins it takes keep their clock arrival. Hung below the
   # driver on F5E mac_bank, it clocked cmp_data[128] 39 ps later at the fast
   # corner: hold -12.0 ps there, and setup -27.3 ps from cmp_stored[155].
-  set buffer [eco_route::new_inst [[$driver getMaster] getName] clkbuf $cx $cy]
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  eco_route::split $moved $buffer Y clkbuf CLOCK
-  puts [format "eco_route: clock net %s: %d of its pins moved to %s" $net_name [llength $moved] [$buffer getName]]
+  # That input net gains a load, so it is routed again too.
+  set input_net [[$driver findITerm A] getNet]
+  for {set i 0} {$i < [llength $centres]} {incr i} {
+    set pins [lindex $moved $i]
+    if {[llength $pins] == 0} { continue }
+    lassign [lindex $centres $i] cx cy
+    set buffer [eco_route::new_inst [[$driver getMaster] getName] clkbuf $cx $cy]
+    [$buffer findITerm A] connect $input_net
+    eco_route::touch $input_net
+    eco_route::split $pins $buffer Y clkbuf CLOCK
+    puts [format "eco_route: clock net %s: %d of its pins moved to %s" $net_name [llength $pins] [$buffer getName]]
+  }
   incr leaves
 }
 
@@ -385,18 +428,27 @@ check_placement -verbose
 # New cells' supplies. Every signal net is then routed again, globally and in
 # detail: on F5 mac_bank, a detailed route over the kept wiring read 1.2
 # million violations in its first round where the flow's own first round read
-# 8,900, so the kept wiring is no start for this router.
+# 8,900, so the kept wiring is no start for this router. Clock nets keep the
+# flow's wires unless this stage changed their pins: routed again with the
+# rest in F7, mac_bank's leaf clknet_leaf_50_u_compare/_2964_ went from
+# 48.2 ps of slew at TT (F6H) to 60.806 ps at cmp_bypass[1] on the same
+# placement, and resolve's port skew at FF from 43.4 ps on its own route
+# (read in a diagnostic session) to 46.844 ps against 46.65.
 global_connect
 set destroyed 0
+set clock_kept 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} { continue }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  if {$wire eq "NULL"} { continue }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $eco_route::touched [$net getName]]} {
+    incr clock_kept
+    continue
   }
+  odb::dbWire_destroy $wire
+  incr destroyed
 }
-puts "eco_route: wiring of $destroyed nets taken out for routing again"
+puts "eco_route: wiring of $destroyed nets taken out for routing again, $clock_kept clock nets keep theirs"
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
@@ -468,6 +520,20 @@ set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco_route: after: setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" $setup_after $hold_after \
   [sta::max_slew_violation_count]]
+# Clock pins still over the bound after the route, at the slow corner, for
+# the log; sign-off judges them at its own corner.
+set clock_over 0
+set clock_worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF"} { continue }
+  if {$slew > $clock_worst} { set clock_worst $slew }
+  if {$slew > $eco_route::clock_slew} {
+    incr clock_over
+    puts [format "eco_route: after: clock pin %s slew %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+puts [format "eco_route: after: %d clock pins over %.1f ps, worst %.1f ps" $clock_over $eco_route::clock_slew $clock_worst]
 # Routing again moves slack by itself (F5E resolve: setup +14.4 to +3.2 ps,
 # hold +6.1 to -2.1 ps; F6 mac_bank: +0.3 to -23.1 ps and -1.9 to -9.6 ps),
 # and the timing ECO that follows this stage (EVPN_ECO_SLEW) takes setup,
