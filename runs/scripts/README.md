@@ -48,4 +48,4 @@ more pins left without a wire before and after, T12V), `eco_candidates.tcl`
 (partition input pins with slow slews and their drivers' slacks, and the
 slacks at named leaves' registers, T12S and T12V), `leaf_slew.tcl`
 (clock-pin slew of named leaves' loads, every clock pin over a bound, and
-the pins of named nets, one corner, T13), `worst_paths.tcl` (worst setup and hold endpoints and paths, one corner, T14).
+the pins of named nets, one corner, T13), `worst_paths.tcl` (worst setup and hold endpoints and paths, one corner, T14), `partition_clock.tcl` (a partition's worst clock-pin slew and its port registers' clock arrivals against their mean, one corner, F7 and F8), `eco_survey.tcl` (the resizer's setup resizes on a routed top, written as a round file, T10M).
