@@ -146,7 +146,8 @@ $(call stamps,$(1))/route.sha: FORCE
 $(call stamps,$(1))/final.sha: FORCE
 	@$(STAMP) --level $(1) --stage final --out $$@ --vars $(FINAL_VARS) \
 	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1) \
-	  $(if $(filter $(1),$(ECO_TOP_LEVELS)),--values ECO_TOP=1 --files $(PROJECT_DIR)/flow/lib/spef_drop.py $(PROJECT_DIR)/flow/lib/layout_print.tcl $(PROJECT_DIR)/flow/lib/eco_round.sh $(ECO_TOP_ROUNDS))
+	  $(if $(filter $(1),$(ECO_TOP_LEVELS)),--values ECO_TOP=1) \
+	  --files $(PROJECT_DIR)/flow/lib/leaf_part.tcl $(if $(filter $(1),$(ECO_TOP_LEVELS)),$(PROJECT_DIR)/flow/lib/spef_drop.py $(PROJECT_DIR)/flow/lib/layout_print.tcl $(PROJECT_DIR)/flow/lib/eco_round.sh $(ECO_TOP_ROUNDS))
 
 $(call stamps,$(1))/views.sha: FORCE
 	@$(STAMP) --level $(1) --stage views --out $$@ --files $(VIEWS_FILES)

@@ -98,18 +98,24 @@ namespace eval eco_hold {
   variable clock_nets {}
   variable new_insts {}
   variable touched [dict create]
+  # Clock pins over the slew bound after the routed ECO's route (find step),
+  # parted in the edit step (flow/lib/leaf_part.tcl).
+  variable clock_slew [expr {[info exists ::env(EVPN_ECO_CLOCK_SLEW)] ? $::env(EVPN_ECO_CLOCK_SLEW) : 60.0}]
+  variable clock_group [expr {[info exists ::env(EVPN_ECO_CLOCK_GROUP)] ? $::env(EVPN_ECO_CLOCK_GROUP) : 15.0}]
+  variable clocks_file "$::env(ODB_OUT).clocks"
 }
+source $::env(FLOW_LIB)/leaf_part.tcl
 
 # New cells and nets are numbered on from the highest number that an
 # earlier round left in the database: T13, a second round on T12S's
 # buffers, stopped when eco_hold_0 already stood.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^eco_(?:hold|clock_delay)_([0-9]+)$} [$inst getName] -> n] && $n >= $eco_hold::count} {
+  if {[regexp {^eco_(?:hold|clock_delay|clock_part)_([0-9]+)$} [$inst getName] -> n] && $n >= $eco_hold::count} {
     set eco_hold::count [expr {$n + 1}]
   }
 }
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^eco_(?:hold|clock_delay)_net_([0-9]+)$} [$net getName] -> n] && $n >= $eco_hold::count} {
+  if {[regexp {^eco_(?:hold|clock_delay|clock_part)_net_([0-9]+)$} [$net getName] -> n] && $n >= $eco_hold::count} {
     set eco_hold::count [expr {$n + 1}]
   }
 }
@@ -580,6 +586,26 @@ if {$step eq "find"} {
   }
   close $handle
   puts "eco_hold: $kept endpoints under $eco_hold::target ps listed in $eco_hold::list_file"
+  # Register clock pins over the slew bound at the slow corner (the worse of
+  # the two loaded), read on this route: the routed ECO routes every net
+  # again, clock nets too, and F7 mac_bank's leaf
+  # clknet_leaf_50_u_compare/_2964_ came out of it at 65.7 ps at SS, 60.806
+  # ps at TT in sign-off, where F6H's route of the same placement read
+  # 48.2 ps at TT.
+  set handle [open $eco_hold::clocks_file w]
+  set over 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $eco_hold::clock_slew} { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} { error "eco_hold: no database pin for [get_full_name $pin]" }
+    if {[$iterm getNet] eq "NULL"} { continue }
+    puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [format %.1f $slew]]
+    puts [format "eco_hold: clock pin %s slew %.1f ps" [get_full_name $pin] $slew]
+    incr over
+  }
+  close $handle
+  puts "eco_hold: $over clock pins over $eco_hold::clock_slew ps listed in $eco_hold::clocks_file"
   exit 0
 }
 
@@ -742,6 +768,22 @@ if {$eco_hold::counts_file ne ""} {
   close $handle
 }
 puts "eco_hold: [llength $listed] endpoints listed"
+# Clock pins over the slew bound that the find step listed, by leaf net.
+set clock_leaves [dict create]
+if {$eco_hold::counts_file eq "" && [file exists $eco_hold::clocks_file]} {
+  set handle [open $eco_hold::clocks_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} { continue }
+    lassign $line inst_name mterm_name
+    set iterm [eco_hold::iterm_of [list $inst_name $mterm_name]]
+    dict lappend clock_leaves [[$iterm getNet] getName] $iterm
+  }
+  close $handle
+}
+if {[dict size $clock_leaves] > 10} {
+  error "eco_hold: [dict size $clock_leaves] clock leaves over $eco_hold::clock_slew ps; the tree needs building again"
+}
+puts "eco_hold: [dict size $clock_leaves] clock leaves over $eco_hold::clock_slew ps"
 
 # The rest of the edit step runs under catch, so that a failure prints its
 # full trace before the stage stops (T11's first edit stopped with a bare
@@ -755,7 +797,7 @@ set pre_edits [expr {([info exists ::env(EVPN_ECO_HOLD_RESIZE)] && [string trim 
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_MOVE)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_MOVE)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_SPLIT)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_SPLIT)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_DELAY)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_DELAY)] ne "")}]
-if {[llength $listed] == 0 && $repair_margin eq "" && !$after_clock_eco && !$pre_edits} {
+if {[llength $listed] == 0 && [dict size $clock_leaves] == 0 && $repair_margin eq "" && !$after_clock_eco && !$pre_edits} {
   write_db $::env(ODB_OUT)
   file delete $eco_hold::spef_file
   puts "eco_hold: nothing to do"
@@ -809,6 +851,56 @@ foreach name $eco_hold::taken_up { dict set eco_hold::touched $name 1 }
 # The resizes and clock delays that the slack and count steps read.
 if {[eco_hold::pre_edits] > 0} {
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+# Clock leaves over the slew bound are parted (flow/lib/leaf_part.tcl):
+# each group of far pins gets a buffer of the leaf driver's master at its
+# centre, on the driver's input net, beside the driver in the tree, so that
+# the pins it takes keep their arrival. The leaf, the driver's input net
+# and the new net are routed as signal nets and made clock nets again
+# after the detailed route, as the clock ECO's nets are.
+dict for {net_name slow} $clock_leaves {
+  set net [$block findNet $net_name]
+  lassign [leaf_part::plan $net $slow $eco_hold::clock_group] driver groups
+  if {$driver eq ""} {
+    puts "eco_hold: clock net $net_name: driver is no buffer, left"
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  foreach group $groups {
+    lassign $group cx cy pins
+    set inst [odb::dbInst_create $block [$driver getMaster] "eco_clock_part_$eco_hold::count"]
+    set part [odb::dbNet_create $block "eco_clock_part_net_$eco_hold::count"]
+    if {$inst eq "NULL" || $part eq "NULL"} { error "eco_hold: eco_clock_part_$eco_hold::count or its net could not be made" }
+    incr eco_hold::count
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    lappend eco_hold::new_insts $inst
+    [$inst findITerm A] connect $input_net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $part
+    }
+    [$inst findITerm Y] connect $part
+    $part setSigType SIGNAL
+    lappend eco_hold::clock_nets $part
+    foreach touched_net [list $net $input_net $part] {
+      dict set eco_hold::touched [$touched_net getName] 1
+    }
+    puts [format "eco_hold: clock net %s: %d of its pins moved to %s" $net_name [llength $pins] [$inst getName]]
+  }
+  foreach clock_net [list $net $input_net] {
+    if {[$clock_net getSigType] eq "CLOCK" && [lsearch -exact $eco_hold::as_signal $clock_net] < 0} {
+      $clock_net setSigType SIGNAL
+      lappend eco_hold::as_signal $clock_net
+    }
+  }
+}
+# The check on setup below judges the hold buffers alone; the new clock
+# nets have no parasitics until they are routed, and sign-off reads them.
+if {[dict size $clock_leaves] > 0} {
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  eco_hold::summary "with the clock leaves parted"
 }
 
 

@@ -17,10 +17,11 @@
 # - Clock-pin slew. A register clock pin whose slew at the slow corner is
 #   over EVPN_ECO_CLOCK_SLEW ps (60; sign-off's bound is 60 ps at the typical
 #   corner, and F5 mac_bank's worst pin read 78.3 ps there and 83.6 ps at
-#   the slow corner) has its leaf net split: the pins over the bound are
-#   grouped by distance, and the register clock pins nearer to a group's
-#   centre than to the driver get a clock buffer of the driver's size
-#   there, driven from the driver's input net.
+#   the slow corner) has its leaf net split (flow/lib/leaf_part.tcl): the
+#   pins over the bound are grouped by distance (EVPN_ECO_CLOCK_GROUP um,
+#   15), and the register clock pins nearer to a group's centre than to
+#   the driver get a clock buffer of the driver's size there, driven from
+#   the driver's input net.
 # - Supply links beside SRAM pins (where EVPN_ECO_LINK_CLEAR is set, in um).
 #   flow/lib/pdn_post.tcl runs an M4 link through each gap above an SRAM,
 #   across the core, cut 48 nm short of the SRAM bodies beside it. Where such
@@ -31,8 +32,7 @@
 #   from it, and its vias in the piece taken out go.
 #
 # Only new cells are placed; every other cell is locked while the detailed
-# placer runs. Then every signal net, and each clock net whose pins changed,
-# is routed again, globally and in detail,
+# placer runs. Then every signal net is routed again, globally and in detail,
 # with the flow's settings, and a design repair on the global routes (slew
 # and capacitance, with a margin) comes between the two. Fillers are taken out first and put back last.
 # Input ODB_IN, output ODB_OUT; the report goes to the log, with the number
@@ -51,6 +51,8 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+
+source $::env(FLOW_LIB)/leaf_part.tcl
 
 namespace eval eco_route {
   variable hold_margin [expr {[info exists ::env(EVPN_ECO_HOLD_MARGIN)] ? $::env(EVPN_ECO_HOLD_MARGIN) : 3.0}]
@@ -333,73 +335,18 @@ foreach iterm $hold_pins {
 set leaves 0
 dict for {net_name slow} $slow_leaves {
   set net [[ord::get_db_block] findNet $net_name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  lassign [leaf_part::plan $net $slow $eco_route::clock_group] driver groups
+  if {$driver eq ""} {
     puts "eco_route: clock net $net_name: driver is no buffer, left"
     continue
-  }
-  # The pins over the bound fall into groups, a pin joining a group when it
-  # lies within EVPN_ECO_CLOCK_GROUP um (15) of one of its pins. On resolve
-  # F7 one leaf had eleven such pins in three places; the one buffer at
-  # their common centre took five pins between them, and sign-off still
-  # read 60.375 ps at TT on three of the rest and a port skew 0.19 ps over
-  # its bound on two others. Each group gets a buffer at its centre, and
-  # every register clock pin of the net goes to the nearest of the driver
-  # and those centres.
-  lassign [eco_route::center [$driver findITerm Y]] dx dy
-  set reach [expr {$eco_route::clock_group * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set groups {}
-  foreach iterm $slow {
-    lassign [eco_route::center $iterm] x y
-    set joined {}
-    set kept {}
-    foreach group $groups {
-      set near 0
-      foreach other $group {
-        lassign [eco_route::center $other] ox oy
-        if {abs($x - $ox) + abs($y - $oy) <= $reach} { set near 1; break }
-      }
-      if {$near} { set joined [concat $joined $group] } else { lappend kept $group }
-    }
-    lappend joined $iterm
-    set groups [concat $kept [list $joined]]
-  }
-  set centres {}
-  foreach group $groups {
-    set sx 0; set sy 0
-    foreach iterm $group {
-      lassign [eco_route::center $iterm] x y
-      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
-    }
-    lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-  }
-  # Register clock pins only: the tree's own buffers stay where they hang.
-  set moved [lrepeat [llength $centres] {}]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
-    lassign [eco_route::center $iterm] x y
-    set best -1
-    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-    for {set i 0} {$i < [llength $centres]} {incr i} {
-      lassign [lindex $centres $i] cx cy
-      set d [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$d < $distance} { set best $i; set distance $d }
-    }
-    if {$best >= 0} { lset moved $best [concat [lindex $moved $best] [list $iterm]] }
   }
   # Each new buffer hangs beside the driver, on the driver's own input net,
   # so that the pins it takes keep their clock arrival. Hung below the
   # driver on F5E mac_bank, it clocked cmp_data[128] 39 ps later at the fast
   # corner: hold -12.0 ps there, and setup -27.3 ps from cmp_stored[155].
-  # That input net gains a load, so it is routed again too.
   set input_net [[$driver findITerm A] getNet]
-  for {set i 0} {$i < [llength $centres]} {incr i} {
-    set pins [lindex $moved $i]
-    if {[llength $pins] == 0} { continue }
-    lassign [lindex $centres $i] cx cy
+  foreach group $groups {
+    lassign $group cx cy pins
     set buffer [eco_route::new_inst [[$driver getMaster] getName] clkbuf $cx $cy]
     [$buffer findITerm A] connect $input_net
     eco_route::touch $input_net
@@ -425,30 +372,29 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# New cells' supplies. Every signal net is then routed again, globally and in
+# New cells' supplies. Every net is then routed again, globally and in
 # detail: on F5 mac_bank, a detailed route over the kept wiring read 1.2
 # million violations in its first round where the flow's own first round read
-# 8,900, so the kept wiring is no start for this router. Clock nets keep the
-# flow's wires unless this stage changed their pins: routed again with the
-# rest in F7, mac_bank's leaf clknet_leaf_50_u_compare/_2964_ went from
-# 48.2 ps of slew at TT (F6H) to 60.806 ps at cmp_bypass[1] on the same
-# placement, and resolve's port skew at FF from 43.4 ps on its own route
-# (read in a diagnostic session) to 46.844 ps against 46.65.
+# 8,900, so the kept wiring is no start for this router. Clock nets go too:
+# with their wires kept (run F8's first start) the first round read 72,913
+# and 82,938 violations against F7's 13,524 and 9,020, and the router then
+# stopped on both partitions with DRT-0206 (connectivity) at clock pins of
+# nets it had not been given. Routed again, a clock net's slew can move
+# (F7 mac_bank's clknet_leaf_50_u_compare/_2964_: 48.2 ps at TT in F6H,
+# 60.806 ps in F7 on the same placement), so the hold ECO reads the clock
+# pins again after this route and parts the leaves that went over
+# (flow/lib/eco_hold.tcl).
 global_connect
 set destroyed 0
-set clock_kept 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} { continue }
   set wire [$net getWire]
-  if {$wire eq "NULL"} { continue }
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $eco_route::touched [$net getName]]} {
-    incr clock_kept
-    continue
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  odb::dbWire_destroy $wire
-  incr destroyed
 }
-puts "eco_route: wiring of $destroyed nets taken out for routing again, $clock_kept clock nets keep theirs"
+puts "eco_route: wiring of $destroyed nets taken out for routing again"
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }

@@ -68,8 +68,10 @@ def main():
     parser.add_argument("--vars", nargs="*", default=[], help="level variables of this stage")
     parser.add_argument("--others", nargs="*", default=[],
                         help="level variables of the later stages; this stage takes all the rest")
-    parser.add_argument("--files", nargs="*", default=[], help="further input files")
-    parser.add_argument("--values", nargs="*", default=[], help="NAME=VALUE pairs of the calling make")
+    # Repeated options add up: the final stage names its ECO memberships
+    # one --values each, and with the default action only the last counted.
+    parser.add_argument("--files", nargs="*", action="extend", default=[], help="further input files")
+    parser.add_argument("--values", nargs="*", action="extend", default=[], help="NAME=VALUE pairs of the calling make")
     parser.add_argument("--tools", action="store_true", help="count the tool versions in")
     args = parser.parse_args()
     root = os.path.realpath(args.root)

@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# leaf_part.tcl  Where to part a clock leaf whose far pins see too much slew
+# ----------------------------------------------------------------------------
+
+# Sourced by flow/lib/eco_route.tcl and flow/lib/eco_hold.tcl, which make
+# the cells. leaf_part::plan takes a leaf net and the clock pins on it over
+# the slew bound (database terminals). The pins over the bound fall into
+# groups, a pin joining a group when it lies within REACH um of one of its
+# pins: on resolve F7 one leaf had eleven such pins in two places, and the
+# one buffer that the routed ECO then put at their common centre took five
+# pins between them; sign-off still read 60.375 ps at TT on three of the
+# rest, and a port skew 0.19 ps over its bound on two others. Each group
+# gets a buffer at its centre, and every register clock pin of the net goes
+# to the nearest of the driver and those centres. The tree's own buffers
+# stay where they hang.
+#
+# Returns {driver groups}: the leaf's driving cell, or "" where it is no
+# buffer, and a list of {x y pins}, one for each new buffer, in database
+# units, with no empty group.
+
+namespace eval leaf_part {}
+
+proc leaf_part::center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_part::plan {net slow reach_um} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return [list "" {}]
+  }
+  lassign [leaf_part::center [$driver findITerm Y]] dx dy
+  set reach [expr {$reach_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set groups {}
+  foreach iterm $slow {
+    lassign [leaf_part::center $iterm] x y
+    set joined {}
+    set kept {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        lassign [leaf_part::center $other] ox oy
+        if {abs($x - $ox) + abs($y - $oy) <= $reach} { set near 1; break }
+      }
+      if {$near} { set joined [concat $joined $group] } else { lappend kept $group }
+    }
+    lappend joined $iterm
+    set groups [concat $kept [list $joined]]
+  }
+  set centres {}
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [leaf_part::center $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  }
+  set moved [lrepeat [llength $centres] {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+    lassign [leaf_part::center $iterm] x y
+    set best -1
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    for {set i 0} {$i < [llength $centres]} {incr i} {
+      lassign [lindex $centres $i] cx cy
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$d < $distance} { set best $i; set distance $d }
+    }
+    if {$best >= 0} { lset moved $best [concat [lindex $moved $best] [list $iterm]] }
+  }
+  set result {}
+  for {set i 0} {$i < [llength $centres]} {incr i} {
+    if {[llength [lindex $moved $i]] == 0} { continue }
+    lassign [lindex $centres $i] cx cy
+    lappend result [list $cx $cy [lindex $moved $i]]
+  }
+  return [list $driver $result]
+}
