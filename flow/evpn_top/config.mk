@@ -142,3 +142,12 @@ export EVPN_CLOCK_NDR = trunk
 # ============================================================================
 
 export PLACE_DENSITY = 0.55
+
+# The placer's routability loop stops at a routing congestion of 1.12 (its
+# weighted top 0.5 to 5 % figure) instead of the default 1.01, which the top
+# never reached: T10 (6 threads) reverted to its best, 1.1068, after 13
+# rounds with 107.9 % of inflation and routed globally with no overflow;
+# the same flow at 3 threads on F7's views (a preview of the top from
+# synthesis) ran 26 rounds, inflated cells by 122.5 % and then diverged in
+# its last Nesterov steps (GPL-0305).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.12
