@@ -854,9 +854,9 @@ if {[eco_hold::pre_edits] > 0} {
 }
 
 # Clock leaves over the slew bound are parted (flow/lib/leaf_part.tcl):
-# each group of far pins gets a buffer of the leaf driver's master at its
-# centre, on the driver's input net, beside the driver in the tree, so that
-# the pins it takes keep their arrival. The leaf, the driver's input net
+# each group of far pins gets a buffer of the leaf driver's master, placed
+# beside the driver on the driver's input net, so that the pins it takes
+# keep their arrival. The leaf, the driver's input net
 # and the new net are routed as signal nets and made clock nets again
 # after the detailed route, as the clock ECO's nets are.
 dict for {net_name slow} $clock_leaves {
@@ -868,12 +868,12 @@ dict for {net_name slow} $clock_leaves {
   }
   set input_net [[$driver findITerm A] getNet]
   foreach group $groups {
-    lassign $group cx cy pins
+    lassign $group x y pins
     set inst [odb::dbInst_create $block [$driver getMaster] "eco_clock_part_$eco_hold::count"]
     set part [odb::dbNet_create $block "eco_clock_part_net_$eco_hold::count"]
     if {$inst eq "NULL" || $part eq "NULL"} { error "eco_hold: eco_clock_part_$eco_hold::count or its net could not be made" }
     incr eco_hold::count
-    $inst setLocation $cx $cy
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend eco_hold::new_insts $inst
     [$inst findITerm A] connect $input_net

@@ -20,8 +20,8 @@
 #   the slow corner) has its leaf net split (flow/lib/leaf_part.tcl): the
 #   pins over the bound are grouped by distance (EVPN_ECO_CLOCK_GROUP um,
 #   15), and the register clock pins nearer to a group's centre than to
-#   the driver get a clock buffer of the driver's size there, driven from
-#   the driver's input net.
+#   the driver get a clock buffer of the driver's size, placed beside the
+#   driver and driven from the driver's input net.
 # - Supply links beside SRAM pins (where EVPN_ECO_LINK_CLEAR is set, in um).
 #   flow/lib/pdn_post.tcl runs an M4 link through each gap above an SRAM,
 #   across the core, cut 48 nm short of the SRAM bodies beside it. Where such
@@ -340,14 +340,14 @@ dict for {net_name slow} $slow_leaves {
     puts "eco_route: clock net $net_name: driver is no buffer, left"
     continue
   }
-  # Each new buffer hangs beside the driver, on the driver's own input net,
-  # so that the pins it takes keep their clock arrival. Hung below the
+  # Each new buffer stands beside the driver, on the driver's own input
+  # net, so that the pins it takes keep their clock arrival. Hung below the
   # driver on F5E mac_bank, it clocked cmp_data[128] 39 ps later at the fast
   # corner: hold -12.0 ps there, and setup -27.3 ps from cmp_stored[155].
   set input_net [[$driver findITerm A] getNet]
   foreach group $groups {
-    lassign $group cx cy pins
-    set buffer [eco_route::new_inst [[$driver getMaster] getName] clkbuf $cx $cy]
+    lassign $group x y pins
+    set buffer [eco_route::new_inst [[$driver getMaster] getName] clkbuf $x $y]
     [$buffer findITerm A] connect $input_net
     eco_route::touch $input_net
     eco_route::split $pins $buffer Y clkbuf CLOCK

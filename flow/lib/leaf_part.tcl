@@ -10,13 +10,23 @@
 # one buffer that the routed ECO then put at their common centre took five
 # pins between them; sign-off still read 60.375 ps at TT on three of the
 # rest, and a port skew 0.19 ps over its bound on two others. Each group
-# gets a buffer at its centre, and every register clock pin of the net goes
-# to the nearest of the driver and those centres. The tree's own buffers
+# gets a buffer, and every register clock pin of the net goes to the
+# nearest of the driver and the groups' centres. The tree's own buffers
 # stay where they hang.
 #
+# Each new buffer stands beside the driver, on the driver's input net, so
+# that its pins keep their clock arrival: it is a second leaf driver in
+# parallel, and only its output wire runs out to its group. Placed at the
+# group's centre instead (run F8), the buffer's input wire ran 34 to 54 um
+# out from the net above the leaf: on mac_bank its BUFx16f read 99.1 ps
+# from that net to its output at SS, its four registers launched about 50
+# ps late, and setup fell from +0.4 ps to -49.5 ps (into u_decide's clock
+# gate enable); resolve's routed ECO read -22.8 ps where F7's had read +2.0.
+#
 # Returns {driver groups}: the leaf's driving cell, or "" where it is no
-# buffer, and a list of {x y pins}, one for each new buffer, in database
-# units, with no empty group.
+# buffer, and a list of {x y pins}, one for each new buffer, the point (in
+# database units) being the driver's own location for the detailed placer
+# to legalize beside it, with no empty group.
 
 namespace eval leaf_part {}
 
@@ -75,11 +85,11 @@ proc leaf_part::plan {net slow reach_um} {
     }
     if {$best >= 0} { lset moved $best [concat [lindex $moved $best] [list $iterm]] }
   }
+  lassign [$driver getLocation] px py
   set result {}
   for {set i 0} {$i < [llength $centres]} {incr i} {
     if {[llength [lindex $moved $i]] == 0} { continue }
-    lassign [lindex $centres $i] cx cy
-    lappend result [list $cx $cy [lindex $moved $i]]
+    lappend result [list $px $py [lindex $moved $i]]
   }
   return [list $driver $result]
 }
