@@ -36,7 +36,12 @@ parasitics) and the 136 violations that its hold ECO's route left. F5E
 is F5 after the
 final stage's routed ECO (every signal net routed again). T8's routed row
 has no flow figures: its timing was read flat, with the partitions
-(``fourth_pass.rst``). The records give the causes and fixes.
+(``fourth_pass.rst``). F8 is the final stages of F7 run again with the
+clock leaves parted (``eleventh_pass.rst``): ``mac_bank``'s row is its
+final report, ``resolve``'s the Vt stage's reading before its hold ECO,
+stopped. T15P is a preview of the top from synthesis on F7's views (three
+threads, the flow's figures after its repair at each stage), stopped
+after its global route. The records give the causes and fixes.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -106,6 +111,11 @@ F7         mac_bank  frozen, clean checkout  routed     21,838    \-        +0.4
 F7         resolve   head budget, clean      routed     18,876    \-        +2.2      0          +5.6      0         45     3,093
 T10M       evpn_top  T10, make final stage   stopped    34,854    \-        \-        \-         \-        \-        \-     \-
 T10M       evpn_top  T10, make final stage   routed     34,854    \-        -9.8      -124       \-        \-        136    \-
+F8         mac_bank  frozen, leaves parted   routed     21,838    \-        -49.5     -1,051     -29.4     0         0      3,759
+F8         resolve   head budget, parted     stopped    18,876    \-        -10.6     -13        \-        \-        \-     \-
+T15P       evpn_top  preview, F7 views       repaired   \-        \-        +4.1      0          \-        \-        \-     \-
+T15P       evpn_top  preview, F7 views       tree       \-        \-        -57.7     -7,981     +10.0     \-        \-     \-
+T15P       evpn_top  preview, F7 views       global rt  \-        \-        -96.6     -11,882    +10.0     0         \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -152,6 +162,10 @@ Records:
   reorder-buffer head budget, run F7 (``make`` from a clean checkout) and
   its flat timing with T14C, and run T10M (the top's final stage of
   ``make`` on T10's route).
+* ``eleventh_pass.rst``: F7's clock misses read, the clock leaves parted
+  after the routed ECO's route, runs F8 and F9, the top's placement
+  routability target and its preview from synthesis (T15P), and a setup
+  survey of T10M.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

@@ -13,14 +13,41 @@ times) and `resolve`.
 
 ## Status
 
-Tenth pass, after RTL freeze. **Every level has had SIGNOFF PASS at
+Eleventh pass, after RTL freeze. **Every level has had SIGNOFF PASS at
 1.071 GHz** from a whole `signoff run --record`: `mac_bank` on its F6H
 layout and `resolve` on F5E (27 checks pass each, sixth pass), the top on
 T14C (29 checks pass; log `runs/signoff_t14c.log`), with the
 configurations of commit be60d2d. The 1.116 GHz timing ECO has not
 started.
 
-Since then (`runs/tenth_pass.rst`):
+In the eleventh pass (`runs/eleventh_pass.rst`):
+
+* F7's two clock misses were traced to the partitions' routed ECO. It
+  routes every net again, clock nets too, and `mac_bank`'s leaf
+  `clknet_leaf_50_u_compare/_2964_` came out at 60.806 ps at TT where
+  F6H's route of the same placement had read 48.2 ps; on `resolve` one
+  buffer at the centre of eleven slow pins in two places left three of
+  them over and two `rs_data` port registers late. The leaf split now
+  groups the slow pins (`flow/lib/leaf_part.tcl`), and the hold ECO lists
+  the clock pins over the bound after that route and parts their leaves
+  too. Keeping the clock wires through the route instead stopped both
+  partitions' routers (DRT-0206).
+* Run F8 placed each part buffer at its group's centre, which made its
+  registers' clock late through a long input wire: `mac_bank`'s final
+  report read setup -49.5 ps and hold -29.4 ps, `resolve` -10.6 ps before
+  its hold ECO (stopped). The part buffers now stand beside the leaf
+  driver, in parallel with it (commit 1158aef). Run F9, the partitions'
+  final stages on that commit, was still running when this pass was
+  landed; no layout of this pass has been signed off.
+* T15P, a preview of the top built by `make` from synthesis on F7's views
+  (three threads), first diverged in global placement (GPL-0305, after 26
+  rounds of its routability loop); the loop now stops at a congestion of
+  1.12 (`GLOBAL_PLACEMENT_ARGS` of the top). Run again, it read setup -57.7
+  ps after its tree and **-96.6 ps at global route** (T10: -15.9 and -16.2
+  ps), and was stopped there. The top as `make` builds it from synthesis
+  does not close.
+
+In the tenth pass (`runs/tenth_pass.rst`):
 
 * `resolve`'s reorder-buffer head inputs (`hd_valid`, `hd_tag`,
   `hd_data`) have a port budget of their own, input delay 250 ps and hold
@@ -106,14 +133,14 @@ from synthesis they are left out, and that top needs its own survey. The
 top's final stage of `make` has run on T10's route (run T10M, below and
 in `runs/tenth_pass.rst`). `make signoff` from a clean checkout has
 rebuilt the partitions and run their sign-off (run F7, SIGNOFF FAIL on
-clocks at both) and has not yet built the top; the F7 figures below say
-so. The bench, mutant and
+clocks at both; F8 and F9 in `runs/eleventh_pass.rst`) and has not yet
+built the top past its global route (T15P); the F7 figures below say so.
+The bench, mutant and
 coverage figures are from the partitions' runs and the top's whole runs
 (signoff 1.6d). `make test` passed in a fresh clone with an empty HOME at
-commit 23ea1cf (10 steps, 1,383 s, beside the clean build's final
-stages); the later commits touch the Makefile's sign-off target, the
-hold ECO's route (a final-stage step that CI does not run), the records
-and this README.
+commit f69808e (10 steps, 1,395 s, beside run F8); the later commits
+touch the final stage's leaf parting (a step that CI does not run), the
+records and this README.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -180,8 +207,16 @@ Open:
   synthesis gets the first round's own counts and swaps and needs its own
   survey for the rest. `mac_bank` (F6H) and `resolve` (F5E) are signed off
   on layouts of older flows than HEAD's (dd4e6e1 with 2bfe4b4's closing
-  steps, and 6277a6e); the clean build has rebuilt both on HEAD's flow, and
-  neither rebuilt layout has had a sign-off run.
+  steps, and 6277a6e); the clean build rebuilt both on the flow of
+  afcad4b (F7, SIGNOFF FAIL on clocks) and again with the leaves parted
+  (F8, setup and hold missed; F9 unfinished at landing).
+* The top built by `make` from synthesis (T15P, on F7's views) reads
+  setup -96.6 ps at SS after its global route (TNS -11.9 ns, 572
+  endpoints), against T10's -16.2 ps: T10 closed through its hand-tuned
+  floorplan and four hand-chosen ECO rounds on that one layout. The
+  resizer cannot choose such rounds by itself yet
+  (`runs/scripts/diag/eco_survey.tcl` on T10M: four resizes, -9.8 to -8.3
+  ps; its unbuffer move crashes on a routed database).
 * In `mac_bank`'s clean build, the Vt stage's hold pass (on the slew
   stage) printed setup -484.9 ps after taking back a swap that had cost
   setup; the database it wrote holds only the setup and slew swaps, and
