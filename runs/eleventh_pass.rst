@@ -168,7 +168,21 @@ on the port, a 33-load enable buffer and an OA211 into
 ``u_notify/ntf_data`` (-84.4 ps), whose registers were clocked 120 ps
 before the port's reference; at global route the worst endpoint was
 ``u_intake.word[173]``. A layout 97 ps short after its global route is no
-start for detailed routing, and the preview was stopped there. The top as
+start for detailed routing, and the preview was stopped there.
+
+Its global-route database, read in a diagnostic session (SS, placement
+parasitics; the flow's global-route figure is worse): the twenty worst
+endpoints are all ``u_intake.word`` registers (-80 to -105 ps), each on a
+path from ``u_hash.slot_valid`` through the dispatch stage's select logic.
+The worst, into ``u_intake.word[167]``, runs 898 ps through 34 cells
+after the launching register, 18 of them buffers that the resizer placed
+(three BUFx6f in series at one point, six buffers at another), and ``u_intake.word``'s clock arrives 93 ps before
+``slot_valid``'s (762.7 against 855.7 ps of network delay): the intake
+registers sit on the ports' balanced tree, ``slot_valid`` on a later
+branch. With the two clocks equal the path would still miss by about 12
+ps. It is the
+path that T13's sign-off run failed on (35 endpoints) and that T14's and
+T14B's hand-chosen rounds took buffers out of. The top as
 built by ``make`` from synthesis does not reach T10's timing: T10's
 closure came from its hand-tuned floorplan and four hand-chosen ECO
 rounds on that one layout, and the flow has no step yet that closes a
