@@ -182,7 +182,14 @@ registers sit on the ports' balanced tree, ``slot_valid`` on a later
 branch. With the two clocks equal the path would still miss by about 12
 ps. It is the
 path that T13's sign-off run failed on (35 endpoints) and that T14's and
-T14B's hand-chosen rounds took buffers out of. The top as
+T14B's hand-chosen rounds took buffers out of. Read the same way on T10's
+global-route database, the same endpoint misses by 7.5 ps with the same
+skew (capture 96.9 ps before launch) and a data path of 805 ps: T15P's
+placement made that path 93 ps longer. Both trees put ``slot_valid`` on
+a late leaf (``clkbuf_leaf_84`` and ``clkbuf_leaf_87``, 838.6 and 855.7
+ps) and ``u_intake.word`` behind the trunk's tap chain, so an earlier
+clock for ``slot_valid`` and a placement that keeps the path short are
+the two mends open to the flow. The top as
 built by ``make`` from synthesis does not reach T10's timing: T10's
 closure came from its hand-tuned floorplan and four hand-chosen ECO
 rounds on that one layout, and the flow has no step yet that closes a
