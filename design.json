@@ -25,6 +25,7 @@
     "rtl/top_hash.sv",
     "rtl/top_intake.sv",
     "rtl/top_dispatch.sv",
+    "rtl/top_pace.sv",
     "rtl/top_rob.sv",
     "rtl/top_result.sv",
     "rtl/top_notify.sv",

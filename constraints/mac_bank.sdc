@@ -2,13 +2,17 @@
 # mac_bank.sdc  MAC bank partition timing constraints
 # ----------------------------------------------------------------------------
 
-# The flow times all modes at once with the test inputs left free (mode all),
-# so that shift paths get hold repair. Sign-off names the mode it reads.
-set mode all
+# Read with no mode named, the file constrains func. Sign-off names func,
+# shift or capture (SIGNOFF_MODE). The flow names its own merged mode, all
+# (EVPN_SDC_MODE), which times every mode at once with the test inputs left
+# free, so that shift paths get hold repair.
+set mode func
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(EVPN_SDC_MODE)]} {
+  set mode $::env(EVPN_SDC_MODE)
 }
 
 # ============================================================================

@@ -20,6 +20,15 @@ Abstract     ``build/LEVEL/views/LEVEL.lef``             ``flow/lib/views.tcl`` 
 Timing       ``build/LEVEL/views/LEVEL_CORNER.lib``      ``flow/lib/views.tcl``, one corner a run
 ===========  ==========================================  =======================================
 
+Each level's constraints file holds the modes ``func``, ``shift`` and
+``capture``. Read with no variable set, it constrains ``func``. Another mode
+is selected by setting the Tcl variable ``SIGNOFF_MODE`` (or the environment
+variable of that name) to its name before the file is read, which is how the
+sign-off configurations read each mode. The flow reads the file with the
+environment variable ``EVPN_SDC_MODE`` set to ``all``, a merged mode of its
+own that times every mode at once for placement and repair. It is not a
+hand-off mode.
+
 The partitions' timing views are written from their routed databases with
 extracted parasitics and propagated clocks, from constraints without input
 drivers, each corner in a session of its own.

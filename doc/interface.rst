@@ -94,7 +94,8 @@ Bits     Field       Meaning
 79:78    action      0 forward, 1 flood, 2 drop
 77:74    reason      reason code (table below)
 73:72    out_kind    0 port, 1 next hop, 2 flood group, 3 none
-71:58    out_index   port (10:0), next hop (13:0) or flood group (13:0)
+71:58    out_index   port (10:0), next hop (13:0) or flood group (13:0),
+                     0 for none
 57:50    da_es       ES index of the DA entry (0 on a miss)
 49:40    group       aliasing group of the DA entry (0 if none)
 39:37    count       member count of that group (0 if none)
@@ -167,7 +168,8 @@ Bits     Field     Meaning
 =======  ========  ===========================================================
 
 For learn, move and freeze the fields are the entry as written. For age-out
-and eviction they are the entry as it was before it was removed.
+and eviction they are the entry as it was before it was removed. An age-out
+carries the entry as its visit read it, before that visit clears its moves.
 Notifications from one bank leave in the order in which the bank decided them.
 The order between banks is free.
 
@@ -182,9 +184,17 @@ Offset  Name           Access  Reset      Fields
 ======  =============  ======  ========== =========================================
 0x00    ID             RO      0x45564E31 block identifier
 0x04    CTRL           RW      0x00000000 1:0 engine, 2 learn enable, 3 aging enable
-0x08    STATUS         RO      \-         0 ready, 3:1 install FIFO level,
-                                          4 aliasing-group install in flight
-0x0C    AGE_PERIOD     RW      0x00010000 core cycles per age tick
+0x08    STATUS         RO      \-         0 ready, set when the core domain is
+                                          out of reset and its SRAM sweep has
+                                          ended. 3:1 install FIFO level. A group
+                                          write that waits for a free
+                                          reorder-buffer tag stays in the FIFO
+                                          and counts in the level. 4
+                                          aliasing-group install in flight, set
+                                          from when the group write leaves the
+                                          FIFO until it is written.
+0x0C    AGE_PERIOD     RW      0x00010000 core cycles per age tick, 0 or at
+                                          least 16 (specification 6.9)
 0x10    WINDOW         RW      0x00000040 15:0 ticks per move window
 0x14    DIGEST         RW      0x00000000 28:0 local PE digest
 0x20    STAGE0         RW      0x00000000 staging word 0
@@ -206,10 +216,15 @@ Offset  Name           Access  Reset      Fields
 0x60    CNT_CONFLICT   RO      0          descriptors whose SA and DA met in a bank
 ======  =============  ======  ========== =========================================
 
-Counters wrap at 2^32 and are cleared by a core reset. Reads of unmapped
-offsets return 0 with OKAY. Byte strobes apply to RW registers. A write to a
-read-only offset is ignored with OKAY. The aging walker runs only while
-``CTRL`` bit 3 is set and ``AGE_PERIOD`` is not zero.
+Counters wrap at 2^32 and are cleared by a core reset. Byte strobes apply to
+RW registers. Bits outside the listed fields of ``CTRL``, ``WINDOW`` and
+``DIGEST`` read as 0 and ignore writes. Reads of unmapped offsets return 0
+with OKAY. A read of ``COMMAND`` returns 0 with OKAY. A write to a read-only
+or unmapped offset is ignored with OKAY. Age ticks run while ``AGE_PERIOD``
+is not zero, and each moves the walkers on by one set and counts towards
+the move window. ``CTRL`` bit 3 enables aging: while it is clear, entries
+neither age nor expire and the walkers' visits only clear stale move counts.
+With ``AGE_PERIOD`` 0 the walkers and the move window stand still.
 
 6. Install commands
 ===================
@@ -229,9 +244,9 @@ Code  Command         Staging words
 5     group write     entry = {S1, S0}, index = S4[9:0]
 ====  ==============  ===============================================================
 
-Codes 0, 6 and 7 are ignored and push nothing. A write to ``COMMAND`` while
-the FIFO is full is not accepted: ``axi_awready`` and ``axi_wready`` stay
-low until an entry frees. Commands are carried out in FIFO order. A MAC
+Codes 0, 6 and 7 are ignored and push nothing. While the FIFO is full, every
+write is held off, and ``axi_awready`` and ``axi_wready`` stay low until an
+entry frees. Reads go on. Commands are carried out in FIFO order. A MAC
 install or delete takes effect at its bank in dispatch order with the
 descriptors around it.
 
@@ -259,25 +274,27 @@ Group         55:0     next hops, member ``m`` at bits 14m+13:14m
 
 The outcome where requests meet on one address or resource is given below.
 
-=============================================  ======================================================
-Case                                           Outcome
-=============================================  ======================================================
-two learns to one set                          decided in dispatch order; the second sees the
-                                               first's write, as if the two were far apart
-learn and install on one MAC                   decided in dispatch order by 6.4 and 6.8 of the
-                                               specification
-install and lookup on one MAC                  the lookup sees the install when the install was
-                                               dispatched first; which goes first is free between
-                                               commands and descriptors that arrive together
-walker and learn on one set                    decided in the bank's read order; each sees the
-                                               other's write, so no update is lost
-DA and SA of one descriptor on one MAC         the DA lookup is decided first
-AXI write to COMMAND with the FIFO full        held off until an entry frees
-aliasing-group write and a result using it     results whose tags are older see the old entry,
-                                               newer ones the new entry
-ES or BD write and a descriptor                descriptors accepted before the write see the old
-                                               entry, later ones the new entry
-=============================================  ======================================================
+========================================================  =====================================================
+Case                                                      Outcome
+========================================================  =====================================================
+two learns to one set                                     decided in dispatch order; the second sees the
+                                                          first's write, as if the two were far apart
+learn and install on one MAC                              decided in dispatch order by 6.4 and 6.8 of the
+                                                          specification
+install and lookup on one MAC                             the lookup sees the install when the install was
+                                                          dispatched first; which goes first is free between
+                                                          commands and descriptors that arrive together
+walker and learn on one set                               decided in the bank's read order; each sees the
+                                                          other's write, so no update is lost
+DA and SA of one descriptor on one MAC                    the DA lookup is decided first
+aliasing-group write and a result using it                results whose tags are older see the old entry,
+                                                          newer ones the new entry
+ES or BD write and a descriptor                           descriptors accepted before the write see the old
+                                                          entry, later ones the new entry
+CTRL or DIGEST write, or control reset, and descriptors   each field takes effect at one descriptor and for
+                                                          every later one, and the fields of one write may
+                                                          take effect at different descriptors
+========================================================  =====================================================
 
 8. Partition ports
 ==================

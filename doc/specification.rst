@@ -58,9 +58,10 @@ After the timing ECO the core period is 0.896 ns and the control period
 The chip's clock controller drives ``ctl_clk_en`` high in the core cycle
 before each control clock edge. The same controller clocks the AXI4-Lite
 master, so the block and the master agree on the phase of ``ctl_clk``. The
-clock gate (wrapper ``clock_gate``) sits in the core clock tree, and no reset
-of the block stops the control clock. In the test modes the gate's test enable
-is held high, so every register shifts and captures on ``core_clk``.
+AXI4-Lite master is reset with ``ctl_rst_n``. The clock gate (wrapper
+``clock_gate``) sits in the core clock tree, and no reset of the block stops
+the control clock. In the test modes the gate's test enable is held high, so
+every register shifts and captures on ``core_clk``.
 
 Only registered levels cross between the two domains. A core-domain signal
 read by the control domain is held for at least two core cycles, because the
@@ -84,17 +85,33 @@ A core reset (``rst_n`` low) does the following:
   per cycle, so every entry becomes invalid. ``desc_ready`` stays low until
   all banks and the resolution tables report that the sweep has ended, which
   takes at most 270 core cycles after ``rst_n`` rises.
+* Commands written during the sweep wait in the install FIFO until it ends.
 
 A control reset (``ctl_rst_n`` low) does the following:
 
-* It returns every control register to its reset value (section 10 of the
-  interface specification).
+* It returns every control register to its reset value (interface
+  specification, section 5), except the counters, which only a core reset
+  clears.
 * It empties the install FIFO, clearing both of its pointers.
 
-``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while either
-domain is in reset, and no AXI response is pending after either reset.
-``desc_ready`` is low while the core domain is in reset. ``res_valid`` and
-``ntf_valid`` are low while the core domain is in reset.
+Commands that have left the FIFO before a control reset complete, an
+aliasing-group install among them.
+
+Every AXI transfer that the block accepts is answered, and its response
+stays valid until the master takes it. A transfer belongs to the control
+domain, so a core reset alone does not end it: a read returns the register
+as it stands, and a write completes with OKAY. A ``COMMAND`` write that
+completes while the core domain is in reset pushes nothing, because the
+install FIFO is held empty. A control reset ends every transfer in flight,
+together with the master. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are low from the seventh core clock edge after ``rst_n``
+falls and from the fourth control clock edge after ``ctl_rst_n`` falls, and
+stay low while either domain is in reset. A transfer that they hold off is
+offered again after the reset.
+
+``desc_ready``, ``res_valid`` and ``ntf_valid`` are low within three core
+clock cycles after ``rst_n`` falls, and stay low while the core domain is in
+reset.
 
 The minimum reset lengths are listed below. They cover the two synchronizer
 stages, the register at each partition port and the sampling of the other
@@ -129,8 +146,13 @@ inserts, and at the top through the gate of ``ctl_clk``, so both clocks
 share one root. The SRAMs are taken off the tree while it is built, and each
 then gets a leaf buffer of its own, driven from the net above the register
 leaf nearest to it, so that it is clocked with the registers around it.
-Clock nets route on M4 and M5 under a rule of twice the width and twice the
-spacing, and the wire estimates of every stage use the resistance of M5.
+Clock nets route on M4 and M5, and the wire estimates of every stage use
+the resistance of M5. In the partitions every clock net takes a rule of twice
+the width and twice the spacing. At the top only the clock nets that drive no
+register clock pin take that rule (``EVPN_CLOCK_NDR`` set to ``trunk`` in
+the top's flow settings, applied by the global-route setup), because the
+top's many small gated trees would otherwise fill the horizontal tracks of
+the band.
 
 A partition's insertion delay is whatever its tree gives, and reaches the
 top through the clock-tree arcs of its timing views. The top's tree builder
@@ -167,10 +189,13 @@ Cycle  Stage                                                        Level
 =====  ===========================================================  ========
 
 ``res_valid`` for a descriptor therefore rises 15 cycles after its
-``desc_valid`` and ``desc_ready`` were both high, when nothing stalls. The
-pipe reserves 16 slots, which leaves one cycle of margin. The
-designated-forwarder election runs in ``resolve`` during the bank round trip
-and is held under the reorder-buffer tag until the head reaches it.
+``desc_valid`` and ``desc_ready`` were both high, and 16 cycles after when
+its SA and DA select the same bank (5.1), as long as ``res_ready`` is high.
+No stage holds a descriptor once it has been taken: where a bank or a
+command needs a cycle, the port takes no descriptor in that cycle instead
+(5.1, 5.5). The pipe reserves 16 slots. The designated-forwarder election
+runs in ``resolve`` during the bank round trip and is held under the
+reorder-buffer tag until the head reaches it.
 
 4. Hashing
 ==========
@@ -203,10 +228,18 @@ filter is decided after dispatch, so a frame that it drops may still learn.
 The group bit of the SA is not checked.
 
 When the DA and SA requests of one descriptor select the same bank, the DA
-lookup is dispatched first and the SA request in the next cycle, and
-``desc_ready`` is low for one cycle. The DA result therefore shows the table
-before that frame's own learn. All requests of one descriptor are dispatched
-before any request of the next descriptor.
+lookup is dispatched first and the SA request in the next cycle. The port
+finds such a clash from the CRC of the descriptor on its pins, and
+``desc_ready`` is low in the cycle after the descriptor is taken, so that the
+descriptors behind it are never held. The DA result shows the table before
+that frame's own learn. All requests of one descriptor are dispatched before
+any request of the next descriptor.
+
+A command from the install FIFO enters the intake in a cycle in which the
+port takes no descriptor: while a command waits, ``desc_ready`` is low for
+one cycle. A MAC install is dispatched to its bank in a cycle in which no
+descriptor needs that bank. When it finds the bank taken, ``desc_ready`` is
+low for one cycle, which gives it the next cycle.
 
 5.2 Credits
 -----------
@@ -214,9 +247,10 @@ before any request of the next descriptor.
 Each bank has an input queue of 8 entries, and the top holds 8 credits for it.
 A request is dispatched only with a credit, and the bank returns one credit
 (``req_credit``) each time it takes a request from its queue into the SRAM
-read. The credit round trip is about 6 cycles, so one request per cycle is
-sustained. The top arbitrates each bank round-robin among the DA lookup, the
-SA request and a MAC install.
+read. The credit round trip is 5 cycles, so one request per cycle is
+sustained. Because of the port pacing of 5.5 a bank reads every request in
+the cycle in which it arrives, so its queue holds nothing and the credits
+never run out.
 
 5.3 Notification reservations
 -----------------------------
@@ -229,12 +263,20 @@ Reservations are made as follows:
   eviction event.
 * A MAC install reserves 1 entry, for an eviction event.
 * A bank's aging walker asks for a grant, and the top grants it when it can
-  reserve ``BANK_WAYS`` entries. Grants go to the banks round-robin.
+  reserve ``BANK_WAYS`` entries, one for each way of the set. Grants go to
+  the banks round-robin. A walker holds at most 12 entries (twice
+  ``BANK_WAYS``) reserved at once. Besides the grant of its visit in
+  progress, whose entries the responses of that visit's age operations free,
+  it keeps at most one unused grant, which arrived after a tick and is spent
+  on the next set.
 
 Each bank response states how many of its reservations were not used
 (``release``), and the top frees them. Each bank holds its events in its own
 event FIFO and sends one per cycle against 2 credits for the top's landing
-buffer of that bank.
+buffer of that bank. The event FIFO has 32 entries, as many as the
+notification queue. Since no more than 32 events are reserved at once, all
+of them may belong to one bank and still fit, so a bank never holds an
+operation back for event room.
 
 5.4 Reorder buffer
 ------------------
@@ -249,6 +291,43 @@ written into the table in cycle 2. An install to the aliasing-group table
 takes a reorder-buffer tag of its own, is staged in ``resolve`` and is
 written when its tag reaches the head, in the slot of a result that it
 replaces. Only one aliasing-group install is in flight at a time.
+
+5.5 Port pacing
+---------------
+
+A bank reads one request per cycle, and a decided write or an age operation
+takes a cycle with no request. While descriptors keep a bank busy it has no
+such cycle, so the top paces the port. For each bank it counts the free
+cycles that the bank is owed. The charges are listed below.
+
+==========================================================  =====  =============
+Charge, to the bank concerned                               Slots  Counted after
+==========================================================  =====  =============
+Descriptor taken whose SA is local, with learning enabled   1      7 cycles
+in ``CTRL`` (SA bank)
+MAC install or delete dispatched                            1      4 cycles
+Walker visit, at its grant or at the tick that makes it a   12     4 cycles
+window visit
+==========================================================  =====  =============
+
+Every dispatch cycle that sends the bank no request pays one slot back. A
+charge is set against free cycles only from the cycle in which its write or
+operation can use them: a descriptor's write is decided in cycle 9 and can
+be written from cycle 10, and a free dispatch cycle reaches the bank three
+cycles later. A visit is charged for its six reads and up to six writes.
+
+``desc_ready`` is low in the next cycle when, with the descriptor being taken
+counted, a bank's owed slots and its charges still on their way exceed 8.
+A MAC install is dispatched only while its bank's total is below 8. A bank
+therefore never owes more than 9 writes for descriptors and installs. Its
+walker reads only while the write buffer is empty and no decision is
+entering it, so at most three of the walker's writes are on their way at
+once. The write buffer has 12 entries, so it never fills, and no request
+ever waits in a bank queue.
+
+The pacing costs throughput only where a bank may need more free cycles
+than the traffic leaves it. Every local SA counts as a write, whether or not
+its learn writes.
 
 6. MAC bank
 ===========
@@ -380,14 +459,20 @@ the control registers.
 
 The top sends an age tick every ``AGE_PERIOD`` core cycles and counts windows
 of ``WINDOW`` ticks. Values of ``WINDOW`` below 37 act as 37. The window
-number is 3 bits and wraps.
+number is 3 bits and wraps. The ticks run whenever ``AGE_PERIOD`` is not
+zero, with aging enabled or not. With ``AGE_PERIOD`` 0 no tick is sent, so
+neither the walkers nor the move window advance, and every move counts in
+the window that was current when the ticks stopped.
 
 At each tick the walker of every bank moves to its next set, so a full pass
-over the 256 sets takes 256 ticks and at most 7 windows. The walker asks the
-top for a grant of ``BANK_WAYS`` notification entries. If the grant arrives
-before the next tick, the visit is an aging visit, otherwise it is a window
-visit. A visit issues one age operation per way through the same decision
-stage and write buffer as every other request.
+over the 256 sets takes 256 ticks and at most 7 windows. A walker that is
+still busy when a tick arrives counts the tick, up to 7, and starts the next
+visit as soon as the current one ends. With aging enabled (``CTRL`` bit 3)
+the walker asks the top for a grant of ``BANK_WAYS`` notification entries.
+If the grant arrives before the next tick, the visit is an aging visit,
+otherwise it is a window visit. With aging disabled the top gives no grant,
+and every visit is a window visit. A visit issues one age operation per way
+through the same decision stage and write buffer as every other request.
 
 In every visit, an entry whose stamp differs from the current window has its
 moves cleared. In an aging visit, a valid local entry that is not static
@@ -395,20 +480,40 @@ expires if its age is 0, which invalidates it and sends an age-out event;
 otherwise its age falls by one. Remote and static entries do not age. An age
 operation writes its way only when the entry changes.
 
-Clearing stale move counts in every visit means that an entry's stamp is never
-older than 7 windows when the window number wraps, so a single move after a
-quiet period never counts against an old window.
+Clearing stale move counts in every visit, aging or not, means that an
+entry's stamp is never older than 7 windows when the window number wraps, so
+a single move after a quiet period never counts against an old window.
+
+The smallest ``AGE_PERIOD`` other than 0 that the design supports is 16 core
+cycles, and smaller values must not be used: the walkers then fall behind
+the ticks, drop ticks once 7 are counted, and a pass takes more than 7
+windows. The figure is the length of the slowest visit without other
+traffic, in a bank whose set holds six local entries, counted in cycles
+after the cycle in which the top sends the tick:
+
+* The tick reaches the bank's port register in cycle 1, and the walker asks
+  for its grant at the end of cycle 1.
+* The top sees the request in cycle 2 and grants one walker per cycle,
+  round-robin in a fixed order, so the fourth bank is granted in cycle 5.
+* The grant passes the top's grant register and the bank's port register,
+  and the visit starts in cycle 8.
+* The walker reads ways 0 to 2 in cycles 8 to 10, waits while their three
+  writes are decided and written in cycles 11 to 14, and reads ways 3 to 5
+  in cycles 15 to 17.
+
+The next tick reaches the walker 16 cycles after this one, in cycle 17,
+when the visit ends. Under traffic the walker of a busy bank may run one
+tick behind, and the port pacing of 5.5 keeps that lag from growing.
 
 6.10 Read-modify-write pipeline
 -------------------------------
 
-Reads have priority over writes. A decided write waits in a write buffer of 4
-entries and is written in a cycle with no read. When the buffer is full and a
-decided write is waiting to enter it, that cycle is given to a write. Five
-inserts followed by a stream of reads to one bank therefore cost at most two
-read slots, one of them for the event room of the fifth insert, which keeps
-a conflict-free descriptor within 16 cycles. The queue of requests and the walker's age
-operations share the read slot, and requests go first.
+A request is read in the cycle in which it reaches the bank. A decided write
+waits in a write buffer of 12 entries and is written in a cycle with no
+request. The walker's age operations read in a cycle with neither a request
+nor a buffered write, while no decision is entering the buffer. The port
+pacing of 5.5 keeps the buffer from filling. Should it fill all the same,
+the cycle in which a decided write waits to enter it is given to a write.
 
 Every read is merged with each write that has been decided but is not yet in
 the SRAM data that it returned: the entries of the write buffer and the
@@ -425,9 +530,7 @@ A write replaces the whole 128-bit entry of one way.
 
 Each event carries the entry as written (for an age-out or an eviction, as it
 was before), in the notification format of the interface specification. A
-bank sends one event per cycle. The bank issues a learn, install or age
-operation only while its event FIFO has room for every event that the
-operations in flight can still produce.
+bank sends one event per cycle.
 
 7. Resolution
 =============

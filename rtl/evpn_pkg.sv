@@ -8,17 +8,19 @@ package evpn_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int BANK_WAYS   = 6;
-  localparam int WAY_W       = 4;
-  localparam int BANKS       = 4;
-  localparam int SETS        = 256;
-  localparam int SET_W       = 8;
-  localparam int ROB_DEPTH   = 32;
-  localparam int TAG_W       = 5;
+  localparam int BANK_WAYS    = 6;
+  localparam int WAY_W        = 4;
+  localparam int BANKS        = 4;
+  localparam int SETS         = 256;
+  localparam int SET_W        = 8;
+  localparam int ROB_DEPTH    = 32;
+  localparam int TAG_W        = 5;
   localparam int BANK_CREDITS = 8;
-  localparam int NTF_DEPTH   = 32;
-  localparam int EVT_CREDITS = 2;
-  localparam int WINDOW_MIN  = 37;
+  localparam int WRITE_DEPTH  = 12;
+  localparam int PACE_LIMIT   = 8;
+  localparam int NTF_DEPTH    = 32;
+  localparam int EVT_CREDITS  = 2;
+  localparam int WINDOW_MIN   = 37;
 
   // ==========================================================================
   // Descriptor, 176 bits

@@ -280,6 +280,14 @@ module evpn_top
   logic                group_start;
   logic [TAG_W-1:0]    group_tag;
 
+  logic                install_blocked;
+  logic [BANKS-1:0]    pace_full_now;
+  logic [BANKS-1:0]    pace_full_charged;
+  logic [BANKS-1:0]    port_charge;
+  logic [BANKS-1:0]    install_room;
+  logic [BANKS-1:0]    bank_idle;
+  logic [BANKS-1:0]    bank_install;
+  logic [BANKS-1:0]    bank_visit;
   logic                item_lookup;
   logic                item_install;
   logic                item_delete;
@@ -308,6 +316,11 @@ module evpn_top
     .command_words (command_words),
     .command_pop   (command_pop),
     .slot_busy     (slot_valid),
+    .learn_enable    (learn_enable),
+    .install_blocked (install_blocked),
+    .pace_full_now   (pace_full_now),
+    .pace_full_charged (pace_full_charged),
+    .port_charge     (port_charge),
     .stage_free    (stage_free),
     .rob_head      (rob_head),
     .rob_head_lap  (rob_head_lap),
@@ -424,6 +437,8 @@ module evpn_top
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .learn_enable   (learn_enable),
+    .aging_enable   (aging_enable),
+    .age_tick       (age_tick),
     .hash_valid     (hash_valid),
     .hash_tag       (hash_tag),
     .hash_da_bank   (hash_da_bank),
@@ -458,8 +473,29 @@ module evpn_top
     .req_credit     (bank_req_credit),
     .age_req        (bank_age_req),
     .age_grant      (bank_age_grant),
+    .install_room   (install_room),
+    .install_blocked (install_blocked),
+    .bank_idle      (bank_idle),
+    .bank_install   (bank_install),
+    .bank_visit     (bank_visit),
     .count_conflict (count_conflict),
     .count_no_space (count_no_space)
+  );
+
+  // ==========================================================================
+  // Port pacing for bank slots
+  // ==========================================================================
+
+  top_pace u_pace (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .port_charge  (port_charge),
+    .bank_install (bank_install),
+    .bank_idle    (bank_idle),
+    .bank_visit   (bank_visit),
+    .full_now     (pace_full_now),
+    .full_charged (pace_full_charged),
+    .install_room (install_room)
   );
 
   // ==========================================================================
@@ -549,7 +585,6 @@ module evpn_top
   top_aging u_aging (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .aging_enable (aging_enable),
     .age_period   (age_period),
     .window_ticks (window_ticks),
     .age_tick     (age_tick),

@@ -31,8 +31,7 @@ module mac_bank
   output logic               init_done
 );
 
-  localparam int WRITE_DEPTH = 4;
-  localparam int PAIRS       = BANK_WAYS * (BANK_WAYS - 1) / 2;
+  localparam int PAIRS = BANK_WAYS * (BANK_WAYS - 1) / 2;
 
   // ==========================================================================
   // Port registers
@@ -116,9 +115,6 @@ module mac_bank
   // Read slot and SRAMs
   // ==========================================================================
 
-  logic                                 room_one;
-  logic                                 room_two;
-  logic [1:0]                           reserve;
   logic                                 write_full;
   logic                                 decided_valid;
   logic                                 write_empty;
@@ -152,9 +148,6 @@ module mac_bank
     .walk_set    (walk_set),
     .walk_way    (walk_way),
     .walk_take   (walk_take),
-    .room_one    (room_one),
-    .room_two    (room_two),
-    .reserve     (reserve),
     .write_full  (write_full),
     .write_coming (decided_valid),
     .write_empty (write_empty),
@@ -213,8 +206,7 @@ module mac_bank
   logic [ENTRY_W-1:0]                   old_entry;
 
   mac_bank_compare #(
-    .WRITE_DEPTH (WRITE_DEPTH),
-    .PAIRS       (PAIRS)
+    .PAIRS (PAIRS)
   ) u_compare (
     .clk           (clk),
     .rst_n         (reset_n),
@@ -252,8 +244,7 @@ module mac_bank
   );
 
   mac_bank_decide #(
-    .WRITE_DEPTH (WRITE_DEPTH),
-    .PAIRS       (PAIRS)
+    .PAIRS (PAIRS)
   ) u_decide (
     .clk           (clk),
     .rst_n         (reset_n),
@@ -317,11 +308,6 @@ module mac_bank
   mac_bank_events u_events (
     .clk           (clk),
     .rst_n         (reset_n),
-    .reserve       (reserve),
-    .release_valid (rsp_valid),
-    .release_count (rsp_data[RS_RELEASE +: 2]),
-    .room_one      (room_one),
-    .room_two      (room_two),
     .first_valid   (event_valid),
     .first_code    (event_code),
     .first_old     (event_old),

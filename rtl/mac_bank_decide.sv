@@ -5,8 +5,7 @@
 module mac_bank_decide
   import evpn_pkg::*;
 #(
-  parameter int WRITE_DEPTH = 4,
-  parameter int PAIRS       = BANK_WAYS * (BANK_WAYS - 1) / 2
+  parameter int PAIRS = BANK_WAYS * (BANK_WAYS - 1) / 2
 )
 (
   input  logic                              clk,

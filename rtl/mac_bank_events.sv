@@ -8,12 +8,6 @@ module mac_bank_events
   input  logic               clk,
   input  logic               rst_n,
 
-  input  logic [1:0]         reserve,
-  input  logic               release_valid,
-  input  logic [1:0]         release_count,
-  output logic               room_one,
-  output logic               room_two,
-
   input  logic               first_valid,
   input  logic [2:0]         first_code,
   input  logic               first_old,
@@ -27,7 +21,10 @@ module mac_bank_events
   output logic [NTF_W-1:0]   evt_data
 );
 
-  localparam int DEPTH    = 8;
+  // The top reserves notification space for every event before its
+  // operation is dispatched, and holds no more than NTF_DEPTH reserved, so
+  // this FIFO always has room and an operation never waits for it.
+  localparam int DEPTH    = NTF_DEPTH;
   localparam int PTR_W    = $clog2(DEPTH);
   localparam int ROOM_W   = $clog2(DEPTH + 1);
   localparam int CREDIT_W = $clog2(EVT_CREDITS + 1);
@@ -43,30 +40,11 @@ module mac_bank_events
   logic [PTR_W-1:0]    read_ptr;
   logic [PTR_W-1:0]    write_ptr;
   logic [ROOM_W-1:0]   count;
-  logic [ROOM_W-1:0]   room;
   logic [CREDIT_W-1:0] credits;
   logic [NTF_W-1:0]    first_event;
   logic [NTF_W-1:0]    second_event;
   logic [ROOM_W-1:0]   pushed;
   logic                pop;
-
-  // ==========================================================================
-  // Issue room
-  // ==========================================================================
-
-  // Room counts the slots neither filled nor promised to an operation in
-  // flight. An operation takes its worst case at issue and gives back what
-  // it did not use when it is decided.
-  assign room_one = (room != '0);
-  assign room_two = (room >= ROOM_W'(2));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room <= ROOM_W'(DEPTH);
-    end else begin
-      room <= room - ROOM_W'(reserve) + (release_valid ? ROOM_W'(release_count) : '0) + ROOM_W'(pop);
-    end
-  end
 
   // ==========================================================================
   // FIFO

@@ -18,10 +18,6 @@ module mac_bank_issue
   input  logic [WAY_W-1:0]                 walk_way,
   output logic                             walk_take,
 
-  input  logic                             room_one,
-  input  logic                             room_two,
-  output logic [1:0]                       reserve,
-
   input  logic                             write_full,
   input  logic                             write_coming,
   input  logic                             write_empty,
@@ -45,8 +41,6 @@ module mac_bank_issue
 );
 
   logic [1:0]       head_need;
-  logic             head_ready;
-  logic             walk_ready;
   logic             sweep;
   logic             read_request;
   logic             read_age;
@@ -54,9 +48,11 @@ module mac_bank_issue
   logic [REQ_W-1:0] walk_data;
 
   // ==========================================================================
-  // Event room per operation
+  // Notification entries reserved by the top
   // ==========================================================================
 
+  // Each operation carries the entries that the top reserved for it, and
+  // its response returns those that it did not use.
   always_comb begin
     case (head_data[RQ_OP +: 2])
       OP_LEARN:   head_need = 2'd2;
@@ -65,27 +61,26 @@ module mac_bank_issue
     endcase
   end
 
-  assign head_ready = head_valid && (head_need == 2'd2 ? room_two : (head_need == 2'd1 ? room_one : 1'b1));
-  assign walk_ready = walk_valid && (!walk_aging || room_one);
-
   // ==========================================================================
   // Slot choice
   // ==========================================================================
 
-  // Requests read ahead of the walker, and reads ahead of writes, except that
-  // a full write buffer takes the cycle in which a decided write waits to
-  // enter it. Forcing a write whenever the buffer is full would cost a read
-  // slot per write under a saturating read stream.
-  assign sweep        = !init_done;
+  // Requests go first, then writes, then the walker. The walker reads only
+  // with the write buffer empty and no decision entering it, so that at most
+  // three of its writes are on their way at once. The top paces the port so
+  // that a bank always finds free cycles for its writes and age operations.
+  // A full write buffer still takes the cycle in which a decided write waits
+  // to enter it.
   logic write_force;
+
+  assign sweep        = !init_done;
   assign write_force  = write_full && write_coming;
-  assign read_request = !sweep && !write_force && head_ready;
-  assign read_age     = !sweep && !write_force && !head_ready && walk_ready;
-  assign write_pop    = !sweep && !read_request && !read_age && !write_empty;
+  assign read_request = !sweep && !write_force && head_valid;
+  assign write_pop    = !sweep && !read_request && !write_empty;
+  assign read_age     = !sweep && !head_valid && write_empty && !write_coming && walk_valid;
 
   assign head_take = read_request;
   assign walk_take = read_age;
-  assign reserve   = read_request ? head_need : {1'b0, read_age && walk_aging};
 
   // ==========================================================================
   // SRAM control
@@ -135,7 +130,7 @@ module mac_bank_issue
       read_walk  <= read_age;
       read_aging <= read_age && walk_aging;
       read_way   <= walk_way;
-      read_need  <= reserve;
+      read_need  <= read_request ? head_need : {1'b0, read_age && walk_aging};
     end
   end
 

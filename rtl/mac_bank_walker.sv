@@ -19,8 +19,8 @@ module mac_bank_walker
   input  logic             op_take
 );
 
-  logic busy;
-  logic due;
+  logic       busy;
+  logic [2:0] owed;
   logic banked;
   logic last_op;
   logic advance;
@@ -34,9 +34,11 @@ module mac_bank_walker
   assign op_valid = busy;
   assign last_op  = busy && op_take && (op_way == WAY_W'(BANK_WAYS - 1));
 
-  // A tick that finds the walker waiting ends the wait with a window visit of
-  // the current set and leaves the move to the next set due.
-  assign advance = (due || tick) && !age_req && (!busy || last_op);
+  // Ticks that arrive during a visit are counted, so that a walker held up
+  // by requests catches up with back-to-back visits. A tick that finds the
+  // walker waiting for its grant ends the wait with a window visit of the
+  // current set and leaves the move to the next set owed.
+  assign advance = (owed != '0 || tick) && !age_req && (!busy || last_op);
 
   // A grant that answers no waiting request crossed a tick on its way back.
   // It is kept and spent on the next set, so the entries that the top
@@ -48,13 +50,17 @@ module mac_bank_walker
     if (!rst_n) begin
       age_req  <= 1'b0;
       busy     <= 1'b0;
-      due      <= 1'b0;
+      owed     <= '0;
       banked   <= 1'b0;
       op_aging <= 1'b0;
       op_set   <= '1;
       op_way   <= '0;
     end else begin
-      due <= (due || tick) && !advance;
+      if (tick && !advance && owed != '1) begin
+        owed <= owed + 1'b1;
+      end else if (!tick && advance) begin
+        owed <= owed - 1'b1;
+      end
 
       if (start_banked) begin
         banked <= banked && spare_grant;

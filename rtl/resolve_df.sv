@@ -27,6 +27,9 @@ module resolve_df
   // ==========================================================================
 
   function automatic logic [2:0] nibble_mod5(input logic [3:0] nibble);
+    if (nibble == 4'd15) begin
+      return 3'd0;
+    end
     if (nibble >= 4'd10) begin
       return 3'(nibble - 4'd10);
     end

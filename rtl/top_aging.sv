@@ -8,7 +8,6 @@ module top_aging
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        aging_enable,
   input  logic [31:0] age_period,
   input  logic [15:0] window_ticks,
 
@@ -25,7 +24,10 @@ module top_aging
   logic        running;
   logic        tick;
 
-  assign running     = aging_enable & (age_period != 32'd0);
+  // The tick runs with aging off as well: the walker's visits then clear
+  // stale move counts only, so that the window can advance without wrapping
+  // past a stamp that no visit has cleared.
+  assign running     = age_period != 32'd0;
   assign cycles_next = cycles + 32'd1;
   assign tick        = running & (cycles_next >= age_period);
 

@@ -9,6 +9,8 @@ module top_dispatch
   input  logic                         rst_n,
   input  logic                         test_mode,
   input  logic                         learn_enable,
+  input  logic                         aging_enable,
+  input  logic                         age_tick,
 
   input  logic                         hash_valid,
   input  logic [TAG_W-1:0]             hash_tag,
@@ -48,6 +50,12 @@ module top_dispatch
   input  logic [BANKS-1:0]             req_credit,
   input  logic [BANKS-1:0]             age_req,
   output logic [BANKS-1:0]             age_grant,
+
+  input  logic [BANKS-1:0]             install_room,
+  output logic                         install_blocked,
+  output logic [BANKS-1:0]             bank_idle,
+  output logic [BANKS-1:0]             bank_install,
+  output logic [BANKS-1:0]             bank_visit,
 
   output logic                         count_conflict,
   output logic                         count_no_space
@@ -174,8 +182,9 @@ module top_dispatch
   // Per-bank arbitration
   // ==========================================================================
 
-  // Round-robin pointer: 0 DA lookup first, 1 SA request first, 2 install first
-  logic [BANKS-1:0][1:0] turn;
+  // Descriptors go first, so that no accepted descriptor waits for an
+  // install. An install that loses a bank pauses the port, which gives it
+  // the next free cycle.
   logic [BANKS-1:0][3:0] credit;
   logic [BANKS-1:0]      da_want;
   logic [BANKS-1:0]      sa_want;
@@ -193,53 +202,27 @@ module top_dispatch
     assign da_want[b] = stage_valid & !da_sent & (stage_da_bank == 2'(b));
     assign sa_want[b] = stage_valid & !sa_sent & (stage_sa_bank == 2'(b))
                       & (!stage_conflict | da_sent);
-    assign in_want[b] = slot_valid & (slot_bank == 2'(b)) & (slot_delete | space_1);
+    assign in_want[b] = slot_valid & (slot_bank == 2'(b)) & (slot_delete | space_1) & install_room[b];
 
-    always_comb begin
-      da_grant[b] = 1'b0;
-      sa_grant[b] = 1'b0;
-      in_grant[b] = 1'b0;
-      if (credit_ok) begin
-        case (turn[b])
-          2'd1: begin
-            sa_grant[b] = sa_want[b];
-            in_grant[b] = in_want[b] & !sa_want[b];
-            da_grant[b] = da_want[b] & !sa_want[b] & !in_want[b];
-          end
-          2'd2: begin
-            in_grant[b] = in_want[b];
-            da_grant[b] = da_want[b] & !in_want[b];
-            sa_grant[b] = sa_want[b] & !in_want[b] & !da_want[b];
-          end
-          default: begin
-            da_grant[b] = da_want[b];
-            sa_grant[b] = sa_want[b] & !da_want[b];
-            in_grant[b] = in_want[b] & !da_want[b] & !sa_want[b];
-          end
-        endcase
-      end
-    end
+    assign da_grant[b] = credit_ok & da_want[b];
+    assign sa_grant[b] = credit_ok & sa_want[b] & !da_want[b];
+    assign in_grant[b] = credit_ok & in_want[b] & !da_want[b] & !sa_want[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        turn[b]   <= 2'd0;
         credit[b] <= 4'(BANK_CREDITS);
       end else begin
-        if (da_grant[b]) begin
-          turn[b] <= 2'd1;
-        end else if (sa_grant[b]) begin
-          turn[b] <= 2'd2;
-        end else if (in_grant[b]) begin
-          turn[b] <= 2'd0;
-        end
         credit[b] <= credit[b] - 4'(grant) + 4'(req_credit[b]);
       end
     end
   end
 
-  assign da_go     = |da_grant;
-  assign sa_go     = |sa_grant;
-  assign slot_take = |in_grant;
+  assign da_go           = |da_grant;
+  assign sa_go           = |sa_grant;
+  assign slot_take       = |in_grant;
+  assign install_blocked = |(in_want & ~in_grant);
+  assign bank_idle       = ~(da_grant | sa_grant | in_grant);
+  assign bank_install    = in_grant;
 
   // ==========================================================================
   // Learn decision
@@ -292,7 +275,13 @@ module top_dispatch
     end
   end
 
-  assign walk_go = (|walk_ask) & walk_space;
+  // With aging off no grant is given, so each visit ends at the next tick
+  // as a window visit
+  assign walk_go = aging_enable & (|walk_ask) & walk_space;
+
+  // A visit starts at its grant, or at a tick that finds its bank still
+  // waiting for one
+  assign bank_visit = (walk_go ? walk_pick : '0) | (age_tick ? walk_ask : '0);
 
   // A granted bank keeps its request up until it has seen the grant, so it
   // gets no second grant before its request has dropped.

@@ -20,6 +20,11 @@ module top_intake
   output logic                 command_pop,
 
   input  logic                 slot_busy,
+  input  logic                 learn_enable,
+  input  logic                 install_blocked,
+  input  logic [BANKS-1:0]     pace_full_now,
+  input  logic [BANKS-1:0]     pace_full_charged,
+  output logic [BANKS-1:0]     port_charge,
   input  logic                 stage_free,
   input  logic [TAG_W-1:0]     rob_head,
   input  logic                 rob_head_lap,
@@ -115,6 +120,37 @@ module top_intake
   endfunction
 
   // ==========================================================================
+  // SA/DA bank clash at the port
+  // ==========================================================================
+
+  // A clash needs two dispatch cycles. The port takes no descriptor in the
+  // cycle after a clashing one, so that the descriptors behind it are never
+  // held in the intake or hash register.
+  logic [1:0] port_da_bank;
+  logic [1:0] port_sa_bank;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] port_da_set;
+  logic [7:0] port_sa_set;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       port_clash;
+
+  top_crc u_port_da_crc (
+    .bd   (desc_data[D_BD +: 12]),
+    .mac  (desc_data[D_DA +: 48]),
+    .bank (port_da_bank),
+    .set  (port_da_set)
+  );
+
+  top_crc u_port_sa_crc (
+    .bd   (desc_data[D_BD +: 12]),
+    .mac  (desc_data[D_SA +: 48]),
+    .bank (port_sa_bank),
+    .set  (port_sa_set)
+  );
+
+  assign port_clash = port_da_bank == port_sa_bank;
+
+  // ==========================================================================
   // Skid buffer
   // ==========================================================================
 
@@ -130,6 +166,8 @@ module top_intake
   logic              intake_free;
   logic              intake_open;
   logic              rob_room;
+  logic              command_wait;
+  logic              port_pause;
 
   assign desc_accept = desc_valid & desc_ready;
   assign intake_open = intake_free & rob_room & !command_take;
@@ -137,13 +175,30 @@ module top_intake
   assign desc_taken  = desc_accept;
   assign skid_next   = (skid_valid | desc_accept) & !intake_open;
 
+  // A local SA may learn, and a learn may write its bank, which the port
+  // pacing charges to that bank
+  logic port_local;
+  logic pace_hold;
+
+  assign port_local = !desc_data[D_REMOTE] && desc_data[D_PORT +: 11] != EGRESS_PORT;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_charge
+    assign port_charge[b] = desc_accept && learn_enable && port_local && port_sa_bank == 2'(b);
+  end
+
+  assign pace_hold = |((port_charge & pace_full_charged) | (~port_charge & pace_full_now));
+
+  // A command or an install that waits for its turn gets a cycle in which
+  // the port takes nothing, so that it never holds an accepted descriptor.
+  assign port_pause = (desc_accept & port_clash) | command_wait | install_blocked | pace_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
       desc_ready <= 1'b0;
     end else begin
       skid_valid <= skid_next;
-      desc_ready <= run & !skid_next;
+      desc_ready <= run & !skid_next & !port_pause;
     end
   end
 
@@ -158,10 +213,10 @@ module top_intake
   // Install command selection
   // ==========================================================================
 
-  // Commands go ahead of descriptors. A MAC command waits until the install
-  // slot and the intake hold no other one, so it always leaves the intake in
-  // the next cycle. A group write waits for the previous one to reach the
-  // head.
+  // A command is taken in a cycle in which the port takes no descriptor. A
+  // MAC command waits until the install slot and the intake hold no other
+  // one, so it always leaves the intake in the next cycle. A group write
+  // waits for the previous one to reach the head.
   logic mac_command;
   logic group_command;
   logic table_command;
@@ -174,7 +229,8 @@ module top_intake
   assign command_ok    = mac_command   ? !slot_busy && !item_install
                        : group_command ? !group_busy && rob_room
                        : table_command;
-  assign command_take  = command_valid & run & intake_free & command_ok;
+  assign command_take  = command_valid & run & intake_free & command_ok & !desc_ready & !skid_valid;
+  assign command_wait  = command_valid & command_ok & !command_take;
   assign command_pop   = command_take;
 
   // ==========================================================================

@@ -99,9 +99,11 @@ module top_regs (
   assign bvalid_next  = write_do | (axi_bvalid & !axi_bready);
 
   // Every write is held off while the install FIFO is full, because the
-  // ready outputs are registered and cannot see the address.
+  // ready outputs are registered and cannot see the address. A transfer in
+  // flight belongs to the control domain and ends only with its reset: a
+  // core reset lowers the readies and lets the transfer finish.
   always_ff @(posedge ctl_clk) begin
-    if (!up) begin
+    if (!ctl_rst_n) begin
       aw_full     <= 1'b0;
       w_full      <= 1'b0;
       axi_bvalid  <= 1'b0;
@@ -111,8 +113,8 @@ module top_regs (
       aw_full     <= aw_full_next;
       w_full      <= w_full_next;
       axi_bvalid  <= bvalid_next;
-      axi_awready <= !aw_full_next & !bvalid_next & !fifo_full;
-      axi_wready  <= !w_full_next & !bvalid_next & !fifo_full;
+      axi_awready <= up & !aw_full_next & !bvalid_next & !fifo_full;
+      axi_wready  <= up & !w_full_next & !bvalid_next & !fifo_full;
     end
   end
 
@@ -232,14 +234,14 @@ module top_regs (
   end
 
   always_ff @(posedge ctl_clk) begin
-    if (!up) begin
+    if (!ctl_rst_n) begin
       ar_full     <= 1'b0;
       axi_rvalid  <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
       ar_full     <= ar_full_next;
       axi_rvalid  <= rvalid_next;
-      axi_arready <= !ar_full_next & !rvalid_next;
+      axi_arready <= up & !ar_full_next & !rvalid_next;
     end
   end
 

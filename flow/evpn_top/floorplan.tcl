@@ -47,20 +47,15 @@ foreach name [concat $banks $tables] {
 # ============================================================================
 
 # The west edge takes the three wide interfaces in the forwarding pipe's
-# field order, because that neighbour abuts without a channel: the
-# notification at the north end, next to the band that holds the
-# notification queue, then the result, then the descriptor. In run T8 the
-# notification stood at the south end, about 200 um from the queue, and
-# ntf_data missed setup by 100 ps at global routing. In run T9 the
-# descriptor stood there instead, and 330 of the 464 failing endpoints were
-# intake registers loaded from the hash stage in the band. The three take
-# the northern two thirds of the edge, so that every port register stands
-# within about 200 um of the band.
-# The rest stands on the north edge; the east and south edges have no pins.
+# field order, north to south, because that neighbour abuts without a
+# channel: descriptor, result, notification. They take the northern two
+# thirds of the edge, so that every port register stands within about
+# 200 um of the band. The rest stands on the north edge; the east and south
+# edges have no pins.
 set descriptor   [concat desc_valid desc_ready [bus desc_data 175 0]]
 set result       [concat res_valid res_ready [bus res_data 95 0]]
 set notification [concat ntf_valid ntf_ready [bus ntf_data 127 0]]
-place_edge_pins west [concat $notification $result $descriptor] {M4 M6} 0.015 0.65
+place_edge_pins west [concat $descriptor $result $notification] {M4 M6} 0.015 0.65
 
 set axi [concat axi_awvalid axi_awready [bus axi_awaddr 15 0] axi_wvalid axi_wready \
                 [bus axi_wdata 31 0] [bus axi_wstrb 3 0] axi_bvalid axi_bready [bus axi_bresp 1 0] \

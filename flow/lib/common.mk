@@ -75,6 +75,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 # (cts_post.tcl), so the stock repair inside the step is skipped. The tree is
 # built of LVT buffers of 8 to 16, and without a rule, which grt_pre.tcl adds before routing.
 export EVPN_SDC               = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+export EVPN_SDC_MODE          = all
 export PRE_CTS_TCL            = $(FLOW_LIB)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_LIB)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
