@@ -61,7 +61,12 @@ export EVPN_ECO_ROUTE_TCL = $(FLOW_LIB)/eco_route.tcl
 
 # Last, the hold ECO (flow/lib/eco_hold.tcl): buffers ahead of the endpoints
 # still short of hold after the swaps, their nets routed again incrementally.
-export EVPN_ECO_HOLD_TCL = $(FLOW_LIB)/eco_hold.tcl
+# A design repair on the routed parasitics, 5 % under the slew and
+# capacitance bounds, comes first: run F9's mac_bank read 331 ps of slew at
+# SS against 320 at 17 loads of one buffer after the routed ECO's route,
+# which the Vt stage cannot mend by a swap.
+export EVPN_ECO_HOLD_TCL    = $(FLOW_LIB)/eco_hold.tcl
+export EVPN_ECO_HOLD_REPAIR = 5
 export EVPN_ECO_LINK_CLEAR = 1.0
 
 # ============================================================================
