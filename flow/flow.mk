@@ -113,13 +113,7 @@ ECO_HOLD_LEVELS := mac_bank resolve
 # threshold-voltage swaps on the setup misses (flow/lib/eco_vt.tcl). Run
 # T11 (runs/scripts/run_t11.sh) made these steps on T10's database.
 ECO_TOP_LEVELS := evpn_top
-# Later routed ECO rounds of those levels (flow/lib/eco_round.sh), each on
-# the final report of the round before it; the round files name the edits
-# that the hand-run stages T13, T14 and T14B made (runs/scripts/run_t13.sh,
-# run_t14.sh).
-ECO_TOP_ROUNDS := $(PROJECT_DIR)/flow/evpn_top/eco_round2.sh $(PROJECT_DIR)/flow/evpn_top/eco_round3.sh \
-                  $(PROJECT_DIR)/flow/evpn_top/eco_round4.sh
-# Both lists stand outside the rule template, which is expanded level by
+# The list stands outside the rule template, which is expanded level by
 # level: at commit aa87516 they stood inside it, were still empty when
 # mac_bank's rules were expanded, and mac_bank's final stage ran without the
 # ECO. Each level's membership counts in the stamp of its stage.
@@ -148,7 +142,7 @@ $(call stamps,$(1))/final.sha: FORCE
 	@$(STAMP) --level $(1) --stage final --out $$@ --vars $(FINAL_VARS) \
 	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1) \
 	  $(if $(filter $(1),$(ECO_TOP_LEVELS)),--values ECO_TOP=1) \
-	  --files $(PROJECT_DIR)/flow/lib/leaf_part.tcl $(if $(filter $(1),$(ECO_TOP_LEVELS)),$(PROJECT_DIR)/flow/lib/spef_drop.py $(PROJECT_DIR)/flow/lib/layout_print.tcl $(PROJECT_DIR)/flow/lib/eco_round.sh $(ECO_TOP_ROUNDS))
+	  --files $(PROJECT_DIR)/flow/lib/leaf_part.tcl $(if $(filter $(1),$(ECO_TOP_LEVELS)),$(PROJECT_DIR)/flow/lib/spef_drop.py $(PROJECT_DIR)/flow/lib/layout_print.tcl)
 
 $(call stamps,$(1))/views.sha: FORCE
 	@$(STAMP) --level $(1) --stage views --out $$@ --files $(VIEWS_FILES)
@@ -222,10 +216,6 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt))
-	$(if $(filter $(1),$(ECO_TOP_LEVELS)),$(foreach round,$(ECO_TOP_ROUNDS),$(call orfs,$(1),do-6_report) && \
-	  LEVEL=$(1) ROUND_FILE=$(round) ROUND_NAME=$(basename $(notdir $(round))) RESULTS=$(PROJECT_DIR)/$(call results,$(1)) \
-	  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	  bash $(PROJECT_DIR)/flow/lib/eco_round.sh && ) true)
 	$(call orfs,$(1),do-6_report elapsed)
 	$(call orfs,$(1),do-gds)
 

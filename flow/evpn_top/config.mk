@@ -44,17 +44,9 @@ export EVPN_FAST_HOLD_TCL = $(FLOW_LIB)/hold_fast.tcl
 # against 60 on one reorder-buffer leaf (79.5 ps at the slow corner), and
 # 396.3 ps of slew against 320 at two loads of a BUFx2 in the dispatch
 # stage: leaves over 66 ps at the slow corner are split, and loads over
-# 320 ps get a strong driver (flow/lib/eco_clock.tcl). The trunk under
-# wire12058, a buffer of T10's tree that drove its 16 intake leaves over one
-# net of 152 um, is split: the leaves in groups of four, each under a new
-# BUFx16f at its centre, behind four BUFx16f in series beside wire12058, so
-# that cell delay stands in for the wire delay taken out. Split alone, the
-# estimate put those leaves 90 ps earlier at SS and a setup path from the
-# dispatch stage into u_intake.word at -69 ps; with the four in series,
-# 15 to 21 ps earlier at SS and 51 to 56 ps earlier at FF (runs T11 and
-# T12, runs/seventh_pass.rst). The name is T10's: a tree built again needs
-# its own survey (runs/scripts/diag/trunk_survey.tcl), and the stage warns
-# that the name is missing.
+# 320 ps get a strong driver (flow/lib/eco_clock.tcl). T10's trunk split and
+# later rounds named cells of that layout and are kept outside the build
+# (runs/scripts/t10_rounds).
 # Hold buffers are counted at each corner alone, up to 16 a pin: T10's worst
 # miss between the two clocks was -60.9 ps at the fast corner, where a BUFx2
 # adds 5 to 6 ps, and eight rounds left it at -40.4 ps (run T11, first
@@ -68,13 +60,6 @@ export EVPN_FAST_HOLD_TCL = $(FLOW_LIB)/hold_fast.tcl
 export EVPN_ECO_CLOCK_TCL     = $(FLOW_LIB)/eco_clock.tcl
 export EVPN_ECO_HOLD_TCL      = $(FLOW_LIB)/eco_hold.tcl
 export EVPN_ECO_TCL           = $(FLOW_LIB)/eco_vt.tcl
-# The trunk driver is named on T10's routed layout, whose print
-# (flow/lib/layout_print.tcl, on T10's 6_1_fill.odb) follows: on a top built
-# again the name may stand on another cell, and the split is left out.
-export EVPN_ECO_TRUNK_DRIVERS = wire12058
-export EVPN_ECO_TRUNK_PRINT   = 74898c815eb7237b48c2548d1793b85488875f2789e9c8c6c3d7c64177cd707e
-export EVPN_ECO_TRUNK_GROUP   = 4
-export EVPN_ECO_TRUNK_DELAY   = 4
 export EVPN_ECO_CLOCK_SLEW    = 66
 export EVPN_ECO_SIGNAL_SLEW   = 320
 export EVPN_ECO_HOLD_CHAIN    = 16

@@ -8,8 +8,8 @@
 # The print is the SHA-256 of the sorted lines 'instance master' of every
 # cell but fill, tap and decap cells, so that a database before and after
 # fill gives the same print. Sourced by flow/lib/eco_clock.tcl; run alone
-# (openroad -exit, with ODB set) it prints 'layout_print: SHA' for
-# flow/lib/eco_round.sh.
+# (openroad -exit, with ODB set) it prints 'layout_print: SHA' for the
+# ECO rounds of run T10 (runs/scripts/t10_rounds/eco_round.sh).
 
 namespace eval layout_print {}
 
