@@ -34,6 +34,9 @@ def bus(name, msb, lsb):
     return [f"{name}[{i}]" for i in range(msb, lsb - 1, -1)]
 
 
+# Height over width of the top's outline: about 2:1, long edge west.
+TOP_RATIO = (1.9, 2.1)
+
 # West edge of the top, north to south, in the forwarding pipe's field order.
 TOP_WEST = (["desc_valid", "desc_ready"] + bus("desc_data", 175, 0)
             + ["res_valid", "res_ready"] + bus("res_data", 95, 0)
@@ -210,6 +213,15 @@ def check(level, facts):
                     print(f"listed miss ({key} in signoff/pending): {miss}")
                 else:
                     failures.append(miss)
+
+    # Outline: the top is about 2:1 with its long edge west
+    if level == "evpn_top":
+        width, height = die[2] - die[0], die[3] - die[1]
+        ratio = height / width if width > 0 else 0.0
+        print(f"outline {width:.3f} x {height:.3f} um, west edge {ratio:.2f} times the north edge")
+        if not TOP_RATIO[0] <= ratio <= TOP_RATIO[1]:
+            failures.append(f"outline {width:.3f} x {height:.3f} um is not about 2:1 with its long edge west "
+                            f"(ratio {ratio:.2f}, allowed {TOP_RATIO[0]} to {TOP_RATIO[1]})")
 
     # Pin sides
     signal_pins = [p for p in facts["pins"] if not p["supply"]]

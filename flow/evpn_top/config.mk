@@ -76,26 +76,24 @@ export VERILOG_FILES = $(RTL_DIR)/evpn_pkg.sv $(RTL_DIR)/evpn_top.sv $(wildcard 
 # Floorplan
 # ============================================================================
 
-# The partitions stand in one row along the south edge: resolve of 63.882 um
-# and four banks of 81.432 um, with four channels of 10.8 um, 432.81 um in
-# all. A west strip of 45 um holds the intake and output registers, so the
-# core is 477.954 um wide (8,851 sites) and the die 480.114 um. Up: resolve
-# of 256.5 um and a band of 54 um for the dispatch, reorder buffer,
-# notification queue and register block, 310.5 um of core (1,150 rows) and
-# 312.66 um of die. With a band of 40.5 um, global routing kept about 320
-# gcells of horizontal overflow over banks 0 and 1 (runs/, first routing
-# record). The top's own logic, 5,930 um2 at that placement, has the band
-# and the strip, about 37,400 um2.
-export DIE_AREA  = 0 0 480.114 312.66
-export CORE_AREA = 1.08 1.08 479.034 311.58
+# The outline is 2:1 with its long edge west. The south row holds resolve
+# of 63.882 um and banks 2 and 3 of 115.56 um with two channels of 10.8 um,
+# 316.602 um in all, and a west strip of at least 40 um holds the intake and
+# output registers, so the core is 357.48 um wide (6,620 sites) and the die
+# 359.64 um. Up: resolve of 256.5 um, a spine of 204.93 um for the
+# dispatch, reorder buffer and notification queue, and banks 0 and 1 of
+# 255.42 um with one row to the core's edge, 717.12 um of core (2,656 rows)
+# and 719.28 um of die, twice the width.
+export DIE_AREA  = 0 0 359.64 719.28
+export CORE_AREA = 1.08 1.08 358.56 718.2
 
 # ============================================================================
 # Routing
 # ============================================================================
 
-# Every partition port faces the band, so the channels carry supply straps
+# Every partition port faces the spine, so the channels carry supply straps
 # only. Rows stop 5.4 um from each partition, half a channel, so that no top
-# cell stands in a channel, 250 um from its band neighbours with its nets
+# cell stands in a channel, far from its spine neighbours with its nets
 # crossing the partitions on M6.
 export MACRO_ROWS_HALO_X = 5.4
 
@@ -108,7 +106,7 @@ export MAX_ROUTING_LAYER = M7
 
 # The register trees, the clock gates and the partitions are balanced after
 # the tree is built (flow/lib/tree_trim.tcl). Only the trunk nets take the
-# clock rule: the top's many small gated trees would fill the band.
+# clock rule: the top's many small gated trees would fill the spine.
 export EVPN_TREE_TRIM = 1
 
 # Then the register leaves against the median (tree_trim::balance_leaves):

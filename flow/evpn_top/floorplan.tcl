@@ -8,11 +8,15 @@ source $::env(FLOW_LIB)/floorplan.tcl
 # Partitions
 # ============================================================================
 
-# The partitions stand in one row along the south edge, west to east resolve
-# and banks 0 to 3, a channel apart, each with its ports on its north edge.
-# The band north of the row holds the dispatch, reorder buffer, notification
-# queue and register block, and a strip along the west edge the intake and
-# output registers. resolve stands at the west end, next to the result pins.
+# The partitions stand in two rows on either side of a spine at mid-height,
+# each row flush with the core's east edge and its partitions a channel
+# apart. South of the spine stand resolve and banks 2 and 3, west to east,
+# with their ports on their north edges. North of it stand banks 0 and 1,
+# mirrored, so that their ports face the spine as well. The spine holds the
+# dispatch, reorder buffer and notification queue, a strip along the west
+# edge the intake and output registers, and the corner west of banks 0 and
+# 1 the register block. resolve stands at the west end of the south row,
+# next to the result pins.
 set channel 10.8
 
 set banks [instances_of mac_bank]
@@ -24,18 +28,28 @@ lassign [master_size mac_bank] bank_width bank_height
 lassign [master_size resolve] table_width table_height
 lassign [core_box] xl yl xh yh
 
-# The row stands flush with the core's east edge, less the 24 nm by which
-# place_macro moves a block onto the track grid.
-set row [concat $tables $banks]
-set row_width [expr {4 * $bank_width + $table_width + 4 * $channel}]
-set x [expr {$xh - $row_width - 0.108}]
-if {$x - $xl < 40.0 || $yh - $yl - $bank_height < 40.0} {
-  error "evpn_top: the outline does not fit, west strip [expr {$x - $xl}] um, band [expr {$yh - $yl - $bank_height}] um"
+# Each row stands flush with the core's east edge, less the 24 nm by which
+# place_macro moves a block onto the track grid, and the north row one row
+# below the core's north edge for the same reason.
+set south [concat $tables [lrange $banks 2 3]]
+set north [lrange $banks 0 1]
+set south_width [expr {$table_width + 2 * $bank_width + 2 * $channel}]
+set north_width [expr {2 * $bank_width + $channel}]
+set x [expr {$xh - $south_width - 0.108}]
+set north_y [expr {$yh - $bank_height - 0.27}]
+set spine [expr {$north_y - $yl - $table_height}]
+if {$x - $xl < 40.0 || $spine < 40.0} {
+  error "evpn_top: the outline does not fit, west strip [expr {$x - $xl}] um, spine $spine um"
 }
-foreach name $row {
+foreach name $south {
   place_macro -macro_name $name -location [list $x $yl] -orientation R0
   lassign [master_size [[[[ord::get_db_block] findInst $name] getMaster] getName]] width height
   set x [expr {$x + $width + $channel}]
+}
+set x [expr {$xh - $north_width - 0.108}]
+foreach name $north {
+  place_macro -macro_name $name -location [list $x $north_y] -orientation MX
+  set x [expr {$x + $bank_width + $channel}]
 }
 
 foreach name [concat $banks $tables] {
@@ -62,39 +76,13 @@ set axi [concat axi_awvalid axi_awready [bus axi_awaddr 15 0] axi_wvalid axi_wre
                 axi_arvalid axi_arready [bus axi_araddr 15 0] axi_rvalid axi_rready \
                 [bus axi_rdata 31 0] [bus axi_rresp 1 0]]
 set clocks [list clk ctl_clk_en rst_n ctl_rst_n]
-set test   [concat test_mode scan_en scan_in\[10\] scan_in\[11\] scan_out\[10\] scan_out\[11\]]
-place_edge_pins north [concat $test $clocks $axi] {M5 M7} 0.05 0.95
+set test   [concat test_mode scan_en [bus scan_in 11 0] [bus scan_out 11 0]]
 
-# Each partition's scan ports stand on M3 right above the partition's own
-# scan pins, four tracks apart, so that a chain's way in and out crosses
-# only the band. In run T8 they stood at the west end of the north edge, and
-# scan_in[7] reached bank 3 across 400 um (-112 ps at global routing).
-set scan_ports [dict create u_bank0 {0 1} u_bank1 {2 3} u_bank2 {4 5} u_bank3 {6 7} u_resolve {8 9}]
-set m3 [[ord::get_db_tech] findLayer M3]
-set m3_grid [[ord::get_db_block] findTrackGrid $m3]
-set m3_tracks [$m3_grid getGridX]
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set m3_origin [lindex $m3_tracks 0]
-set m3_pitch [expr {[lindex $m3_tracks 1] - [lindex $m3_tracks 0]}]
-set m3_width [expr {[$m3 getWidth] / double($unit)}]
-dict for {name chains} $scan_ports {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "evpn_top: no partition $name for its scan ports"
-  }
-  set box [[$inst findITerm "scan_in\[0\]"] getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set ports [list scan_in\[[lindex $chains 0]\] scan_in\[[lindex $chains 1]\] \
-                  scan_out\[[lindex $chains 0]\] scan_out\[[lindex $chains 1]\]]
-  set index 0
-  foreach port $ports {
-    set x [expr {$centre + ($index - 1.5) * 4 * $m3_pitch}]
-    set x [expr {$m3_origin + round(($x - $m3_origin) / double($m3_pitch)) * $m3_pitch}]
-    place_pin -pin_name $port -layer M3 -location [list [expr {$x / double($unit)}] [lindex [die_box] 3]] \
-      -pin_size [list $m3_width 0.5] -force_to_die_boundary
-    incr index
-  }
-}
+# The north edge west of banks 0 and 1 takes the rest, over the corner that
+# holds the register block. Every partition's scan ports stand there too: a
+# chain's way in and out runs down that corner into the spine, where each
+# partition has its ports, rather than across the north banks.
+place_edge_pins north [concat $test $clocks $axi] {M5 M7} 0.02 0.38
 
 # ============================================================================
 # Control clock gate

@@ -27,13 +27,16 @@ export VERILOG_FILES = $(or $(DESIGN_FILES), \
 # (runs/, first routing record). These columns gave the least overflow, all
 # of it vertical in the logic region, where the 768 read-data bits of the
 # ways converge on the compare and decide stages. At 40% (32.8 um) it still
-# overflowed by about a tenth of that region's tracks, so the region is
-# 43.6 um wide. Synthesis gave 3,308 um2 of cells with scan flops. The
-# columns block 9,048 um2 with their halos, so a core of 79.272 um by
-# 253.26 um (938 rows) leaves 11,028 um2, for 30%.
+# overflowed by about a tenth of that region's tracks, and a region of
+# 43.6 um at 30% routed. Synthesis now gives 6,881 um2 of cells with scan
+# flops, of which the event FIFO of 32 entries takes 2,881 um2; at 43.6 um
+# they stood at 62.4%, and global routing of run F10 did not converge. The
+# region is therefore 77.7 um wide: the columns block 9,048 um2 with their
+# halos, so a core of 113.4 um by 253.26 um (938 rows) leaves 19,670 um2,
+# for 35%.
 export BANK_PACKAGE = $(RTL_DIR)/evpn_pkg.sv
-export DIE_AREA     = 0 0 81.432 255.42
-export CORE_AREA    = 1.08 1.08 80.352 254.34
+export DIE_AREA     = 0 0 115.56 255.42
+export CORE_AREA    = 1.08 1.08 114.48 254.34
 
 # ============================================================================
 # Routing

@@ -12,9 +12,10 @@ import layout_facts
 LIMIT_UM = 12.0
 
 # Core edges against which a partition stands flush, so that any gap there
-# is a plain channel. The west and north strips and the spine east of resolve
-# hold the top's own logic and are not channels.
-FLUSH_EDGES = {"mac_bank": ("east", "south")}
+# is a plain channel. A gap that holds rows, such as the west strip or the
+# spine between the partition rows, holds the top's own logic and is not a
+# channel.
+FLUSH_EDGES = {"mac_bank": ("east",)}
 
 
 def blocked(region, macros, skip):
@@ -28,6 +29,11 @@ def blocked(region, macros, skip):
     return False
 
 
+def holds_rows(region, rows):
+    return any(min(row[2], region[2]) - max(row[0], region[0]) > 1e-6 and
+               min(row[3], region[3]) - max(row[1], region[1]) > 1e-6 for row in rows)
+
+
 def facing_gaps(macros):
     """Gaps between two partitions that face each other with nothing between them."""
     gaps = []
@@ -38,12 +44,12 @@ def facing_gaps(macros):
             if b[0] - a[2] > 1e-6 and overlap_y > 1e-6:
                 region = [a[2], max(a[1], b[1]), b[0], min(a[3], b[3])]
                 if not blocked(region, macros, (first, second)):
-                    gaps.append((first["name"], second["name"], "east-west", b[0] - a[2]))
+                    gaps.append((first["name"], second["name"], "east-west", b[0] - a[2], region))
             overlap_x = min(a[2], b[2]) - max(a[0], b[0])
             if b[1] - a[3] > 1e-6 and overlap_x > 1e-6:
                 region = [max(a[0], b[0]), a[3], min(a[2], b[2]), b[1]]
                 if not blocked(region, macros, (first, second)):
-                    gaps.append((first["name"], second["name"], "north-south", b[1] - a[3]))
+                    gaps.append((first["name"], second["name"], "north-south", b[1] - a[3], region))
     return gaps
 
 
@@ -57,7 +63,7 @@ def edge_gaps(macros, core):
             else:
                 width, region = box[1] - core[1], [box[0], core[1], box[2], box[1]]
             if width > 1e-6 and not blocked(region, macros, (macro,)):
-                gaps.append((macro["name"], f"core {side} edge", side, width))
+                gaps.append((macro["name"], f"core {side} edge", side, width, region))
     return gaps
 
 
@@ -80,16 +86,17 @@ def main():
         return 1
 
     partitions = [m for m in facts["macros"] if not m["master"].startswith("fakeram")]
-    gaps = facing_gaps(partitions) + edge_gaps(partitions, facts["core"])
+    gaps = [gap for gap in facing_gaps(partitions) + edge_gaps(partitions, facts["core"])
+            if not holds_rows(gap[4], facts.get("rows", []))]
     print(f"{args.level}: {len(partitions)} partitions in {os.path.relpath(odb)}")
-    for first, second, direction, width in sorted(gaps):
+    for first, second, direction, width, _ in sorted(gaps, key=lambda gap: gap[:4]):
         print(f"  {first:12s} {second:18s} {direction:12s} {width:8.3f} um")
     if not gaps:
         print(f"FAIL no channel found between {len(partitions)} partitions")
         print(f"check: channel {args.level} none {LIMIT_UM:.1f} FAIL")
         return 1
 
-    widest = max(width for _, _, _, width in gaps)
+    widest = max(gap[3] for gap in gaps)
     verdict = "PASS" if widest <= LIMIT_UM + 1e-6 else "FAIL"
     print(f"check: channel {args.level} {widest:.3f} {LIMIT_UM:.1f} {verdict}")
     return 0 if verdict == "PASS" else 1

@@ -36,6 +36,12 @@ foreach inst [$block getInsts] {
 }
 puts $out "\"macros\": \[[join $macros ,]\],"
 
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [box [$row getBBox]]
+}
+puts $out "\"rows\": \[[join $rows ,]\],"
+
 set masters {}
 dict for {name count} [expr {[info exists counts] ? $counts : {}}] {
   set master [[ord::get_db] findMaster $name]
