@@ -193,8 +193,10 @@ Offset  Name           Access  Reset      Fields
                                           aliasing-group install in flight, set
                                           from when the group write leaves the
                                           FIFO until it is written.
-0x0C    AGE_PERIOD     RW      0x00010000 core cycles per age tick, 0 or at
-                                          least 16 (specification 6.9)
+0x0C    AGE_PERIOD     RW      0x00010000 core cycles per age tick: 0, or at
+                                          least 16 with aging enabled and at
+                                          least 8 with it disabled
+                                          (specification 6.9)
 0x10    WINDOW         RW      0x00000040 15:0 ticks per move window
 0x14    DIGEST         RW      0x00000000 28:0 local PE digest
 0x20    STAGE0         RW      0x00000000 staging word 0

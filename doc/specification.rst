@@ -267,8 +267,8 @@ Reservations are made as follows:
   the banks round-robin. A walker holds at most 12 entries (twice
   ``BANK_WAYS``) reserved at once. Besides the grant of its visit in
   progress, whose entries the responses of that visit's age operations free,
-  it keeps at most one unused grant, which arrived after a tick and is spent
-  on the next set.
+  it keeps at most one unused grant, which it asked for during the visit or
+  which arrived after a tick, and spends it on the next set.
 
 Each bank response states how many of its reservations were not used
 (``release``), and the top frees them. Each bank holds its events in its own
@@ -297,33 +297,41 @@ replaces. Only one aliasing-group install is in flight at a time.
 
 A bank reads one request per cycle, and a decided write or an age operation
 takes a cycle with no request. While descriptors keep a bank busy it has no
-such cycle, so the top paces the port. For each bank it counts the free
-cycles that the bank is owed. The charges are listed below.
+such cycle, so the top paces the port. For each bank it counts the writes
+and the walker reads that the bank is owed, and every dispatch cycle that
+sends the bank nothing pays one back, a write first. The charges are listed
+below.
 
-==========================================================  =====  =============
-Charge, to the bank concerned                               Slots  Counted after
-==========================================================  =====  =============
-Descriptor taken whose SA is local, with learning enabled   1      7 cycles
+==========================================================  ======  ======  =============
+Charge, to the bank concerned                               Writes  Reads   Counted after
+==========================================================  ======  ======  =============
+Descriptor taken whose SA is local, with learning enabled   1       0       7 cycles
 in ``CTRL`` (SA bank)
-MAC install or delete dispatched                            1      4 cycles
-Walker visit, at its grant or at the tick that makes it a   12     4 cycles
-window visit
-==========================================================  =====  =============
+MAC install or delete dispatched                            1       0       4 cycles
+Aging visit, at its grant                                   6       6       4 and 0 cycles
+Window visit, at the tick that starts it                    0       6       0 cycles
+==========================================================  ======  ======  =============
 
-Every dispatch cycle that sends the bank no request pays one slot back. A
-charge is set against free cycles only from the cycle in which its write or
-operation can use them: a descriptor's write is decided in cycle 9 and can
-be written from cycle 10, and a free dispatch cycle reaches the bank three
-cycles later. A visit is charged for its six reads and up to six writes.
+A write is set against free cycles only from the cycle in which it can use
+them: a descriptor's write is decided in cycle 9 and can be written from
+cycle 10, and a free dispatch cycle reaches the bank three cycles later.
+A window visit writes a way only to clear a stale move count, so it is
+charged its reads alone.
 
-``desc_ready`` is low in the next cycle when, with the descriptor being taken
-counted, a bank's owed slots and its charges still on their way exceed 8.
-A MAC install is dispatched only while its bank's total is below 8. A bank
-therefore never owes more than 9 writes for descriptors and installs. Its
-walker reads only while the write buffer is empty and no decision is
-entering it, so at most three of the walker's writes are on their way at
-once. The write buffer has 12 entries, so it never fills, and no request
-ever waits in a bank queue.
+``desc_ready`` is low in the next cycle in either of two cases:
+
+* with the descriptor being taken counted, a bank's writes owed and those
+  still on their way exceed 8;
+* a bank is owed walker reads, and the cycles without a descriptor already
+  on their way to the dispatch stage are fewer than those reads and the
+  writes owed ahead of them.
+
+A MAC install is dispatched only while its bank's writes owed and on their
+way are fewer than 8. A bank therefore never owes more than 9 writes for
+descriptors and installs. Its walker reads only while the write buffer is
+empty and no decision is entering it, so at most three of the walker's
+writes are on their way at once. The write buffer has 12 entries, so it
+never fills, and no request ever waits in a bank queue.
 
 The pacing costs throughput only where a bank may need more free cycles
 than the traffic leaves it. Every local SA counts as a write, whether or not
@@ -466,8 +474,10 @@ the window that was current when the ticks stopped.
 
 At each tick the walker of every bank moves to its next set, so a full pass
 over the 256 sets takes 256 ticks and at most 7 windows. A walker that is
-still busy when a tick arrives counts the tick, up to 7, and starts the next
-visit as soon as the current one ends. With aging enabled (``CTRL`` bit 3)
+still busy when a tick arrives counts the tick, up to 7, asks for the next
+set's grant during the visit, and starts the next visit as soon as the
+current one ends. It keeps at most one grant that answers no waiting
+request, and spends it on the next set. With aging enabled (``CTRL`` bit 3)
 the walker asks the top for a grant of ``BANK_WAYS`` notification entries.
 If the grant arrives before the next tick, the visit is an aging visit,
 otherwise it is a window visit. With aging disabled the top gives no grant,
@@ -484,10 +494,10 @@ Clearing stale move counts in every visit, aging or not, means that an
 entry's stamp is never older than 7 windows when the window number wraps, so
 a single move after a quiet period never counts against an old window.
 
-The smallest ``AGE_PERIOD`` other than 0 that the design supports is 16 core
-cycles, and smaller values must not be used: the walkers then fall behind
-the ticks, drop ticks once 7 are counted, and a pass takes more than 7
-windows. The figure is the length of the slowest visit without other
+With aging enabled the smallest ``AGE_PERIOD`` other than 0 that the design
+supports is 16 core cycles, and smaller values must not be used: the walkers
+then fall behind the ticks, drop ticks once 7 are counted, and a pass takes
+more than 7 windows. The figure is the length of the slowest visit without other
 traffic, in a bank whose set holds six local entries, counted in cycles
 after the cycle in which the top sends the tick:
 
@@ -502,8 +512,10 @@ after the cycle in which the top sends the tick:
   in cycles 15 to 17.
 
 The next tick reaches the walker 16 cycles after this one, in cycle 17,
-when the visit ends. Under traffic the walker of a busy bank may run one
-tick behind, and the port pacing of 5.5 keeps that lag from growing.
+when the visit ends. With aging disabled no grant is asked for, and a
+visit starts in cycle 2 and reads its six ways in cycles 2 to 7, so periods
+of 8 and more keep the move window correct. Under traffic the walker of a
+busy bank may run behind, and the port pacing of 5.5 gives it its reads.
 
 6.10 Read-modify-write pipeline
 -------------------------------

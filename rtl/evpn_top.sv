@@ -283,11 +283,13 @@ module evpn_top
   logic                install_blocked;
   logic [BANKS-1:0]    pace_full_now;
   logic [BANKS-1:0]    pace_full_charged;
+  logic                walker_hold;
   logic [BANKS-1:0]    port_charge;
   logic [BANKS-1:0]    install_room;
   logic [BANKS-1:0]    bank_idle;
   logic [BANKS-1:0]    bank_install;
-  logic [BANKS-1:0]    bank_visit;
+  logic [BANKS-1:0]    bank_aging_visit;
+  logic [BANKS-1:0]    bank_window_visit;
   logic                item_lookup;
   logic                item_install;
   logic                item_delete;
@@ -320,6 +322,7 @@ module evpn_top
     .install_blocked (install_blocked),
     .pace_full_now   (pace_full_now),
     .pace_full_charged (pace_full_charged),
+    .walker_hold     (walker_hold),
     .port_charge     (port_charge),
     .stage_free    (stage_free),
     .rob_head      (rob_head),
@@ -477,7 +480,8 @@ module evpn_top
     .install_blocked (install_blocked),
     .bank_idle      (bank_idle),
     .bank_install   (bank_install),
-    .bank_visit     (bank_visit),
+    .bank_aging_visit  (bank_aging_visit),
+    .bank_window_visit (bank_window_visit),
     .count_conflict (count_conflict),
     .count_no_space (count_no_space)
   );
@@ -490,11 +494,14 @@ module evpn_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .port_charge  (port_charge),
+    .port_idle    (!desc_taken),
     .bank_install (bank_install),
     .bank_idle    (bank_idle),
-    .bank_visit   (bank_visit),
+    .bank_aging_visit  (bank_aging_visit),
+    .bank_window_visit (bank_window_visit),
     .full_now     (pace_full_now),
     .full_charged (pace_full_charged),
+    .walker_hold  (walker_hold),
     .install_room (install_room)
   );
 

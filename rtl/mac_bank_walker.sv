@@ -24,27 +24,33 @@ module mac_bank_walker
   logic banked;
   logic last_op;
   logic advance;
-  logic spare_grant;
   logic start_banked;
 
   // ==========================================================================
   // Visit control
   // ==========================================================================
 
+  logic fresh_grant;
+  logic prefetch;
+
   assign op_valid = busy;
   assign last_op  = busy && op_take && (op_way == WAY_W'(BANK_WAYS - 1));
 
   // Ticks that arrive during a visit are counted, so that a walker held up
-  // by requests catches up with back-to-back visits. A tick that finds the
-  // walker waiting for its grant ends the wait with a window visit of the
-  // current set and leaves the move to the next set owed.
-  assign advance = (owed != '0 || tick) && !age_req && (!busy || last_op);
+  // by requests catches up with back-to-back visits. A walker that is
+  // behind asks for the next set's grant during its visit, so that the next
+  // visit starts as this one ends. A tick that finds an idle walker waiting
+  // for its grant ends the wait with a window visit of the current set and
+  // leaves the move to the next set owed.
+  assign advance  = (owed != '0 || tick) && (!busy || last_op) && (!age_req || busy);
+  assign prefetch = busy && !age_req && !banked && owed != '0;
 
-  // A grant that answers no waiting request crossed a tick on its way back.
-  // It is kept and spent on the next set, so the entries that the top
-  // reserved for it are used and released like those of any other grant.
-  assign spare_grant  = grant && !age_req;
-  assign start_banked = advance && (banked || spare_grant);
+  // A grant that answers no waiting request, either one asked for during a
+  // visit or one that crossed a tick on its way back, is kept and spent on
+  // the next set, so the entries that the top reserved for it are used and
+  // released like those of any other grant.
+  assign fresh_grant  = grant && (busy || !age_req);
+  assign start_banked = advance && (banked || fresh_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,8 +69,8 @@ module mac_bank_walker
       end
 
       if (start_banked) begin
-        banked <= banked && spare_grant;
-      end else if (spare_grant) begin
+        banked <= banked && fresh_grant;
+      end else if (fresh_grant) begin
         banked <= 1'b1;
       end
 
@@ -74,15 +80,22 @@ module mac_bank_walker
         op_aging <= 1'b1;
         busy     <= start_banked;
         age_req  <= !start_banked;
-      end else if (age_req && (grant || tick)) begin
+      end else if (age_req && !busy && (grant || tick)) begin
         op_way   <= '0;
         op_aging <= grant;
         busy     <= 1'b1;
         age_req  <= 1'b0;
-      end else if (op_take) begin
-        op_way <= op_way + 1'b1;
-        if (last_op) begin
-          busy <= 1'b0;
+      end else begin
+        if (fresh_grant) begin
+          age_req <= 1'b0;
+        end else if (prefetch) begin
+          age_req <= 1'b1;
+        end
+        if (op_take) begin
+          op_way <= op_way + 1'b1;
+          if (last_op) begin
+            busy <= 1'b0;
+          end
         end
       end
     end

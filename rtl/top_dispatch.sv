@@ -55,7 +55,8 @@ module top_dispatch
   output logic                         install_blocked,
   output logic [BANKS-1:0]             bank_idle,
   output logic [BANKS-1:0]             bank_install,
-  output logic [BANKS-1:0]             bank_visit,
+  output logic [BANKS-1:0]             bank_aging_visit,
+  output logic [BANKS-1:0]             bank_window_visit,
 
   output logic                         count_conflict,
   output logic                         count_no_space
@@ -279,9 +280,10 @@ module top_dispatch
   // as a window visit
   assign walk_go = aging_enable & (|walk_ask) & walk_space;
 
-  // A visit starts at its grant, or at a tick that finds its bank still
-  // waiting for one
-  assign bank_visit = (walk_go ? walk_pick : '0) | (age_tick ? walk_ask : '0);
+  // An aging visit starts at its grant, and a window visit at a tick that
+  // finds its bank still waiting for one
+  assign bank_aging_visit  = walk_go ? walk_pick : '0;
+  assign bank_window_visit = age_tick ? walk_ask : '0;
 
   // A granted bank keeps its request up until it has seen the grant, so it
   // gets no second grant before its request has dropped.

@@ -24,6 +24,7 @@ module top_intake
   input  logic                 install_blocked,
   input  logic [BANKS-1:0]     pace_full_now,
   input  logic [BANKS-1:0]     pace_full_charged,
+  input  logic                 walker_hold,
   output logic [BANKS-1:0]     port_charge,
   input  logic                 stage_free,
   input  logic [TAG_W-1:0]     rob_head,
@@ -186,7 +187,7 @@ module top_intake
     assign port_charge[b] = desc_accept && learn_enable && port_local && port_sa_bank == 2'(b);
   end
 
-  assign pace_hold = |((port_charge & pace_full_charged) | (~port_charge & pace_full_now));
+  assign pace_hold = walker_hold | (|((port_charge & pace_full_charged) | (~port_charge & pace_full_now)));
 
   // A command or an install that waits for its turn gets a cycle in which
   // the port takes nothing, so that it never holds an accepted descriptor.

@@ -9,35 +9,70 @@ module top_pace
   input  logic             rst_n,
 
   input  logic [BANKS-1:0] port_charge,
+  input  logic             port_idle,
   input  logic [BANKS-1:0] bank_install,
   input  logic [BANKS-1:0] bank_idle,
-  input  logic [BANKS-1:0] bank_visit,
+  input  logic [BANKS-1:0] bank_aging_visit,
+  input  logic [BANKS-1:0] bank_window_visit,
 
   output logic [BANKS-1:0] full_now,
   output logic [BANKS-1:0] full_charged,
+  output logic             walker_hold,
   output logic [BANKS-1:0] install_room
 );
 
   // A bank reads one request per cycle and has no cycle left for a write or
-  // an age operation while requests keep coming. Every descriptor that may
-  // learn, every install and every walker visit is charged here as slots
-  // that its bank will need, and every dispatch cycle that sends the bank
-  // nothing pays one back. The port pauses before the slots owed by a bank
-  // exceed PACE_LIMIT, so the bank's write buffer never fills and no
+  // an age operation while requests keep coming, so the top counts for each
+  // bank the free cycles that it will need, and every dispatch cycle that
+  // sends the bank nothing pays one back.
+  //
+  // Writes: every descriptor that may learn, every install and every aging
+  // visit (a write a way) is charged. The port pauses before a bank owes
+  // more than PACE_LIMIT writes, so its write buffer never fills and no
   // request waits in a bank queue. A charge counts against a free cycle only
-  // once the write it stands for can exist: a port charge after PORT_DELAY
-  // cycles, an install or a visit after LATE_DELAY.
-  localparam int PORT_DELAY  = 7;
-  localparam int LATE_DELAY  = 4;
-  localparam int VISIT_SLOTS = 2 * BANK_WAYS;
-  localparam int OWED_W      = 6;
-  localparam int LATE_W      = $clog2(VISIT_SLOTS + 2);
-  localparam int TOTAL_W     = 7;
+  // once its write can exist: a port charge after PORT_DELAY cycles, an
+  // install or a visit after LATE_DELAY.
+  //
+  // Walker reads: every visit, aging or window, is charged a read a way. A
+  // walker reads only with its bank's write buffer empty, so while it is
+  // owed reads the port pauses until the bubbles already on their way to
+  // the dispatch stage cover them and the writes owed ahead of them. A
+  // walker therefore never waits behind a busy bank's requests for longer
+  // than the pipe to the bank.
+  localparam int PORT_DELAY = 7;
+  localparam int LATE_DELAY = 4;
+  localparam int OWED_W     = 6;
+  localparam int LATE_W     = $clog2(BANK_WAYS + 2);
+  localparam int TOTAL_W    = 7;
+  localparam int READS_W    = $clog2(4 * BANK_WAYS + 1);
+
+  // ==========================================================================
+  // Bubbles on their way to the dispatch stage
+  // ==========================================================================
+
+  // A cycle in which the port takes no descriptor reaches the dispatch stage
+  // three cycles later as a cycle without requests.
+  logic [1:0] bubbles;
+  logic [1:0] pending;
+
+  assign pending = 2'(port_idle) + 2'(bubbles[0]) + 2'(bubbles[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bubbles <= '0;
+    end else begin
+      bubbles <= {bubbles[0], port_idle};
+    end
+  end
+
+  logic [BANKS-1:0] reads_short;
+
+  assign walker_hold = |reads_short;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
     // ========================================================================
-    // Charges on their way
+    // Write charges on their way
     // ========================================================================
 
     logic [PORT_DELAY-1:0]             port_line;
@@ -47,7 +82,7 @@ module top_pace
     logic [TOTAL_W-1:0]                queued_base;
     logic [LATE_W:0]                   arriving;
 
-    assign late_in  = LATE_W'(bank_install[b]) + (bank_visit[b] ? LATE_W'(VISIT_SLOTS) : '0);
+    assign late_in  = LATE_W'(bank_install[b]) + (bank_aging_visit[b] ? LATE_W'(BANK_WAYS) : '0);
     assign arriving = {1'b0, late_line[LATE_DELAY-1]} + (LATE_W + 1)'(port_line[PORT_DELAY-1]);
 
     assign queued_base = queued + TOTAL_W'(late_in) - TOTAL_W'(arriving);
@@ -65,15 +100,19 @@ module top_pace
     end
 
     // ========================================================================
-    // Slots owed
+    // Writes owed
     // ========================================================================
 
+    logic [READS_W-1:0] reads;
+    logic [READS_W:0]   reads_sum;
+    logic [READS_W-1:0] reads_next;
     logic [OWED_W-1:0]  owed;
     logic [OWED_W:0]    owed_sum;
     logic [OWED_W-1:0]  owed_next;
     logic [TOTAL_W-1:0] total_base;
 
-    // Saturates only below the smallest age period that the design supports
+    // A free cycle goes to a write first, as the bank gives it. Saturates
+    // only below the smallest age period that the design supports.
     always_comb begin
       owed_sum = {1'b0, owed} + (OWED_W + 1)'(arriving);
       if (owed_sum != '0 && bank_idle[b]) begin
@@ -90,14 +129,38 @@ module top_pace
       end
     end
 
-    // ========================================================================
-    // Port and install room
-    // ========================================================================
-
     assign total_base      = TOTAL_W'(owed_next) + queued_base;
     assign full_now[b]     = total_base > TOTAL_W'(PACE_LIMIT);
     assign full_charged[b] = total_base >= TOTAL_W'(PACE_LIMIT);
     assign install_room[b] = TOTAL_W'(owed) + queued < TOTAL_W'(PACE_LIMIT);
+
+    // ========================================================================
+    // Walker reads owed
+    // ========================================================================
+
+
+    always_comb begin
+      reads_sum = {1'b0, reads};
+      if (bank_aging_visit[b] || bank_window_visit[b]) begin
+        reads_sum = reads_sum + (READS_W + 1)'(BANK_WAYS);
+      end
+      if (reads_sum != '0 && bank_idle[b] && owed == '0) begin
+        reads_sum = reads_sum - 1'b1;
+      end
+      reads_next = reads_sum[READS_W] ? '1 : reads_sum[READS_W-1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reads <= '0;
+      end else begin
+        reads <= reads_next;
+      end
+    end
+
+    // The walker reads only with the write buffer empty, so the writes
+    // owed go first
+    assign reads_short[b] = reads_next != '0 && 32'(reads_next) + 32'(owed_next) > 32'(pending);
   end
 
 endmodule
