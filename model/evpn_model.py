@@ -678,8 +678,12 @@ class Engine:
 
     # Aging
     def tick(self, grants=(True,) * BANKS):
-        """One age tick; grants[b] tells whether bank b's walker got its reservation."""
-        if not self.aging_enable or self.registers[REG_AGE_PERIOD] == 0:
+        """One age tick; grants[b] tells whether bank b's walker got its reservation.
+
+        The tick, the window count and the walker run whenever AGE_PERIOD is
+        not zero. CTRL bit 3 turns every visit into a window visit.
+        """
+        if self.registers[REG_AGE_PERIOD] == 0:
             return []
         self.ticks_in_window += 1
         if self.ticks_in_window >= self.window_ticks:
@@ -688,7 +692,7 @@ class Engine:
 
         events = []
         for bank, granted in zip(self.banks, grants):
-            events += bank.visit(self.window, granted)
+            events += bank.visit(self.window, granted and self.aging_enable)
         self.count("age_out", len(events))
         return events
 

@@ -264,6 +264,9 @@ module evpn_tb;
   longint       learn_recent[$];
   longint       stall_cycles;
   bit           measuring;
+  longint       accepted_at[logic [15:0]];
+  int           latency_of[logic [15:0]];
+  result_t      result_of[logic [15:0]];
 
   // Figures of the measured window
   longint       measure_first;
@@ -284,6 +287,7 @@ module evpn_tb;
   bit           capture_notes;
   note_t        captured[$];
   result_t      last_result;
+  longint       aged_at[logic [47:0]];
 
   // Reset tracking
   longint       core_reset_from;
@@ -299,11 +303,14 @@ module evpn_tb;
   bit           axi_abort;
   bit           axi_random;
   logic [31:0]  stage_shadow[5];
-  longint       axi_aw_count;
-  longint       axi_w_count;
-  longint       axi_b_count;
-  longint       axi_ar_count;
-  longint       axi_r_count;
+  int           axi_aw_open;
+  int           axi_w_open;
+  longint       axi_writes_open[$];
+  longint       axi_reads_open[$];
+  int           axi_write_wait;
+  int           axi_read_wait;
+  bit           axi_write_due;
+  bit           axi_read_due;
   bit           axi_quiet;
   bit           axi_prev_bvalid;
   bit           axi_prev_bready;
@@ -357,6 +364,9 @@ module evpn_tb;
   function automatic desc_t make_desc(logic [47:0] da, logic [47:0] sa, logic [11:0] bd, logic [10:0] port,
                                       logic [7:0] es, bit remote, logic [31:0] entropy);
     next_tag++;
+    accepted_at.delete(next_tag);
+    latency_of.delete(next_tag);
+    result_of.delete(next_tag);
     return pack_desc(next_tag, da, sa, bd, port, es, remote, entropy);
   endfunction
 
@@ -415,6 +425,7 @@ module evpn_tb;
         f.unsure = (cycle >= learn_unsure_from && cycle <= learn_unsure_to);
         if (f.unsure) f.no_space_possible = 0;
         flight.push_back(f);
+        accepted_at[current_desc.tag] = cycle;
         accepted_total++;
         if (current_offer.measure) begin
           if (measure_count == 0) measure_first = cycle;
@@ -425,6 +436,11 @@ module evpn_tb;
       have_current = 0;
     end else if (desc_valid && current_offer.measure) begin
       measure_stalls++;
+    end
+    stall_cycles = (desc_valid && !desc_ready && !core_in_reset) ? stall_cycles + 1 : 0;
+    if (stall_cycles > 5000) begin
+      tb_fail($sformatf("desc_ready low for 5000 cycles with a descriptor offered, at cycle %0d", cycle));
+      finish_run();
     end
     if (!have_current && offers.size() > 0 && !desc_hold) begin
       if (gap_count < offers[0].gap) begin
@@ -478,6 +494,8 @@ module evpn_tb;
         void'(model.check_result(f.d, result_t'(res_data), cycle, f.accepted, f.capable, f.lookup_allowed,
                                  f.no_space_possible, f.unsure, want));
         last_result = result_t'(res_data);
+        latency_of[f.d.tag] = latency;
+        result_of[f.d.tag] = result_t'(res_data);
         if (f.bound > 0 && latency > f.bound)
           tb_fail($sformatf("latency %0d above %0d for tag %04h", latency, f.bound, f.d.tag));
         if (f.measure && latency > measure_latency) measure_latency = latency;
@@ -489,6 +507,11 @@ module evpn_tb;
       last_progress = cycle;
       model.receive(note_t'(ntf_data), cycle);
       if (capture_notes) captured.push_back(note_t'(ntf_data));
+      begin
+        note_t note;
+        note = note_t'(ntf_data);
+        if (note.event_kind == EV_AGE_OUT) aged_at[note.mac] = cycle;
+      end
     end
     if (!prelude) begin
       res_ready <= sink_ready(res_mode, res_percent);
@@ -536,7 +559,23 @@ module evpn_tb;
                seen_axi_rready);
   end
 
-  // AXI checks on control edges
+  // AXI checks on control edges. Every write or read that the block takes
+  // is answered once: its response rises within AXI_ANSWER_LIMIT control
+  // cycles and stays valid until taken, a core reset alone notwithstanding.
+  // A control reset also resets the master, so it clears what is open.
+  localparam int AXI_ANSWER_LIMIT = 200;
+
+  function automatic void axi_forget();
+    axi_aw_open = 0;
+    axi_w_open = 0;
+    axi_writes_open.delete();
+    axi_reads_open.delete();
+    axi_write_wait = 0;
+    axi_read_wait = 0;
+    axi_prev_bvalid = 0;
+    axi_prev_rvalid = 0;
+  endfunction
+
   always @(posedge clk) begin
     if (ctl_edge_next) begin
       bit reset_window;
@@ -546,25 +585,64 @@ module evpn_tb;
       if (reset_window && (axi_awready || axi_wready || axi_arready))
         tb_fail($sformatf("AXI ready high during a reset at cycle %0d (aw %0d w %0d ar %0d)", cycle,
                           axi_awready, axi_wready, axi_arready));
-      if (!axi_quiet) begin
-        if (axi_prev_bvalid && !axi_prev_bready && (!axi_bvalid || axi_bresp != axi_prev_bresp))
-          tb_fail("axi_bvalid dropped or bresp changed before bready");
-        if (axi_prev_rvalid && !axi_prev_rready && (!axi_rvalid || axi_rdata != axi_prev_rdata))
-          tb_fail("axi_rvalid dropped or rdata changed before rready");
-        if (axi_bvalid && axi_b_count >= ((axi_aw_count < axi_w_count) ? axi_aw_count : axi_w_count))
+      if (axi_quiet || ctl_in_reset) begin
+        axi_forget();
+      end else begin
+
+        // A response that falls before its handshake is lost
+        if (axi_prev_bvalid && !axi_prev_bready && !axi_bvalid) begin
+          tb_fail($sformatf("axi_bvalid dropped before bready at cycle %0d, write taken at cycle %0d", cycle,
+                            axi_writes_open.size() > 0 ? axi_writes_open[0] : -1));
+          if (axi_writes_open.size() > 0) void'(axi_writes_open.pop_front());
+        end else if (axi_prev_bvalid && !axi_prev_bready && axi_bresp != axi_prev_bresp) begin
+          tb_fail($sformatf("axi_bresp changed before bready at cycle %0d", cycle));
+        end
+        if (axi_prev_rvalid && !axi_prev_rready && !axi_rvalid) begin
+          tb_fail($sformatf("axi_rvalid dropped before rready at cycle %0d, read taken at cycle %0d", cycle,
+                            axi_reads_open.size() > 0 ? axi_reads_open[0] : -1));
+          if (axi_reads_open.size() > 0) void'(axi_reads_open.pop_front());
+        end else if (axi_prev_rvalid && !axi_prev_rready && axi_rdata != axi_prev_rdata) begin
+          tb_fail($sformatf("axi_rdata changed before rready at cycle %0d", cycle));
+        end
+
+        // Responses against what was taken at earlier edges
+        if (axi_bvalid && axi_writes_open.size() == 0)
           tb_fail($sformatf("axi_bvalid with no write outstanding at cycle %0d", cycle));
-        if (axi_rvalid && axi_r_count >= axi_ar_count)
+        if (axi_rvalid && axi_reads_open.size() == 0)
           tb_fail($sformatf("axi_rvalid with no read outstanding at cycle %0d", cycle));
+        if (axi_bvalid && seen_axi_bready && axi_writes_open.size() > 0) void'(axi_writes_open.pop_front());
+        if (axi_rvalid && seen_axi_rready && axi_reads_open.size() > 0) void'(axi_reads_open.pop_front());
+
+        // Waits for a response; one never given is reported once and forgotten
+        axi_write_wait = (axi_writes_open.size() > 0 && !axi_bvalid) ? axi_write_wait + 1 : 0;
+        axi_read_wait = (axi_reads_open.size() > 0 && !axi_rvalid) ? axi_read_wait + 1 : 0;
+        if (axi_write_wait > AXI_ANSWER_LIMIT) begin
+          tb_fail($sformatf("write taken at cycle %0d not answered within %0d control cycles", axi_writes_open[0],
+                            AXI_ANSWER_LIMIT));
+          void'(axi_writes_open.pop_front());
+          axi_write_wait = 0;
+        end
+        if (axi_read_wait > AXI_ANSWER_LIMIT) begin
+          tb_fail($sformatf("read taken at cycle %0d not answered within %0d control cycles", axi_reads_open[0],
+                            AXI_ANSWER_LIMIT));
+          void'(axi_reads_open.pop_front());
+          axi_read_wait = 0;
+        end
+
+        // Transfers taken at this edge
+        if (seen_axi_awvalid && axi_awready) axi_aw_open++;
+        if (seen_axi_wvalid && axi_wready) axi_w_open++;
+        if (axi_aw_open > 0 && axi_w_open > 0) begin
+          axi_aw_open--;
+          axi_w_open--;
+          axi_writes_open.push_back(cycle);
+        end
+        if (seen_axi_arvalid && axi_arready) axi_reads_open.push_back(cycle);
+        axi_prev_bvalid = axi_bvalid;
+        axi_prev_rvalid = axi_rvalid;
       end
-      if (seen_axi_awvalid && axi_awready) axi_aw_count++;
-      if (seen_axi_wvalid && axi_wready) axi_w_count++;
-      if (axi_bvalid && seen_axi_bready) axi_b_count++;
-      if (seen_axi_arvalid && axi_arready) axi_ar_count++;
-      if (axi_rvalid && seen_axi_rready) axi_r_count++;
-      axi_prev_bvalid = axi_bvalid;
       axi_prev_bready = seen_axi_bready;
       axi_prev_bresp = axi_bresp;
-      axi_prev_rvalid = axi_rvalid;
       axi_prev_rready = seen_axi_rready;
       axi_prev_rdata = axi_rdata;
     end
@@ -574,6 +652,8 @@ module evpn_tb;
   // AXI4-Lite master
   // ==========================================================================
 
+  // A reset withdraws what the block has not taken yet. What it has taken is
+  // still answered, unless the master is reset with the control domain.
   task automatic axi_write_now(logic [15:0] addr, logic [31:0] data, logic [3:0] strb, output logic [1:0] resp);
     bit aw_on;
     bit w_on;
@@ -581,28 +661,34 @@ module evpn_tb;
     bit w_done;
     int aw_wait;
     int w_wait;
+    int waited;
     aw_on = 0;
     w_on = 0;
     aw_done = 0;
     w_done = 0;
     aw_wait = axi_random ? rand_below(3) : 0;
     w_wait = axi_random ? rand_below(3) : 0;
+    waited = 0;
     resp = 2'b11;
     ctl_tick();
     forever begin
-      if (axi_abort) begin
-        axi_awvalid <= 1'b0;
-        axi_wvalid <= 1'b0;
-        axi_bready <= 1'b0;
-        return;
-      end
       if (axi_awvalid && axi_awready) aw_done = 1;
       if (axi_wvalid && axi_wready) w_done = 1;
       if (axi_bvalid && axi_bready) begin
         resp = axi_bresp;
         axi_bready <= 1'b0;
+        axi_write_due = 0;
         return;
       end
+      axi_write_due = aw_done || w_done;
+      if (axi_abort && (!axi_write_due || ctl_in_reset || waited > AXI_ANSWER_LIMIT)) begin
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_bready <= 1'b0;
+        axi_write_due = 0;
+        return;
+      end
+      if (axi_write_due) waited++;
       if (!aw_done && !aw_on && aw_wait == 0) begin
         aw_on = 1;
         axi_awvalid <= 1'b1;
@@ -620,14 +706,16 @@ module evpn_tb;
       end
       if (aw_wait > 0) aw_wait--;
       if (w_wait > 0) w_wait--;
-      axi_bready <= (!axi_random || chance(60));
+      axi_bready <= (axi_abort || !axi_random || chance(60));
       ctl_tick();
     end
   endtask
 
   task automatic axi_read_now(logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
     bit ar_done;
+    int waited;
     ar_done = 0;
+    waited = 0;
     resp = 2'b11;
     data = '0;
     ctl_tick();
@@ -635,13 +723,8 @@ module evpn_tb;
     axi_arvalid <= 1'b1;
     axi_araddr <= addr;
     forever begin
-      axi_rready <= (!axi_random || chance(60));
+      axi_rready <= (axi_abort || !axi_random || chance(60));
       ctl_tick();
-      if (axi_abort) begin
-        axi_arvalid <= 1'b0;
-        axi_rready <= 1'b0;
-        return;
-      end
       if (axi_arvalid && axi_arready) begin
         ar_done = 1;
         axi_arvalid <= 1'b0;
@@ -650,8 +733,17 @@ module evpn_tb;
         data = axi_rdata;
         resp = axi_rresp;
         axi_rready <= 1'b0;
+        axi_read_due = 0;
         return;
       end
+      axi_read_due = ar_done;
+      if (axi_abort && (!ar_done || ctl_in_reset || waited > AXI_ANSWER_LIMIT)) begin
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b0;
+        axi_read_due = 0;
+        return;
+      end
+      if (ar_done) waited++;
     end
   endtask
 
@@ -917,7 +1009,6 @@ module evpn_tb;
     core_discard = 1;
     core_reset_from = cycle + 1;
     core_reset_to = 64'h7FFF_FFFF_FFFF;
-    axi_quiet = 1;
     model.reset_core();
     flight.delete();
   endtask
@@ -950,14 +1041,7 @@ module evpn_tb;
 
   // AXI starts again once both domains are out of reset
   task automatic axi_restart();
-    while (core_in_reset || ctl_in_reset) tick();
-    axi_aw_count = 0;
-    axi_w_count = 0;
-    axi_b_count = 0;
-    axi_ar_count = 0;
-    axi_r_count = 0;
-    axi_prev_bvalid = 0;
-    axi_prev_rvalid = 0;
+    while (core_in_reset || ctl_in_reset || axi_write_due || axi_read_due) tick();
     axi_abort = 0;
     axi_awvalid <= 1'b0;
     axi_wvalid <= 1'b0;
@@ -1026,6 +1110,7 @@ module evpn_tb;
   endtask
 
   task automatic reset_both(int core_cycles = 8, int ctl_cycles = 8, int skew = 0);
+    axi_quiet = 1;
     axi_abort = 1;
     axi_awvalid <= 1'b0;
     axi_wvalid <= 1'b0;
@@ -1234,8 +1319,11 @@ module evpn_tb;
       $display("FIGURE desc_per_cycle %0.4f", rate);
       $display("FIGURE latency_cycles %0d", measure_latency);
       foreach (latency_count[l]) if (latency_count[l] > 0) $display("latency %0d: %0d results", l, latency_count[l]);
-      check(measure_stalls == 0, $sformatf("workload: desc_ready low in %0d cycles of conflict-free traffic",
-                                           measure_stalls));
+      // The port pauses where a bank may run short of free cycles for the
+      // writes of the local SAs that it is sent, so conflict-free traffic
+      // is held to the sustained rate and not to an unbroken stream.
+      $display("workload: desc_ready low in %0d cycles of conflict-free traffic", measure_stalls);
+      check(rate >= 0.99, $sformatf("workload: %0.4f descriptors per cycle, at least 0.99 expected", rate));
     end else begin
       tb_fail("workload: no descriptor measured");
     end
@@ -1539,6 +1627,93 @@ module evpn_tb;
   // Test: conflict
   // ==========================================================================
 
+  function automatic string latency_list(logic [15:0] tags[$]);
+    string text;
+    text = "";
+    foreach (tags[i]) text = {text, $sformatf(" %0d", latency_of.exists(tags[i]) ? latency_of[tags[i]] : -1)};
+    return text;
+  endfunction
+
+  // Back-to-back descriptors: an SA/DA clash costs its own descriptor one
+  // cycle and the descriptors behind it none
+  task automatic clash_latency();
+    logic [11:0] bd;
+    bit          patterns[2][10];
+    string       names[2];
+    bd = {engine, 10'd1};
+    set_ctrl(engine, 0, 0);
+    bd_write(10'd1, 1, 1, 14'd21, 14'd22);
+    settle();
+    names = '{"six clashing then four clear", "clashing and clear in turn"};
+    foreach (patterns[p, i]) patterns[p][i] = (p == 0) ? (i < 6) : (i % 2 == 0);
+
+    foreach (patterns[p]) begin
+      logic [15:0] tags[$];
+      string       want;
+      bit          exact;
+      want = "";
+      for (int i = 0; i < 10; i++) begin
+        logic [47:0] sa;
+        logic [47:0] da;
+        int          bank;
+        bank = rand_below(BANKS);
+        sa = mac_in(bank, -1, bd);
+        da = mac_in(patterns[p][i] ? bank : (bank + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd);
+        offer(make_desc(da, sa, bd, 11'(i + 1), 8'd0, 0, rand32()));
+        tags.push_back(next_tag);
+        want = {want, patterns[p][i] ? " 16" : " 15"};
+      end
+      wait_idle(30);
+      exact = 1;
+      foreach (tags[i]) if (!latency_of.exists(tags[i]) || latency_of[tags[i]] != (patterns[p][i] ? 16 : 15)) exact = 0;
+      check(exact, $sformatf("clash latency, %s: latencies%s, expected%s", names[p], latency_list(tags), want));
+    end
+    set_ctrl(engine, 1, 0);
+  endtask
+
+  // Inserts that evict from full sets of one bank, then a stream of reads of
+  // that bank: no clash-free descriptor waits more than 16 cycles, however
+  // many inserts went before
+  task automatic inserts_before_reads(logic [11:0] bd, int inserts);
+    int          bank;
+    int          sets[5];
+    logic [15:0] tags[$];
+    bank = rand_below(BANKS);
+
+    // Five full sets of local entries
+    foreach (sets[k]) begin
+      bit taken;
+      do begin
+        sets[k] = empty_set(bank, bd);
+        taken = 0;
+        for (int j = 0; j < k; j++) if (sets[j] == sets[k]) taken = 1;
+      end while (taken);
+      for (int w = 0; w < BANK_WAYS; w++)
+        offer(make_desc(mac_in((bank + 1) % BANKS, -1, bd), mac_in(bank, sets[k], bd), bd, 11'(100 + w), 8'd0, 0,
+                        rand32()));
+    end
+    wait_idle(30);
+
+    // Inserts with evictions, then reads, back to back
+    for (int i = 0; i < inserts; i++) begin
+      offer(make_desc(mac_in((bank + 1 + i % 3) % BANKS, -1, bd), mac_in(bank, sets[i % 5], bd), bd, 11'(40 + i), 8'd0,
+                      0, rand32()));
+      tags.push_back(next_tag);
+    end
+    for (int i = 0; i < 10; i++) begin
+      offer(make_desc(mac_in(bank, -1, bd), mac_in((bank + 1 + i % 3) % BANKS, -1, bd), bd, 11'd7, 8'd0, 1, rand32()));
+      tags.push_back(next_tag);
+    end
+    wait_idle(30);
+    begin
+      bit bounded;
+      bounded = 1;
+      foreach (tags[i]) if (!latency_of.exists(tags[i]) || latency_of[tags[i]] > 16) bounded = 0;
+      check(bounded, $sformatf("%0d inserts then 10 reads of bank %0d: latencies%s, expected at most 16", inserts, bank,
+                              latency_list(tags)));
+    end
+  endtask
+
   task automatic test_conflict();
     logic [11:0] bd;
     logic [47:0] gateway;
@@ -1547,6 +1722,11 @@ module evpn_tb;
     engine = 2'(rand_below(4));
     scenery(8, 16);
     bd = bds[1];
+
+    // Exact latencies around clashes, and reads behind evicting inserts
+    clash_latency();
+    inserts_before_reads(bds[2], 5);
+    inserts_before_reads(bds[3], 8);
 
     // SA and DA in one bank: desc_ready low for one cycle each
     begin
@@ -1575,24 +1755,21 @@ module evpn_tb;
       wait_idle(30);
     end
 
-    // Hot DA bank with inserts: five learns into bank 0, then a stream of
-    // DAs to one gateway in bank 0; every result within 16 cycles
+    // Hot DA bank with inserts: 5, 8 and 11 learns into bank 0, then a
+    // stream of DAs to one gateway in bank 0; every result within 16 cycles
     for (int round = 0; round < 3; round++) begin
       gateway = mac_in(0, -1, bd);
       mac_install(gateway, bd, 32'd1, 8'd0, {1'b1, 14'd99});
       settle();
-      // Only a burst of five inserts is held to 16 cycles. Longer
-      // insert bursts force more writes into the read slots of bank 0.
       for (int i = 0; i < 5 + 3 * round; i++) begin
         logic [47:0] sa;
         sa = mac_in(0, -1, bd);
-        offer(make_desc(mac_in(1 + rand_below(3), -1, bd), sa, bd, 11'(i + 1), 8'd0, 0, rand32()), 0,
-              round == 0 ? 16 : 0);
+        offer(make_desc(mac_in(1 + rand_below(3), -1, bd), sa, bd, 11'(i + 1), 8'd0, 0, rand32()), 0, 16);
       end
       for (int i = 0; i < 60; i++) begin
         logic [47:0] sa;
         sa = mac_in(1 + rand_below(3), -1, bd);
-        offer(make_desc(gateway, sa, bd, 11'(i + 1), 8'd0, 0, rand32()), 0, round == 0 ? 16 : 0);
+        offer(make_desc(gateway, sa, bd, 11'(i + 1), 8'd0, 0, rand32()), 0, 16);
       end
       wait_idle(30);
     end
@@ -1718,6 +1895,178 @@ module evpn_tb;
         check(found == 1, $sformatf("move %0d windows later: %0d events for %012h", windows, found, movers[k]));
       end
     end
+  endtask
+
+  localparam int WRAP_WINDOWS = 8;
+
+  // Learns a MAC and moves it until one window holds four of its moves.
+  // Returns the acceptance cycles of the first and the fourth of them.
+  task automatic four_moves(logic [47:0] mac, logic [47:0] gateway, logic [11:0] bd, inout logic [10:0] port,
+                            output longint first, output longint fourth);
+    result_t r;
+    int      moves;
+    int      tries;
+    probe(make_desc(gateway, mac, bd, port, 8'd0, 0, 0), r);
+    moves = 0;
+    tries = 0;
+    first = 0;
+    while (moves < 4 && tries < 20) begin
+      port = port ^ 11'd1;
+      capture_notes = 1;
+      captured.delete();
+      probe(make_desc(gateway, mac, bd, port, 8'd0, 0, 0), r);
+      capture_notes = 0;
+      foreach (captured[i]) if (captured[i].mac == mac) moves = int'(captured[i].moves);
+      if (moves == 1) first = accepted_at[r.tag];
+      tries++;
+    end
+    fourth = accepted_at[r.tag];
+    check(moves == 4, $sformatf("four moves of %012h in one window not reached", mac));
+  endtask
+
+  // One more move of a MAC, checked against the event it must give
+  task automatic move_once_more(logic [47:0] mac, logic [47:0] gateway, logic [11:0] bd, inout logic [10:0] port,
+                                input int want_event, input int want_moves, input string label, output longint taken);
+    logic [15:0] tag;
+    int          found;
+    port = port ^ 11'd1;
+    capture_notes = 1;
+    captured.delete();
+    offer(make_desc(gateway, mac, bd, port, 8'd0, 0, rand32()));
+    tag = next_tag;
+    wait_idle(20);
+    capture_notes = 0;
+    taken = accepted_at.exists(tag) ? accepted_at[tag] : -1;
+    found = 0;
+    foreach (captured[i]) begin
+      if (captured[i].mac == mac && captured[i].event_kind != EV_AGE_OUT) begin
+        found++;
+        check(captured[i].event_kind == 3'(want_event) && captured[i].moves == 3'(want_moves),
+              $sformatf("%s: event %0d with move count %0d and frozen %0d, expected event %0d with move count %0d",
+                        label, captured[i].event_kind, captured[i].moves, captured[i].frozen, want_event, want_moves));
+      end
+    end
+    check(found == 1, $sformatf("%s: %0d events for %012h", label, found, mac));
+  endtask
+
+  // The tick and the window count run whenever AGE_PERIOD is not zero, with
+  // aging on or off, so a move three quiet windows after four others counts
+  // as the first. With AGE_PERIOD at zero the window stands still and the
+  // same move freezes the entry.
+  task automatic window_without_aging(logic [11:0] bd, int period);
+    set_ctrl(engine, 1, 0);
+    model.span_end(cycle);
+    reg_write(REG_WINDOW, 32'd37);
+    model.window_known = 0;
+    for (int k = 0; k < 2; k++) begin
+      logic [47:0] mac;
+      logic [47:0] gateway;
+      logic [10:0] port;
+      longint      first;
+      longint      fourth;
+      longint      taken;
+      reg_write(REG_AGE_PERIOD, (k == 0) ? 32'(period) : 32'd0);
+      mac = mac_in(-1, -1, bd);
+      gateway = mac_in((bank_of(mac, bd) + 1) % BANKS, -1, bd);
+      port = 11'd20;
+      four_moves(mac, gateway, bd, port, first, fourth);
+      tick(3 * 37 * period);
+      if (k == 0)
+        move_once_more(mac, gateway, bd, port, EV_MOVE, 1, "move after three quiet windows with aging off", taken);
+      else
+        move_once_more(mac, gateway, bd, port, EV_FREEZE, MOVE_LIMIT, "fifth move with AGE_PERIOD 0", taken);
+    end
+    reg_write(REG_AGE_PERIOD, AGE_PERIOD_RESET);
+  endtask
+
+  // Eight windows of reads of one bank at one per cycle must not hold off its
+  // walker, so a move after the window number comes round counts as the first
+  task automatic walker_under_reads(logic [11:0] bd, int bank, int period);
+    logic [47:0] mover;
+    logic [47:0] gateway;
+    logic [10:0] port;
+    longint      first;
+    longint      fourth;
+    longint      wrap;
+    longint      target;
+    longint      taken;
+    mover = mac_in(bank, -1, bd);
+    gateway = mac_in((bank + 1) % BANKS, -1, bd);
+    port = 11'd30;
+    four_moves(mover, gateway, bd, port, first, fourth);
+
+    // The fifth move must reach the same window number as the first four
+    wrap = longint'(WRAP_WINDOWS * 37 * period);
+    target = (first + fourth) / 2 + wrap;
+    while (cycle + 4 < target) begin
+      if (offers.size() < 2)
+        offer(make_desc(mac_in(bank, -1, bd), mac_in((bank + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd), bd, 11'd7,
+                        8'd0, 1, rand32()));
+      tick();
+    end
+    move_once_more(mover, gateway, bd, port, EV_MOVE, 1,
+                   $sformatf("move after eight windows of reads of bank %0d", bank), taken);
+    check(taken >= first + wrap && taken <= fourth + wrap,
+          $sformatf("walker under reads of bank %0d: fifth move accepted at %0d, outside %0d to %0d", bank, taken,
+                    first + wrap, fourth + wrap));
+  endtask
+
+  // One local entry in every set of a bank, aged out while bursts of 48
+  // reads of that bank come every 298 cycles. The walker keeps one set per
+  // tick, so the age-outs span one pass of 256 ticks, and two ticks more for
+  // the grant and the notification path.
+  task automatic walker_pass_under_bursts(logic [11:0] bd, int bank, int period);
+    logic [47:0] macs[SETS];
+    longint      start;
+    longint      first_out;
+    longint      last_out;
+    int          missing;
+    set_ctrl(engine, 1, 0);
+    model.span_end(cycle);
+    reg_write(REG_AGE_PERIOD, 32'(period));
+
+    // One local entry in every set; a learn turned down for lack of
+    // notification space is sent again
+    foreach (macs[s]) macs[s] = mac_in(bank, s, bd);
+    for (int round = 0; round < 3; round++) begin
+      foreach (macs[s])
+        if (model.find_way(bank, s, macs[s], bd) < 0)
+          offer(make_desc(mac_in((bank + 1 + s % 3) % BANKS, -1, bd), macs[s], bd, 11'(1 + s % 200), 8'd0, 0, rand32()));
+      wait_idle(30);
+    end
+
+    set_ctrl(engine, 1, 1);
+    model.span_begin(cycle, period, 1);
+    start = cycle;
+    while (cycle < start + longint'(6 * SETS * period)) begin
+      int out;
+      out = 0;
+      foreach (macs[s]) if (aged_at.exists(macs[s]) && aged_at[macs[s]] > start) out++;
+      if (out == SETS) break;
+      for (int i = 0; i < 48; i++)
+        offer(make_desc(mac_in(bank, -1, bd), mac_in((bank + 1 + i % 3) % BANKS, -1, bd), bd, 11'd7, 8'd0, 1, rand32()));
+      tick(298);
+    end
+    wait_idle(30);
+    set_ctrl(engine, 1, 0);
+    model.span_end(cycle);
+
+    missing = 0;
+    first_out = -1;
+    last_out = -1;
+    foreach (macs[s]) begin
+      if (!aged_at.exists(macs[s]) || aged_at[macs[s]] <= start) begin
+        missing++;
+      end else begin
+        if (first_out < 0 || aged_at[macs[s]] < first_out) first_out = aged_at[macs[s]];
+        if (aged_at[macs[s]] > last_out) last_out = aged_at[macs[s]];
+      end
+    end
+    check(missing == 0, $sformatf("walker pass under bursts: %0d of %0d entries of bank %0d never aged out", missing, SETS,
+                                  bank));
+    check(last_out - first_out <= longint'((SETS + 2) * period),
+          $sformatf("walker pass under bursts: age-outs of bank %0d span %0d cycles (%0d ticks), expected at most %0d ticks",
+                    bank, last_out - first_out, (last_out - first_out) / period, SETS + 2));
   endtask
 
   task automatic test_aging();
@@ -1896,6 +2245,15 @@ module evpn_tb;
     wait_idle(40);
     set_ctrl(engine, 1, 0);
     model.span_end(cycle);
+
+    // Move window with aging off, then the walker under load
+    window_without_aging(bds[3], 8);
+    reg_write(REG_AGE_PERIOD, 32'd16);
+    reg_write(REG_WINDOW, 32'd37);
+    set_ctrl(engine, 1, 1);
+    model.span_begin(cycle, 16, 1);
+    for (int bank = 0; bank < BANKS; bank++) walker_under_reads(bds[2], bank, 16);
+    walker_pass_under_bursts(bds[1], rand_below(BANKS), 16);
     final_checks("aging");
   endtask
 
@@ -1968,6 +2326,74 @@ module evpn_tb;
       end
       wait_idle(20);
     end
+  endtask
+
+  // Modulus elections on engine 3, whose BDs reach 4095, at BD values whose
+  // nibbles are all ones or random, for every peer count and ordinal. Each
+  // ES row is single-active, and gets one flood copy and one local frame.
+  task automatic modulus_at_high_bds();
+    logic [11:0] values[$];
+    set_ctrl(2'd3, 0, 0);
+
+    // ES rows from 10: peer counts 4 to 7 first, then 0 to 3
+    for (int peers = 0; peers < 8; peers++)
+      for (int ordinal = 0; ordinal < 8; ordinal++)
+        es_write(8'(10 + 8 * ((peers + 4) % 8) + ordinal), 1, 0, 0, 3'(ordinal), 3'(peers), '0);
+
+    // BD values with all-ones nibbles, 4095 first
+    for (int top = 15; top >= 12; top--)
+      for (int ones = 3; ones >= 0; ones--)
+        values.push_back({4'(top), ones[1] ? 4'hF : 4'(rand32()), ones[0] ? 4'hF : 4'(rand32())});
+    foreach (values[i]) bd_write(values[i][9:0], 1, 0, 14'(i), 14'(i));
+    settle();
+
+    foreach (values[i]) begin
+      logic [15:0] copies[8][8];
+      logic [15:0] frames[8][8];
+      logic [11:0] v;
+      v = values[i];
+      for (int peers = 0; peers < 8; peers++) begin
+        for (int ordinal = 0; ordinal < 8; ordinal++) begin
+          logic [7:0] es;
+          es = 8'(10 + 8 * ((peers + 4) % 8) + ordinal);
+          check(model.election(es, v) == ((int'(v) % ((peers > 4 ? 4 : peers) + 1)) == ordinal),
+                $sformatf("model election by modulus wrong at BD %03h, ES %0d", v, es));
+          offer(make_desc(rand_mac() | 48'h0100_0000_0000, rand_mac(), v, EGRESS_PORT, es, 0, rand32()), 1);
+          copies[peers][ordinal] = next_tag;
+          offer(make_desc(rand_mac(), rand_mac(), v, 11'd5, es, 0, rand32()), 1);
+          frames[peers][ordinal] = next_tag;
+        end
+      end
+      wait_idle(20);
+
+      // Ordinals that won, against the one that must
+      for (int peers = 0; peers < 8; peers++) begin
+        int    n;
+        string want;
+        string passed;
+        string kept;
+        n = (peers > 4 ? 4 : peers) + 1;
+        want = "";
+        passed = "";
+        kept = "";
+        for (int ordinal = 0; ordinal < 8; ordinal++) begin
+          result_t copy;
+          result_t frame;
+          copy = result_of.exists(copies[peers][ordinal]) ? result_of[copies[peers][ordinal]] : '0;
+          frame = result_of.exists(frames[peers][ordinal]) ? result_of[frames[peers][ordinal]] : '0;
+          if (int'(v) % n == ordinal) want = {want, $sformatf(" %0d", ordinal)};
+          if (copy.df && copy.reason == WHY_EGRESS_PASS) passed = {passed, $sformatf(" %0d", ordinal)};
+          else if (copy.df || copy.reason != WHY_DF_EGRESS) passed = {passed, $sformatf(" %0d?", ordinal)};
+          if (frame.df && frame.reason != WHY_DF_INGRESS) kept = {kept, $sformatf(" %0d", ordinal)};
+          else if (frame.df || frame.reason != WHY_DF_INGRESS) kept = {kept, $sformatf(" %0d?", ordinal)};
+        end
+        check(passed == want && kept == want,
+              {$sformatf("DF by modulus at BD %03h, peer count %0d: ", v, peers),
+               $sformatf("flood copies pass at ordinals {%s }, local frames kept at {%s }, expected {%s }", passed, kept,
+                         want)});
+      end
+    end
+    set_ctrl(engine, 1, 0);
   endtask
 
   task automatic test_resolve();
@@ -2114,6 +2540,9 @@ module evpn_tb;
     es_write(8'd2, 1, 0, 0, 3'd0, 3'd1, '0);
     wait_idle(20);
     settle();
+
+    // Elections by modulus up to BD 4095
+    modulus_at_high_bds();
     final_checks("resolve");
   endtask
 
@@ -2412,6 +2841,185 @@ module evpn_tb;
     wait_idle(30);
   endtask
 
+  // A read of STAGE0 offered 0, 1 or 2 core cycles after rst_n falls, with
+  // the control domain running. The block may hold it off until the reset
+  // ends, but a read that it takes is answered.
+  task automatic read_into_core_reset(int delay, bit phase, string where);
+    logic [31:0] value;
+    longint      fall;
+    longint      taken;
+    bit          answered;
+    int          waited;
+    bit          branch_done_5;
+    value = stage_shadow[0];
+    while (ctl_edge_next != phase) tick();
+    fall = cycle;
+    begin_core_reset();
+    branch_done_5 = 0;
+    fork
+      begin
+        tick(8);
+        end_core_reset();
+        branch_done_5 = 1;
+      end
+    join_none
+    tick(delay);
+    axi_araddr <= REG_STAGE0;
+    axi_arvalid <= 1'b1;
+    axi_rready <= 1'b1;
+
+    taken = -1;
+    waited = 0;
+    while (taken < 0 && waited < 400) begin
+      ctl_tick();
+      waited++;
+      if (axi_arvalid && axi_arready) taken = cycle;
+    end
+    axi_arvalid <= 1'b0;
+    check(taken >= 0, $sformatf("%s: read of STAGE0 never taken", where));
+
+    answered = 0;
+    waited = 0;
+    while (taken >= 0 && !answered && waited <= AXI_ANSWER_LIMIT) begin
+      ctl_tick();
+      waited++;
+      if (axi_rvalid && axi_rready) begin
+        answered = 1;
+        check(axi_rdata == value && axi_rresp == 2'b00,
+              $sformatf("%s: STAGE0 read %08h resp %0d, expected %08h", where, axi_rdata, axi_rresp, value));
+      end
+    end
+    axi_rready <= 1'b0;
+    if (taken >= 0)
+      check(answered, $sformatf("%s: read taken %0d core cycles after rst_n fell and never answered", where,
+                                taken - fall));
+    wait (branch_done_5);
+    await_ready(where);
+  endtask
+
+  // A write or a read of STAGE2 whose response is up when rst_n falls, 0 to
+  // 2 core cycles after the bench sees it, with the ready held low for 40
+  // control cycles. The response stays valid, with its data, until taken.
+  task automatic response_across_core_reset(bit write, int delay, string where);
+    logic [31:0] value;
+    longint      risen;
+    longint      dropped;
+    bit          aw_done;
+    bit          w_done;
+    bit          ar_done;
+    bit          answered;
+    int          waited;
+    bit          branch_done_6;
+    value = rand32();
+    if (!write) reg_write(REG_STAGE0 + 16'h8, value);
+
+    // Transfer taken with the ready low
+    ctl_tick();
+    if (write) begin
+      axi_awaddr <= REG_STAGE0 + 16'h8;
+      axi_awvalid <= 1'b1;
+      axi_wdata <= value;
+      axi_wstrb <= 4'hF;
+      axi_wvalid <= 1'b1;
+      axi_bready <= 1'b0;
+    end else begin
+      axi_araddr <= REG_STAGE0 + 16'h8;
+      axi_arvalid <= 1'b1;
+      axi_rready <= 1'b0;
+    end
+    aw_done = !write;
+    w_done = !write;
+    ar_done = write;
+    waited = 0;
+    while (!(aw_done && w_done && ar_done) && waited < 400) begin
+      ctl_tick();
+      waited++;
+      if (axi_awvalid && axi_awready) begin
+        aw_done = 1;
+        axi_awvalid <= 1'b0;
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_done = 1;
+        axi_wvalid <= 1'b0;
+      end
+      if (axi_arvalid && axi_arready) begin
+        ar_done = 1;
+        axi_arvalid <= 1'b0;
+      end
+    end
+    check(aw_done && w_done && ar_done, $sformatf("%s: transfer never taken", where));
+
+    // Core reset once the response is up
+    waited = 0;
+    while (!(write ? axi_bvalid : axi_rvalid) && waited < 2 * AXI_ANSWER_LIMIT) begin
+      tick();
+      waited++;
+    end
+    risen = cycle;
+    tick(delay);
+    begin_core_reset();
+    branch_done_6 = 0;
+    fork
+      begin
+        tick(8);
+        end_core_reset();
+        branch_done_6 = 1;
+      end
+    join_none
+
+    // Ready held low for 40 control cycles, then the handshake
+    dropped = -1;
+    for (int i = 0; i < 40; i++) begin
+      ctl_tick();
+      if (dropped < 0 && !(write ? axi_bvalid : axi_rvalid)) dropped = cycle;
+    end
+    check(dropped < 0, $sformatf("%s: response dropped %0d core cycles after it rose, before its handshake", where,
+                                 dropped - risen));
+    if (write) axi_bready <= 1'b1;
+    else axi_rready <= 1'b1;
+    answered = 0;
+    waited = 0;
+    while (!answered && waited < 8) begin
+      ctl_tick();
+      waited++;
+      if (write && axi_bvalid && axi_bready) begin
+        answered = 1;
+        check(axi_bresp == 2'b00, $sformatf("%s: STAGE2 write answered %0d", where, axi_bresp));
+      end
+      if (!write && axi_rvalid && axi_rready) begin
+        answered = 1;
+        check(axi_rdata == value && axi_rresp == 2'b00,
+              $sformatf("%s: STAGE2 read %08h resp %0d, expected %08h", where, axi_rdata, axi_rresp, value));
+      end
+    end
+    axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
+    if (dropped < 0) check(answered, $sformatf("%s: response never taken", where));
+    wait (branch_done_6);
+    await_ready(where);
+    if (write) stage_shadow[2] = value;
+    reg_expect(REG_STAGE0 + 16'h8, stage_shadow[2], '1, {where, " STAGE2 after the reset"});
+  endtask
+
+  // AXI transfers across a core reset alone, with the control domain and
+  // the master running through it
+  task automatic axi_across_core_reset();
+    wait_idle(20);
+    for (int delay = 0; delay < 3; delay++)
+      for (int phase = 0; phase < 2; phase++)
+        read_into_core_reset(delay, phase[0], $sformatf("read %0d cycles into a core reset, phase %0d", delay, phase));
+    for (int write = 0; write < 2; write++) begin
+      string kind;
+      if (write) kind = "write";
+      else kind = "read";
+      for (int delay = 0; delay < 3; delay++)
+        response_across_core_reset(write[0], delay, $sformatf("%s response, core reset %0d cycles after it rose", kind,
+                                                               delay));
+    end
+    model.pending.delete();
+    restore_scenery();
+  endtask
+
   task automatic test_reset(bit core, bit control);
     string where;
     engine = 2'd0;
@@ -2530,6 +3138,9 @@ module evpn_tb;
       restore_scenery();
       read_rows();
     end
+
+    // AXI transfers across a core reset alone
+    if (core && !control) axi_across_core_reset();
 
     // Install FIFO partly full at the reset
     fill_fifo_then(core, control, {where, " with the FIFO partly full"});
@@ -2788,6 +3399,9 @@ module evpn_tb;
     learn_unsure_from = -100;
     learn_unsure_to = -100;
     axi_quiet = 1;
+    axi_write_due = 0;
+    axi_read_due = 0;
+    stall_cycles = 0;
     core_discard = 1;
     next_tag = 16'(rand32());
     foreach (stage_shadow[i]) stage_shadow[i] = '0;

@@ -180,6 +180,12 @@ def test_hrw_uses_first_peers_and_caps_at_four():
     (7, 4, 9, 1),
     (7, 4, 10, 0),
     (1, 5, 5, 0),
+    (4, 0, 4095, 1),
+    (4, 5, 4095, 0),
+    (7, 0, 4095, 1),
+    (5, 5, 4095, 0),
+    (2, 0, 4095, 1),
+    (3, 3, 4095, 1),
 ])
 def test_modulus_election(peers, ordinal, bd, df):
     assert model.elect(es_entry(peers=peers, ordinal=ordinal), 9, bd, local_digest=0) == df
@@ -427,13 +433,25 @@ def test_window_visit_does_not_age():
     assert entry_of(engine, HOST_A).age == 3
 
 
-def test_walker_stops_when_aging_off_or_period_zero():
+def test_aging_off_keeps_window_and_walker_running():
     engine = make_engine()
-    send(engine, BROADCAST, HOST_A)
-    assert walk_all(engine) == [] and engine.window == 0
+    engine.write_register(model.REG_WINDOW, 37)
+    send(engine, BROADCAST, HOST_A, port=1)
+    for move in range(4):
+        send(engine, BROADCAST, HOST_A, port=2 + move % 2)
+    assert walk_all(engine) == [] and engine.window == 256 // 37
+    assert entry_of(engine, HOST_A).age == 3 and entry_of(engine, HOST_A).moves == 0
+    result, events = send(engine, BROADCAST, HOST_A, port=2)
+    assert result.sa_outcome == model.SA_MOVED and events[0].moves == 1
+
+
+def test_walker_and_window_stop_when_period_zero():
+    engine = make_engine()
     engine.write_register(model.REG_CTRL, ENGINE | 0xC)
     engine.write_register(model.REG_AGE_PERIOD, 0)
-    assert walk_all(engine) == [] and entry_of(engine, HOST_A).age == 3
+    send(engine, BROADCAST, HOST_A)
+    assert walk_all(engine) == [] and engine.window == 0
+    assert entry_of(engine, HOST_A).age == 3
 
 
 def test_window_length_floor():
