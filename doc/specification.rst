@@ -231,7 +231,8 @@ When the DA and SA requests of one descriptor select the same bank, the DA
 lookup is dispatched first and the SA request in the next cycle. The port
 finds such a clash from the CRC of the descriptor on its pins, and
 ``desc_ready`` is low in the cycle after the descriptor is taken, so that the
-descriptors behind it are never held. The DA result shows the table before
+descriptors behind it are never held. ``desc_ready`` is a register output
+masked by the registered clash. The DA result shows the table before
 that frame's own learn. All requests of one descriptor are dispatched before
 any request of the next descriptor.
 
@@ -320,15 +321,16 @@ charged its reads alone.
 
 ``desc_ready`` is low in the next cycle in either of two cases:
 
-* with the descriptor being taken counted, a bank's writes owed and those
-  still on their way exceed 8;
+* a bank's writes owed and those still on their way, counted up to the
+  descriptor taken in the cycle before, are 8 or more;
 * a bank is owed walker reads, and the cycles without a descriptor already
   on their way to the dispatch stage are fewer than those reads and the
   writes owed ahead of them.
 
 A MAC install is dispatched only while its bank's writes owed and on their
-way are fewer than 8. A bank therefore never owes more than 9 writes for
-descriptors and installs. Its walker reads only while the write buffer is
+way are fewer than 6. A bank therefore never owes more than 9 writes for
+descriptors and installs: the count that stops the port leaves room for the
+descriptor taken in the cycle of the decision and the one in the next. Its walker reads only while the write buffer is
 empty and no decision is entering it, so at most three of the walker's
 writes are on their way at once. The write buffer has 12 entries, so it
 never fills, and no request ever waits in a bank queue.

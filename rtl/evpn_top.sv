@@ -281,8 +281,7 @@ module evpn_top
   logic [TAG_W-1:0]    group_tag;
 
   logic                install_blocked;
-  logic [BANKS-1:0]    pace_full_now;
-  logic [BANKS-1:0]    pace_full_charged;
+  logic [BANKS-1:0]    pace_full;
   logic                walker_hold;
   logic [BANKS-1:0]    port_charge;
   logic [BANKS-1:0]    install_room;
@@ -320,8 +319,7 @@ module evpn_top
     .slot_busy     (slot_valid),
     .learn_enable    (learn_enable),
     .install_blocked (install_blocked),
-    .pace_full_now   (pace_full_now),
-    .pace_full_charged (pace_full_charged),
+    .pace_full       (pace_full),
     .walker_hold     (walker_hold),
     .port_charge     (port_charge),
     .stage_free    (stage_free),
@@ -499,8 +497,7 @@ module evpn_top
     .bank_idle    (bank_idle),
     .bank_aging_visit  (bank_aging_visit),
     .bank_window_visit (bank_window_visit),
-    .full_now     (pace_full_now),
-    .full_charged (pace_full_charged),
+    .full         (pace_full),
     .walker_hold  (walker_hold),
     .install_room (install_room)
   );

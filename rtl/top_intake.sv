@@ -22,8 +22,7 @@ module top_intake
   input  logic                 slot_busy,
   input  logic                 learn_enable,
   input  logic                 install_blocked,
-  input  logic [BANKS-1:0]     pace_full_now,
-  input  logic [BANKS-1:0]     pace_full_charged,
+  input  logic [BANKS-1:0]     pace_full,
   input  logic                 walker_hold,
   output logic [BANKS-1:0]     port_charge,
   input  logic                 stage_free,
@@ -126,7 +125,8 @@ module top_intake
 
   // A clash needs two dispatch cycles. The port takes no descriptor in the
   // cycle after a clashing one, so that the descriptors behind it are never
-  // held in the intake or hash register.
+  // held in the intake or hash register. The clash is registered and masks
+  // the ready register at the pin, which keeps the CRC off its input.
   logic [1:0] port_da_bank;
   logic [1:0] port_sa_bank;
   // verilator lint_off UNUSEDSIGNAL
@@ -177,31 +177,43 @@ module top_intake
   assign skid_next   = (skid_valid | desc_accept) & !intake_open;
 
   // A local SA may learn, and a learn may write its bank, which the port
-  // pacing charges to that bank
+  // pacing charges to that bank in the cycle after it is taken
   logic port_local;
   logic pace_hold;
+  logic ready_q;
+  logic clash_q;
 
   assign port_local = !desc_data[D_REMOTE] && desc_data[D_PORT +: 11] != EGRESS_PORT;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_charge
-    assign port_charge[b] = desc_accept && learn_enable && port_local && port_sa_bank == 2'(b);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_charge <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        port_charge[b] <= desc_accept && learn_enable && port_local && port_sa_bank == 2'(b);
+      end
+    end
   end
 
-  assign pace_hold = walker_hold | (|((port_charge & pace_full_charged) | (~port_charge & pace_full_now)));
+  assign pace_hold = walker_hold | (|pace_full);
 
   // A command or an install that waits for its turn gets a cycle in which
   // the port takes nothing, so that it never holds an accepted descriptor.
-  assign port_pause = (desc_accept & port_clash) | command_wait | install_blocked | pace_hold;
+  assign port_pause = command_wait | install_blocked | pace_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      desc_ready <= 1'b0;
+      ready_q    <= 1'b0;
+      clash_q    <= 1'b0;
     end else begin
       skid_valid <= skid_next;
-      desc_ready <= run & !skid_next & !port_pause;
+      ready_q    <= run & !skid_next & !port_pause;
+      clash_q    <= desc_accept & port_clash;
     end
   end
+
+  assign desc_ready = ready_q & !clash_q;
 
   // desc_ready is high only with the skid empty
   always_ff @(posedge clk) begin

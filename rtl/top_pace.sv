@@ -15,8 +15,7 @@ module top_pace
   input  logic [BANKS-1:0] bank_aging_visit,
   input  logic [BANKS-1:0] bank_window_visit,
 
-  output logic [BANKS-1:0] full_now,
-  output logic [BANKS-1:0] full_charged,
+  output logic [BANKS-1:0] full,
   output logic             walker_hold,
   output logic [BANKS-1:0] install_room
 );
@@ -29,9 +28,11 @@ module top_pace
   // Writes: every descriptor that may learn, every install and every aging
   // visit (a write a way) is charged. The port pauses before a bank owes
   // more than PACE_LIMIT writes, so its write buffer never fills and no
-  // request waits in a bank queue. A charge counts against a free cycle only
-  // once its write can exist: a port charge after PORT_DELAY cycles, an
-  // install or a visit after LATE_DELAY.
+  // request waits in a bank queue. A port charge arrives in the cycle after
+  // its descriptor was taken, so the port stops one write short of the
+  // limit, which leaves room for that descriptor and the next. A charge
+  // counts against a free cycle only once its write can exist: a port charge
+  // after PORT_DELAY more cycles, an install or a visit after LATE_DELAY.
   //
   // Walker reads: every visit, aging or window, is charged a read a way. A
   // walker reads only with its bank's write buffer empty, so while it is
@@ -39,7 +40,7 @@ module top_pace
   // the dispatch stage cover them and the writes owed ahead of them. A
   // walker therefore never waits behind a busy bank's requests for longer
   // than the pipe to the bank.
-  localparam int PORT_DELAY = 7;
+  localparam int PORT_DELAY = 6;
   localparam int LATE_DELAY = 4;
   localparam int OWED_W     = 6;
   localparam int LATE_W     = $clog2(BANK_WAYS + 2);
@@ -130,9 +131,8 @@ module top_pace
     end
 
     assign total_base      = TOTAL_W'(owed_next) + queued_base;
-    assign full_now[b]     = total_base > TOTAL_W'(PACE_LIMIT);
-    assign full_charged[b] = total_base >= TOTAL_W'(PACE_LIMIT);
-    assign install_room[b] = TOTAL_W'(owed) + queued < TOTAL_W'(PACE_LIMIT);
+    assign full[b]         = total_base + TOTAL_W'(port_charge[b]) >= TOTAL_W'(PACE_LIMIT);
+    assign install_room[b] = TOTAL_W'(owed) + queued + TOTAL_W'(port_charge[b]) < TOTAL_W'(PACE_LIMIT - 2);
 
     // ========================================================================
     // Walker reads owed
