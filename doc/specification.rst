@@ -322,17 +322,17 @@ charged its reads alone.
 ``desc_ready`` is low in the next cycle in either of two cases:
 
 * a bank's writes owed and those still on their way, counted up to the
-  descriptor taken in the cycle before, are 8 or more;
+  descriptor taken in the cycle before, are 10 or more;
 * a bank is owed walker reads, and the cycles without a descriptor already
   on their way to the dispatch stage are fewer than those reads and the
   writes owed ahead of them.
 
 A MAC install is dispatched only while its bank's writes owed and on their
-way are fewer than 6. A bank therefore never owes more than 9 writes for
+way are fewer than 8. A bank therefore never owes more than 11 writes for
 descriptors and installs: the count that stops the port leaves room for the
 descriptor taken in the cycle of the decision and the one in the next. Its walker reads only while the write buffer is
 empty and no decision is entering it, so at most three of the walker's
-writes are on their way at once. The write buffer has 12 entries, so it
+writes are on their way at once. The write buffer has 14 entries, so it
 never fills, and no request ever waits in a bank queue.
 
 The pacing costs throughput only where a bank may need more free cycles
@@ -523,7 +523,7 @@ busy bank may run behind, and the port pacing of 5.5 gives it its reads.
 -------------------------------
 
 A request is read in the cycle in which it reaches the bank. A decided write
-waits in a write buffer of 12 entries and is written in a cycle with no
+waits in a write buffer of 14 entries and is written in a cycle with no
 request. The walker's age operations read in a cycle with neither a request
 nor a buffered write, while no decision is entering the buffer. The port
 pacing of 5.5 keeps the buffer from filling. Should it fill all the same,

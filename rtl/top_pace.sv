@@ -52,11 +52,14 @@ module top_pace
   // ==========================================================================
 
   // A cycle in which the port takes no descriptor reaches the dispatch stage
-  // three cycles later as a cycle without requests.
+  // three cycles later as a cycle without requests. The port's decisions
+  // read registers only, which keeps the dispatch stage's grants off the
+  // ready register's input, and so count neither this cycle's bubble nor
+  // this cycle's free dispatch cycle.
   logic [1:0] bubbles;
   logic [1:0] pending;
 
-  assign pending = 2'(port_idle) + 2'(bubbles[0]) + 2'(bubbles[1]);
+  assign pending = 2'(bubbles[0]) + 2'(bubbles[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +113,6 @@ module top_pace
     logic [OWED_W-1:0]  owed;
     logic [OWED_W:0]    owed_sum;
     logic [OWED_W-1:0]  owed_next;
-    logic [TOTAL_W-1:0] total_base;
 
     // A free cycle goes to a write first, as the bank gives it. Saturates
     // only below the smallest age period that the design supports.
@@ -130,8 +132,7 @@ module top_pace
       end
     end
 
-    assign total_base      = TOTAL_W'(owed_next) + queued_base;
-    assign full[b]         = total_base + TOTAL_W'(port_charge[b]) >= TOTAL_W'(PACE_LIMIT);
+    assign full[b]         = TOTAL_W'(owed) + queued + TOTAL_W'(port_charge[b]) >= TOTAL_W'(PACE_LIMIT);
     assign install_room[b] = TOTAL_W'(owed) + queued + TOTAL_W'(port_charge[b]) < TOTAL_W'(PACE_LIMIT - 2);
 
     // ========================================================================
@@ -160,7 +161,7 @@ module top_pace
 
     // The walker reads only with the write buffer empty, so the writes
     // owed go first
-    assign reads_short[b] = reads_next != '0 && 32'(reads_next) + 32'(owed_next) > 32'(pending);
+    assign reads_short[b] = reads != '0 && 32'(reads) + 32'(owed) > 32'(pending);
   end
 
 endmodule
