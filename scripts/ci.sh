@@ -1,6 +1,6 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# ci.sh  Landing checks: model, bench, early sign-off, placed floorplan
+# ci.sh  Landing checks: model, bench, early sign-off, floorplans
 # ----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -20,6 +20,13 @@ step() {
     echo "FAIL $((SECONDS - start))" >"$LOGS/$name.status"
     return 1
   fi
+}
+
+# Waits until a step of another lane has ended, whatever its verdict.
+await() {
+  until [[ -s $LOGS/$1.status ]]; do
+    sleep 5
+  done
 }
 
 # ============================================================================
@@ -45,6 +52,12 @@ synth_lane() {
   step early_resolve make early-resolve THREADS=4
   step synth_evpn_top make ci-synth-evpn_top
   step early_evpn_top make early-evpn_top THREADS=4
+  step plan_resolve make ci-floorplan-resolve
+  # The top's floorplan reads mac_bank's CI floorplan
+  await place_mac_bank
+  step plan_evpn_top make ci-floorplan-evpn_top &&
+    step floorplan_evpn_top python3 scripts/floorplan_check.py evpn_top \
+      build/evpn_top/results/asap7/evpn_top/ci/2_floorplan.odb
 }
 
 function_lane &

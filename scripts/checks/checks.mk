@@ -9,7 +9,7 @@ CHECKS_SIGNOFF ?= build/signoff
 # The level's flow results, for databases not yet copied to build/LEVEL
 checks_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: checks check-slvt check-utilization check-channels check-ir checks-selftest
+.PHONY: checks check-slvt check-utilization check-floorplan check-channels check-ir checks-selftest
 
 # ============================================================================
 # Checks on databases
@@ -32,6 +32,15 @@ check-utilization:
 	  python3 scripts/checks/utilization.py $$level build/$$level/floorplan.odb \
 	    $(call checks_results,$$level)/2_floorplan.odb || status=1; \
 	done; exit $$status; } 2>&1 | tee $(CHECKS_BUILD)/utilization.log
+
+# The floorplan that each level's flow built its layout from. A level whose
+# flow has none fails, rather than be judged on an older copy.
+check-floorplan:
+	@mkdir -p $(CHECKS_BUILD)
+	@set -o pipefail; { status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  python3 scripts/floorplan_check.py $$level $(call checks_results,$$level)/2_floorplan.odb || status=1; \
+	done; exit $$status; } 2>&1 | tee $(CHECKS_BUILD)/floorplan.log
 
 check-channels:
 	@mkdir -p $(CHECKS_BUILD)
@@ -56,7 +65,7 @@ check-ir:
 # Every check runs even when an earlier one fails.
 checks:
 	@status=0; \
-	for target in check-slvt check-utilization check-channels check-ir; do \
+	for target in check-slvt check-utilization check-floorplan check-channels check-ir; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
 
