@@ -330,10 +330,11 @@ charged its reads alone.
 A MAC install is dispatched only while its bank's writes owed and on their
 way are fewer than 8. A bank therefore never owes more than 11 writes for
 descriptors and installs: the count that stops the port leaves room for the
-descriptor taken in the cycle of the decision and the one in the next. Its walker reads only while the write buffer is
-empty and no decision is entering it, so at most three of the walker's
-writes are on their way at once. The write buffer has 14 entries, so it
-never fills, and no request ever waits in a bank queue.
+descriptor taken in the cycle of the decision and the one in the next. Its
+walker reads only while the write buffer is empty and no decision is
+entering it, so at most three of the walker's writes are on their way at
+once. The write buffer has 14 entries, so it never fills, and no request
+ever waits in a bank queue.
 
 The pacing costs throughput only where a bank may need more free cycles
 than the traffic leaves it. Every local SA counts as a write, whether or not
@@ -703,31 +704,43 @@ are sized for routing on M2 to M5 and the starting utilizations are lower.
 Level       Die (um)          Starting    Derivation
                               util.
 ==========  ================  ==========  =====================================
-mac_bank    81.432 x 255.42   30 %        two columns of three 256x128 SRAMs,
-                                          253 um tall; 3,308 um2 of cells
-                                          over 11,028 um2 free, a logic
-                                          region 43.6 um wide
+mac_bank    115.56 x 255.42   35 %        two columns of three 256x128 SRAMs,
+                                          253 um tall; 6,881 um2 of cells
+                                          over 19,670 um2 free, a logic
+                                          region 77.7 um wide
 resolve     63.882 x 256.5    35 %        the ES table and the BD ways in a
                                           west column, the group ways in an
                                           east column; 2,840 um2 over
                                           8,117 um2 free, a logic region
                                           26 um wide
-evpn_top    480.114 x 312.66  \-          resolve and the four banks in one
-                                          row along the south edge, 10.8 um
-                                          channels, a 45 um west strip and a
-                                          54 um band north of the row
+evpn_top    359.64 x 719.28   \-          two rows of partitions about a
+                                          spine of 204.93 um, 10.8 um
+                                          channels, a west strip of at least
+                                          40 um
 ==========  ================  ==========  =====================================
 
-The top's die is 480.114 um by 312.66 um. resolve stands at the west end of
-the row next to the result pins, and the band north of the row holds the
-dispatch, reorder buffer, notification queue and register block. The
-notification, result and descriptor pins take the northern two thirds of
-the west edge, in that order from the north, so that their port registers
-stand within about 200 um of the band. Channels
-are 10.8 um wide, within the 12 um limit, and hold no top cells. The top
-routes over the partitions on M6 and M7. A
-band of 40.5 um left about 320 gcells of horizontal overflow at global
-routing (runs/, first routing record).
+``mac_bank``'s cells of 6,881 um2 are those of synthesis with scan flip-flops;
+the event FIFO of 32 entries takes 2,881 um2 of them (section 5.3).
+
+The top's die is 359.64 um by 719.28 um, twice as tall as wide, with its long
+edge west as the requirements ask. South of the spine stand ``resolve`` and
+banks 2 and 3, west to east, their ports on their north edges; north of it
+stand banks 0 and 1, mirrored, so that their ports face the spine too. Each
+row stands flush with the core's east edge. The spine holds the dispatch,
+reorder buffer and notification queue, the west strip the intake and output
+registers, and the corner west of banks 0 and 1 the register block.
+``resolve`` stands at the west end of its row, next to the result pins.
+
+The west edge carries the three wide interfaces in the forwarding pipe's
+field order from north to south: descriptor, result, notification. They take
+the northern two thirds of the edge, level with the north row and the spine,
+so that their port registers stand within about 200 um of the spine. The
+control, clock, reset and test pins stand on the north edge over the corner
+west of banks 0 and 1; the east and south edges have no pins. Channels are
+10.8 um wide, within the 12 um limit, and hold no top cells. The top routes
+over the partitions on M6 and M7. The floorplan check
+(``scripts/floorplan_check.py``) holds the top to the 2:1 outline, the long
+west edge, the west pin order and the channel limit.
 
 9.4 Partition port budgets
 --------------------------
@@ -757,6 +770,11 @@ logic is far over its planned 12,000 cells, because the 32-entry notification
 queue, its landing buffers and the reorder buffer hold about 9,900 flip-flops,
 which the plan's estimate did not cover. It stays within the sign-off size
 bar of 1.5 times the locked 24,000 cells at synthesis.
+
+``mac_bank`` has since grown: the event FIFO of 32 entries and the write
+buffer that let no request wait in a bank (sections 5.3 and 5.5) bring its
+synthesis to 47,611 cells (RTL of commit 5199599, write buffer of 12), within
+1.5 times the locked 44,000 cells. Its outline grew with it (section 9.3).
 
 ==========  =======  ===========  ===========
 Level       Planned  Synthesized  Placed
