@@ -84,12 +84,24 @@ module top_pace
     logic [LATE_W-1:0]                 late_in;
     logic [TOTAL_W-1:0]                queued;
     logic [TOTAL_W-1:0]                queued_base;
+    logic [TOTAL_W-1:0]                queued_next;
     logic [LATE_W:0]                   arriving;
 
     assign late_in  = LATE_W'(bank_install[b]) + (bank_aging_visit[b] ? LATE_W'(BANK_WAYS) : '0);
     assign arriving = {1'b0, late_line[LATE_DELAY-1]} + (LATE_W + 1)'(port_line[PORT_DELAY-1]);
 
-    assign queued_base = queued + TOTAL_W'(late_in) - TOTAL_W'(arriving);
+    // The dispatch stage's grants come late in the cycle, behind the banks'
+    // outputs, so they only select among sums of registers
+    assign queued_base = queued - TOTAL_W'(arriving) + TOTAL_W'(port_charge[b]);
+
+    always_comb begin
+      case ({bank_aging_visit[b], bank_install[b]})
+        2'b00:   queued_next = queued_base;
+        2'b01:   queued_next = queued_base + TOTAL_W'(1);
+        2'b10:   queued_next = queued_base + TOTAL_W'(BANK_WAYS);
+        default: queued_next = queued_base + TOTAL_W'(BANK_WAYS + 1);
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -99,7 +111,7 @@ module top_pace
       end else begin
         port_line <= {port_line[PORT_DELAY-2:0], port_charge[b]};
         late_line <= {late_line[LATE_DELAY-2:0], late_in};
-        queued    <= queued_base + TOTAL_W'(port_charge[b]);
+        queued    <= queued_next;
       end
     end
 
@@ -108,20 +120,23 @@ module top_pace
     // ========================================================================
 
     logic [READS_W-1:0] reads;
-    logic [READS_W:0]   reads_sum;
     logic [READS_W-1:0] reads_next;
     logic [OWED_W-1:0]  owed;
     logic [OWED_W:0]    owed_sum;
+    logic [OWED_W:0]    owed_paid;
     logic [OWED_W-1:0]  owed_next;
 
     // A free cycle goes to a write first, as the bank gives it. Saturates
     // only below the smallest age period that the design supports.
+    assign owed_sum  = {1'b0, owed} + (OWED_W + 1)'(arriving);
+    assign owed_paid = owed_sum - (OWED_W + 1)'(owed_sum != '0);
+
     always_comb begin
-      owed_sum = {1'b0, owed} + (OWED_W + 1)'(arriving);
-      if (owed_sum != '0 && bank_idle[b]) begin
-        owed_sum = owed_sum - 1'b1;
+      if (bank_idle[b]) begin
+        owed_next = owed_paid[OWED_W] ? '1 : owed_paid[OWED_W-1:0];
+      end else begin
+        owed_next = owed_sum[OWED_W] ? '1 : owed_sum[OWED_W-1:0];
       end
-      owed_next = owed_sum[OWED_W] ? '1 : owed_sum[OWED_W-1:0];
     end
 
     always_ff @(posedge clk) begin
@@ -140,15 +155,21 @@ module top_pace
     // ========================================================================
 
 
+    logic [READS_W:0]   reads_charged;
+    logic [READS_W:0]   reads_charged_paid;
+    logic [READS_W-1:0] reads_paid;
+
+    assign reads_charged      = {1'b0, reads} + (READS_W + 1)'(BANK_WAYS);
+    assign reads_charged_paid = {1'b0, reads} + (READS_W + 1)'(BANK_WAYS - 1);
+    assign reads_paid         = reads - READS_W'(reads != '0);
+
     always_comb begin
-      reads_sum = {1'b0, reads};
-      if (bank_aging_visit[b] || bank_window_visit[b]) begin
-        reads_sum = reads_sum + (READS_W + 1)'(BANK_WAYS);
-      end
-      if (reads_sum != '0 && bank_idle[b] && owed == '0) begin
-        reads_sum = reads_sum - 1'b1;
-      end
-      reads_next = reads_sum[READS_W] ? '1 : reads_sum[READS_W-1:0];
+      case ({bank_aging_visit[b] || bank_window_visit[b], bank_idle[b] && owed == '0})
+        2'b00:   reads_next = reads;
+        2'b01:   reads_next = reads_paid;
+        2'b10:   reads_next = reads_charged[READS_W] ? '1 : reads_charged[READS_W-1:0];
+        default: reads_next = reads_charged_paid[READS_W] ? '1 : reads_charged_paid[READS_W-1:0];
+      endcase
     end
 
     always_ff @(posedge clk) begin

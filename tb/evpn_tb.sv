@@ -1461,6 +1461,28 @@ module evpn_tb;
     wait_idle(30);
   endtask
 
+  // Each round is an insert that evicts, then a learn into an empty set:
+  // three events. As 3 and the 32 entries of a bank's event FIFO have no
+  // common factor, 32 rounds put an eviction event on every entry.
+  task automatic evictions_round_event_fifo(logic [11:0] bd);
+    for (int b = 0; b < BANKS; b++) begin
+      int          set;
+      logic [47:0] gateway;
+      set = empty_set(b, bd);
+      gateway = mac_in((b + 1) % BANKS, -1, bd);
+      for (int w = 0; w < BANK_WAYS; w++)
+        offer(make_desc(gateway, mac_in(b, set, bd), bd, 11'(110 + w), 8'd0, 0, rand32()), 2);
+      wait_idle(30);
+      for (int round = 0; round < 32; round++) begin
+        int spare;
+        do spare = empty_set(b, bd); while (spare == set);
+        offer(make_desc(gateway, mac_in(b, set, bd), bd, 11'(120 + round), 8'd0, 0, rand32()), 2);
+        offer(make_desc(gateway, mac_in(b, spare, bd), bd, 11'(160 + round), 8'd0, 0, rand32()), 2);
+      end
+      wait_idle(30);
+    end
+  endtask
+
   task automatic test_learn();
     logic [11:0] bd;
     logic [47:0] gateway;
@@ -1616,6 +1638,9 @@ module evpn_tb;
     // every bank at once
     churn_set(bds[3], 3, 25);
     churn_banks(bds[1], 400);
+
+    // Evictions on every entry of each event FIFO
+    evictions_round_event_fifo(bds[2]);
 
     // Back-to-back learns and lookups across banks
     for (int i = 0; i < 600; i++) offer(traffic_desc(0, 40, 10), rand_below(2));
@@ -3020,6 +3045,51 @@ module evpn_tb;
     restore_scenery();
   endtask
 
+  // With AGE_PERIOD 0 no walker moves, with aging on as well, so every
+  // local entry keeps age 3. After a refresh of way 0 of a full set, an
+  // insert still evicts way 0, the lowest-numbered of equal ages.
+  task automatic aging_without_ticks(string where);
+    logic [11:0] bd;
+    logic [47:0] held[BANKS][BANK_WAYS];
+    result_t     r;
+    bd = bds[0];
+    reg_write(REG_AGE_PERIOD, 32'd0);
+
+    // Set 0 of every bank full of local entries
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < BANK_WAYS; w++) begin
+        held[b][w] = mac_in(b, 0, bd);
+        offer(make_desc(mac_in((b + 1) % BANKS, -1, bd), held[b][w], bd, 11'(10 + w), 8'd0, 0, rand32()), 2);
+      end
+    end
+    wait_idle(30);
+
+    set_ctrl(engine, 1, 1);
+    tick(200);
+
+    // Refresh of way 0, then an insert
+    for (int b = 0; b < BANKS; b++) begin
+      logic [47:0] gateway;
+      logic [47:0] fresh;
+      gateway = mac_in((b + 1) % BANKS, -1, bd);
+      probe(make_desc(gateway, held[b][0], bd, 11'd10, 8'd0, 0, 0), r);
+      expect_outcome(r, SA_HIT, $sformatf("%s: refresh in bank %0d with AGE_PERIOD 0", where, b));
+      fresh = mac_in(b, 0, bd);
+      capture_notes = 1;
+      captured.delete();
+      probe(make_desc(gateway, fresh, bd, 11'd20, 8'd0, 0, 0), r);
+      capture_notes = 0;
+      expect_outcome(r, SA_LEARNED, $sformatf("%s: insert in bank %0d with AGE_PERIOD 0", where, b));
+      foreach (captured[i])
+        if (captured[i].event_kind == EV_EVICT)
+          check(captured[i].mac == held[b][0],
+                $sformatf("%s: insert in bank %0d with AGE_PERIOD 0 evicted %012h from way %0d, expected way 0", where, b,
+                          captured[i].mac, captured[i].way));
+    end
+    set_ctrl(engine, 1, 0);
+    reg_write(REG_AGE_PERIOD, AGE_PERIOD_RESET);
+  endtask
+
   task automatic test_reset(bit core, bit control);
     string where;
     engine = 2'd0;
@@ -3136,6 +3206,7 @@ module evpn_tb;
       end
       model.pending.delete();
       restore_scenery();
+      aging_without_ticks(label);
       read_rows();
     end
 
