@@ -48,7 +48,7 @@ and VSS each have a bump array of 50 um pitch in both directions. The VDD
 array starts at (8, 25) um from the die's lower left corner, and the VSS
 array is shifted by 25 um in both directions, so that the rails alternate
 on a 25 um diagonal. Each bump has a 16 um pad over the M9 strap of its own
-rail. The die of 480.114 x 312.66 um carries 60 VDD and 54 VSS bumps.
+rail. The die of 359.64 x 719.28 um carries 98 VDD and 98 VSS bumps.
 
 The sign-off configuration feeds each bump's strap at its centre and 6 um
 above and below it. ``scripts/bumps.py`` writes those points from the top's
@@ -57,8 +57,8 @@ M9 straps into ``signoff/evpn_top.toml``.
 =======  =============  ============  ========  =======
 Rail     First bump     Pitch (x, y)  Columns   Rows
 =======  =============  ============  ========  =======
-VDD      (8, 25) um     50, 50 um     10        6
-VSS      (33, 50) um    50, 50 um     9         6
+VDD      (8, 25) um     50, 50 um     7         14
+VSS      (33, 50) um    50, 50 um     7         14
 =======  =============  ============  ========  =======
 
 The static drop is shared out as 2 % of the supply for the top's grid and
