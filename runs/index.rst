@@ -47,7 +47,13 @@ parted beside their drivers, its rows the flow's final report
 placement with changes to ``tree_trim`` that are not in the flow
 (``runs/scripts/diag/tree_register.patch``); their tree rows are the
 tree step's repair at SS (setup, and hold after the repair at SS, before
-the fast corner's hold stage). The records give the causes and fixes.
+the fast corner's hold stage). F10 to F10P are the partitions of the
+thirteenth pass (6 threads): their global-route rows are the flow's figure
+after repair there (F10 did not converge and has no figure), F10's routed
+row the flow's final report. T21P and T22P are previews of the top on the
+2:1 outline with views from the partitions' clock-tree databases (T21P at
+6 threads, T22P at 4): placed rows with ideal clocks (``judge.txt``), the
+tree row the tree step's repair. The records give the causes and fixes.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -130,6 +136,13 @@ T17P       evpn_top  T15P, spread leaf moves global rt  \-        \-        -80.
 T18P       evpn_top  T17P, gates on reg tree tree       \-        \-        -50.2     -5,877     -23.7     \-        \-     \-
 T19P       evpn_top  T18P, six leaf passes   tree       \-        \-        -48.8     -7,349     +10.0     \-        \-     \-
 T20P       evpn_top  T18P, gates balanced    tree       \-        \-        -69.1     -10,924    -11.1     \-        \-     \-
+F10        mac_bank  repaired ports, old FP  global rt  \-        \-        \-        \-         \-        no conv.  \-     \-
+F10M       mac_bank  b71df17, 115.56 um      global rt  \-        \-        +19.2     \-         \-        0         \-     \-
+F10P       mac_bank  a4485ee, 115.56 um      global rt  \-        53,154    +9.3      \-         \-        0         \-     \-
+F10        resolve   e64907b                 routed     18,882    \-        +5.6      0          +6.2      0         0      3,095
+T21P       evpn_top  a4485ee, 2:1 outline    placed     \-        42,132    -275.4    -6,424     \-        \-        \-     7,077
+T21P       evpn_top  a4485ee, 2:1 outline    tree       \-        \-        -492.1    \-         -134.6    \-        \-     \-
+T22P       evpn_top  4e24953, 2:1 outline    placed     \-        41,957    -193.0    -1,198     \-        \-        \-     7,038
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -184,6 +197,10 @@ Records:
   the top's capture clocks come early (the gated trunk and the register
   tree part at the root, and 5 % OCV derates the parts apart), and the
   tree previews T16P to T20P.
+* ``thirteenth_pass.rst``: the repairs at the top's ports and their tests,
+  the port pacing in four rounds, ``mac_bank``'s growth and wider outline,
+  the 2:1 top floorplan in CI, runs F10, F10M, F10P, the top previews T21P
+  and T22P on the new outline, and ``resolve``'s sign-off run on F10.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

@@ -41,3 +41,45 @@ and stay listed:
 
 The mutants of the new bench have not been drawn again as a whole; the next
 CI run does that.
+
+Thirteenth pass
+===============
+
+The repairs of the thirteenth pass changed the RTL, so the draw changed
+too. On the RTL of commit 8bcbdb4 the CI run (``make test``) passed both
+bars with six survivors, 28 of 30 and 16 of 20. Two got tests, each written
+from the specification and seen to fail with the mutant applied by hand to
+a copy of the RTL, and with sign-off's own mutated netlist:
+
+* Survivor 97 dropped an eviction written into slot 22 of bank 1's event
+  FIFO. ``test=learn`` now runs 32 rounds of an evicting insert and a
+  learn into an empty set in every bank, three events a round, so that an
+  eviction lands on every FIFO entry. With the mutant: ``ERROR: notification
+  mismatch in bank 1`` and ``CNT_EVICT reads 000002b2, expected 000002b3``.
+* Survivor 90 reset bank 1's walker with four visits owed. After a core
+  reset, ``test=reset_core`` and ``test=reset_both`` now set ``AGE_PERIOD``
+  to 0, fill a set of every bank, enable aging, refresh way 0 and insert a
+  seventh MAC, which must evict way 0. With the mutant: ``insert in bank 1
+  with AGE_PERIOD 0 evicted f8f0d9dd8603 from way 1, expected way 0``.
+
+The CI run at commit 4612512 (RTL of 4e24953) drew again: 28 of 30 and 18
+of 20, with four survivors.
+
+* Survivor 8 (the old 9) keeps bank 1's queue read pointer from moving. The
+  queue holds a request only while the write buffer is full and another
+  decision waits, and the pacing bounds the writes owed to 11 plus 3 of the
+  walker's against 14 entries, so the queue never holds one. A probe saw
+  no queue entry over the 12 runs, and coverage misses exactly that code.
+* Survivor 13 (the old 14) holds a way bit of bank 3's write-buffer entry 9
+  at 1. The entry is reachable: the buffer reached 10 entries under a
+  full-rate stream of new-MAC learns into nearly full sets with aging on
+  at ``AGE_PERIOD`` 300. That traffic is not a test yet, because the
+  testbench's model flagged victim choices under aging there even without
+  the mutant; whether the model or the RTL is wrong has not been found.
+* Survivor 99 is the earlier survivor 98, unchanged.
+* Survivor 107 loses 16 of bank 0's owed walker reads when 16 or more are
+  owed, so the port pauses less than specification 5.5 asks. Showing it
+  at the ports needs the cycle of each grant; no test does that yet. The
+  ``aging`` run already drives that count to its saturation value of 31 at
+  ``AGE_PERIOD`` 16, where the RTL's comment says the count saturates only
+  below the smallest supported period; that has not been looked into.

@@ -137,8 +137,8 @@ as abstracts of their CI floorplans, RTL of a7c18e5):
 The same check on the old pin order printed ``FAIL west pins are not in the
 forwarding pipe's field order``.
 
-Run F10
-=======
+Partition runs F10
+==================
 
 ==========  ==========  ===================================================
 Run         Level       Result
@@ -148,10 +148,121 @@ F10         mac_bank    old outline, 62.4 % at the start: global routing
 F10M        mac_bank    new outline, RTL of b71df17: global route without
                         overflow; stopped in detailed routing when the RTL
                         changed
-F10P        mac_bank    new outline, RTL of a4485ee: under way
+F10P        mac_bank    new outline, RTL of a4485ee: global route
+                        without overflow (44.2 %), +9.3 ps after repair;
+                        0 router violations; the final stage's Vt step
+                        read setup -27.6 ps (TNS -57.2 ps), hold +4.5 ps;
+                        its routed ECO still running when this was
+                        written
 F10         resolve     RTL of e64907b (``resolve`` has not changed since),
-                        final stage on the flow of 5199599: see below
+                        flow of 5199599: routed, 0 router violations after
+                        the final stage's ECOs; flow's final report setup
+                        +5.6 ps, hold +6.2 ps, 20,643 cells, SLVT 24.9 %
 ==========  ==========  ===================================================
 
-Not done in this pass: the top's layout, any sign-off run on the current
-design, flat timing, the own checks and the 1.116 GHz ECO.
+``resolve``'s whole sign-off run on F10 (``signoff run
+signoff/resolve.toml -j 6`` in a clone of commit 4e24953 holding F10's
+build; the first run, in F10's own clone of 5199599, failed the bench
+checks on that commit's older testbench and is not counted):
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func/FF: 19 pins over; worst u_context/_11902_/C 0.3262 ns (at most 0.32)
+   FAIL  clocks       12 of 15 items passed
+           fail slew/func/TT: 80.897 ps (at most 60), u_result.rs_data[35]$_DFF_P_/CLK; 4 of 3386 pins over
+   FAIL  record       15 of 16 items passed
+           fail bench_latency_cycles: 15, recorded as 16 (within 0.32)
+   SIGNOFF FAIL resolve (not signed off): 24 passed; failed: clocks, electrical, record
+
+Setup +5.6 ps at SS and hold +4.7 ps, IR 0.25 % VDD and 0.24 % VSS, power
+82.85 mW, mutants 29 of 30 and 20 of 20, DRC, LVS and gatesim pass. The
+clock miss is F9's: the ``rs_data[35..39]`` port registers stand 50 to 60
+um from their leaf driver, and no rule of the final stage yet serves such a
+group. The record miss is the new latency against ``runs/signoff.csv``,
+which holds the ninth pass's signed-off figures. The three misses are
+listed in ``signoff/pending``.
+
+Top preview T21P
+================
+
+T21P is the top of commit 46cdee2 (RTL of a4485ee) built by ``make`` from
+synthesis through its clock tree, on views written from the partitions'
+clock-tree databases (``make views-cts-LEVEL`` on F10P and F10), in a
+scratch clone at 6 threads. The partitions' layouts were not needed, so
+make was told to leave them (``-o``). Placed with ideal clocks
+(``judge.txt``):
+
+.. code-block:: text
+
+   judge: cells            42132
+   judge: setup_wns_ps     -275.4
+   judge: setup_tns_ps     -6424.1
+
+Read on the placed database with ideal clocks, grouped by endpoint (SS,
+placement parasitics):
+
+==========================================  ==========  ========================================
+Endpoints                                   Worst (ps)  Path
+==========================================  ==========  ========================================
+``scan_out[*]`` (9 of the 60 worst)         -275.4      ``u_bank3/scan_out[1]`` to the north
+                                                        edge's pins, about 700 um of wire, with
+                                                        half a core period of output delay
+``u_pace`` ``queued``, ``reads`` (44)       -190.0      a bank's ``age_req``, the dispatch
+                                                        arbitration, then the pacing's adders
+``u_intake`` ``port_charge``, ``clash_q``   -71.1       the port CRCs, XNOR chains 14 deep,
+                                                        then the bank compare
+==========================================  ==========  ========================================
+
+After the clock tree the flow's repair read -492.1 ps setup and -134.6 ps
+hold, and 4,625 hold buffers went in. The tree reaches the registers at a
+median of 1,054.2 ps at SS. The register tree stands behind 27 delay
+buffers (``delaybuf_289`` to ``_315``, 17.5 ps each) that part from the
+gated and partition trunk right after the clock port's five wire buffers
+(245 ps). The partitions hang on the other side, and ``tree_trim`` put
+four to six delay buffers ahead of each (bank 3's clock pin at 715.8 ps
+behind eight of them after its second pass), so that their registers,
+some 340 ps inside, meet the median.
+With the specification's 5 % OCV the two sides are derated apart over some
+800 ps each. Read with propagated clocks on the tree database:
+
+.. code-block:: text
+
+   u_dispatch       worst   -136.0 at u_dispatch/avail[4]$_SDFF_PN0_/D
+   u_intake         worst   -190.9 at u_intake/port_charge[0]$_SDFF_PN0_/D
+   u_notify         worst    -58.7 at u_notify/ntf_data[113]$_DFFE_PP_/D
+   u_regs           worst   -234.0 at u_regs/axi_wready$_SDFF_PN0_/D
+   u_pace           worst   -326.4 at u_pace/g_bank[3].queued[3]$_SDFF_PN0_/D
+
+Commit 4e24953 mends the two RTL causes without a change of function:
+``top_crc`` computes each CRC bit as a balanced XOR tree over a mask, and
+``top_pace`` adds only registers, with the dispatch stage's grants choosing
+among the sums at the end. T22P is the same preview on that RTL (4
+threads), placed with ideal clocks:
+
+.. code-block:: text
+
+   judge: cells            41957
+   judge: setup_wns_ps     -193.0
+   judge: setup_tns_ps     -1197.7
+   u_pace           worst    -65.0 at u_pace/g_bank[0].queued[5]$_SDFF_PN0_/D
+   u_intake         worst     -1.6 at u_intake/group_tag[2]$_SDFFE_PN0P_/D
+
+The port's clash paths now meet. The pacing gained 125 ps but still misses:
+on its worst path the grant leaves the dispatch stage at 618 ps, 160 ps of
+it wire from bank 3's ``age_req``, and synthesis has merged the late
+selection back into the adders, ten gates deep (335 ps). The grants need a
+register ahead of the counters, or a kept selection stage, and the bound of
+section 5.5 derived again for a charge one cycle late. The scan outputs are
+the worst endpoints (-193.0 ps).
+
+Not mended: the scan outputs, which need the chains to end in top
+registers near the pins rather than in a far partition, and the tree, whose
+register side needs a common trunk with the gated and partition side.
+
+Not done in this pass
+=====================
+
+The top's layout past its tree, the top's sign-off, flat timing, the own
+checks on the current design, the bump table of the new die, and the
+1.116 GHz ECO.
