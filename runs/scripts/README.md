@@ -50,3 +50,11 @@ more pins left without a wire before and after, T12V), `eco_candidates.tcl`
 slacks at named leaves' registers, T12S and T12V), `leaf_slew.tcl`
 (clock-pin slew of named leaves' loads, every clock pin over a bound, and
 the pins of named nets, one corner, T13), `worst_paths.tcl` (worst setup and hold endpoints and paths, one corner, T14), `partition_clock.tcl` (a partition's worst clock-pin slew and its port registers' clock arrivals against their mean, one corner, F7 and F8), `eco_survey.tcl` (the resizer's setup resizes on a routed top, written as a round file, T10M), `tree_paths.tcl` (one setup and one hold path with their clocks expanded, the worst setup endpoints and the register leaves' spread, T17P to T19P). `tree_register.patch` holds the tree changes of T17P to T20P, which are not in the flow.
+
+Diagnostics of the thirteenth pass:
+
+| Script | Use |
+|---|---|
+| `diag/module_worst.tcl` | the worst setup endpoint of each top module on T21P and T22P, ideal or propagated clocks (an ORFS `run` with `RUN_SCRIPT`, `CORNERS=slow`) |
+| `diag/tree_shape.tcl` | the clock path of each gate, partition and register tree root of a top tree database |
+| `diag/equal_rtl.sh` | `top_crc` and `top_pace` of HEAD against those of commit a4485ee in Icarus (`equal_crc_tb.sv`, `equal_pace_tb.sv`); `equal_rtl.sh 1` and `2` break the new modules to show the comparisons fail |
