@@ -126,8 +126,7 @@ module top_pace
     logic [OWED_W:0]    owed_paid;
     logic [OWED_W-1:0]  owed_next;
 
-    // A free cycle goes to a write first, as the bank gives it. Saturates
-    // only below the smallest age period that the design supports.
+    // A free cycle goes to a write first, as the bank gives it
     assign owed_sum  = {1'b0, owed} + (OWED_W + 1)'(arriving);
     assign owed_paid = owed_sum - (OWED_W + 1)'(owed_sum != '0);
 
@@ -154,7 +153,10 @@ module top_pace
     // Walker reads owed
     // ========================================================================
 
-
+    // Every visit is charged its reads at the grant. A walker catching up
+    // on counted ticks is granted up to eight visits in a row, which can
+    // carry the count past its saturation at 31: the reads above it are not
+    // counted, and the port pauses for fewer cycles than were charged.
     logic [READS_W:0]   reads_charged;
     logic [READS_W:0]   reads_charged_paid;
     logic [READS_W-1:0] reads_paid;
