@@ -260,6 +260,52 @@ Not mended: the scan outputs, which need the chains to end in top
 registers near the pins rather than in a far partition, and the tree, whose
 register side needs a common trunk with the gated and partition side.
 
+Probes of the aging traffic
+===========================
+
+Two observations of the mutant work were probed on the RTL of commit
+4e24953 (Verilator, a copy of the bench with hierarchical probes; not
+committed).
+
+Victim choice under aging. Five local entries in each of 64 sets of bank
+3, then ``AGE_PERIOD`` 300 with aging on and 4,000 learns of new MACs at
+full rate into those sets: the bench printed 22 notification mismatches in
+bank 3. A probe that applied specification 6.7 to a copy of the bank's
+table at every missing learn or install found the RTL's victim right in
+all 2,049 cases. The testbench's model gives each entry only an age range,
+guesses the lowest way when the ranges overlap, and corrects the guess from
+the learn event only if that event has arrived, which at full rate it has
+not (two events a learn, one sent a cycle). In bank 3 set 5 at cycle 2942
+the table read ``w0:L3 w1:L2 ... w5:L2``; the RTL chose way 1, as 6.7 says,
+and the model way 0. The same traffic with four idle cycles between learns
+passed. The model is wrong there; survivor 13 needs that traffic.
+
+Ticks dropped with aging disabled. In ``walker_pass_under_bursts``, with
+``AGE_PERIOD`` 16 and aging disabled, bank 2's walker dropped 22 ticks
+during the full-rate learns into bank 2 (every 32 cycles from cycle 89994
+to 90666), while its write buffer peaked at 8 of 14 and its queue stayed
+empty. The walker asks for a grant after every visit whether aging is
+enabled or not (``mac_bank_walker.sv``, ``age_req <= !start_banked``), and
+the top never grants one with aging disabled, so an idle walker waits for
+the next tick and then makes a window visit of one set. Once a visit takes
+longer than a period behind the learn writes, the ticks it counted are
+never worked off, and at 7 the next are dropped. Specification 6.9 says
+that with aging disabled no grant is asked for. The bank has no input
+that tells it whether aging is enabled, so the mend needs one; it is not
+made in this pass, and no test shows the fault yet.
+
+Walker-read count. In the ``aging`` run at ``AGE_PERIOD`` 16 with aging on,
+``u_pace``'s walker-read count reached its saturation value of 31 in banks
+0 and 2 (26 and 9 cycles, 20 and 15 reads not counted). Bank 0's walker,
+5 ticks behind when the period changed, was granted nine visits between
+cycles 70118 and 70174; each is charged 6 reads and 6 writes, and visits of
+nearly empty sets took about 6 cycles. The walker had made its reads: at
+cycle 70183 it was idle with the count still at 27, and over the phase
+13,572 reads were charged against 13,563 made. No bound was broken there
+(write buffer at most 1, queue empty, no tick dropped). Commit 4edb360
+corrects the comment that said the count saturates only below the
+smallest supported period.
+
 Not done in this pass
 =====================
 

@@ -79,12 +79,12 @@ Where the layouts stand (records in `runs/thirteenth_pass.rst`, run table in
 
 Verification on the current RTL: the bench's 12 runs pass at commit 4e24953
 (Verilator, workload 0.9987 descriptors a cycle, latency 15). `make test`
-passed in a fresh clone with an empty HOME at commit 4612512 (13 steps,
-1,421 s on a machine shared with a layout run and a sign-off run): lint, model tests, the
-bench, coverage and mutants through `signoff run --only`, `mac_bank` placed
-with its floorplan check, early sign-off of every level, and the top's
-floorplan with its floorplan check. The later commits change records,
-documents and `signoff/pending` only.
+passed in a fresh clone with an empty HOME at commit 4edb360 (13 steps,
+1,814 s on a machine shared with a layout run; 1,421 s at 4612512): lint,
+model tests, the bench, coverage and mutants through `signoff run --only`,
+`mac_bank` placed with its floorplan check, early sign-off of every level,
+and the top's floorplan with its floorplan check. The later commits change
+records and documents only.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -98,8 +98,8 @@ documents and `signoff/pending` only.
 | Router violations | 0 | resolve 0 (F10) | run F10 |
 | Descriptors per cycle, sustained | at least 0.99 | 0.9987 | bench `test=workload`, commit 4e24953 |
 | Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit 4e24953 |
-| Line and branch coverage | at least 90 % | 99.08 % lines, 98.36 % branches (uncovered: the bank queue, which the pacing keeps empty) | `make test`, commit 4612512 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 18 of 20 (90 %); resolve's own draw 29 of 30 and 20 of 20 | `make test`, commit 4612512; run F10 |
+| Line and branch coverage | at least 90 % | 99.08 % lines, 98.36 % branches (uncovered: the bank queue, which the pacing keeps empty) | `make test`, commits 4612512 and 4edb360 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 18 of 20 (90 %); resolve's own draw 29 of 30 and 20 of 20 | `make test`, commits 4612512 and 4edb360; run F10 |
 | Cells, mac_bank | 22,000 planned | 47,611 synthesized | synthesis, commit 5199599 |
 | Cells, resolve | 19,000 planned | 18,882 synthesized, 20,643 routed | run F10 |
 | Cells, evpn_top | 12,000 planned | 42,132 placed | preview T21P |
@@ -134,19 +134,30 @@ Open:
 * `resolve` F10: clock-pin slew at the far `rs_data` group and signal slew
   at FF in `u_context` (above); listed in `signoff/pending`.
 * `mac_bank` F10P's sign-off run has not been made.
+* **A walker drops ticks with aging disabled under load** (a fault against
+  specification 6.9, found by a probe, not mended): the walker asks for a
+  grant after every visit whether aging is enabled or not, the top never
+  grants with aging disabled, so each visit waits for the next tick; once a
+  visit behind learn writes outlasts a period, the counted ticks are never
+  worked off. In the bench's `walker_pass_under_bursts` at `AGE_PERIOD` 16,
+  bank 2 dropped 22 ticks, and the bench did not notice. The bank needs an
+  input that says whether aging is enabled (`runs/thirteenth_pass.rst`).
+* The testbench's model guesses a victim when its age ranges overlap and
+  corrects the guess only from an event that has arrived; under full-rate
+  learns into full sets with aging on it flagged 22 correct RTL choices
+  (a probe found all 2,049 of the RTL's choices right by specification
+  6.7). No bench run drives that traffic.
 * Mutants: four survive the draw at commit 4612512 (`runs/mutants.rst`).
   Survivor 8 (the bank queue's read pointer) has no effect at the ports,
   because the pacing keeps the queue empty; that queue is also the only
   code that coverage does not reach. Survivor 99 (an age operation
   rewriting an invalid way) is as before. Survivor 13 (a way bit of
-  write-buffer entry 9 in bank 3) is reachable, since the buffer reached 10
-  entries under full-rate learns into nearly full sets with aging on, but
-  no test kills it yet; in that traffic the testbench's model also
-  disagreed with the RTL's victim choices under aging, which has not been
-  explained. Survivor 107 (a high bit of a walker-read count) has no test;
-  the `aging` run drives that count to its saturation value at
-  `AGE_PERIOD` 16, though the RTL's comment says it saturates only below
-  the smallest supported period.
+  write-buffer entry 9 in bank 3) is reachable under the traffic of the
+  item above, which the model cannot check yet, so no test kills it.
+  Survivor 107 (a high bit of a walker-read count) has no test; that count
+  saturates at `AGE_PERIOD` 16 when a walker catches up with back-to-back
+  visits, each charged six reads, without a bound broken in the run that
+  showed it.
 * `mac_bank` synthesizes to 47,611 cells against 22,000 planned (within
   1.5 times the locked 44,000): the event FIFO of 32 entries and the write
   buffer of 14. A smaller FIFO with learns refused for event room has not
