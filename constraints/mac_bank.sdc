@@ -99,8 +99,8 @@ set_input_delay  {*}$outside -max $link_in   [get_ports evt_credit]
 set_input_delay  {*}$outside -min $link_hold [get_ports evt_credit]
 
 # Aging
-set_input_delay  {*}$outside -max $link_in   [get_ports {age_tick age_window[*] age_grant}]
-set_input_delay  {*}$outside -min $link_hold [get_ports {age_tick age_window[*] age_grant}]
+set_input_delay  {*}$outside -max $link_in   [get_ports {age_tick age_enable age_window[*] age_grant}]
+set_input_delay  {*}$outside -min $link_hold [get_ports {age_tick age_enable age_window[*] age_grant}]
 set_output_delay {*}$outside -max $link_out  [get_ports age_req]
 set_output_delay {*}$outside -min 0          [get_ports age_req]
 

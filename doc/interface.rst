@@ -326,6 +326,7 @@ evt_valid    out    1      event valid
 evt_data     out    128    event, in the notification format
 evt_credit   in     1      one landing-buffer entry freed in the top
 age_tick     in     1      age tick
+age_enable   in     1      aging enabled (CTRL bit 3)
 age_window   in     3      current window number
 age_req      out    1      walker asks for a grant
 age_grant    in     1      grant of BANK_WAYS notification entries

@@ -310,14 +310,16 @@ Descriptor taken whose SA is local, with learning enabled   1       0       7 cy
 in ``CTRL`` (SA bank)
 MAC install or delete dispatched                            1       0       4 cycles
 Aging visit, at its grant                                   6       6       4 and 0 cycles
-Window visit, at the tick that starts it                    0       6       0 cycles
+Window visit (6.9), at its tick                             0       6       0 cycles
 ==========================================================  ======  ======  =============
 
 A write is set against free cycles only from the cycle in which it can use
 them: a descriptor's write is decided in cycle 9 and can be written from
 cycle 10, and a free dispatch cycle reaches the bank three cycles later.
-A window visit writes a way only to clear a stale move count, so it is
-charged its reads alone.
+With aging enabled, a window visit is charged at the tick that finds its
+walker still waiting for a grant; with aging disabled, every tick charges
+every bank one window visit. A window visit writes a way only to clear a
+stale move count, so it is charged its reads alone.
 
 ``desc_ready`` is low in the next cycle in either of two cases:
 
@@ -480,11 +482,15 @@ over the 256 sets takes 256 ticks and at most 7 windows. A walker that is
 still busy when a tick arrives counts the tick, up to 7, asks for the next
 set's grant during the visit, and starts the next visit as soon as the
 current one ends. It keeps at most one grant that answers no waiting
-request, and spends it on the next set. With aging enabled (``CTRL`` bit 3)
-the walker asks the top for a grant of ``BANK_WAYS`` notification entries.
-If the grant arrives before the next tick, the visit is an aging visit,
-otherwise it is a window visit. With aging disabled the top gives no grant,
-and every visit is a window visit. A visit issues one age operation per way
+request, and spends it on the next set. Each bank learns from its
+``age_enable`` input whether aging is enabled (``CTRL`` bit 3). With aging
+enabled the walker asks the top for a grant of ``BANK_WAYS`` notification
+entries. If the grant arrives before the next tick, the visit is an aging
+visit, otherwise it is a window visit. With aging disabled the walker asks
+for no grant, drops a request that it has made, and starts a window visit
+as soon as it moves to the next set, and the top gives no grant. A grant
+already on its way when aging is disabled is kept and spent on one more
+aging visit, because the top has reserved its entries. A visit issues one age operation per way
 through the same decision stage and write buffer as every other request.
 
 In every visit, an entry whose stamp differs from the current window has its

@@ -12,7 +12,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Every run uses a pinned thread count, since results differ between
 # counts: two partitions run side by side on a machine of 15 cores.
+# mac_bank's detailed route is the longest step of the build (2 h 11 min on
+# six threads in run F10P), so mac_bank runs on nine and the others on six.
 THREADS := 6
+THREADS_mac_bank := 9
 
 # One ORFS run: level, then targets. Its stages are phony targets without
 # order between them, so they run one at a time whatever -j this make has:
@@ -21,7 +24,7 @@ THREADS := 6
 orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
          WORK_HOME=$(PROJECT_DIR)/$(BUILD_DIR)/$(1) \
-         NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS) $(2)
+         NUM_CORES=$(or $(THREADS_$(1)),$(THREADS)) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS) $(2)
 
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 

@@ -24,6 +24,7 @@ module mac_bank
   input  logic               evt_credit,
 
   input  logic               age_tick,
+  input  logic               age_enable,
   input  logic [2:0]         age_window,
   output logic               age_req,
   input  logic               age_grant,
@@ -41,6 +42,7 @@ module mac_bank
   logic             in_valid;
   logic [REQ_W-1:0] in_data;
   logic             tick;
+  logic             enable;
   logic             grant;
   logic             credit;
   logic [2:0]       window;
@@ -53,12 +55,14 @@ module mac_bank
     if (!reset_n) begin
       in_valid <= 1'b0;
       tick     <= 1'b0;
+      enable   <= 1'b0;
       grant    <= 1'b0;
       credit   <= 1'b0;
       window   <= '0;
     end else begin
       in_valid <= req_valid;
       tick     <= age_tick;
+      enable   <= age_enable;
       grant    <= age_grant;
       credit   <= evt_credit;
       window   <= age_window;
@@ -102,6 +106,7 @@ module mac_bank
     .clk      (clk),
     .rst_n    (reset_n),
     .tick     (tick),
+    .enable   (enable),
     .grant    (grant),
     .age_req  (age_req),
     .op_valid (walk_valid),

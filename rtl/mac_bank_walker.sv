@@ -9,6 +9,7 @@ module mac_bank_walker
   input  logic             rst_n,
 
   input  logic             tick,
+  input  logic             enable,
   input  logic             grant,
   output logic             age_req,
 
@@ -37,13 +38,15 @@ module mac_bank_walker
   assign last_op  = busy && op_take && (op_way == WAY_W'(BANK_WAYS - 1));
 
   // Ticks that arrive during a visit are counted, so that a walker held up
-  // by requests catches up with back-to-back visits. A walker that is
-  // behind asks for the next set's grant during its visit, so that the next
-  // visit starts as this one ends. A tick that finds an idle walker waiting
-  // for its grant ends the wait with a window visit of the current set and
-  // leaves the move to the next set owed.
+  // by requests catches up with back-to-back visits. With aging enabled, a
+  // walker that is behind asks for the next set's grant during its visit,
+  // so that the next visit starts as this one ends, and a tick that finds
+  // an idle walker waiting for its grant ends the wait with a window visit
+  // of the current set and leaves the move to the next set owed. With aging
+  // disabled no grant is asked for, and every move to the next set starts a
+  // window visit at once.
   assign advance  = (owed != '0 || tick) && (!busy || last_op) && (!age_req || busy);
-  assign prefetch = busy && !age_req && !banked && owed != '0;
+  assign prefetch = enable && busy && !age_req && !banked && owed != '0;
 
   // A grant that answers no waiting request, either one asked for during a
   // visit or one that crossed a tick on its way back, is kept and spent on
@@ -77,9 +80,9 @@ module mac_bank_walker
       if (advance) begin
         op_set   <= op_set + 1'b1;
         op_way   <= '0;
-        op_aging <= 1'b1;
-        busy     <= start_banked;
-        age_req  <= !start_banked;
+        op_aging <= enable || start_banked;
+        busy     <= start_banked || !enable;
+        age_req  <= enable && !start_banked;
       end else if (age_req && !busy && (grant || tick)) begin
         op_way   <= '0;
         op_aging <= grant;

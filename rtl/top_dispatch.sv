@@ -276,14 +276,14 @@ module top_dispatch
     end
   end
 
-  // With aging off no grant is given, so each visit ends at the next tick
-  // as a window visit
+  // With aging off no grant is given, and the banks ask for none
   assign walk_go = aging_enable & (|walk_ask) & walk_space;
 
-  // An aging visit starts at its grant, and a window visit at a tick that
-  // finds its bank still waiting for one
+  // An aging visit starts at its grant. With aging on, a window visit starts
+  // at a tick that finds its bank still waiting for a grant; with aging off,
+  // every tick gives every bank's walker one window visit.
   assign bank_aging_visit  = walk_go ? walk_pick : '0;
-  assign bank_window_visit = age_tick ? walk_ask : '0;
+  assign bank_window_visit = age_tick ? (walk_ask | {BANKS{!aging_enable}}) : '0;
 
   // A granted bank keeps its request up until it has seen the grant, so it
   // gets no second grant before its request has dropped.

@@ -2271,8 +2271,11 @@ module evpn_tb;
     set_ctrl(engine, 1, 0);
     model.span_end(cycle);
 
-    // Move window with aging off, then the walker under load
+    // Move window with aging off, the walker under load with aging off, then
+    // with aging on
     window_without_aging(bds[3], 8);
+    reg_write(REG_AGE_PERIOD, 32'd8);
+    for (int bank = 0; bank < BANKS; bank++) walker_under_reads(bds[2], bank, 8);
     reg_write(REG_AGE_PERIOD, 32'd16);
     reg_write(REG_WINDOW, 32'd37);
     set_ctrl(engine, 1, 1);

@@ -76,3 +76,8 @@ export EVPN_ECO_HOLD_REPAIR = 5
 # ============================================================================
 
 export PLACE_DENSITY = 0.62
+
+# Run F10P lost 47.6 ps of setup from global route (+9.3 ps) to the routed
+# database (-38.3 ps), so the repairs up to global route aim 50 ps above
+# the clock rather than the flow's 20.
+export SETUP_SLACK_MARGIN = 50

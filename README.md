@@ -133,15 +133,8 @@ Open:
   5.5 derived again for a charge one cycle late.
 * `resolve` F10: clock-pin slew at the far `rs_data` group and signal slew
   at FF in `u_context` (above); listed in `signoff/pending`.
-* `mac_bank` F10P's sign-off run has not been made.
-* **A walker drops ticks with aging disabled under load** (a fault against
-  specification 6.9, found by a probe, not mended): the walker asks for a
-  grant after every visit whether aging is enabled or not, the top never
-  grants with aging disabled, so each visit waits for the next tick; once a
-  visit behind learn writes outlasts a period, the counted ticks are never
-  worked off. In the bench's `walker_pass_under_bursts` at `AGE_PERIOD` 16,
-  bank 2 dropped 22 ticks, and the bench did not notice. The bank needs an
-  input that says whether aging is enabled (`runs/thirteenth_pass.rst`).
+* `mac_bank`: no layout of the current RTL (the walker's `age_enable`
+  input is newer than F10P).
 * The testbench's model guesses a victim when its age ranges overlap and
   corrects the guess only from an event that has arrived; under full-rate
   learns into full sets with aging on it flagged 22 correct RTL choices
