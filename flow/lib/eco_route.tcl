@@ -21,7 +21,9 @@
 #   pins over the bound are grouped by distance (EVPN_ECO_CLOCK_GROUP um,
 #   15), and the register clock pins nearer to a group's centre than to
 #   the driver get a clock buffer of the driver's size, placed beside the
-#   driver and driven from the driver's input net.
+#   driver and driven from the driver's input net. Before that, a pin whose
+#   own leaf driver stands far off moves to a nearer leaf of the same tree
+#   (flow/lib/leaf_part.tcl, leaf_part::reattach).
 # - Supply links beside SRAM pins (where EVPN_ECO_LINK_CLEAR is set, in um).
 #   flow/lib/pdn_post.tcl runs an M4 link through each gap above an SRAM,
 #   across the core, cut 48 nm short of the SRAM bodies beside it. Where such
@@ -59,6 +61,7 @@ namespace eval eco_route {
   variable hold_setup  [expr {[info exists ::env(EVPN_ECO_HOLD_SETUP)] ? $::env(EVPN_ECO_HOLD_SETUP) : 40.0}]
   variable clock_slew  [expr {[info exists ::env(EVPN_ECO_CLOCK_SLEW)] ? $::env(EVPN_ECO_CLOCK_SLEW) : 60.0}]
   variable clock_group [expr {[info exists ::env(EVPN_ECO_CLOCK_GROUP)] ? $::env(EVPN_ECO_CLOCK_GROUP) : 15.0}]
+  variable clock_reach [expr {[info exists ::env(EVPN_ECO_CLOCK_REACH)] ? $::env(EVPN_ECO_CLOCK_REACH) : 30.0}]
   variable hold_buffer BUFx2_ASAP7_75t_R
   variable new_insts {}
   variable touched [dict create]
@@ -152,6 +155,67 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco_route: design repair on the routed parasitics: $repaired cells sized or added"
+
+# Slow loads left after the design repair. A signal net with a standard-cell
+# load over EVPN_ECO_SIGNAL_SLEW ps (260) at the loaded corners has its
+# loads farther from the driver than the median moved to a twin of the
+# driver (a combinational cell), placed at their centre and fed from the
+# driver's input nets. On
+# resolve F10 an INVx13 (SLVT, the largest inverter) drove 78 select loads
+# of u_context over about 100 um: this read 291.7 ps at the far loads on the
+# first route, the repair left it, since no larger driver exists, and after
+# the ECO's route sign-off read 326.2 ps at FF against 320. Clock nets,
+# ports and macro pins are left out; at most EVPN_ECO_SIGNAL_NETS nets (20),
+# the slowest first, take a twin.
+set signal_slew [expr {[info exists ::env(EVPN_ECO_SIGNAL_SLEW)] ? $::env(EVPN_ECO_SIGNAL_SLEW) : 260.0}]
+set signal_nets [expr {[info exists ::env(EVPN_ECO_SIGNAL_NETS)] ? $::env(EVPN_ECO_SIGNAL_NETS) : 20}]
+set slow_signal [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} { continue }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF" || $slew <= $signal_slew} { continue }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { continue }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+  set name [$net getName]
+  if {![dict exists $slow_signal $name] || [dict get $slow_signal $name] < $slew} {
+    dict set slow_signal $name $slew
+  }
+}
+set twin_edits {}
+foreach {name slew} [lsort -stride 2 -index 1 -real -decreasing $slow_signal] {
+  if {[llength $twin_edits] >= $signal_nets} {
+    puts [format "eco_route: slow net %s (%.1f ps) left: %d nets taken already" $name $slew $signal_nets]
+    continue
+  }
+  set net [[ord::get_db_block] findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || [[[$driver getInst] getMaster] isBlock]} {
+    puts [format "eco_route: slow net %s (%.1f ps) left: no cell driver or one load" $name $slew]
+    continue
+  }
+  set inputs {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isSequential] || [llength [$master getMTerms]] > [llength $inputs] + 3 || [llength $inputs] == 0} {
+    puts [format "eco_route: slow net %s (%.1f ps) left: driver %s is a register or has several outputs" $name $slew \
+      [[$driver getInst] getName]]
+    continue
+  }
+  lappend twin_edits [list $name $slew $driver $inputs $loads]
+}
 
 # Tie nets with more than one load.
 set tie_edits {}
@@ -322,6 +386,39 @@ foreach edit $tie_edits {
   puts [format "eco_route: tie %s: %d loads, %d new tie cells" [$inst getName] [llength $loads] [expr {[llength $loads] - 1}]]
 }
 
+set twins 0
+foreach edit $twin_edits {
+  lassign $edit name slew driver inputs loads
+  lassign [eco_route::center $driver] dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [eco_route::center $iterm] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    lassign [eco_route::center $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins $iterm
+  }
+  set inst [$driver getInst]
+  set twin [eco_route::new_inst [[$inst getMaster] getName] twin [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+  foreach input $inputs {
+    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    eco_route::touch [$input getNet]
+  }
+  eco_route::split $pins $twin [[$driver getMTerm] getName] twin SIGNAL
+  puts [format "eco_route: slow net %s (%.1f ps): %d of its %d loads moved to %s" $name $slew [llength $pins] \
+    [llength $loads] [$twin getName]]
+  incr twins
+}
+
 set holds 0
 foreach iterm $hold_pins {
   lassign [eco_route::center $iterm] x y
@@ -331,6 +428,17 @@ foreach iterm $hold_pins {
   eco_route::split [list $iterm] $buffer Y hold SIGNAL
   incr holds
 }
+
+# Pins far from their own leaf driver first move to a nearer leaf of the
+# same tree (leaf_part::reattach, within EVPN_ECO_CLOCK_REACH um); the rest
+# are parted as below.
+set slow_pins {}
+dict for {net_name slow} $slow_leaves { lappend slow_pins {*}$slow }
+set kept_pins [leaf_part::reattach $slow_pins $eco_route::clock_reach eco_route]
+foreach net $leaf_part::moved_nets { eco_route::touch $net }
+set reattached [expr {[llength $slow_pins] - [llength $kept_pins]}]
+set slow_leaves [dict create]
+foreach iterm $kept_pins { dict lappend slow_leaves [[$iterm getNet] getName] $iterm }
 
 set leaves 0
 dict for {net_name slow} $slow_leaves {
@@ -356,7 +464,7 @@ dict for {net_name slow} $slow_leaves {
   incr leaves
 }
 
-puts "eco_route: $ties tie cells, $holds hold buffers, $leaves clock leaves split"
+puts "eco_route: $ties tie cells, $twins driver twins for slow nets, $holds hold buffers, $reattached clock pins moved to a nearer leaf, $leaves clock leaves split"
 
 # Only the new cells move.
 set locked {}

@@ -28,7 +28,9 @@
 # database units) being the driver's own location for the detailed placer
 # to legalize beside it, with no empty group.
 
-namespace eval leaf_part {}
+namespace eval leaf_part {
+  variable moved_nets {}
+}
 
 proc leaf_part::center {iterm} {
   set box [$iterm getBBox]
@@ -92,4 +94,109 @@ proc leaf_part::plan {net slow reach_um} {
     lappend result [list $px $py [lindex $moved $i]]
   }
   return [list $driver $result]
+}
+
+# ============================================================================
+# A nearer leaf of the same tree
+# ============================================================================
+
+# A register whose leaf driver stands far off keeps a long wire whether or
+# not the leaf is parted: on resolve F9 and F10 the rs_data[35..39] port
+# registers stood 50 to 60 um from their leaf driver, both routed ECOs parted
+# that leaf beside its driver, and sign-off still read 80.9 ps of clock slew
+# at TT against 60 on four of them, the wire's own. Such a pin moves to the
+# leaf of the same tree whose driver stands nearest to it, where that
+# driver is at most half as far as its own and within REACH um.
+#
+# Two leaves are of the same tree where their drivers, followed up through
+# buffers only, reach the same root: the first net on the way that neither
+# the tree builder (clknet_*) nor an ECO (eco_*) named, such as a clock
+# gate's output or the register tree's own root. Followed up to the clock
+# port instead, rs_data[39] of F10 would have left the register tree for a
+# leaf of the gated trunk. A leaf is a net driven by a buffer with at least
+# one register clock pin among its loads.
+
+proc leaf_part::driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc leaf_part::is_buffer {inst} {
+  return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc leaf_part::source_net {net} {
+  variable sources
+  set name [$net getName]
+  if {[info exists sources($name)]} { return $sources($name) }
+  set here $net
+  for {set step 0} {$step < 64} {incr step} {
+    if {![string match clknet_* [$here getName]] && ![string match eco_* [$here getName]]} { break }
+    set driver [leaf_part::driver_of $here]
+    if {![leaf_part::is_buffer $driver]} { break }
+    set above [[$driver findITerm A] getNet]
+    if {$above eq "NULL"} { break }
+    set here $above
+  }
+  set sources($name) [$here getName]
+  return $sources($name)
+}
+
+proc leaf_part::leaves {} {
+  variable leaf_list
+  if {[info exists leaf_list]} { return $leaf_list }
+  set leaf_list {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    set driver [leaf_part::driver_of $net]
+    if {![leaf_part::is_buffer $driver]} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaf_list $net
+        break
+      }
+    }
+  }
+  return $leaf_list
+}
+
+# Moves each pin of a list whose own leaf driver is far to a nearer leaf of
+# the same tree, and returns the pins left where they were. The leaves'
+# list is taken once, before any move, so a pin moves only to a leaf that
+# the tree builder made.
+proc leaf_part::reattach {pins reach_um prefix} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $units}]
+  set left {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    set driver [leaf_part::driver_of $net]
+    if {![leaf_part::is_buffer $driver]} { lappend left $iterm; continue }
+    lassign [leaf_part::center $iterm] x y
+    lassign [leaf_part::center [$driver findITerm Y]] dx dy
+    set own [expr {abs($x - $dx) + abs($y - $dy)}]
+    set source [leaf_part::source_net $net]
+    set best ""
+    set best_distance 0
+    foreach leaf [leaf_part::leaves] {
+      if {$leaf eq $net} { continue }
+      if {[leaf_part::source_net $leaf] ne $source} { continue }
+      lassign [leaf_part::center [[leaf_part::driver_of $leaf] findITerm Y]] lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+    }
+    if {$best eq "" || $best_distance > $reach || 2 * $best_distance > $own} {
+      lappend left $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "%s: clock pin %s/%s moved from %s (driver %.1f um away) to %s (driver %.1f um away)" $prefix \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [expr {double($own) / $units}] \
+      [$best getName] [expr {double($best_distance) / $units}]]
+    lappend leaf_part::moved_nets $net $best
+  }
+  return $left
 }
