@@ -164,6 +164,20 @@ if {$mode in {all func}} {
   set_multicycle_path -hold -end 9 -from [get_ports {scan_in[*]}]
 }
 
+# The scan outputs are read only in the test modes, over the 10 ns scan
+# period. In func a chain's last register still drives its scan_out pin, but
+# the pin carries no function there: the RTL ties the scan outputs low, and
+# sign-off's equivalence check, which holds scan_en and test_mode at 0,
+# lists them as inserted ports. Timed over one core period, the chains that
+# end in the far banks missed by 193 ps in the top's placement of T22P
+# (bank 3 stands about 700 um from the north pins).
+if {$mode in {all func}} {
+  # scan_out: scan-period paths, read only with test_mode at 1
+  set_multicycle_path -setup -end 10 -to [get_ports {scan_out[*]}]
+  # scan_out: the hold check returns to the launching edge
+  set_multicycle_path -hold -end 9 -to [get_ports {scan_out[*]}]
+}
+
 # Control clock enable, half the core period
 set_input_delay  {*}$core -max $half_core [get_ports ctl_clk_en]
 set_input_delay  {*}$core -min 0          [get_ports ctl_clk_en]

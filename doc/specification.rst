@@ -309,8 +309,8 @@ Charge, to the bank concerned                               Writes  Reads   Coun
 Descriptor taken whose SA is local, with learning enabled   1       0       7 cycles
 in ``CTRL`` (SA bank)
 MAC install or delete dispatched                            1       0       4 cycles
-Aging visit, at its grant                                   6       6       4 and 0 cycles
-Window visit (6.9), at its tick                             0       6       0 cycles
+Aging visit, at its grant                                   6       6       5 and 1 cycles
+Window visit (6.9), at its tick                             0       6       1 cycle
 ==========================================================  ======  ======  =============
 
 A write is set against free cycles only from the cycle in which it can use
@@ -319,7 +319,13 @@ cycle 10, and a free dispatch cycle reaches the bank three cycles later.
 With aging enabled, a window visit is charged at the tick that finds its
 walker still waiting for a grant; with aging disabled, every tick charges
 every bank one window visit. A window visit writes a way only to clear a
-stale move count, so it is charged its reads alone.
+stale move count, so it is charged its reads alone. A grant or tick
+follows the bank's ``age_req`` across the die, so a visit's charge is
+registered before it counts, one cycle after the grant or tick. That delay
+moves no bound below: the writes that stop the port count descriptors and
+installs as they are taken, and the walker's own writes are bounded by the
+walker, so a visit counted a cycle late only makes the port pause a cycle
+later for the walker's reads.
 
 ``desc_ready`` is low in the next cycle in either of two cases:
 
@@ -641,7 +647,10 @@ lists.
 Every register is a scan flip-flop, and every clock gate has a test enable. The
 top has 12 scan chains: chains 0 to 7 run through the banks (two each), chains
 8 and 9 through ``resolve`` and chains 10 and 11 through the top's own
-registers. ``scan_en`` and ``test_mode`` reach every level.
+registers. ``scan_en`` and ``test_mode`` reach every level. The scan inputs
+and outputs are read only in the test modes, so the constraints time them
+over the 10 ns scan period in every mode; in ``func`` the scan outputs carry
+no function.
 
 Flip-flops are swapped for scan flip-flops at the floorplan, and the chains
 are stitched once the clock tree is built. The flops of one clock leaf stay

@@ -32,14 +32,16 @@ module top_pace
   // its descriptor was taken, so the port stops one write short of the
   // limit, which leaves room for that descriptor and the next. A charge
   // counts against a free cycle only once its write can exist: a port charge
-  // after PORT_DELAY more cycles, an install or a visit after LATE_DELAY.
+  // after PORT_DELAY more cycles, an install after LATE_DELAY, and an aging
+  // visit, whose charge is registered first, after LATE_DELAY + 1.
   //
   // Walker reads: every visit, aging or window, is charged a read a way. A
   // walker reads only with its bank's write buffer empty, so while it is
   // owed reads the port pauses until the bubbles already on their way to
   // the dispatch stage cover them and the writes owed ahead of them. A
   // walker therefore never waits behind a busy bank's requests for longer
-  // than the pipe to the bank.
+  // than the pipe to the bank and the cycle in which its charge is
+  // registered.
   localparam int PORT_DELAY = 6;
   localparam int LATE_DELAY = 4;
   localparam int OWED_W     = 6;
@@ -87,15 +89,31 @@ module top_pace
     logic [TOTAL_W-1:0]                queued_next;
     logic [LATE_W:0]                   arriving;
 
-    assign late_in  = LATE_W'(bank_install[b]) + (bank_aging_visit[b] ? LATE_W'(BANK_WAYS) : '0);
+    // The walkers' grants and ticks follow a bank's age_req across the die,
+    // so the visits they start are charged from a register, one cycle after
+    // the grant or tick
+    logic aging_visit;
+    logic window_visit;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        aging_visit  <= 1'b0;
+        window_visit <= 1'b0;
+      end else begin
+        aging_visit  <= bank_aging_visit[b];
+        window_visit <= bank_window_visit[b];
+      end
+    end
+
+    assign late_in  = LATE_W'(bank_install[b]) + (aging_visit ? LATE_W'(BANK_WAYS) : '0);
     assign arriving = {1'b0, late_line[LATE_DELAY-1]} + (LATE_W + 1)'(port_line[PORT_DELAY-1]);
 
-    // The dispatch stage's grants come late in the cycle, behind the banks'
-    // outputs, so they only select among sums of registers
+    // The dispatch stage's install grants come late in the cycle, so they
+    // only select among sums of registers
     assign queued_base = queued - TOTAL_W'(arriving) + TOTAL_W'(port_charge[b]);
 
     always_comb begin
-      case ({bank_aging_visit[b], bank_install[b]})
+      case ({aging_visit, bank_install[b]})
         2'b00:   queued_next = queued_base;
         2'b01:   queued_next = queued_base + TOTAL_W'(1);
         2'b10:   queued_next = queued_base + TOTAL_W'(BANK_WAYS);
@@ -153,7 +171,8 @@ module top_pace
     // Walker reads owed
     // ========================================================================
 
-    // Every visit is charged its reads at the grant. A walker catching up
+    // Every visit is charged its reads in the cycle after its grant or
+    // tick. A walker catching up
     // on counted ticks is granted up to eight visits in a row, which can
     // carry the count past its saturation at 31: the reads above it are not
     // counted, and the port pauses for fewer cycles than were charged.
@@ -166,7 +185,7 @@ module top_pace
     assign reads_paid         = reads - READS_W'(reads != '0);
 
     always_comb begin
-      case ({bank_aging_visit[b] || bank_window_visit[b], bank_idle[b] && owed == '0})
+      case ({aging_visit || window_visit, bank_idle[b] && owed == '0})
         2'b00:   reads_next = reads;
         2'b01:   reads_next = reads_paid;
         2'b10:   reads_next = reads_charged[READS_W] ? '1 : reads_charged[READS_W-1:0];
