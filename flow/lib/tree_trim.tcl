@@ -12,13 +12,22 @@
 # registers were clocked at 1,350 ps and the core domain's at 730 ps.
 #
 # Here every register tree, clock gate and partition is compared, on the
-# placed tree with estimated wires, with the median clock arrival of all
-# registers of its clock. A partition counts at its clock pin's arrival plus
+# placed tree with estimated wires, with a target arrival: the earliest at
+# which every partition and every register tree root can be clocked, each
+# with the delay buffers right ahead of its clock pin taken out. A partition
+# counts at its clock pin's arrival plus
 # the mean of the minimum and maximum clock tree path of its slow model. A
 # late element loses whole delay buffers from the chain right ahead of it,
 # and an early partition or gate gains buffers ahead of its clock pin, until it
-# stands within half a buffer's delay of the median. Elements are taken from
+# stands within half a buffer's delay of the target. Elements are taken from
 # the root down, so that a gate behind another is judged after it moved.
+#
+# Against the median of all registers instead (up to run T21P), the top's
+# register tree, some 9,000 registers behind 27 delay buffers that the tree
+# builder put in for the partitions' insertion delay, set the median; the
+# partitions then gained four to eight buffers each to meet it, and the
+# registers were clocked at a median of 1,054 ps at SS, with the register
+# side and the partition side apart from the clock port's fifth buffer.
 
 namespace eval tree_trim {
   variable buffer_master BUFx16f_ASAP7_75t_L
@@ -465,6 +474,28 @@ proc tree_trim::run {} {
     return
   }
   set step [expr {$step / $count}]
+
+  # Target: the latest of the earliest arrivals of the partitions and the
+  # register tree roots, each without the delay buffers ahead of its pin.
+  set target ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+      set iterm [$inst findITerm A]
+    } else {
+      continue
+    }
+    set arrival [tree_trim::element_arrival $inst $latency]
+    if {$arrival eq ""} { continue }
+    set earliest [expr {$arrival - [llength [tree_trim::chain_ahead $iterm]] * $step}]
+    puts [format "tree_trim: %s: %.1f ps, %.1f ps without the delay buffers ahead of it" [$inst getName] $arrival $earliest]
+    if {$target eq "" || $earliest > $target} { set target $earliest }
+  }
+  if {$target eq ""} { set target $clock_median }
+  puts [format "tree_trim: target arrival %.1f ps (median %.1f ps)" $target $clock_median]
+  set clock_median $target
 
   # Root down: by the arrival at each element's clock input.
   set elements {}
