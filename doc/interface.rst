@@ -226,7 +226,8 @@ or unmapped offset is ignored with OKAY. Age ticks run while ``AGE_PERIOD``
 is not zero, and each moves the walkers on by one set and counts towards
 the move window. ``CTRL`` bit 3 enables aging: while it is clear, entries
 neither age nor expire and the walkers' visits only clear stale move counts.
-With ``AGE_PERIOD`` 0 the walkers and the move window stand still.
+An aging visit already granted when the bit is cleared still runs, so each
+bank may age one more set after the write. With ``AGE_PERIOD`` 0 the walkers and the move window stand still.
 
 6. Install commands
 ===================
