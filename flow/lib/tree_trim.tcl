@@ -12,9 +12,11 @@
 # registers were clocked at 1,350 ps and the core domain's at 730 ps.
 #
 # Here every register tree, clock gate and partition is compared, on the
-# placed tree with estimated wires, with a target arrival: the earliest at
-# which every partition and every register tree root can be clocked, each
-# with the delay buffers right ahead of its clock pin taken out. A partition
+# placed tree with estimated wires, with a target arrival. At a level with
+# partitions it is the earliest at which every partition and every register
+# tree root can be clocked, each with the delay buffers right ahead of its
+# clock pin taken out; elsewhere it is the median clock arrival of all
+# registers of its clock. A partition
 # counts at its clock pin's arrival plus
 # the mean of the minimum and maximum clock tree path of its slow model. A
 # late element loses whole delay buffers from the chain right ahead of it,
@@ -475,10 +477,16 @@ proc tree_trim::run {} {
   }
   set step [expr {$step / $count}]
 
-  # Target: the latest of the earliest arrivals of the partitions and the
-  # register tree roots, each without the delay buffers ahead of its pin.
+  # Target, at a level with partitions: the latest of the earliest arrivals
+  # of the partitions and the register tree roots, each without the delay
+  # buffers ahead of its pin. A level without partitions keeps the median.
   set target ""
+  set partitions 0
   foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} { incr partitions }
+  }
+  foreach inst [expr {$partitions > 0 ? [$block getInsts] : {}}] {
     set master [$inst getMaster]
     if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
       set iterm [$inst findITerm clk]
