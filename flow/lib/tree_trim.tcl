@@ -140,6 +140,28 @@ proc tree_trim::element_arrival {inst latency} {
   return [tree_trim::mean $times]
 }
 
+# Whether a cell's clock comes through a clock gate: its input net is
+# followed up through buffers and inverters. The control clock's register
+# tree stands behind the control clock gate, and its registers read the
+# core period's second edge at their arrival (2,039.6 ps in a first run of
+# T23P against 1,078.0 ps for the core clock's register tree), so it sets
+# no target.
+proc tree_trim::behind_gate {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set step 0} {$step < 256 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [$driver getMaster]
+    if {[tree_trim::is_gate $master]} { return 1 }
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} { return 1 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # The chain of single-fanout delay buffers right ahead of an input pin.
 proc tree_trim::chain_ahead {iterm} {
   set chain {}
@@ -490,7 +512,7 @@ proc tree_trim::run {} {
     set master [$inst getMaster]
     if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
       set iterm [$inst findITerm clk]
-    } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+    } elseif {[string match clkbuf_regs_* [$inst getName]] && ![tree_trim::behind_gate $inst]} {
       set iterm [$inst findITerm A]
     } else {
       continue
@@ -503,6 +525,11 @@ proc tree_trim::run {} {
   }
   if {$target eq ""} { set target $clock_median }
   puts [format "tree_trim: target arrival %.1f ps (median %.1f ps)" $target $clock_median]
+  # A target half a core period or more from the median is a misread
+  # element, and the stage stops rather than put in hundreds of buffers.
+  if {abs($target - $clock_median) > 450.0} {
+    error [format "tree_trim: target %.1f ps is %.1f ps from the median" $target [expr {$target - $clock_median}]]
+  }
   set clock_median $target
 
   # Root down: by the arrival at each element's clock input.
