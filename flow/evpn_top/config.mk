@@ -108,6 +108,7 @@ export MAX_ROUTING_LAYER = M7
 # the tree is built (flow/lib/tree_trim.tcl). Only the trunk nets take the
 # clock rule: the top's many small gated trees would fill the spine.
 export EVPN_TREE_TRIM = 1
+export EVPN_SDC_AFTER_TRIM = 1
 
 # Then the register leaves against the median (tree_trim::balance_leaves):
 # in run T8 they spread from 719 to 889 ps at the slow corner, the west

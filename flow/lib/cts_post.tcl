@@ -132,6 +132,18 @@ if {[info exists ::env(EVPN_LEAF_SLEW)]} {
     estimate_parasitics -placement
   }
 }
+# Where the level asks (EVPN_SDC_AFTER_TRIM), the SDC is read again once the
+# tree stands, since tree_trim moves whole gates and register trees and the
+# port budgets count from the registers' mean arrival. Read before it, the
+# top's AXI budgets of T23P counted from the control registers' arrival
+# before their gate moved up the tree by about 1,000 ps: setup -611.2 ps at
+# u_regs/axi_awready, and 8,342 hold buffers against the control clock
+# gate's enable.
+if {[info exists ::env(EVPN_SDC_AFTER_TRIM)] && $::env(EVPN_SDC_AFTER_TRIM)} {
+  source $::env(EVPN_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 catch {report_clock_skew -digits 1}
 # A run may ask for hold repair alone (EVPN_CTS_REPAIR = hold) where setup
 # repair cannot converge in the time of a first pass.

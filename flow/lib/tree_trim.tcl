@@ -142,10 +142,10 @@ proc tree_trim::element_arrival {inst latency} {
 
 # Whether a cell's clock comes through a clock gate: its input net is
 # followed up through buffers and inverters. The control clock's register
-# tree stands behind the control clock gate, and its registers read an
-# arrival a core period late here (2,039.6 ps in a first run of T23P
-# against 1,078.0 ps for the core clock's register tree), so it sets no
-# target and its leaves are not balanced against the core clock.
+# tree stands behind the control clock gate, which the tree builder put
+# behind 35 delay buffers in T23P (its registers at 2,039.6 ps against
+# 1,078.0 ps for the core clock's register tree). It moves with its gate,
+# so it sets no target.
 proc tree_trim::behind_gate {inst} {
   set net [[$inst findITerm A] getNet]
   for {set step 0} {$step < 256 && $net ne "NULL"} {incr step} {
@@ -386,7 +386,7 @@ proc tree_trim::balance_leaves {median step port_net} {
   set block [ord::get_db_block]
   set roots {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_regs_* [$inst getName]] && ![tree_trim::behind_gate $inst]} { lappend roots $inst }
+    if {[string match clkbuf_regs_* [$inst getName]]} { lappend roots $inst }
   }
   set added 0
   set moved 0
@@ -532,26 +532,12 @@ proc tree_trim::run {} {
   }
   set clock_median $target
 
-  # Root down: by the arrival at each element's clock input. A gate whose
-  # output is the source of a generated clock (the control clock gate) is
-  # left where the tree builder put it: its registers read an arrival a
-  # core period late here (942.0 ps late in T21P, 1,043.6 ps in the first
-  # T23P), so it was moved up the tree by that much and its registers were
-  # clocked about a period early (setup -611.2 ps from u_regs after the
-  # tree in T23P).
-  set generated {}
-  foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-      foreach pin [get_property $clock sources] { lappend generated [get_full_name $pin] }
-    }
-  }
+  # Root down: by the arrival at each element's clock input.
   set elements {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
       lappend elements [list $inst [$inst findITerm clk]]
-    } elseif {[tree_trim::is_gate $master] && [lsearch -exact $generated "[$inst getName]/GCLK"] >= 0} {
-      puts "tree_trim: [$inst getName] drives a generated clock, left where it stands"
     } elseif {[tree_trim::is_gate $master]} {
       lappend elements [list $inst [$inst findITerm CLK]]
     } elseif {[string match clkbuf_regs_* [$inst getName]]} {
