@@ -162,6 +162,31 @@ proc tree_trim::behind_gate {inst} {
   return 0
 }
 
+# The net at the head of a pin's clock domain: its net followed up through
+# buffers and inverters to a net that a clock gate, another cell or the
+# clock port drives. A pin moved up the tree taps only nets below that
+# head, so that it stays behind the gates it stood behind. Moved from the
+# clock port instead, as up to the first T23P, the control registers' leaves
+# were put on nets of the core register tree, ahead of the control clock
+# gate, and so clocked on every core edge (T21P's clkbuf_3_7_0_ctl_clk_regs,
+# T23P's clkbuf_3_5__f_ctl_clk_regs): setup -694.6 ps at axi_bvalid.
+proc tree_trim::domain_head {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 256} {incr step} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return $net }
+    set name [[$driver getMaster] getName]
+    if {![string match BUF* $name] && ![string match INV* $name]} { return $net }
+    set above [[$driver findITerm A] getNet]
+    if {$above eq "NULL"} { return $net }
+    set net $above
+  }
+  return $net
+}
+
 # The chain of single-fanout delay buffers right ahead of an input pin.
 proc tree_trim::chain_ahead {iterm} {
   set chain {}
@@ -221,7 +246,15 @@ proc tree_trim::add_buffer {iterm index} {
 # Tree nets of a clock port, down through buffers and inverters but not
 # through gates, each with the late arrival at its driver, as {net time}.
 proc tree_trim::tree_nets {port_net} {
-  set found [list [list $port_net 0.0]]
+  # The head's own time: 0 at the clock port, else its driver's output.
+  set head_time 0.0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set time [tree_trim::arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$time ne ""} { set head_time $time }
+    }
+  }
+  set found [list [list $port_net $head_time]]
   set queue [list $port_net]
   while {[llength $queue] > 0} {
     set current [lindex $queue 0]
@@ -410,7 +443,7 @@ proc tree_trim::balance_leaves {median step port_net} {
       set mover [$block findInst $name]
       set iterm [$mover findITerm A]
       set target [expr {[tree_trim::arrival [get_pins "$name/A"]] - $late}]
-      set count [tree_trim::retap $iterm $target $step $port_net]
+      set count [tree_trim::retap $iterm $target $step [tree_trim::domain_head $iterm]]
       if {$count < 0} {
         puts [format "tree_trim: leaves behind %s %.1f ps late, and no tree net arrives by %.1f ps" $name $late $target]
         continue
@@ -581,7 +614,7 @@ proc tree_trim::run {} {
             tree_trim::remove_buffer $buffer
             incr removed
           }
-          set count [tree_trim::retap $iterm $target $step $clock_port]
+          set count [tree_trim::retap $iterm $target $step [tree_trim::domain_head $iterm]]
           if {$count < 0} {
             puts [format "tree_trim: pass %d: %s %.1f ps late, and no tree net arrives by %.1f ps" \
               $pass [$inst getName] $late $target]
