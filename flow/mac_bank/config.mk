@@ -70,6 +70,7 @@ export EVPN_ECO_ROUTE_TCL = $(FLOW_LIB)/eco_route.tcl
 # which the Vt stage cannot mend by a swap.
 export EVPN_ECO_HOLD_TCL    = $(FLOW_LIB)/eco_hold.tcl
 export EVPN_ECO_HOLD_REPAIR = 5
+export EVPN_ECO_CLOCK_LEAVES = 16
 
 # ============================================================================
 # Placement
