@@ -84,18 +84,46 @@ Two rules of ``flow/lib/eco_route.tcl`` answer F10's sign-off misses.
   database in the flow's extraction, where sign-off read 316.1 ps at SS and
   326.2 ps at FF.
 
-Top clock tree target (commits fa8929c, ad1ecb1)
-------------------------------------------------
+Top clock tree: target, budgets, domains (commits fa8929c to 2cfda09)
+----------------------------------------------------------------------
 
-``tree_trim`` balanced every element against the median clock arrival of
-all registers. At the top that median is set by the register tree, some
-9,000 registers behind the 27 delay buffers that the tree builder put in
-for the partitions' insertion delay; the partitions then gained four to
-eight buffers each to meet it, and the registers were clocked at a median
-of 1,054 ps at SS (T21P). At a level with partitions the target is now the
-latest of the partitions' and register tree roots' arrivals with the delay
-buffers right ahead of their pins taken out, so a late register tree loses
-buffers instead. A level without partitions keeps the median.
+Four faults of the top's tree balance (``flow/lib/tree_trim.tcl``,
+``flow/lib/cts_post.tcl``) were found in the preview T23P, one run of its
+clock-tree stage each. The partitions do not reach any of the changed code
+paths: the new target applies only at a level with partitions, and the SDC
+is read again only where the level sets ``EVPN_SDC_AFTER_TRIM``.
+
+* Target. Every element was balanced against the median clock arrival of
+  all registers, which the top's register tree sets: some 10,000 registers
+  behind the 27 to 29 delay buffers that the tree builder put in for the
+  partitions' insertion delay. The partitions then gained four to eight
+  buffers each, and the registers were clocked at a median of 1,054 ps at
+  SS (T21P). At a level with partitions the target is now the latest of
+  the partitions' and the ungated register tree roots' arrivals with the
+  delay buffers right ahead of their pins taken out (fa8929c, ad1ecb1). A
+  first run took the control clock's register tree, which stands behind
+  the control clock gate, for such a root (2,039.6 ps), set the target
+  there and put in 5,334 delay buffers (setup -542.9 ps); register trees
+  behind a gate now set no target, and a target 450 ps or more from the
+  median stops the stage (f1bf464). In T23P the target is 972.0 ps, set by
+  ``u_resolve`` (median 1,073.3 ps before the trim).
+* Budgets read before the trim. ``cts_post.tcl`` read the SDC, whose port
+  budgets count from the registers' mean arrival, before ``tree_trim``
+  moved the control clock gate up the tree by about 1,000 ps; the AXI
+  inputs then read -611.2 ps at ``u_regs/axi_awready``. The top now reads
+  its SDC again after the trim (5f5df65). A run in between that left the
+  control gate where the tree builder put it (c1344c2, taken back in
+  5f5df65) missed hold at the gate's enable by 795.6 ps and took 8,342
+  hold buffers.
+* Domains. A leaf or gate moved up the tree searched every net below the
+  clock port, so the control registers' leaves, late behind the control
+  clock gate, were put on nets of the core register tree ahead of that
+  gate and clocked on every core edge: T23P's
+  ``clkbuf_3_5__f_ctl_clk_regs`` (setup -694.6 ps at ``axi_bvalid``), and
+  T21P's ``clkbuf_3_7_0_ctl_clk_regs`` the same way. A moved pin now taps
+  only nets below the head of its own domain (2cfda09). Every top
+  database made before this commit may carry such a move; none of them
+  stands for the current design.
 
 Flow settings (commit ee17de5)
 ------------------------------
@@ -105,3 +133,69 @@ Flow settings (commit ee17de5)
 F10P, and the other levels on six. Its repairs up to global route aim 50 ps
 above the clock (``SETUP_SLACK_MARGIN``), since F10P lost 47.6 ps of setup
 from global route (+9.3 ps) to the routed database (-38.3 ps).
+
+Runs
+====
+
+==========  ==========  ===================================================
+Run         Level       Result
+==========  ==========  ===================================================
+F12         resolve     ``make final-resolve`` from synthesis in a clean
+                        clone of a3baf05 (6 threads; the package's
+                        parameters had changed since F10, so the level was
+                        synthesized again): global route without overflow
+                        (33.3 %), +29.7 ps; detailed route 59 min, 0
+                        violations; final stage: the routed ECO moved four
+                        clock pins to ``clknet_leaf_9_clk_regs`` (12.1 to
+                        17.1 um from its driver, from 65.8 to 75.3 um) and
+                        gave four slow nets a driver twin (291.7, 265.4,
+                        260.6 and 260.3 ps), 0 clock pins over 60 ps after
+                        its route (worst 49.0 ps); flow's final report
+                        setup +18.3 ps, hold +7.6 ps, 20,645 cells, SLVT
+                        24.9 %
+F11         mac_bank    ``make final-mac_bank`` from synthesis in a clean
+                        clone of a3baf05 (9 threads, setup margin 50 ps):
+                        global route without overflow (47.4 %), -21.0 ps
+                        after the repair (+13.4 ps before its hold
+                        buffers); detailed route 1 h 51 min, 0 violations;
+                        the final stage's Vt step read setup -26.1 ps and
+                        hold -28.6 ps on the routed parasitics, and its
+                        routed ECO stopped: 47 clock pins over 60 ps at SS
+                        in 11 leaves, up to 91.5 ps at
+                        ``u_decide/old_entry[115]``. The final stage was
+                        started again on commit 5283171 (a3baf05 with
+                        61cabee's setting, a branch of the run's clone)
+T23P        evpn_top    preview through the clock tree on views from F11's
+                        and F12's clock-tree databases (4 threads), five
+                        runs of the tree stage on one placement, the last
+                        on 2cfda09
+==========  ==========  ===================================================
+
+T23P placed with ideal clocks (``runs/scripts/diag/module_worst.tcl``, SS,
+placement parasitics) reads -3.1 ps: ``u_intake/ready_q`` -3.1 ps,
+``u_pace`` -0.9 ps, ``desc_ready`` -0.8 ps; T22P had read -193.0 ps
+(``scan_out``) and -65.0 ps (``u_pace``). After its tree (fifth run):
+
+.. code-block:: text
+
+   tree_trim: target arrival 972.0 ps (median 1073.3 ps)
+   tree_trim: one delay buffer 20.6 ps; 164 removed, 202 added
+   repair_timing (setup, SS):  final WNS -128.778 ps, 107 buffers
+   repair_timing (hold):       5096 hold buffers, WNS +10.0 ps
+   hold_fast (FF alone):       1467 hold buffers, WNS +10.0 ps
+   worst slack max -128.8, min +9.6
+
+Read again with the SDC on the tree database (``runs/scripts/diag``,
+SS): -176.6 ps at ``u_rob/back_data[77]``; of the 43 worst endpoints 24
+are in ``u_rob``, 7 in ``u_notify``, 7 in ``u_intake``, and the reset
+inputs of ``u_resolve`` and ``u_bank3`` miss by 113.3 and 96.9 ps. The
+descriptor path shows the cost of the tree's length: ``desc_valid`` is
+budgeted 360 ps from the registers' mean arrival (972 ps), its 510 ps of
+logic and wire reach ``u_intake/tail_lap`` at 1,842.8 ps, and the capture
+clock, derated early by 5 % over 846 ps of tree (17 and 11 delay buffers
+of the tree builder's on the register side), is required at 1,729.5 ps:
+-113.3 ps. The partitions' clock pins are reached at about 600 ps and
+their registers some 340 ps later, so the top's registers cannot come
+much earlier than about 950 ps while the partitions hang on a trunk of
+their own; every port path and every path between the top and a
+partition loses about 5 % of that to OCV on each side.
