@@ -199,3 +199,34 @@ their registers some 340 ps later, so the top's registers cannot come
 much earlier than about 950 ps while the partitions hang on a trunk of
 their own; every port path and every path between the top and a
 partition loses about 5 % of that to OCV on each side.
+
+``resolve``'s sign-off run on F12
+=================================
+
+``signoff run signoff/resolve.toml -j 6 --record`` in a clone of commit
+b45aad5 at ``/work`` (so that the lock compares) holding F12's build, with
+the synthesis netlist copied in as ``build/resolve/synth.v`` (``make
+final-resolve`` does not write it). A first run with F10's rows still in
+``signoff/pending`` failed ``electrical`` on "nothing fails under the
+pending row resolve:electrical: remove the row" and was stopped; the rows
+were taken out (b45aad5) and the whole run made again:
+
+.. code-block:: text
+
+   PASS  clocks       15 of 15 items passed
+           slew/func/TT 45.943 ps (at most 60); port skew 0.0336 ns at SS (at most 0.04665)
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  ir           drop/VDD 0.25171 %, drop/VSS 0.23643 % (at most 1)
+   PASS  mutants      29 of 30 (96.667 %), control 20 of 20
+   figures: bench_desc_per_cycle=0.9987 bench_latency_cycles=15 synth_cells=18882
+     cell_area_um2=3102.1 power_mw=82.831 setup_slack_ns=0.018257 hold_slack_ns=0.007141
+   SIGNOFF PASS resolve: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run wrote its figures to ``runs/signoff.csv`` (``--record``), which
+had held the ninth pass's. F12's layout was made on the flow of a3baf05;
+HEAD's flow differs for ``resolve`` in code paths that a level without
+partitions does not reach (``tree_trim``'s target, the SDC read after the
+trim) and in the routed ECO's leaf limit, which stays at its default of 10
+for ``resolve``, so ``make`` at HEAD redoes the level's clock tree and
+final stage from their changed files with the same settings.

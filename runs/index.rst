@@ -53,7 +53,15 @@ after repair there (F10 did not converge and has no figure), F10's routed
 row the flow's final report. T21P and T22P are previews of the top on the
 2:1 outline with views from the partitions' clock-tree databases (T21P at
 6 threads, T22P at 4): placed rows with ideal clocks (``judge.txt``), the
-tree row the tree step's repair. The records give the causes and fixes.
+tree row the tree step's repair. F11 and F12 are the partitions of the
+fourteenth pass, from synthesis on the flow of a3baf05 (F11 at 9 threads,
+F12 at 6): global-route rows the flow's figure after repair there, F12's
+routed row its final report, F11's routed row the final stage's Vt step
+reading on the routed parasitics before its routed ECO. T23P is the top
+on F11's and F12's clock-tree views (4 threads): its placed row is read by
+``runs/scripts/diag/module_worst.tcl`` (SS, ideal clocks; cells as the
+detailed placer counts them), its tree row the tree step's repair after
+the fifth run of that stage. The records give the causes and fixes.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -143,6 +151,12 @@ F10        resolve   e64907b                 routed     18,882    \-        +5.6
 T21P       evpn_top  a4485ee, 2:1 outline    placed     \-        42,132    -275.4    -6,424     \-        \-        \-     7,077
 T21P       evpn_top  a4485ee, 2:1 outline    tree       \-        \-        -492.1    \-         -134.6    \-        \-     \-
 T22P       evpn_top  4e24953, 2:1 outline    placed     \-        41,957    -193.0    -1,198     \-        \-        \-     7,038
+F12        resolve   ee17de5                 global rt  \-        \-        +29.7     \-         \-        0         \-     \-
+F12        resolve   ee17de5                 routed     \-        20,645    +18.3     0          +7.6      0         0      3,095
+F11        mac_bank  ee17de5, 50 ps margin   global rt  \-        \-        -21.0     \-         \-        0         \-     \-
+F11        mac_bank  ee17de5, 50 ps margin   routed     \-        \-        -26.1     -267.8     -28.6     0         0      \-
+T23P       evpn_top  b560a16, 2:1 outline    placed     \-        41,847    -3.1      \-         \-        \-        \-     \-
+T23P       evpn_top  b560a16, 2:1 outline    tree       \-        \-        -128.8    -42,740    +9.6      \-        \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -201,6 +215,10 @@ Records:
   the port pacing in four rounds, ``mac_bank``'s growth and wider outline,
   the 2:1 top floorplan in CI, runs F10, F10M, F10P, the top previews T21P
   and T22P on the new outline, and ``resolve``'s sign-off run on F10.
+* ``fourteenth_pass.rst``: the walker's ``age_enable``, the pacing charge
+  from a register, the scan outputs over the scan period, the routed ECO's
+  moves to a nearer leaf and driver twins, four faults of the top's tree
+  balance, runs F11, F12 and T23P, and ``resolve``'s sign-off run on F12.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the
