@@ -230,3 +230,58 @@ partitions does not reach (``tree_trim``'s target, the SDC read after the
 trim) and in the routed ECO's leaf limit, which stays at its default of 10
 for ``resolve``, so ``make`` at HEAD redoes the level's clock tree and
 final stage from their changed files with the same settings.
+
+``mac_bank`` F11's final stage
+==============================
+
+Started again on commit 5283171 (a3baf05 with the leaf limit of 61cabee,
+a branch of the run's clone, so that the earlier stages kept their
+stamps). The Vt step read setup -26.1 ps (TNS -267.8 ps) and hold -28.6
+ps on the routed parasitics and left setup at -26.2 ps. The routed ECO:
+
+.. code-block:: text
+
+   eco_route: slow net net8 (618.9 ps) left: driver u_decide/_14141__9 is a register or has several outputs
+   eco_route: 67 tie cells, 12 driver twins for slow nets, 32 hold buffers, 9 clock pins moved to a nearer leaf, 9 clock leaves split
+   eco_route: 0 routing violations left
+   eco_route: after: setup WNS -92.7 ps, hold WNS -68.6 ps, 1 slew misses
+   eco_route: after: 16 clock pins over 60.0 ps, worst 74.6 ps
+
+Every net routed again lost 66 ps of setup and 40 ps of hold on this
+layout, where F10 of ``resolve`` lost 16 ps of setup and F12 gained. The
+stage's later steps (slew swaps, hold ECO, final report) were still running
+when this was written; no sign-off run was made. The level needs a new
+run from its clock tree: the tree builder left register clock pins 50 to
+75 um from their leaf drivers in ``u_decide`` and ``u_write_buffer``, a
+register drives a net of 618.9 ps slew that no rule of the routed ECO
+serves, and setup read -21.0 ps at global route even with the 50 ps
+margin, after its hold buffers (+13.4 ps before them).
+
+CI and mutants
+==============
+
+``make test`` in a fresh clone of commit 9aa2ce7 with an empty HOME: 13
+passed, 0 failed, 25 min 8 s, beside F11's final stage. Coverage 99.083 %
+of lines and 97.955 % of branches (the bank queue uncovered, as before).
+Mutants 27 of 30 (90 %) and 17 of 20 (85 %). Survivors 8, 13, 99 and 107
+are those of the thirteenth pass. New:
+
+* 19, ``enable && busy`` stuck at 1 in the walker's ``prefetch``. With
+  aging disabled the walker then asks for a grant during a visit while
+  it is behind; the top gives none, charges the same window visits, and
+  the walker drops the request when it moves on, which it does at the end
+  of that visit since its owed count is not zero. Read so, the mutant
+  differs at the ports only where ``CTRL`` bit 3 is set again while such a
+  request stands. No test drives that.
+* 90, the walker's owed count reset to 4 instead of 0: after a reset each
+  walker makes four visits at once, so its set phase runs four ticks
+  ahead. The bench's aging checks allow a tick or two of slack and do not
+  pin the phase after a reset. No test yet.
+
+Not done in this pass
+=====================
+
+The top's layout and sign-off (the tree's length, above), ``mac_bank``'s
+new run, flat timing, ``scan-sim``, ``xcheck`` and the own checks on the
+current design, tests for survivors 19 and 90 and the model's victim
+guess, and the 1.116 GHz timing ECO.

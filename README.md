@@ -9,18 +9,16 @@ split-horizon filtering, and returns one result per descriptor in order. It is
 built in ASAP7 as three hardened levels: `evpn_top`, `mac_bank` (placed four
 times) and `resolve`.
 
-![evpn_top on its 2:1 outline after the clock tree, preview T21P](runs/img/evpn_top_t21p_cts.png)
+![evpn_top on its 2:1 outline after the clock tree, preview T23P](runs/img/evpn_top_t23p_cts.png)
 
 ## Status
 
-Thirteenth pass. **No layout of the current design is signed off.** The
-RTL was repaired for six faults at the top's ports, and the top's outline,
-west pin order and hand-off SDC were brought back to the requirements, so
-every level is being laid out again. The sign-offs of the ninth pass
-(`mac_bank` F6H, `resolve` F5E, `evpn_top` T14C, SIGNOFF PASS at 1.071 GHz,
-configurations of commit be60d2d) are of the design before these repairs
-and no longer stand for it (`runs/ninth_pass.rst`). The 1.116 GHz timing
-ECO has not started.
+Fourteenth pass. **`resolve` is signed off on run F12 (SIGNOFF PASS at 1.071 GHz, commit b45aad5's configuration).** No layout of `mac_bank` or of the
+top of the current design is signed off. The sign-offs of the ninth pass
+(`mac_bank` F6H, `resolve` F5E, `evpn_top` T14C, configurations of commit
+be60d2d) are of the design before the thirteenth pass's repairs and no
+longer stand for it (`runs/ninth_pass.rst`). The 1.116 GHz timing ECO has
+not started.
 
 What the current design does (specification sections 3, 5.5 and 6.9,
 interface specification):
@@ -29,132 +27,139 @@ interface specification):
   port takes no descriptor in the cycle after such a clash, and never holds
   one that it has taken. Commands and MAC installs wait for a cycle without
   a descriptor, and the port pauses where a bank may run short of free
-  cycles for its writes and its walker (port pacing). A bank's write buffer
-  has 14 entries and its event FIFO 32, so that no request waits in a bank
-  and no operation waits for event room.
+  cycles for its writes and its walker (port pacing, charged from
+  registers). A bank's write buffer has 14 entries and its event FIFO 32,
+  so that no request waits in a bank and no operation waits for event
+  room.
 * Age ticks and the move window run whenever `AGE_PERIOD` is not zero; `CTRL`
-  bit 3 enables aging only. `AGE_PERIOD` is 0, or at least 16 with aging
-  enabled and 8 with it disabled.
+  bit 3 enables aging only, and each bank learns it at its `age_enable`
+  input: with aging disabled a walker asks for no grant and works off its
+  counted ticks with back-to-back window visits. `AGE_PERIOD` is 0, or at
+  least 16 with aging enabled and 8 with it disabled.
 * A core reset alone lets every accepted AXI transfer finish.
 * DF by modulus gives the right residue for every BD.
-* Each level's SDC constrains `func` when read with no variable set.
+* Each level's SDC constrains `func` when read with no variable set; the
+  scan ports are timed over the 10 ns scan period in every mode.
 * The top is 359.64 x 719.28 um with its long edge west, which carries
   descriptor, result and notification from north to south.
 
-Where the layouts stand (records in `runs/thirteenth_pass.rst`, run table in
-`runs/index.rst`; 6 threads a level unless named):
+Where the layouts stand (records in `runs/fourteenth_pass.rst`, run table in
+`runs/index.rst`):
 
-* `resolve` F10 (RTL unchanged since e64907b, flow of 5199599, which
-  HEAD's flow equals for this level): routed with no router violation, flow's
-  final report setup +5.6 ps, hold +6.2 ps.
-  Its whole sign-off run reads **SIGNOFF FAIL, 24 checks pass; failed:
-  clocks, electrical, record**: clock-pin slew 80.9 ps at TT against 60 at
-  four `rs_data` port registers 50 to 60 um from their leaf driver (the
-  group that failed in F9), signal slew 326.2 ps at FF against 320 at 19
-  pins in `u_context`, and the bench latency of 15 cycles against the 16
-  that `runs/signoff.csv` holds from the ninth pass. Setup +5.6 ps at SS,
-  hold +4.7 ps, IR 0.25 % and 0.24 %, power 82.85 mW, DRC, LVS, gate-level
-  simulation and mutants pass.
-* `mac_bank` F10P (RTL of a4485ee, which HEAD's `mac_bank` equals):
-  global route without overflow (44.2 % of M2 to M5), setup +9.3 ps after
-  the flow's repair there; detailed routing ended with no violation. On
-  the routed parasitics the final stage's Vt step read setup -27.6 ps at
-  SS (TNS -57.2 ps) and hold +4.5 ps, and its routed ECO was still running
-  at this commit.
-* `evpn_top` has been laid out only as preview T21P, through its clock
-  tree, on views written from the partitions' clock-tree databases (F10P,
-  F10). Placed with ideal clocks it missed setup by 275.4 ps (TNS -6.4 ns):
-  scan outputs from bank 3 across the die to the north pins (-275.4 ps),
-  the pacing counters behind a bank output and the dispatch arbitration
-  (-190 ps) and the port's SA/DA clash behind the CRCs (-71 ps). After its
-  tree the flow read -492.1 ps: the clock reaches the registers at a median
-  of 1,054 ps, behind 27 delay buffers that the tree builder put on the
-  register tree alone, so the specification's 5 % OCV derates most of each
-  path between a register and a gated tree or a partition apart. Commit
-  4e24953 rewrote the CRC and the pacing's next-state logic (same function,
-  shallower logic). The same preview on that RTL (T22P, 4 threads) placed
-  at -193.0 ps (TNS -1.2 ns): the port's clash paths meet, the pacing
-  counters still miss by 65 ps, and the scan outputs are the worst
-  endpoints.
+* `resolve` F12 (RTL of ee17de5, which HEAD's `resolve` equals; flow of
+  a3baf05): global route without overflow (33.3 %), detailed route with no
+  violation; the routed ECO moved four far clock pins to a nearer leaf and
+  gave four slow nets a driver twin. Flow's final report setup +18.3 ps,
+  hold +7.6 ps. Its whole sign-off run reads **SIGNOFF PASS, 27 checks**:
+  setup +18.3 ps and hold +7.1 ps, clock slew 45.9 ps at TT, IR 0.25 % and
+  0.24 %, power 82.83 mW, mutants 29 of 30 and 20 of 20.
+* `mac_bank` F11 (RTL of ee17de5, flow of a3baf05, 9 threads): global route
+  without overflow (47.4 %), setup -21.0 ps there; detailed route with no
+  violation; on the routed parasitics setup -26.1 ps and hold -28.6 ps,
+  and 47 clock pins over 60 ps in 11 leaves (up to 91.5 ps). Its final
+  stage stopped at that count and was started again with the limit as a
+  setting (branch commit 5283171). Its routed ECO (12 driver twins, 9 clock
+  pins moved to a nearer leaf, 9 leaves parted, 32 hold buffers, every
+  net routed again with no violation) left setup -92.7 ps, hold -68.6 ps
+  and 16 clock pins over 60 ps (worst 74.6 ps) on the flow's extraction;
+  the stage's later steps were still running at this commit, and no
+  sign-off run was made.
+* `evpn_top` has been laid out only as preview T23P (RTL of b560a16, flow
+  of 2cfda09), through its clock tree, on views written from F11's and
+  F12's clock-tree databases. Placed with ideal clocks it reads -3.1 ps:
+  the pacing register and the scan outputs' scan-period timing took away
+  T22P's misses. After its tree the flow read -128.8 ps (hold met after
+  6,563 hold buffers). The tree reaches the registers at about 970 ps, set
+  by the partitions (their pins at about 600 ps, their registers some 340
+  ps inside), so the 5 % OCV derates most of every port path and every
+  path between the top and a partition: `desc_valid` to
+  `u_intake/tail_lap` misses by 113 ps with 510 ps of logic against a
+  360 ps budget. Four faults of the tree balance were found and mended on
+  the way, one of which had clocked the control registers on the core
+  clock in every top layout since at least T21P.
 
-Verification on the current RTL: the bench's 12 runs pass at commit 4e24953
-(Verilator, workload 0.9987 descriptors a cycle, latency 15). `make test`
-passed in a fresh clone with an empty HOME at commit 4edb360 (13 steps,
-1,814 s on a machine shared with a layout run; 1,421 s at 4612512): lint,
-model tests, the bench, coverage and mutants through `signoff run --only`,
-`mac_bank` placed with its floorplan check, early sign-off of every level,
-and the top's floorplan with its floorplan check. The later commits change
-records and documents only.
+Verification on the current RTL (commit b560a16, Verilator): the bench's
+12 runs pass, workload 0.9987 descriptors a cycle, latency 15. `make test`
+passed in a fresh clone of commit 9aa2ce7 with an empty HOME (13 steps,
+25 min 8 s, on a machine shared with a layout run): lint, model tests, the
+bench, coverage (99.08 % of lines, 97.96 % of branches) and mutants (27 of
+30, 17 of 20) through `signoff run --only`, `mac_bank` placed with its
+floorplan check, early sign-off of every level, and the top's floorplan
+with its floorplan check.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | resolve +5.6 ps (flow's final report); mac_bank and evpn_top not routed | run F10 |
-| Hold WNS after routing | 0 (met) | resolve +6.2 ps (flow's final report) | run F10 |
-| Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF FAIL, 24 pass; failed: clocks (slew 80.9 ps at four pins at TT), electrical (326.2 ps at 19 pins at FF), record (latency 15 against 16 recorded); setup +5.6 ps, hold +4.7 ps, power 82.85 mW | run F10 |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run yet: F10P was in its final stage at this commit | run F10P |
+| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | resolve +18.3 ps (sign-off); mac_bank -26.1 ps before its final stage's ECOs; evpn_top not routed | runs F12, F11 |
+| Hold WNS after routing | 0 (met) | resolve +7.1 ps (sign-off); mac_bank -28.6 ps before its final stage's ECOs | runs F12, F11 |
+| Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks; power 82.83 mW | run F12 |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run: F11's final stage had not ended at this commit | run F11 |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | not run: the top has not been routed | \- |
 | Flat timing across the hierarchy | met in every mode and corner | not run on the current design | \- |
-| Global routing overflow | 0 | resolve 0 (F10), mac_bank 0 (F10M, RTL of b71df17), mac_bank 0 (F10P, 44.2 % used) | runs F10, F10M, F10P |
-| Router violations | 0 | resolve 0 (F10) | run F10 |
-| Descriptors per cycle, sustained | at least 0.99 | 0.9987 | bench `test=workload`, commit 4e24953 |
-| Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit 4e24953 |
-| Line and branch coverage | at least 90 % | 99.08 % lines, 98.36 % branches (uncovered: the bank queue, which the pacing keeps empty) | `make test`, commits 4612512 and 4edb360 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 18 of 20 (90 %); resolve's own draw 29 of 30 and 20 of 20 | `make test`, commits 4612512 and 4edb360; run F10 |
+| Global routing overflow | 0 | resolve 0 (33.3 % used), mac_bank 0 (47.4 % used) | runs F12, F11 |
+| Router violations | 0 | resolve 0; mac_bank 0 after its route | runs F12, F11 |
+| Descriptors per cycle, sustained | at least 0.99 | 0.9987 | bench `test=workload`, commit b560a16; sign-off run F12 |
+| Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit b560a16 |
+| Line and branch coverage | at least 90 % | 99.08 % lines, 97.96 % branches (uncovered: the bank queue, which the pacing keeps empty) | `make test`, commit 9aa2ce7 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 (90 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20 | `make test`, commit 9aa2ce7; run F12 |
 | Cells, mac_bank | 22,000 planned | 47,611 synthesized | synthesis, commit 5199599 |
-| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,643 routed | run F10 |
-| Cells, evpn_top | 12,000 planned | 42,132 placed | preview T21P |
+| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F12 |
+| Cells, evpn_top | 12,000 planned | 41,847 placed | preview T23P |
 | SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | resolve 24.9 % routed | run F10, `judge_final` |
+| SLVT share | at most 28 %, 20 % planned for the base | resolve 24.9 % routed | run F12, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 35 %, 35 % | specification 9.3 |
 | Top outline | 2:1, long edge west | 359.64 x 719.28 um, west edge 2.00 times the north edge | `scripts/floorplan_check.py`, `make test` |
 | West pin order | descriptor, result, notification from north | met | `scripts/floorplan_check.py`, `make test` |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py`, `make test` |
 | Scan chains flushed, four-state reset check | every chain, all ten outputs | not run on the current design | \- |
-| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | resolve 0.25 % VDD, 0.24 % VSS; mac_bank and evpn_top not measured on the current design | run F10 |
+| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | resolve 0.25 % VDD, 0.24 % VSS; mac_bank and evpn_top not measured on the current design | run F12 |
 | Die | derived from the utilizations | top 359.64 x 719.28 um, mac_bank 115.56 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
 
-* `evpn_top` is not laid out past its tree. Preview T21P's tree reaches the
-  registers at a median of 1,054 ps, the register tree behind 27 delay
-  buffers parted from the gated and partition side right after the clock
-  port, so 5 % OCV derates most of each path between the two apart (-492.1
-  ps after the tree). The register side needs a common trunk with the
-  gated trees and the partitions. The twelfth pass's previews on the old
-  outline found the same structure (`runs/twelfth_pass.rst`).
-* The scan outputs of the far partitions miss setup in `func` (-193.0 ps
-  placed, T22P): a chain that ends in bank 3 drives a north-edge pin about
-  700 um away within half a core period. The chains need to end in top
-  registers near the pins.
-* The pacing counters miss by 65 ps placed (T22P): the dispatch stage's
-  grants, which follow a bank's `age_req` across about 160 ps of wire, still
-  feed ten gates of the counters after synthesis. The grants need a
-  register ahead of the counters, with the pacing's bound of specification
-  5.5 derived again for a charge one cycle late.
-* `resolve` F10: clock-pin slew at the far `rs_data` group and signal slew
-  at FF in `u_context` (above); listed in `signoff/pending`.
-* `mac_bank`: no layout of the current RTL (the walker's `age_enable`
-  input is newer than F10P).
+* `evpn_top` is not laid out past its tree. In T23P the tree reaches the
+  registers at about 970 ps and the flow's repair leaves -128.8 ps: the
+  partitions' pins are reached at about 600 ps through a trunk of their
+  own and their registers some 340 ps later, and the 5 % OCV derates the
+  long, largely separate clock paths of each port path and each path
+  between the top and a partition apart. The worst endpoints are in
+  `u_rob`, `u_notify` and `u_intake`, and the partitions' reset inputs.
+  The top needs a shorter tree with a common trunk to the partitions and
+  its register leaves (or the descriptor path's logic halved), then its
+  layout, flat timing and sign-off.
+* `mac_bank` F11 is not signed off: after its routed ECO it read setup
+  -92.7 ps and hold -68.6 ps (it had read -26.1 ps and -28.6 ps before),
+  so routing every net again on this layout loses more than the ECO's
+  edits gain. The level needs a new run from its clock tree, with the
+  items below mended there.
+* `mac_bank`'s tree leaves clock pins 50 to 70 um from their leaf driver
+  in `u_decide` and `u_write_buffer` (47 pins over 60 ps after F11's
+  route), and a register (`u_decide/_14141__9`) drives a net read at
+  618.9 ps of slew on the routed parasitics, which no rule of the routed
+  ECO serves. Its setup was -21.0 ps at global route even with the 50 ps
+  margin.
 * The testbench's model guesses a victim when its age ranges overlap and
   corrects the guess only from an event that has arrived; under full-rate
   learns into full sets with aging on it flagged 22 correct RTL choices
   (a probe found all 2,049 of the RTL's choices right by specification
   6.7). No bench run drives that traffic.
-* Mutants: four survive the draw at commit 4612512 (`runs/mutants.rst`).
-  Survivor 8 (the bank queue's read pointer) has no effect at the ports,
-  because the pacing keeps the queue empty; that queue is also the only
-  code that coverage does not reach. Survivor 99 (an age operation
-  rewriting an invalid way) is as before. Survivor 13 (a way bit of
-  write-buffer entry 9 in bank 3) is reachable under the traffic of the
-  item above, which the model cannot check yet, so no test kills it.
-  Survivor 107 (a high bit of a walker-read count) has no test; that count
-  saturates at `AGE_PERIOD` 16 when a walker catches up with back-to-back
-  visits, each charged six reads, without a bound broken in the run that
-  showed it.
-* `mac_bank` synthesizes to 47,611 cells against 22,000 planned (within
-  1.5 times the locked 44,000): the event FIFO of 32 entries and the write
-  buffer of 14. A smaller FIFO with learns refused for event room has not
-  been tried.
+* Mutants: in CI at commit 9aa2ce7 six survive the draw (27 of 30 and 17
+  of 20, above the bars). New against 4612512: survivor 19 (the walker's
+  `enable` term in `prefetch` stuck at 1), which by the reasoning in
+  `runs/fourteenth_pass.rst` has no effect
+  at the ports except when `CTRL` bit 3 is set again during a visit that
+  asked early, and survivor 90 (the walker's owed count reset to 4), which
+  shifts the walkers' set phase by four ticks after a reset; neither has a
+  test yet. Survivor 8 (the bank queue's read pointer) has
+  no effect at the ports, because the pacing keeps the queue empty; that
+  queue is also the only code that coverage does not reach. Survivor 99
+  (an age operation rewriting an invalid way) is as before. Survivor 13 (a
+  way bit of write-buffer entry 9 in bank 3) is reachable under the traffic
+  of the item above, which the model cannot check yet, so no test kills
+  it. Survivor 107 (a high bit of a walker-read count) has no test.
+* `mac_bank` synthesizes to about 47,600 cells against 22,000 planned
+  (within 1.5 times the locked 44,000): the event FIFO of 32 entries and
+  the write buffer of 14. A smaller FIFO with learns refused for event
+  room has not been tried.
 * Flat timing, `scan-sim`, `xcheck` and the own checks have not run on the
   current design, and the 1.116 GHz timing ECO has not started.
 * The starting utilizations of 35 % miss the planned 52 % and 54 %: at
@@ -164,6 +169,9 @@ Open:
   design holds 6,144 MAC entries per engine and 33 SRAMs, not 8,192 and 41.
 * The top's own logic is about 42,000 cells against 12,000 planned, because
   of the flip-flops of the notification queue and the reorder buffer.
+* Every top database made before commit 2cfda09 may have control
+  registers moved onto the core clock by `tree_trim`; none of them stands
+  for the current design.
 * Scripts of the top's ECO rounds that name cells of the T10 to T14C layouts
   stay in the tree outside the build and CI: `runs/scripts/t10_rounds` ran in
   the top's final stage of `make` up to commit 01c2a6c, and the hand-run
