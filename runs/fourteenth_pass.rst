@@ -163,8 +163,8 @@ F11         mac_bank    ``make final-mac_bank`` from synthesis in a clean
                         routed ECO stopped: 47 clock pins over 60 ps at SS
                         in 11 leaves, up to 91.5 ps at
                         ``u_decide/old_entry[115]``. The final stage was
-                        started again on commit 5283171 (a3baf05 with
-                        61cabee's setting, a branch of the run's clone)
+                        started again on a3baf05 with 61cabee's setting
+                        (a branch of the run's clone)
 T23P        evpn_top    preview through the clock tree on views from F11's
                         and F12's clock-tree databases (4 threads), five
                         runs of the tree stage on one placement, the last
@@ -234,9 +234,9 @@ final stage from their changed files with the same settings.
 ``mac_bank`` F11's final stage
 ==============================
 
-Started again on commit 5283171 (a3baf05 with the leaf limit of 61cabee,
-a branch of the run's clone, so that the earlier stages kept their
-stamps). The Vt step read setup -26.1 ps (TNS -267.8 ps) and hold -28.6
+Started again on a3baf05 with the leaf limit of commit 61cabee (a
+branch of the run's clone, not in the repository, so that the earlier
+stages kept their stamps). The Vt step read setup -26.1 ps (TNS -267.8 ps) and hold -28.6
 ps on the routed parasitics and left setup at -26.2 ps. The routed ECO:
 
 .. code-block:: text

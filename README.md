@@ -13,8 +13,9 @@ times) and `resolve`.
 
 ## Status
 
-Fourteenth pass. **`resolve` is signed off on run F12 (SIGNOFF PASS at 1.071 GHz, commit b45aad5's configuration).** No layout of `mac_bank` or of the
-top of the current design is signed off. The sign-offs of the ninth pass
+Fourteenth pass. **`resolve` is signed off on run F12 (SIGNOFF PASS at
+1.071 GHz, commit b45aad5's configuration).** No layout of `mac_bank` or of
+the top of the current design is signed off. The sign-offs of the ninth pass
 (`mac_bank` F6H, `resolve` F5E, `evpn_top` T14C, configurations of commit
 be60d2d) are of the design before the thirteenth pass's repairs and no
 longer stand for it (`runs/ninth_pass.rst`). The 1.116 GHz timing ECO has
@@ -58,7 +59,8 @@ Where the layouts stand (records in `runs/fourteenth_pass.rst`, run table in
   violation; on the routed parasitics setup -26.1 ps and hold -28.6 ps,
   and 47 clock pins over 60 ps in 11 leaves (up to 91.5 ps). Its final
   stage stopped at that count and was started again with the limit as a
-  setting (branch commit 5283171). Its routed ECO (12 driver twins, 9 clock
+  setting (on the flow of a3baf05 with the setting of commit 61cabee). Its
+  routed ECO (12 driver twins, 9 clock
   pins moved to a nearer leaf, 9 leaves parted, 32 hold buffers, every
   net routed again with no violation) left setup -92.7 ps, hold -68.6 ps
   and 16 clock pins over 60 ps (worst 74.6 ps) on the flow's extraction;
@@ -76,7 +78,7 @@ Where the layouts stand (records in `runs/fourteenth_pass.rst`, run table in
   `u_intake/tail_lap` misses by 113 ps with 510 ps of logic against a
   360 ps budget. Four faults of the tree balance were found and mended on
   the way, one of which had clocked the control registers on the core
-  clock in every top layout since at least T21P.
+  clock in T21P and in T23P's earlier runs.
 
 Verification on the current RTL (commit b560a16, Verilator): the bench's
 12 runs pass, workload 0.9987 descriptors a cycle, latency 15. `make test`
