@@ -89,8 +89,8 @@ set_output_delay {*}$outside -max $link_out  [get_ports req_credit]
 set_output_delay {*}$outside -min 0          [get_ports req_credit]
 
 # Response link
-set_output_delay {*}$outside -max $link_out  [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$outside -min 0          [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -max $link_out  [get_ports {rsp_valid rsp_write rsp_data[*]}]
+set_output_delay {*}$outside -min 0          [get_ports {rsp_valid rsp_write rsp_data[*]}]
 
 # Event link
 set_output_delay {*}$outside -max $link_out  [get_ports {evt_valid evt_data[*]}]

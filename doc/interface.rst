@@ -323,6 +323,7 @@ req_data     in     132    request (op, tag, set, mac, bd, seq, es, dest, flags)
 req_credit   out    1      one request taken from the queue
 rsp_valid    out    1      response valid
 rsp_data     out    39     response (tag, kind, hit, outcome, release, entry fields)
+rsp_write    out    1      the response's decision writes the bank
 evt_valid    out    1      event valid
 evt_data     out    128    event, in the notification format
 evt_credit   in     1      one landing-buffer entry freed in the top

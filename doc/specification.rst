@@ -273,8 +273,10 @@ Reservations are made as follows:
 
 Each bank response states how many of its reservations were not used
 (``release``), and the top frees them. Each bank holds its events in its own
-event FIFO and sends one per cycle against 2 credits for the top's landing
-buffer of that bank. The event FIFO has 32 entries, as many as the
+event FIFO and sends at most one event per cycle, and two in five cycles
+sustained against its 2 credits for the top's landing buffer of that bank,
+so learns of new MACs into one bank faster than that are refused for
+notification space (5.1) even while ``ntf_ready`` is high. The event FIFO has 32 entries, as many as the
 notification queue. Since no more than 32 events are reserved at once, all
 of them may belong to one bank and still fit, so a bank never holds an
 operation back for event room.
@@ -299,54 +301,66 @@ replaces. Only one aliasing-group install is in flight at a time.
 A bank reads one request per cycle, and a decided write or an age operation
 takes a cycle with no request. While descriptors keep a bank busy it has no
 such cycle, so the top paces the port. For each bank it counts the writes
-and the walker reads that the bank is owed, and every dispatch cycle that
-sends the bank nothing pays one back, a write first. The charges are listed
-below.
+that may come (open charges), the writes that the bank has decided and not
+yet been given a cycle for (writes owed), and the walker reads that it is
+owed. Every dispatch cycle that sends the bank nothing pays one back, a
+write owed first.
 
-==========================================================  ======  ======  =============
-Charge, to the bank concerned                               Writes  Reads   Counted after
-==========================================================  ======  ======  =============
-Descriptor taken whose SA is local, with learning enabled   1       0       7 cycles
-in ``CTRL`` (SA bank)
-MAC install or delete dispatched                            1       0       4 cycles
-Aging visit, at its grant                                   6       6       5 and 1 cycles
-Window visit (6.9), at its tick                             0       6       1 cycle
-==========================================================  ======  ======  =============
+==========================================================  ===========  ======  ============================
+Event, for the bank concerned                               Counts       Reads   From, until
+==========================================================  ===========  ======  ============================
+Descriptor taken whose SA is local (SA bank)                1 open       0       cycle after it is taken, until
+                                                                                 settled
+MAC install or delete dispatched                            1 open       0       its grant, until settled
+Response to a learn, install or delete                      settles one  0       cycle after it arrives
+SA sent to its bank as a lookup (not a learn)               settles one  0       two cycles after its dispatch
+Response whose decision writes the bank (any operation,     1 owed       0       cycle after it arrives, until
+walker's age operations included)                                                paid by a free cycle
+Aging visit, at its grant                                   \-           6       1 cycle
+Window visit (6.9), at its tick                             \-           6       1 cycle
+==========================================================  ===========  ======  ============================
 
-A write is set against free cycles only from the cycle in which it can use
-them: a descriptor's write is decided in cycle 9 and can be written from
-cycle 10, and a free dispatch cycle reaches the bank three cycles later.
+A charge stands for a write that may come, so it is counted from the cycle
+after its descriptor is taken, whatever ``CTRL`` says then, and it is
+settled exactly once: by the dispatch stage when it sends the SA as a
+lookup (learning disabled, BD learning off, or no notification space), or
+by the bank's response to the learn. Only a response that says that its
+decision writes (``rsp_write``) leaves a write owed, so a learn that hits
+with the same attachment and a fresh age (6.4), or an age operation that
+changes nothing, costs no free cycle. A descriptor's charge is counted for
+eleven cycles, from cycle 1 to the registered response in cycle 11, so a
+stream of local SAs in every cycle keeps ten charges open and one arriving.
 With aging enabled, a window visit is charged at the tick that finds its
 walker still waiting for a grant; with aging disabled, every tick charges
-every bank one window visit. A window visit writes a way only to clear a
-stale move count, so it is charged its reads alone. A grant or tick
-follows the bank's ``age_req`` across the die, so a visit's charge is
-registered before it counts, one cycle after the grant or tick. That delay
-moves no bound below: the writes that stop the port count descriptors and
-installs as they are taken, and the walker's own writes are bounded by the
-walker, so a visit counted a cycle late only makes the port pause a cycle
-later for the walker's reads.
+every bank one window visit. A grant or tick follows the bank's ``age_req``
+across the die, so a visit's reads are charged from a register, one cycle
+after the grant or tick.
 
 ``desc_ready`` is low in the next cycle in either of two cases:
 
-* a bank's writes owed and those still on their way, counted up to the
-  descriptor taken in the cycle before, are 10 or more;
+* a bank's open charges and writes owed, counted up to the descriptor taken
+  in the cycle before, are 12 or more;
 * a bank is owed walker reads, and the cycles without a descriptor already
   on their way to the dispatch stage are fewer than those reads and the
   writes owed ahead of them.
 
-A MAC install is dispatched only while its bank's writes owed and on their
-way are fewer than 8. A bank therefore never owes more than 11 writes for
-descriptors and installs: the count that stops the port leaves room for the
-descriptor taken in the cycle of the decision and the one in the next. Its
-walker reads only while the write buffer is empty and no decision is
-entering it, so at most three of the walker's writes are on their way at
-once. The write buffer has 14 entries, so it never fills, and no request
-ever waits in a bank queue.
+A MAC install is dispatched only while its bank's open charges and writes
+owed are fewer than 10. A bank's count therefore never exceeds 13: the
+count that stops the port leaves room for the descriptor taken in the cycle
+of the decision and the one in the next. Every write in a bank's write
+buffer was decided for a counted charge, or by its walker, which reads only
+while the write buffer is empty and no decision is entering it, so that at
+most three of the walker's writes are on their way at once. Should every
+counted charge write, the last of them is decided two cycles after the
+first cycle without a request, sent when the port stopped, has reached the
+bank and written one. The write buffer has 14 entries. The testbench counts
+every cycle in which a request waits in a bank queue or a full write buffer
+takes a cycle, and fails on either; neither has occurred in its runs.
 
-The pacing costs throughput only where a bank may need more free cycles
-than the traffic leaves it. Every local SA counts as a write, whether or not
-its learn writes.
+The pacing costs throughput only where a bank needs more free cycles than
+the traffic leaves it: for the writes that its decisions make, and for its
+walker's reads. A stream of descriptors whose learns write nothing runs at
+one per cycle.
 
 6. MAC bank
 ===========
@@ -509,8 +523,13 @@ Clearing stale move counts in every visit, aging or not, means that an
 entry's stamp is never older than 7 windows when the window number wraps, so
 a single move after a quiet period never counts against an old window.
 
-With aging enabled the smallest ``AGE_PERIOD`` other than 0 that the design
-supports is 16 core cycles, and smaller values must not be used: the walkers
+With aging enabled the port keeps at least 0.99 descriptors per cycle of
+clash-free lookups from an ``AGE_PERIOD`` of 1024 up (0.9929 at 1024, 0.9981
+at 4096), 0.9709 at 256, 0.8838 at 64 and 0.5349 at 16, since each visit
+takes six free cycles for its reads and one for each way that it writes
+(bench ``test=aging_rate``). The smallest ``AGE_PERIOD`` other than 0 that
+the design supports with aging enabled is 16 core cycles, and smaller values
+must not be used: the walkers
 then fall behind the ticks, drop ticks once 7 are counted, and a pass takes
 more than 7 windows. The figure is the length of the slowest visit without other
 traffic, in a bank whose set holds six local entries, counted in cycles

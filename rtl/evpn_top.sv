@@ -93,6 +93,7 @@ module evpn_top
   logic [BANKS-1:0]            bank_req_credit;
   logic [BANKS-1:0]            bank_rsp_valid;
   logic [BANKS-1:0][RSP_W-1:0] bank_rsp_data;
+  logic [BANKS-1:0]            bank_rsp_write;
   logic [BANKS-1:0]            bank_evt_valid;
   logic [BANKS-1:0][NTF_W-1:0] bank_evt_data;
   logic [BANKS-1:0]            bank_evt_credit;
@@ -138,6 +139,7 @@ module evpn_top
     .req_credit (bank_req_credit[0]),
     .rsp_valid  (bank_rsp_valid[0]),
     .rsp_data   (bank_rsp_data[0]),
+    .rsp_write  (bank_rsp_write[0]),
     .evt_valid  (bank_evt_valid[0]),
     .evt_data   (bank_evt_data[0]),
     .evt_credit (bank_evt_credit[0]),
@@ -161,6 +163,7 @@ module evpn_top
     .req_credit (bank_req_credit[1]),
     .rsp_valid  (bank_rsp_valid[1]),
     .rsp_data   (bank_rsp_data[1]),
+    .rsp_write  (bank_rsp_write[1]),
     .evt_valid  (bank_evt_valid[1]),
     .evt_data   (bank_evt_data[1]),
     .evt_credit (bank_evt_credit[1]),
@@ -184,6 +187,7 @@ module evpn_top
     .req_credit (bank_req_credit[2]),
     .rsp_valid  (bank_rsp_valid[2]),
     .rsp_data   (bank_rsp_data[2]),
+    .rsp_write  (bank_rsp_write[2]),
     .evt_valid  (bank_evt_valid[2]),
     .evt_data   (bank_evt_data[2]),
     .evt_credit (bank_evt_credit[2]),
@@ -207,6 +211,7 @@ module evpn_top
     .req_credit (bank_req_credit[3]),
     .rsp_valid  (bank_rsp_valid[3]),
     .rsp_data   (bank_rsp_data[3]),
+    .rsp_write  (bank_rsp_write[3]),
     .evt_valid  (bank_evt_valid[3]),
     .evt_data   (bank_evt_data[3]),
     .evt_credit (bank_evt_credit[3]),
@@ -321,7 +326,6 @@ module evpn_top
     .command_words (command_words),
     .command_pop   (command_pop),
     .slot_busy     (slot_valid),
-    .learn_enable    (learn_enable),
     .install_blocked (install_blocked),
     .pace_full       (pace_full),
     .walker_hold     (walker_hold),
@@ -484,6 +488,7 @@ module evpn_top
     .bank_install   (bank_install),
     .bank_aging_visit  (bank_aging_visit),
     .bank_window_visit (bank_window_visit),
+    .sa_void        (sa_void),
     .count_conflict (count_conflict),
     .count_no_space (count_no_space)
   );
@@ -491,6 +496,15 @@ module evpn_top
   // ==========================================================================
   // Port pacing for bank slots
   // ==========================================================================
+
+  // Learns and installs settle their charges with their responses
+  logic [BANKS-1:0] sa_void;
+  logic [BANKS-1:0] rsp_settle;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_settle
+    assign rsp_settle[b] = bank_rsp_valid[b] && (bank_rsp_data[b][RS_OP +: 2] == RSP_LEARN ||
+                                                 bank_rsp_data[b][RS_OP +: 2] == RSP_INSTALL);
+  end
 
   top_pace u_pace (
     .clk          (clk),
@@ -501,6 +515,9 @@ module evpn_top
     .bank_idle    (bank_idle),
     .bank_aging_visit  (bank_aging_visit),
     .bank_window_visit (bank_window_visit),
+    .sa_void      (sa_void),
+    .rsp_settle   (rsp_settle),
+    .rsp_write    (bank_rsp_write),
     .full         (pace_full),
     .walker_hold  (walker_hold),
     .install_room (install_room)

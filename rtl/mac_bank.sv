@@ -18,6 +18,7 @@ module mac_bank
 
   output logic               rsp_valid,
   output logic [RSP_W-1:0]   rsp_data,
+  output logic               rsp_write,
 
   output logic               evt_valid,
   output logic [NTF_W-1:0]   evt_data,
@@ -91,6 +92,10 @@ module mac_bank
   logic [SET_W-1:0] walk_set;
   logic [WAY_W-1:0] walk_way;
   logic             walk_take;
+
+  // The decision of this response writes the bank, which the top's port
+  // pacing counts as a write owed
+  assign rsp_write = decided_valid;
 
   mac_bank_queue u_queue (
     .clk        (clk),

@@ -57,6 +57,7 @@ module top_dispatch
   output logic [BANKS-1:0]             bank_install,
   output logic [BANKS-1:0]             bank_aging_visit,
   output logic [BANKS-1:0]             bank_window_visit,
+  output logic [BANKS-1:0]             sa_void,
 
   output logic                         count_conflict,
   output logic                         count_no_space
@@ -336,6 +337,7 @@ module top_dispatch
   logic [BANKS-1:0]  pick_sa;
   logic [BANKS-1:0]  pick_in;
   logic              pick_learn;
+  logic              pick_local;
   logic [TAG_W-1:0]  pick_tag;
   logic [SET_W-1:0]  pick_da_set;
   logic [SET_W-1:0]  pick_sa_set;
@@ -361,6 +363,7 @@ module top_dispatch
   // them, because the next MAC command needs three cycles to reach it.
   always_ff @(posedge clk) begin
     pick_learn  <= sa_learn;
+    pick_local  <= stage_local;
     pick_tag    <= stage_tag;
     pick_da_set <= stage_da_set;
     pick_sa_set <= stage_sa_set;
@@ -370,6 +373,10 @@ module top_dispatch
     pick_port   <= stage_port;
     pick_es     <= stage_es;
   end
+
+  // A local SA sent as a lookup settles the write that the port pacing
+  // charged for it
+  assign sa_void = pick_local && !pick_learn ? pick_sa : '0;
 
   // ==========================================================================
   // Link registers, cycle 5

@@ -20,7 +20,6 @@ module top_intake
   output logic                 command_pop,
 
   input  logic                 slot_busy,
-  input  logic                 learn_enable,
   input  logic                 install_blocked,
   input  logic [BANKS-1:0]     pace_full,
   input  logic                 walker_hold,
@@ -177,7 +176,9 @@ module top_intake
   assign skid_next   = (skid_valid | desc_accept) & !intake_open;
 
   // A local SA may learn, and a learn may write its bank, which the port
-  // pacing charges to that bank in the cycle after it is taken
+  // pacing charges to that bank in the cycle after it is taken, whatever
+  // CTRL says then: the dispatch stage settles the charge of an SA that it
+  // sends as a lookup
   logic port_local;
   logic pace_hold;
   logic ready_q;
@@ -190,7 +191,7 @@ module top_intake
       port_charge <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        port_charge[b] <= desc_accept && learn_enable && port_local && port_sa_bank == 2'(b);
+        port_charge[b] <= desc_accept && port_local && port_sa_bank == 2'(b);
       end
     end
   end

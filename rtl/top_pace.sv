@@ -14,6 +14,9 @@ module top_pace
   input  logic [BANKS-1:0] bank_idle,
   input  logic [BANKS-1:0] bank_aging_visit,
   input  logic [BANKS-1:0] bank_window_visit,
+  input  logic [BANKS-1:0] sa_void,
+  input  logic [BANKS-1:0] rsp_settle,
+  input  logic [BANKS-1:0] rsp_write,
 
   output logic [BANKS-1:0] full,
   output logic             walker_hold,
@@ -25,15 +28,20 @@ module top_pace
   // bank the free cycles that it will need, and every dispatch cycle that
   // sends the bank nothing pays one back.
   //
-  // Writes: every descriptor that may learn, every install and every aging
-  // visit (a write a way) is charged. The port pauses before a bank owes
-  // more than PACE_LIMIT writes, so its write buffer never fills and no
-  // request waits in a bank queue. A port charge arrives in the cycle after
-  // its descriptor was taken, so the port stops one write short of the
-  // limit, which leaves room for that descriptor and the next. A charge
-  // counts against a free cycle only once its write can exist: a port charge
-  // after PORT_DELAY more cycles, an install after LATE_DELAY, and an aging
-  // visit, whose charge is registered first, after LATE_DELAY + 1.
+  // Writes: a descriptor with a local SA may learn and an install may write,
+  // so each is charged as a write that may come from the cycle after it is
+  // taken or granted. The charge stays open until it is settled: in the
+  // cycle after the dispatch stage sends the SA as a lookup, or in the cycle
+  // after the bank's response to the learn or install arrives. A response
+  // whose decision writes the bank, of any kind, walker operations included,
+  // adds a write owed, which free cycles pay back. The port pauses before a
+  // bank's open charges and writes owed reach CHARGE_LIMIT, so its write
+  // buffer never fills and no request waits in a bank queue. A port charge
+  // arrives in the cycle after its descriptor was taken, so the port stops
+  // one short of the limit, which leaves room for that descriptor and the
+  // next. A walker reads only with its bank's write buffer empty and no
+  // decision entering it, so at most three of its writes are on their way
+  // at once, and they are counted as they are decided.
   //
   // Walker reads: every visit, aging or window, is charged a read a way. A
   // walker reads only with its bank's write buffer empty, so while it is
@@ -42,12 +50,15 @@ module top_pace
   // walker therefore never waits behind a busy bank's requests for longer
   // than the pipe to the bank and the cycle in which its charge is
   // registered.
-  localparam int PORT_DELAY = 6;
-  localparam int LATE_DELAY = 4;
-  localparam int OWED_W     = 6;
-  localparam int LATE_W     = $clog2(BANK_WAYS + 2);
-  localparam int TOTAL_W    = 7;
-  localparam int READS_W    = $clog2(4 * BANK_WAYS + 1);
+  //
+  // A descriptor's charge is counted for eleven cycles, from the cycle after
+  // it is taken to its registered response, so a stream of local SAs whose
+  // learns write nothing keeps ten charges open and one arriving, which
+  // CHARGE_LIMIT lets through.
+  localparam int CHARGE_LIMIT = PACE_LIMIT + 2;
+  localparam int OWED_W       = 6;
+  localparam int TOTAL_W      = 7;
+  localparam int READS_W      = $clog2(4 * BANK_WAYS + 1);
 
   // ==========================================================================
   // Bubbles on their way to the dispatch stage
@@ -78,64 +89,54 @@ module top_pace
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
     // ========================================================================
-    // Write charges on their way
+    // Open charges and writes owed
     // ========================================================================
-
-    logic [PORT_DELAY-1:0]             port_line;
-    logic [LATE_DELAY-1:0][LATE_W-1:0] late_line;
-    logic [LATE_W-1:0]                 late_in;
-    logic [TOTAL_W-1:0]                queued;
-    logic [TOTAL_W-1:0]                queued_base;
-    logic [TOTAL_W-1:0]                queued_next;
-    logic [LATE_W:0]                   arriving;
 
     // The walkers' grants and ticks follow a bank's age_req across the die,
     // so the visits they start are charged from a register, one cycle after
-    // the grant or tick
+    // the grant or tick. The settles and the writes come from the far side
+    // of the die and are registered too.
     logic aging_visit;
     logic window_visit;
+    logic settle_q;
+    logic void_q;
+    logic write_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         aging_visit  <= 1'b0;
         window_visit <= 1'b0;
+        settle_q     <= 1'b0;
+        void_q       <= 1'b0;
+        write_q      <= 1'b0;
       end else begin
         aging_visit  <= bank_aging_visit[b];
         window_visit <= bank_window_visit[b];
+        settle_q     <= rsp_settle[b];
+        void_q       <= sa_void[b];
+        write_q      <= rsp_write[b];
       end
     end
 
-    assign late_in  = LATE_W'(bank_install[b]) + (aging_visit ? LATE_W'(BANK_WAYS) : '0);
-    assign arriving = {1'b0, late_line[LATE_DELAY-1]} + (LATE_W + 1)'(port_line[PORT_DELAY-1]);
+    // Every charge is settled exactly once, after it was made: a settle that
+    // meets no open charge can only follow a bank reset that the top's pacing
+    // did not see, and is dropped.
+    logic [TOTAL_W-1:0] open;
+    logic [TOTAL_W-1:0] open_sum;
+    logic [1:0]         settled;
+    logic [TOTAL_W-1:0] open_next;
 
-    // The dispatch stage's install grants come late in the cycle, so they
-    // only select among sums of registers
-    assign queued_base = queued - TOTAL_W'(arriving) + TOTAL_W'(port_charge[b]);
-
-    always_comb begin
-      case ({aging_visit, bank_install[b]})
-        2'b00:   queued_next = queued_base;
-        2'b01:   queued_next = queued_base + TOTAL_W'(1);
-        2'b10:   queued_next = queued_base + TOTAL_W'(BANK_WAYS);
-        default: queued_next = queued_base + TOTAL_W'(BANK_WAYS + 1);
-      endcase
-    end
+    assign open_sum  = open + TOTAL_W'(port_charge[b]) + TOTAL_W'(bank_install[b]);
+    assign settled   = 2'(settle_q) + 2'(void_q);
+    assign open_next = open_sum > TOTAL_W'(settled) ? open_sum - TOTAL_W'(settled) : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        port_line <= '0;
-        late_line <= '0;
-        queued    <= '0;
+        open <= '0;
       end else begin
-        port_line <= {port_line[PORT_DELAY-2:0], port_charge[b]};
-        late_line <= {late_line[LATE_DELAY-2:0], late_in};
-        queued    <= queued_next;
+        open <= open_next;
       end
     end
-
-    // ========================================================================
-    // Writes owed
-    // ========================================================================
 
     logic [READS_W-1:0] reads;
     logic [READS_W-1:0] reads_next;
@@ -145,7 +146,7 @@ module top_pace
     logic [OWED_W-1:0]  owed_next;
 
     // A free cycle goes to a write first, as the bank gives it
-    assign owed_sum  = {1'b0, owed} + (OWED_W + 1)'(arriving);
+    assign owed_sum  = {1'b0, owed} + (OWED_W + 1)'(write_q);
     assign owed_paid = owed_sum - (OWED_W + 1)'(owed_sum != '0);
 
     always_comb begin
@@ -164,8 +165,8 @@ module top_pace
       end
     end
 
-    assign full[b]         = TOTAL_W'(owed) + queued + TOTAL_W'(port_charge[b]) >= TOTAL_W'(PACE_LIMIT);
-    assign install_room[b] = TOTAL_W'(owed) + queued + TOTAL_W'(port_charge[b]) < TOTAL_W'(PACE_LIMIT - 2);
+    assign full[b]         = TOTAL_W'(owed) + open + TOTAL_W'(port_charge[b]) >= TOTAL_W'(CHARGE_LIMIT);
+    assign install_room[b] = TOTAL_W'(owed) + open + TOTAL_W'(port_charge[b]) < TOTAL_W'(CHARGE_LIMIT - 2);
 
     // ========================================================================
     // Walker reads owed

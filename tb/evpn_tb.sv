@@ -1176,7 +1176,33 @@ module evpn_tb;
     wait_idle(40);
     model.check_drained(where);
     check_counters(where);
+    check(bank_waits == 0, $sformatf("%s: requests waited in a bank queue in %0d bank cycles", where, bank_waits));
+    check(bank_forces == 0, $sformatf("%s: a full write buffer took %0d bank cycles", where, bank_forces));
   endtask
+
+  // ==========================================================================
+  // Bank slots
+  // ==========================================================================
+
+  // The port pacing (specification 5.5) keeps every bank's queue empty and
+  // its write buffer from filling: a request that waits in a bank queue, or
+  // a cycle given to a full write buffer, is counted here and fails the test
+  // at its final checks.
+  int bank_waits;
+  int bank_forces;
+
+  always @(posedge clk) begin
+    if (!core_in_reset) begin
+      bank_waits  <= bank_waits
+                   + int'(dut.u_bank0.u_issue.head_valid && !dut.u_bank0.u_issue.head_take && dut.u_bank0.init_done)
+                   + int'(dut.u_bank1.u_issue.head_valid && !dut.u_bank1.u_issue.head_take && dut.u_bank1.init_done)
+                   + int'(dut.u_bank2.u_issue.head_valid && !dut.u_bank2.u_issue.head_take && dut.u_bank2.init_done)
+                   + int'(dut.u_bank3.u_issue.head_valid && !dut.u_bank3.u_issue.head_take && dut.u_bank3.init_done);
+      bank_forces <= bank_forces
+                   + int'(dut.u_bank0.u_issue.write_force) + int'(dut.u_bank1.u_issue.write_force)
+                   + int'(dut.u_bank2.u_issue.write_force) + int'(dut.u_bank3.u_issue.write_force);
+    end
+  end
 
   // ==========================================================================
   // Common scenery
@@ -1483,6 +1509,39 @@ module evpn_tb;
     end
   endtask
 
+  // A stream from local hosts already learned at the same port: every SA
+  // learn hits with the same attachment and a fresh age, so no bank writes,
+  // and the port takes one descriptor per cycle, at least 0.99 sustained.
+  // The DAs lie in other banks, so no descriptor clashes.
+  task automatic known_host_stream(logic [11:0] bd, int hosts, int count);
+    logic [47:0] macs[$];
+    int          bank;
+    longint      start;
+    longint      first;
+    longint      last;
+    real         rate;
+    result_t     r;
+    bank = rand_below(BANKS);
+    for (int h = 0; h < hosts; h++) begin
+      macs.push_back(mac_in(bank, -1, bd));
+      probe(make_desc(mac_in((bank + 1) % BANKS, -1, bd), macs[h], bd, 11'(200 + h), 8'd0, 0, rand32()), r);
+    end
+    start = accepted_total;
+    for (int i = 0; i < count; i++)
+      offer(make_desc(mac_in((bank + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd), macs[i % hosts], bd,
+                      11'(200 + i % hosts), 8'd0, 0, rand32()), 0, 16);
+    wait (accepted_total == start + 1);
+    first = cycle;
+    wait (accepted_total == start + count);
+    last = cycle;
+    wait_idle(30);
+    rate = real'(count) / real'(last - first + 1);
+    $display("known_host_stream: %0d hosts of bank %0d, %0d descriptors over %0d cycles, %0.4f per cycle", hosts,
+             bank, count, last - first + 1, rate);
+    check(rate >= 0.99, $sformatf("stream from %0d known local hosts of bank %0d: %0.4f descriptors per cycle, at least 0.99 expected",
+                                  hosts, bank, rate));
+  endtask
+
   task automatic test_learn();
     logic [11:0] bd;
     logic [47:0] gateway;
@@ -1645,6 +1704,10 @@ module evpn_tb;
     // Back-to-back learns and lookups across banks
     for (int i = 0; i < 600; i++) offer(traffic_desc(0, 40, 10), rand_below(2));
     wait_idle(40);
+
+    // Streams from one known local host and from sixteen in one bank
+    known_host_stream(bds[0], 1, 4000);
+    known_host_stream(bds[1], 16, 2000);
     final_checks("learn");
   endtask
 
@@ -3426,6 +3489,51 @@ module evpn_tb;
   endtask
 
   // ==========================================================================
+  // Test: aging_rate, a measurement that the CI list does not run
+  // ==========================================================================
+
+  // Clash-free lookups offered in every cycle with aging enabled at the
+  // AGE_PERIOD given by +age_period (default 16), over +count descriptors
+  // (default 20,000), after local entries were learned for the walkers to
+  // age: prints the descriptors taken per cycle. The lookups come from
+  // remote MACs that no bank holds, to MACs in another bank, so that no
+  // result depends on when an entry ages out.
+  task automatic test_aging_rate();
+    int     period;
+    int     count;
+    longint start;
+    engine = 2'(rand_below(4));
+    scenery(32, 48);
+    if (!$value$plusargs("age_period=%d", period)) period = 16;
+    if (!$value$plusargs("count=%d", count)) count = 20000;
+    for (int i = 0; i < 400; i++) offer(traffic_desc(1, 60, 10), 0, 16);
+    wait_idle(30);
+    reg_write(REG_AGE_PERIOD, 32'(period));
+    set_ctrl(engine, 1, 1);
+    model.span_begin(cycle, period, 1);
+    watchdog_cycles = cycle + 8 * longint'(count) + 100000;
+    start = accepted_total;
+    for (int i = 0; i < count; i++) begin
+      logic [11:0] bd;
+      logic [47:0] sa;
+      bd = bds[rand_below(bds.size())];
+      sa = rand_mac() & ~48'h0100_0000_0000;
+      offer(make_desc(mac_in((bank_of(sa, bd) + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd), sa, bd, 11'd7, 8'd0, 1,
+                      rand32()), 0, 0, 1);
+    end
+    wait (accepted_total == start + count);
+    wait_idle(40);
+    if (measure_count > 0) begin
+      real rate;
+      rate = real'(measure_count) / real'(measure_last - measure_first + 1);
+      $display("FIGURE aging_rate AGE_PERIOD %0d: %0.4f descriptors per cycle over %0d", period, rate, measure_count);
+    end else begin
+      tb_fail("aging_rate: no descriptor measured");
+    end
+    final_checks("aging_rate");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3499,6 +3607,7 @@ module evpn_tb;
       "reset_core", "reset_ctl", "reset_both": test_reset(test_name != "reset_ctl", test_name != "reset_core");
       "vectors":      test_vectors();
       "random":       test_random();
+      "aging_rate":   test_aging_rate();
       default:        tb_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

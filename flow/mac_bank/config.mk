@@ -52,6 +52,11 @@ export MAX_ROUTING_LAYER = M5
 # The register tree is balanced against the gated trees after the tree is
 # built (flow/lib/tree_trim.tcl).
 export EVPN_TREE_TRIM = 1
+# Clock nets whose pins see over 50 ps at the slow corner after the tree are
+# split (flow/lib/leaf_split.tcl): F11's route left 47 clock pins over 60 ps
+# in 11 leaves of u_decide and u_write_buffer, 50 to 70 um from their leaf
+# buffer.
+export EVPN_LEAF_SLEW = 50
 
 # The final stage's timing ECO: threshold-voltage swaps on the failing setup
 # paths of the routed database (flow/lib/eco_vt.tcl).

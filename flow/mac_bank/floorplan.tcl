@@ -49,7 +49,7 @@ foreach name $ways {
 # Every port faces the top's band on the north edge, over the logic between
 # the columns, on M3 and M5 in turn.
 set request  [concat req_valid [bus req_data 131 0] req_credit]
-set response [concat rsp_valid [bus rsp_data 38 0]]
+set response [concat rsp_valid rsp_write [bus rsp_data 38 0]]
 set events   [concat evt_valid [bus evt_data 127 0] evt_credit]
 set control  [concat clk rst_n test_mode scan_en [bus scan_in 1 0] [bus scan_out 1 0] \
                      age_tick age_enable [bus age_window 2 0] age_req age_grant init_done]
