@@ -124,17 +124,21 @@ module top_pace
     logic [TOTAL_W-1:0] open;
     logic [TOTAL_W-1:0] open_sum;
     logic [1:0]         settled;
-    logic [TOTAL_W-1:0] open_next;
+    logic [TOTAL_W-1:0] open_kept;
+    logic [TOTAL_W-1:0] open_granted;
 
-    assign open_sum  = open + TOTAL_W'(port_charge[b]) + TOTAL_W'(bank_install[b]);
-    assign settled   = 2'(settle_q) + 2'(void_q);
-    assign open_next = open_sum > TOTAL_W'(settled) ? open_sum - TOTAL_W'(settled) : '0;
+    // The dispatch stage's install grants come late in the cycle, so they
+    // only select between two sums of registers
+    assign open_sum     = open + TOTAL_W'(port_charge[b]);
+    assign settled      = 2'(settle_q) + 2'(void_q);
+    assign open_kept    = open_sum > TOTAL_W'(settled) ? open_sum - TOTAL_W'(settled) : '0;
+    assign open_granted = open_sum + TOTAL_W'(1) > TOTAL_W'(settled) ? open_sum + TOTAL_W'(1) - TOTAL_W'(settled) : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         open <= '0;
       end else begin
-        open <= open_next;
+        open <= bank_install[b] ? open_granted : open_kept;
       end
     end
 
@@ -165,8 +169,12 @@ module top_pace
       end
     end
 
-    assign full[b]         = TOTAL_W'(owed) + open + TOTAL_W'(port_charge[b]) >= TOTAL_W'(CHARGE_LIMIT);
-    assign install_room[b] = TOTAL_W'(owed) + open + TOTAL_W'(port_charge[b]) < TOTAL_W'(CHARGE_LIMIT - 2);
+    // Both compares read registers alone, and the port charge selects
+    logic [TOTAL_W-1:0] counted;
+
+    assign counted         = TOTAL_W'(owed) + open;
+    assign full[b]         = port_charge[b] ? counted >= TOTAL_W'(CHARGE_LIMIT - 1) : counted >= TOTAL_W'(CHARGE_LIMIT);
+    assign install_room[b] = port_charge[b] ? counted < TOTAL_W'(CHARGE_LIMIT - 3) : counted < TOTAL_W'(CHARGE_LIMIT - 2);
 
     // ========================================================================
     // Walker reads owed
