@@ -7,7 +7,7 @@ BUILD       := build
 THREADS     ?= 4
 LEVELS      := mac_bank resolve evpn_top
 
-.PHONY: all test ci lint sim model pytest vectors signoff signoff-% early-% own-checks clean
+.PHONY: all test ci lint sim model pytest vectors bank-slots signoff signoff-% early-% own-checks clean
 
 all: test
 
@@ -32,6 +32,10 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD tests/lint.vlt $(RTL_FILES) \
 	  $$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tests/models/fakeram_256x128.sv tests/models/fakeram_256x64.sv --top-module evpn_top
+
+# The bench's runs with the bank-slot checker bound into every bank
+bank-slots:
+	bash scripts/bank_slots.sh
 
 # Protocol models, outside CI
 model:

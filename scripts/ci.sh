@@ -53,6 +53,7 @@ synth_lane() {
   step synth_evpn_top make ci-synth-evpn_top
   step early_evpn_top make early-evpn_top THREADS=4
   step plan_resolve make ci-floorplan-resolve
+  step bank_slots scripts/bank_slots.sh
   # The top's floorplan reads mac_bank's CI floorplan
   await place_mac_bank
   step plan_evpn_top make ci-floorplan-evpn_top &&

@@ -1176,33 +1176,7 @@ module evpn_tb;
     wait_idle(40);
     model.check_drained(where);
     check_counters(where);
-    check(bank_waits == 0, $sformatf("%s: requests waited in a bank queue in %0d bank cycles", where, bank_waits));
-    check(bank_forces == 0, $sformatf("%s: a full write buffer took %0d bank cycles", where, bank_forces));
   endtask
-
-  // ==========================================================================
-  // Bank slots
-  // ==========================================================================
-
-  // The port pacing (specification 5.5) keeps every bank's queue empty and
-  // its write buffer from filling: a request that waits in a bank queue, or
-  // a cycle given to a full write buffer, is counted here and fails the test
-  // at its final checks.
-  int bank_waits;
-  int bank_forces;
-
-  always @(posedge clk) begin
-    if (!core_in_reset) begin
-      bank_waits  <= bank_waits
-                   + int'(dut.u_bank0.u_issue.head_valid && !dut.u_bank0.u_issue.head_take && dut.u_bank0.init_done)
-                   + int'(dut.u_bank1.u_issue.head_valid && !dut.u_bank1.u_issue.head_take && dut.u_bank1.init_done)
-                   + int'(dut.u_bank2.u_issue.head_valid && !dut.u_bank2.u_issue.head_take && dut.u_bank2.init_done)
-                   + int'(dut.u_bank3.u_issue.head_valid && !dut.u_bank3.u_issue.head_take && dut.u_bank3.init_done);
-      bank_forces <= bank_forces
-                   + int'(dut.u_bank0.u_issue.write_force) + int'(dut.u_bank1.u_issue.write_force)
-                   + int'(dut.u_bank2.u_issue.write_force) + int'(dut.u_bank3.u_issue.write_force);
-    end
-  end
 
   // ==========================================================================
   // Common scenery

@@ -97,6 +97,49 @@ foreach entry $::evpn_sram_clocks {
 puts "cts_post: $joined SRAMs on leaf buffers of their own"
 
 # ============================================================================
+# Clock gate clones
+# ============================================================================
+
+# The tree builder may clone a clock gate to part its loads (instance
+# clone_N_..., net clonenet_N_...), and it left the clone of the control
+# clock gate without a clock in run T24P. The SDC defines ctl_clk on the
+# gate's output and sign-off proves the gates as the RTL has them, so every
+# clone is taken out again: its loads, the roots of the subtree that the
+# builder hung on it, move to the output of the gate that shares its enable.
+proc evpn_undo_gate_clones {block} {
+  set undone 0
+  foreach inst [$block getInsts] {
+    if {![string match clone_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set ena [[$inst findITerm ENA] getNet]
+    set twin ""
+    foreach iterm [$ena getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && ![string match clone_* [$other getName]] && [string match ICG* [[$other getMaster] getName]]} {
+        set twin $other
+      }
+    }
+    if {$twin eq ""} {
+      error "cts_post: clock gate clone [$inst getName] has no gate with its enable"
+    }
+    set from [[$inst findITerm GCLK] getNet]
+    set to [[$twin findITerm GCLK] getNet]
+    set moved 0
+    foreach iterm [$from getITerms] {
+      if {[$iterm getInst] eq $inst} { continue }
+      $iterm disconnect
+      $iterm connect $to
+      incr moved
+    }
+    puts "cts_post: clock gate clone [$inst getName] taken out, $moved loads back on [$to getName] of [$twin getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $from
+    incr undone
+  }
+  return $undone
+}
+puts "cts_post: [evpn_undo_gate_clones $block] clock gate clones taken out"
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
