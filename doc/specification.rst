@@ -353,9 +353,10 @@ while the write buffer is empty and no decision is entering it, so that at
 most three of the walker's writes are on their way at once. Should every
 counted charge write, the last of them is decided two cycles after the
 first cycle without a request, sent when the port stopped, has reached the
-bank and written one. The write buffer has 14 entries. The testbench counts
-every cycle in which a request waits in a bank queue or a full write buffer
-takes a cycle, and fails on either; neither has occurred in its runs.
+bank and written one. The write buffer has 14 entries. A checker bound into every bank
+(``make bank-slots``) counts each cycle in which a request waits in a bank
+queue or a full write buffer takes a cycle, over the bench's twelve runs,
+and fails on either; neither has occurred.
 
 The pacing costs throughput only where a bank needs more free cycles than
 the traffic leaves it: for the writes that its decisions make, and for its
