@@ -157,6 +157,11 @@ F11        mac_bank  ee17de5, 50 ps margin   global rt  \-        \-        -21.
 F11        mac_bank  ee17de5, 50 ps margin   routed     \-        \-        -26.1     -267.8     -28.6     0         0      \-
 T23P       evpn_top  b560a16, 2:1 outline    placed     \-        41,847    -3.1      \-         \-        \-        \-     \-
 T23P       evpn_top  b560a16, 2:1 outline    tree       \-        \-        -128.8    -42,740    +9.6      \-        \-     \-
+F13        mac_bank  5323d9a, leaf split 50  global rt  \-        \-        +9.8      \-         \-        0         \-     \-
+F13        mac_bank  5323d9a, leaf split 50  routed     \-        \-        -20.7     -124.5     +1.3      0         0      \-
+F13R       resolve   ee17de5 (= 5323d9a)     routed     \-        20,645    +18.3     0          +7.6      0         0      3,095
+T24P       evpn_top  a232ab8                 placed     \-        41,437    -3.9      -4.3       \-        \-        \-     \-
+T24P       evpn_top  a232ab8                 tree       \-        \-        -231.9    \-         +10.0     \-        \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -219,6 +224,9 @@ Records:
   from a register, the scan outputs over the scan period, the routed ECO's
   moves to a nearer leaf and driver twins, four faults of the top's tree
   balance, runs F11, F12 and T23P, and ``resolve``'s sign-off run on F12.
+* ``fifteenth_pass.rst``: the pacing's writes counted as they happen
+  (``rsp_write``), the bound bank-slot check, clock gate clones taken out
+  after the tree, runs F13, F13R and T24P.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

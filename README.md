@@ -13,13 +13,12 @@ times) and `resolve`.
 
 ## Status
 
-Fourteenth pass. **`resolve` is signed off on run F12 (SIGNOFF PASS at
-1.071 GHz, commit b45aad5's configuration).** No layout of `mac_bank` or of
-the top of the current design is signed off. The sign-offs of the ninth pass
-(`mac_bank` F6H, `resolve` F5E, `evpn_top` T14C, configurations of commit
-be60d2d) are of the design before the thirteenth pass's repairs and no
-longer stand for it (`runs/ninth_pass.rst`). The 1.116 GHz timing ECO has
-not started.
+Fifteenth pass (figures from commits 5323d9a to 0583a74, records in
+`runs/fifteenth_pass.rst`). **`resolve` is signed off on run F12 (SIGNOFF
+PASS at 1.071 GHz)**; run F13R rebuilt it from synthesis on this pass with
+the same figures, and its RTL has not changed since. No layout of
+`mac_bank` or of the top of the current design is signed off. The 1.116 GHz
+timing ECO has not started.
 
 What the current design does (specification sections 3, 5.5 and 6.9,
 interface specification):
@@ -27,16 +26,19 @@ interface specification):
 * A descriptor takes 15 cycles, and 16 when its SA and DA share a bank. The
   port takes no descriptor in the cycle after such a clash, and never holds
   one that it has taken. Commands and MAC installs wait for a cycle without
-  a descriptor, and the port pauses where a bank may run short of free
-  cycles for its writes and its walker (port pacing, charged from
-  registers). A bank's write buffer has 14 entries and its event FIFO 32,
-  so that no request waits in a bank and no operation waits for event
-  room.
-* Age ticks and the move window run whenever `AGE_PERIOD` is not zero; `CTRL`
-  bit 3 enables aging only, and each bank learns it at its `age_enable`
-  input: with aging disabled a walker asks for no grant and works off its
-  counted ticks with back-to-back window visits. `AGE_PERIOD` is 0, or at
-  least 16 with aging enabled and 8 with it disabled.
+  a descriptor.
+* The port pauses only where a bank may run short of free cycles: each
+  local SA and install is an open charge until its response (or the SA's
+  dispatch as a lookup) settles it, and only decisions that write (the
+  bank's `rsp_write`) leave a write owed. A stream of known local hosts runs
+  at one descriptor per cycle. A bank's write buffer has 14 entries and
+  its event FIFO 32, so no request waits in a bank and no operation waits
+  for event room; a bound checker (`make bank-slots`) shows it over the
+  bench's twelve runs.
+* Age ticks and the move window run whenever `AGE_PERIOD` is not zero;
+  `CTRL` bit 3 enables aging only. `AGE_PERIOD` is 0, or at least 16 with
+  aging enabled and 8 with it disabled; with aging enabled the port keeps
+  0.99 descriptors per cycle from 1024 up, and 0.5349 at 16.
 * A core reset alone lets every accepted AXI transfer finish.
 * DF by modulus gives the right residue for every BD.
 * Each level's SDC constrains `func` when read with no variable set; the
@@ -44,65 +46,44 @@ interface specification):
 * The top is 359.64 x 719.28 um with its long edge west, which carries
   descriptor, result and notification from north to south.
 
-Where the layouts stand (records in `runs/fourteenth_pass.rst`, run table in
-`runs/index.rst`):
+Where the layouts stand:
 
-* `resolve` F12 (RTL of ee17de5, which HEAD's `resolve` equals; flow of
-  a3baf05): global route without overflow (33.3 %), detailed route with no
-  violation; the routed ECO moved four far clock pins to a nearer leaf and
-  gave four slow nets a driver twin. Flow's final report setup +18.3 ps,
-  hold +7.6 ps. Its whole sign-off run reads **SIGNOFF PASS, 27 checks**:
-  setup +18.3 ps and hold +7.1 ps, clock slew 45.9 ps at TT, IR 0.25 % and
-  0.24 %, power 82.83 mW, mutants 29 of 30 and 20 of 20.
-* `mac_bank` F11 (RTL of ee17de5, flow of a3baf05, 9 threads): global route
-  without overflow (47.4 %), setup -21.0 ps there; detailed route with no
-  violation; on the routed parasitics setup -26.1 ps and hold -28.6 ps,
-  and 47 clock pins over 60 ps in 11 leaves (up to 91.5 ps). Its final
-  stage stopped at that count and was started again with the limit as a
-  setting (on the flow of a3baf05 with the setting of commit 61cabee). Its
-  routed ECO (12 driver twins, 9 clock
-  pins moved to a nearer leaf, 9 leaves parted, 32 hold buffers, every
-  net routed again with no violation) left setup -92.7 ps, hold -68.6 ps
-  and 16 clock pins over 60 ps (worst 74.6 ps) on the flow's extraction;
-  the stage's later steps were still running at this commit, and no
-  sign-off run was made.
-* `evpn_top` has been laid out only as preview T23P (RTL of b560a16, flow
-  of 2cfda09), through its clock tree, on views written from F11's and
-  F12's clock-tree databases. Placed with ideal clocks it reads -3.1 ps:
-  the pacing register and the scan outputs' scan-period timing took away
-  T22P's misses. After its tree the flow read -128.8 ps (hold met after
-  6,563 hold buffers). The tree reaches the registers at about 970 ps, set
-  by the partitions (their pins at about 600 ps, their registers some 340
-  ps inside), so the 5 % OCV derates most of every port path and every
-  path between the top and a partition: `desc_valid` to
-  `u_intake/tail_lap` misses by 113 ps with 510 ps of logic against a
-  360 ps budget. Four faults of the tree balance were found and mended on
-  the way, one of which had clocked the control registers on the core
-  clock in T21P and in T23P's earlier runs.
+* `resolve` F12 signed off (27 checks: setup +18.3 ps, hold +7.1 ps, clock
+  slew 45.9 ps at TT, IR 0.25 % and 0.24 %, power 82.83 mW); F13R, from
+  synthesis at 5323d9a, gave the same cell count and slacks.
+* `mac_bank` F13 (RTL of 5323d9a, equal at HEAD; 9 threads; clock leaves
+  split at 50 ps after the tree): global route 0 overflow (49.8 %),
+  +9.8 ps; detailed route 0 violations; on the routed parasitics setup
+  -20.7 ps, hold +1.3 ps. Its routed ECO, which routes every net again,
+  left -85.5 ps (0 clock pins over 60 ps), the slew swaps -34.2 ps and
+  hold -0.8 ps, and the hold ECO's edit step stopped on an OpenROAD error.
+  Not signed off.
+* `evpn_top` preview T24P (on F13's and F13R's clock-tree views): placed
+  -3.9 ps with ideal clocks; after its tree -231.9 ps at the enable of
+  `u_intake`'s word clock gate, with the tree builder's 24 delay buffers in
+  series on the register tree (registers at about 900 ps).
 
-Verification on the current RTL (commit b560a16, Verilator): the bench's
-12 runs pass, workload 0.9987 descriptors a cycle, latency 15. `make test`
-passed in a fresh clone of commit 9aa2ce7 with an empty HOME (13 steps,
-25 min 8 s, on a machine shared with a layout run): lint, model tests, the
-bench, coverage (99.08 % of lines, 97.96 % of branches) and mutants (27 of
-30, 17 of 20) through `signoff run --only`, `mac_bank` placed with its
-floorplan check, early sign-off of every level, and the top's floorplan
-with its floorplan check.
+Verification on the current RTL: the bench's 12 runs pass (Verilator,
+commit a232ab8; workload 1.0000 descriptors a cycle, latency 15);
+`signoff run --only lock,design,bench,mutants,coverage` passed on 0583a74's
+RTL (mutants 28 of 30 and 17 of 20). `make test` was last run whole in a
+fresh clone at 9aa2ce7 (13 passed, 25 min 8 s); it now also runs the
+bank-slot step, which passed alone on 0583a74.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | resolve +18.3 ps (sign-off); mac_bank -26.1 ps before its final stage's ECOs; evpn_top not routed | runs F12, F11 |
-| Hold WNS after routing | 0 (met) | resolve +7.1 ps (sign-off); mac_bank -28.6 ps before its final stage's ECOs | runs F12, F11 |
+| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | resolve +18.3 ps (sign-off); mac_bank -20.7 ps before its final stage's ECOs, -34.2 ps after its routed ECO and slew swaps; evpn_top not routed | runs F12, F13 |
+| Hold WNS after routing | 0 (met) | resolve +7.1 ps (sign-off); mac_bank +1.3 ps before its final stage's ECOs, -0.8 ps after them | runs F12, F13 |
 | Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks; power 82.83 mW | run F12 |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run: F11's final stage had not ended at this commit | run F11 |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run: F13's final stage stopped in its hold ECO, setup -34.2 ps | run F13 |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | not run: the top has not been routed | \- |
 | Flat timing across the hierarchy | met in every mode and corner | not run on the current design | \- |
-| Global routing overflow | 0 | resolve 0 (33.3 % used), mac_bank 0 (47.4 % used) | runs F12, F11 |
-| Router violations | 0 | resolve 0; mac_bank 0 after its route | runs F12, F11 |
-| Descriptors per cycle, sustained | at least 0.99 | 0.9987 | bench `test=workload`, commit b560a16; sign-off run F12 |
+| Global routing overflow | 0 | resolve 0 (33.3 % used), mac_bank 0 (49.8 % used) | runs F12, F13 |
+| Router violations | 0 | resolve 0; mac_bank 0 after its route and after its routed ECO's route | runs F12, F13 |
+| Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, `test=learn`, commit a232ab8 |
 | Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit b560a16 |
-| Line and branch coverage | at least 90 % | 99.08 % lines, 97.96 % branches (uncovered: the bank queue, which the pacing keeps empty) | `make test`, commit 9aa2ce7 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 (90 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20 | `make test`, commit 9aa2ce7; run F12 |
+| Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, RTL of 0583a74 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20 | `signoff run --only`, RTL of 0583a74; run F12 |
 | Cells, mac_bank | 22,000 planned | 47,611 synthesized | synthesis, commit 5199599 |
 | Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F12 |
 | Cells, evpn_top | 12,000 planned | 41,847 placed | preview T23P |
@@ -128,36 +109,37 @@ Open:
   The top needs a shorter tree with a common trunk to the partitions and
   its register leaves (or the descriptor path's logic halved), then its
   layout, flat timing and sign-off.
-* `mac_bank` F11 is not signed off: after its routed ECO it read setup
-  -92.7 ps and hold -68.6 ps (it had read -26.1 ps and -28.6 ps before),
-  so routing every net again on this layout loses more than the ECO's
-  edits gain. The level needs a new run from its clock tree, with the
-  items below mended there.
-* `mac_bank`'s tree leaves clock pins 50 to 70 um from their leaf driver
-  in `u_decide` and `u_write_buffer` (47 pins over 60 ps after F11's
-  route), and a register (`u_decide/_14141__9`) drives a net read at
-  618.9 ps of slew on the routed parasitics, which no rule of the routed
-  ECO serves. Its setup was -21.0 ps at global route even with the 50 ps
-  margin.
+* `mac_bank` F13 is not signed off. It routed without overflow or
+  violation at +9.8 ps after global route and -20.7 ps on the routed
+  parasitics, and its routed ECO, which routes every net again, lost
+  64.8 ps (-85.5 ps; F11 lost 66 ps the same way); the hold ECO's edit step
+  then stopped on an OpenROAD error (`vector::_M_range_check`). The level
+  needs its final stage without the full reroute, or with the reroute's
+  loss found, and the hold ECO's stop read.
+* `evpn_top` is not laid out past its tree. In T24P the tree builder hung
+  24 delay buffers in series on the register tree to meet the partitions'
+  insertion delay, the registers are clocked at about 900 ps, and the
+  enable of `u_intake`'s word clock gate, 577 ps of take logic after
+  `u_dispatch/stage_valid`, misses by 231.9 ps; with that register
+  ungated (a trial) the worst was -120.3 ps at `u_intake/group_tag`. The
+  top needs a shorter tree with a common trunk to the partitions, and a
+  shallower intake take path, then its layout, flat timing and sign-off.
+* This machine's OpenROAD clones clock gates in its tree builder;
+  `cts_post.tcl` takes the clones out again. The partitions of F13 and
+  F13R had none.
 * The testbench's model guesses a victim when its age ranges overlap and
   corrects the guess only from an event that has arrived; under full-rate
   learns into full sets with aging on it flagged 22 correct RTL choices
   (a probe found all 2,049 of the RTL's choices right by specification
   6.7). No bench run drives that traffic.
-* Mutants: in CI at commit 9aa2ce7 six survive the draw (27 of 30 and 17
-  of 20, above the bars). New against 4612512: survivor 19 (the walker's
-  `enable` term in `prefetch` stuck at 1), which by the reasoning in
-  `runs/fourteenth_pass.rst` has no effect
-  at the ports except when `CTRL` bit 3 is set again during a visit that
-  asked early, and survivor 90 (the walker's owed count reset to 4), which
-  shifts the walkers' set phase by four ticks after a reset; neither has a
-  test yet. Survivor 8 (the bank queue's read pointer) has
-  no effect at the ports, because the pacing keeps the queue empty; that
-  queue is also the only code that coverage does not reach. Survivor 99
-  (an age operation rewriting an invalid way) is as before. Survivor 13 (a
-  way bit of write-buffer entry 9 in bank 3) is reachable under the traffic
-  of the item above, which the model cannot check yet, so no test kills
-  it. Survivor 107 (a high bit of a walker-read count) has no test.
+* Mutants (RTL of 0583a74, 28 of 30 and 17 of 20): survivors 9 (the bank
+  queue's read pointer, no effect at the ports because the pacing keeps the
+  queue empty), 18 (the walker's `enable` term in `prefetch` stuck at 1,
+  with an effect only when `CTRL` bit 3 is set again during a visit that
+  asked early), 90 (the walker's owed count reset, which shifts the
+  walkers' set phase after a reset), 99 (an age operation rewriting an
+  invalid way) and 107 (a high bit of a walker-read count). None has a
+  test yet.
 * `mac_bank` synthesizes to about 47,600 cells against 22,000 planned
   (within 1.5 times the locked 44,000): the event FIFO of 32 entries and
   the write buffer of 14. A smaller FIFO with learns refused for event
