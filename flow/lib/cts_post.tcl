@@ -86,13 +86,36 @@ foreach entry $::evpn_sram_clocks {
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf
-  [$inst findITerm clk] connect $leaf
   lassign [$leaf_buffer getLocation] bx by
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
+
+  # Repeaters toward the SRAM pin
+  # One buffer drove up to 107 um of wire to the pin in run F13, and the
+  # SRAMs' clock pins read up to 95.7 ps of slew at the typical corner
+  # against 60. The wire is cut into spans of at most
+  # EVPN_SRAM_CLOCK_SPAN um (40), each with a repeater of the same master at
+  # its far end.
+  set span [expr {[info exists ::env(EVPN_SRAM_CLOCK_SPAN)] ? $::env(EVPN_SRAM_CLOCK_SPAN) : 40.0}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pieces [expr {int(ceil($best_distance / ($span * $dbu)))}]
+  set repeaters 0
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set fraction [expr {double($piece) / $pieces}]
+    set repeater [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clkrep_${joined}_$piece"]
+    set next [odb::dbNet_create $block "sram_clknet_${joined}_$piece"]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $leaf
+    [$repeater findITerm Y] connect $next
+    $repeater setLocation [expr {int($bx + $fraction * ($px - $bx))}] [expr {int($by + $fraction * ($py - $by))}]
+    $repeater setPlacementStatus PLACED
+    set leaf $next
+    incr repeaters
+  }
+  [$inst findITerm clk] connect $leaf
   incr joined
-  puts [format "cts_post: %s clocked by %s from %s, above leaf %s %.1f um away" $name [$buffer getName] \
-    [$parent getName] [$best getName] [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  puts [format "cts_post: %s clocked by %s from %s, above leaf %s %.1f um away, %d repeaters" $name [$buffer getName] \
+    [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}] $repeaters]
 }
 puts "cts_post: $joined SRAMs on leaf buffers of their own"
 

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Runs last in the final stage of the levels that name it (EVPN_ECO_HOLD_TCL),
-# after the timing ECO's slew and hold swaps, on the filled database. The
-# routed ECO before it splits clock leaves and routes every net again, and
+# after the timing ECO's swaps, on the filled database. Where a routed ECO
+# comes before it, that splits clock leaves and routes every net again, and
 # what that moves is repaired by swaps alone, which cannot add delay where a
 # path has no cell to slow: F6 mac_bank's whole sign-off run read -11.9 ps of
 # hold at FF on a scan link (u_write_buffer/pending_data[107] QN straight
@@ -16,7 +16,8 @@
 # is at least EVPN_ECO_HOLD_SETUP ps (100). Only the new cells are placed,
 # and only the nets whose pins changed are routed again, globally and in
 # detail, over the routing that stands. With EVPN_ECO_HOLD_REPAIR (a margin
-# in percent), a design repair on the routed parasitics comes first.
+# in percent), a design repair on the routed parasitics comes first, and
+# with EVPN_ECO_HOLD_SETUP_REPAIR (a margin in ps) a setup repair after it.
 #
 # Two steps, each in a session of its own, since extraction drops the
 # router's patches from the database that it reads:
@@ -797,7 +798,8 @@ set pre_edits [expr {([info exists ::env(EVPN_ECO_HOLD_RESIZE)] && [string trim 
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_MOVE)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_MOVE)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_SPLIT)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_SPLIT)] ne "") ||
   ([info exists ::env(EVPN_ECO_HOLD_CLOCK_DELAY)] && [string trim $::env(EVPN_ECO_HOLD_CLOCK_DELAY)] ne "")}]
-if {[llength $listed] == 0 && [dict size $clock_leaves] == 0 && $repair_margin eq "" && !$after_clock_eco && !$pre_edits} {
+set setup_repair [expr {[info exists ::env(EVPN_ECO_HOLD_SETUP_REPAIR)] && $::env(EVPN_ECO_HOLD_SETUP_REPAIR) ne ""}]
+if {[llength $listed] == 0 && [dict size $clock_leaves] == 0 && $repair_margin eq "" && !$setup_repair && !$after_clock_eco && !$pre_edits} {
   write_db $::env(ODB_OUT)
   file delete $eco_hold::spef_file
   puts "eco_hold: nothing to do"
@@ -934,6 +936,48 @@ if {$repair_margin ne ""} {
   eco_hold::summary "after the design repair"
 }
 
+# Setup repair on the routed parasitics
+# Where the level asks (EVPN_ECO_HOLD_SETUP_REPAIR, a margin in ps), the
+# setup misses left after the swaps are repaired by sizing and buffering,
+# in the functional mode alone: the flow's merged mode times the scan
+# enable over the core clock, where sign-off times it over the scan period.
+# Buffer removal and pin swaps stay off, since the cells and nets that they
+# change are not found by the master comparison below.
+if {$setup_repair} {
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  set test_ports [get_ports -quiet {test_mode scan_en}]
+  if {[llength $test_ports] > 0} {
+    set_case_analysis 0 $test_ports
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  puts [format "eco_hold: functional setup WNS %.1f ps before the setup repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  repair_timing -setup -setup_margin $::env(EVPN_ECO_HOLD_SETUP_REPAIR) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} { continue }
+    lappend eco_hold::new_insts $inst
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set eco_hold::touched [$net getName] 1 }
+    }
+  }
+  puts [format "eco_hold: functional setup WNS %.1f ps after the setup repair, %d cells sized or added" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] $repaired]
+  if {[llength $test_ports] > 0} {
+    unset_case_analysis $test_ports
+  }
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  eco_hold::summary "after the setup repair"
+}
+
 if {[dict size $counted] > 0} {
   # Counted buffers, no rounds: the hold checks between the two clocks are
   # not all timed in this session (two corners loaded).
@@ -1032,19 +1076,22 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 # changes: the clock ECO's nets, made in a session of their own, got no
 # guides and no wires in T12S, T12T and T12U. A plain global route on T12U's
 # database routed those nine nets and no other (GRT-0014, 9 nets, 239 um;
-# runs/scripts/diag/full_route_test.tcl, run T12V); it comes here when the
-# clock ECO's nets were taken up. Run standalone in T12V, not yet within
-# this step.
-# It runs every time now: a net that this session changed only by a
-# resize or by a destroyed wire must not depend on the incremental route's
-# own record of changes. Every net with a wire keeps it.
+# runs/scripts/diag/full_route_test.tcl, run T12V), and every net with a
+# wire keeps it; it comes here when the clock ECO's nets were taken up.
 set eco_hold::unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} { continue }
   if {[$net getWire] eq "NULL"} { incr eco_hold::unwired }
 }
-puts "eco_hold: $eco_hold::unwired nets of two or more pins without a wire after the incremental global route; a plain global route follows"
-global_route -congestion_report_file [file join $::env(REPORTS_DIR) eco_hold_congestion_full.rpt]
+# Only the clock ECO's nets need it: on mac_bank of run F13, with none, the
+# plain global route after the incremental one stopped in OpenROAD
+# (vector::_M_range_check).
+if {$eco_hold::rerouted > 0} {
+  puts "eco_hold: $eco_hold::unwired nets of two or more pins without a wire after the incremental global route; a plain global route follows"
+  global_route -congestion_report_file [file join $::env(REPORTS_DIR) eco_hold_congestion_full.rpt]
+} else {
+  puts "eco_hold: $eco_hold::unwired nets of two or more pins without a wire after the incremental global route"
+}
 
 set drc [file join $::env(REPORTS_DIR) eco_hold_drc.rpt]
 # The flow's detailed routing arguments (scripts/detail_route.tcl of the

@@ -40,3 +40,20 @@ foreach net [[ord::get_db_block] getNets] {
   incr clock_nets
 }
 puts "grt_pre: $clock_nets clock nets under CLK_2W2S on M4 and M5, $leaf_nets register leaves without it"
+
+# Tie cells, one for each load
+# The placer's buffer removal joins the loads of a buffered constant onto
+# one tie: in run F13 one tie cell of mac_bank drove 68 pins over the
+# block, which the routed ECO then had to part. The loads get ties of their
+# own here, before any wire is laid.
+set ties_before [llength [get_cells -hierarchical -quiet -filter "ref_name=~TIE*"]]
+foreach tie_master [lsort -unique [get_property [get_cells -hierarchical -quiet -filter "ref_name=~TIE*"] ref_name]] {
+  set tie_port [expr {[string match TIEHI* $tie_master] ? "H" : "L"}]
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_master] 0] library]]
+  repair_tie_fanout -separation 0 $tie_library/$tie_master/$tie_port
+}
+set ties_after [llength [get_cells -hierarchical -quiet -filter "ref_name=~TIE*"]]
+puts "grt_pre: $ties_before tie cells, $ties_after after each load took its own"
+if {$ties_after != $ties_before} {
+  detailed_placement
+}

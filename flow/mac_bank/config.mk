@@ -62,19 +62,15 @@ export EVPN_LEAF_SLEW = 50
 # paths of the routed database (flow/lib/eco_vt.tcl).
 export EVPN_ECO_TCL = $(FLOW_LIB)/eco_vt.tcl
 
-# Then the routed ECO (flow/lib/eco_route.tcl). Run F5's sign-off read one
-# tie cell driving 25 pins (0.4068 ns of slew at 17 of them), one scan link
-# 1.9 ps short of hold and two register clock pins over 60 ps of slew.
-export EVPN_ECO_ROUTE_TCL = $(FLOW_LIB)/eco_route.tcl
-
-# Last, the hold ECO (flow/lib/eco_hold.tcl): buffers ahead of the endpoints
-# still short of hold after the swaps, their nets routed again incrementally.
-# A design repair on the routed parasitics, 5 % under the slew and
-# capacitance bounds, comes first: run F9's mac_bank read 331 ps of slew at
-# SS against 320 at 17 loads of one buffer after the routed ECO's route,
-# which the Vt stage cannot mend by a swap.
+# Last, the hold ECO (flow/lib/eco_hold.tcl) on the routed parasitics: a
+# design repair 5 % under the slew and capacitance bounds, a setup repair
+# to 15 ps in the functional mode, and buffers ahead of the endpoints still
+# short of hold, with only the changed nets routed again. F13's routed
+# slack was -20.7 ps after the swaps, on paths whose cells were already
+# SLVT, and its routed ECO, which routed every net again, lost 64.8 ps.
 export EVPN_ECO_HOLD_TCL    = $(FLOW_LIB)/eco_hold.tcl
 export EVPN_ECO_HOLD_REPAIR = 5
+export EVPN_ECO_HOLD_SETUP_REPAIR = 15
 export EVPN_ECO_CLOCK_LEAVES = 16
 
 # ============================================================================
