@@ -46,8 +46,13 @@ puts "grt_pre: $clock_nets clock nets under CLK_2W2S on M4 and M5, $leaf_nets re
 # one tie: in run F13 one tie cell of mac_bank drove 68 pins over the
 # block, which the routed ECO then had to part. The loads get ties of their
 # own here, before any wire is laid.
-set ties_before [llength [get_cells -hierarchical -quiet -filter "ref_name=~TIE*"]]
-foreach tie_master [lsort -unique [get_property [get_cells -hierarchical -quiet -filter "ref_name=~TIE*"] ref_name]] {
+set tie_masters {}
+foreach tie [get_cells -hierarchical -quiet -filter "ref_name=~TIE*"] {
+  dict incr tie_masters [get_property $tie ref_name]
+}
+set ties_before 0
+dict for {tie_master count} $tie_masters {
+  incr ties_before $count
   set tie_port [expr {[string match TIEHI* $tie_master] ? "H" : "L"}]
   set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_master] 0] library]]
   repair_tie_fanout -separation 0 $tie_library/$tie_master/$tie_port
