@@ -3466,41 +3466,100 @@ module evpn_tb;
   // Test: aging_rate, a measurement that the CI list does not run
   // ==========================================================================
 
+  // Six local entries in every set of the banks in mask
+  task automatic fill_banks(logic [3:0] mask);
+    reg_write(REG_AGE_PERIOD, 32'd0);
+    for (int way = 0; way < BANK_WAYS; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          logic [11:0] bd;
+          if (!mask[bank]) continue;
+          bd = bds[rand_below(bds.size())];
+          offer(make_desc(mac_in((bank + 1) % BANKS, -1, bd), mac_in(bank, set, bd), bd,
+                          11'(1 + rand_below(200)), 8'd0, 0, rand32()), 2);
+        end
+      end
+    end
+    while (offers.size() > 0) tick(1);
+    wait_idle(30);
+  endtask
+
   // Clash-free lookups offered in every cycle with aging enabled at the
   // AGE_PERIOD given by +age_period (default 16), over +count descriptors
   // (default 20,000), after local entries were learned for the walkers to
   // age: prints the descriptors taken per cycle. The lookups come from
   // remote MACs that no bank holds, to MACs in another bank, so that no
   // result depends on when an entry ages out.
+  //
+  // +fill=MASK (hex) learns six local entries into every set of each bank
+  // in MASK instead, and no other entries, so that every aging visit in
+  // those banks writes all six ways and every other visit writes none. The
+  // lookups then stop at the end of the first pass, or after +count if it
+  // is given. +da_bank and +sa_bank place every DA or SA in one bank, and
+  // the other address in another bank.
   task automatic test_aging_rate();
     int     period;
     int     count;
+    bit     filled;
+    int     fill;
+    int     da_bank;
+    int     sa_bank;
+    int     offered;
     longint start;
+    longint pass_end;
     engine = 2'(rand_below(4));
-    scenery(32, 48);
+    filled = $value$plusargs("fill=%h", fill);
+    if (!$value$plusargs("da_bank=%d", da_bank)) da_bank = -1;
+    if (!$value$plusargs("sa_bank=%d", sa_bank)) sa_bank = -1;
     if (!$value$plusargs("age_period=%d", period)) period = 16;
-    if (!$value$plusargs("count=%d", count)) count = 20000;
-    for (int i = 0; i < 400; i++) offer(traffic_desc(1, 60, 10), 0, 16);
-    wait_idle(30);
+    if (!$value$plusargs("count=%d", count)) count = filled ? SETS * period : 20000;
+    check(da_bank < 0 || da_bank != sa_bank, "aging_rate: DA and SA in one bank");
+
+    if (filled) begin
+      scenery(32, 0);
+      fill_banks(4'(fill));
+    end else begin
+      scenery(32, 48);
+      for (int i = 0; i < 400; i++) offer(traffic_desc(1, 60, 10), 0, 16);
+      wait_idle(30);
+    end
+
     reg_write(REG_AGE_PERIOD, 32'(period));
     set_ctrl(engine, 1, 1);
     model.span_begin(cycle, period, 1);
     watchdog_cycles = cycle + 8 * longint'(count) + 100000;
     start = accepted_total;
-    for (int i = 0; i < count; i++) begin
+
+    // Every aging visit up to pass_end belongs to the first pass
+    pass_end = cycle + longint'(SETS - 1) * period;
+    offered = 0;
+    while (offered < count) begin
       logic [11:0] bd;
       logic [47:0] sa;
+      if (filled) begin
+        while (offers.size() >= 16) tick(1);
+        if (cycle >= pass_end) break;
+      end
       bd = bds[rand_below(bds.size())];
-      sa = rand_mac() & ~48'h0100_0000_0000;
-      offer(make_desc(mac_in((bank_of(sa, bd) + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd), sa, bd, 11'd7, 8'd0, 1,
-                      rand32()), 0, 0, 1);
+      if (sa_bank >= 0) sa = mac_in(sa_bank, -1, bd);
+      else if (da_bank >= 0) sa = mac_in((da_bank + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd);
+      else sa = rand_mac() & ~48'h0100_0000_0000;
+      offer(make_desc(da_bank >= 0 ? mac_in(da_bank, -1, bd)
+                                   : mac_in((bank_of(sa, bd) + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd),
+                      sa, bd, 11'd7, 8'd0, 1, rand32()), 0, 0, 1);
+      offered++;
     end
-    wait (accepted_total == start + count);
+    wait (accepted_total == start + offered);
     wait_idle(40);
+
     if (measure_count > 0) begin
-      real rate;
-      rate = real'(measure_count) / real'(measure_last - measure_first + 1);
+      real    rate;
+      longint span;
+      span = measure_last - measure_first + 1;
+      rate = real'(measure_count) / real'(span);
       $display("FIGURE aging_rate AGE_PERIOD %0d: %0.4f descriptors per cycle over %0d", period, rate, measure_count);
+      $display("aging_rate: %0.2f cycles without a descriptor per tick, over %0d cycles",
+               real'(span - measure_count) * period / real'(span), span);
     end else begin
       tb_fail("aging_rate: no descriptor measured");
     end
