@@ -524,17 +524,47 @@ Clearing stale move counts in every visit, aging or not, means that an
 entry's stamp is never older than 7 windows when the window number wraps, so
 a single move after a quiet period never counts against an old window.
 
-With aging enabled the port keeps at least 0.99 descriptors per cycle of
-clash-free lookups from an ``AGE_PERIOD`` of 1024 up (0.9929 at 1024, 0.9981
-at 4096), 0.9709 at 256, 0.8838 at 64 and 0.5349 at 16, since each visit
-takes six free cycles for its reads and one for each way that it writes
-(bench ``test=aging_rate``). The smallest ``AGE_PERIOD`` other than 0 that
-the design supports with aging enabled is 16 core cycles, and smaller values
-must not be used: the walkers
+A visit needs a free cycle of its bank for each of its six reads and for
+each way that it writes. The walker reads only while no decision is
+entering the write buffer (6.10), so it reads three ways, loses the cycle in
+which the first of their decisions enters the empty buffer, and reads the
+other three once their writes are written. A visit that writes all six ways
+therefore takes 13 free cycles. A bank to which every descriptor sends a
+lookup is free only in the cycles in which the port takes nothing, and the
+port pacing of 5.5 stops the port for its walker's reads and writes owed at
+each tick. The last three writes of a visit are decided once the port runs
+again, so they wait in the write buffer for its next stop. The port then
+gives up about 13.3 cycles a tick, and 8 when the visits write nothing.
+With aging enabled and every visit writing all six ways, the port keeps at
+least 0.99 descriptors per cycle of clash-free lookups from an
+``AGE_PERIOD`` of 1344 up.
+
+The following table gives the rates of lookups whose DAs all fall in bank 0
+and whose SAs fall in the other banks, with six local entries in every set
+of every bank (every visit writes six ways) and with no entries to age (no
+visit writes). They were measured by bench ``test=aging_rate +da_bank=0``
+with ``+fill=f`` and ``+fill=0``, at commit b183102. At 16, lookups spread
+over all four full banks keep 0.2610 (``+fill=f`` alone).
+
+==============  ===========================  ================
+``AGE_PERIOD``  Every visit writes six ways  No visit writes
+==============  ===========================  ================
+16              0.2958                       0.5005
+64              0.7924                       0.8752
+256             0.9481                       0.9688
+1024            0.9870                       0.9922
+1344            0.9901                       0.9940
+1536            0.9913                       0.9948
+2048            0.9935                       0.9961
+4096            0.9968                       0.9980
+==============  ===========================  ================
+
+The smallest ``AGE_PERIOD`` other than 0 that the design supports with aging
+enabled is 16 core cycles, and smaller values must not be used: the walkers
 then fall behind the ticks, drop ticks once 7 are counted, and a pass takes
-more than 7 windows. The figure is the length of the slowest visit without other
-traffic, in a bank whose set holds six local entries, counted in cycles
-after the cycle in which the top sends the tick:
+more than 7 windows. The figure is the length of the slowest visit without
+other traffic, in a bank whose set holds six local entries, counted in
+cycles after the cycle in which the top sends the tick:
 
 * The tick reaches the bank's port register in cycle 1, and the walker asks
   for its grant at the end of cycle 1.
@@ -550,7 +580,12 @@ The next tick reaches the walker 16 cycles after this one, in cycle 17,
 when the visit ends. With aging disabled no grant is asked for, and a
 visit starts in cycle 2 and reads its six ways in cycles 2 to 7, so periods
 of 8 and more keep the move window correct. Under traffic the walker of a
-busy bank may run behind, and the port pacing of 5.5 gives it its reads.
+busy bank may run behind, and the port pacing of 5.5 gives it its free
+cycles. A bank to which every descriptor sends a lookup, and whose visits
+write all six ways, gets fewer free cycles than its visits take at an
+``AGE_PERIOD`` below 22, so its walker falls behind the ticks and drops
+some. At 20 it gets 11.8 a tick
+(bench ``test=aging_rate +fill=f +da_bank=0``, commit b183102).
 
 6.10 Read-modify-write pipeline
 -------------------------------

@@ -37,8 +37,8 @@ interface specification):
   bench's twelve runs.
 * Age ticks and the move window run whenever `AGE_PERIOD` is not zero;
   `CTRL` bit 3 enables aging only. `AGE_PERIOD` is 0, or at least 16 with
-  aging enabled and 8 with it disabled; with aging enabled the port keeps
-  0.99 descriptors per cycle from 1024 up, and 0.5349 at 16.
+  aging enabled and 8 with it disabled. Specification 6.9 gives the rate
+  that the port keeps with aging enabled.
 * A core reset alone lets every accepted AXI transfer finish.
 * DF by modulus gives the right residue for every BD.
 * Each level's SDC constrains `func` when read with no variable set; the
