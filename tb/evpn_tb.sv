@@ -3130,6 +3130,61 @@ module evpn_tb;
     reg_write(REG_AGE_PERIOD, AGE_PERIOD_RESET);
   endtask
 
+  // The walkers leave a core reset together and step on the same ticks, so
+  // one entry learned into the same set of every bank ages out in every bank
+  // at the same tick
+  task automatic walkers_in_step(string where);
+    logic [11:0] bd;
+    logic [47:0] macs[BANKS];
+    result_t     r;
+    int          set;
+    longint      start;
+    longint      first;
+    longint      last;
+    int          out;
+    string       times;
+    int          period;
+    bd = bds[0];
+    period = 16;
+    set = 1 + rand_below(32);
+    for (int b = 0; b < BANKS; b++) begin
+      macs[b] = mac_in(b, set, bd);
+      probe(make_desc(mac_in((b + 1) % BANKS, -1, bd), macs[b], bd, 11'(30 + b), 8'd0, 0, rand32()), r);
+      expect_outcome(r, SA_LEARNED, $sformatf("%s: learn into set %0d of bank %0d", where, set, b));
+    end
+
+    reg_write(REG_AGE_PERIOD, 32'(period));
+    set_ctrl(engine, 1, 1);
+    model.span_begin(cycle, period, 1);
+    start = cycle;
+    out = 0;
+    while (out < BANKS && cycle < start + longint'(5 * SETS * period)) begin
+      tick(period);
+      out = 0;
+      foreach (macs[b]) if (aged_at.exists(macs[b]) && aged_at[macs[b]] > start) out++;
+    end
+    set_ctrl(engine, 1, 0);
+    model.span_end(cycle);
+    reg_write(REG_AGE_PERIOD, AGE_PERIOD_RESET);
+    wait_idle(30);
+
+    check(out == BANKS, $sformatf("%s: %0d of %0d entries in set %0d aged out", where, out, BANKS, set));
+    first = -1;
+    last = -1;
+    times = "";
+    foreach (macs[b]) begin
+      if (!aged_at.exists(macs[b]) || aged_at[macs[b]] <= start) begin
+        times = {times, " none"};
+        continue;
+      end
+      if (first < 0 || aged_at[macs[b]] < first) first = aged_at[macs[b]];
+      if (aged_at[macs[b]] > last) last = aged_at[macs[b]];
+      times = {times, $sformatf(" %0d", aged_at[macs[b]] - start)};
+    end
+    check(last - first < period, $sformatf("%s: age-outs of set %0d span %0d cycles, at%s cycles in banks 0 to %0d", where,
+                                           set, last - first, times, BANKS - 1));
+  endtask
+
   task automatic test_reset(bit core, bit control);
     string where;
     engine = 2'd0;
@@ -3247,6 +3302,7 @@ module evpn_tb;
       model.pending.delete();
       restore_scenery();
       aging_without_ticks(label);
+      walkers_in_step(label);
       read_rows();
     end
 
