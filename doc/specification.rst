@@ -303,8 +303,10 @@ takes a cycle with no request. While descriptors keep a bank busy it has no
 such cycle, so the top paces the port. For each bank it counts the writes
 that may come (open charges), the writes that the bank has decided and not
 yet been given a cycle for (writes owed), and the walker reads that it is
-owed. Every dispatch cycle that sends the bank nothing pays one back, a
-write owed first.
+owed. Every dispatch cycle that sends the bank nothing pays back one write
+owed, or one walker read when no write is owed. The bank spends a cycle
+without a request in the same way, on a buffered write if it has one and on
+a walker read otherwise (6.10).
 
 ==========================================================  ===========  ======  ============================
 Event, for the bank concerned                               Counts       Reads   From, until
@@ -349,11 +351,10 @@ owed are fewer than 10. A bank's count therefore never exceeds 13: the
 count that stops the port leaves room for the descriptor taken in the cycle
 of the decision and the one in the next. Every write in a bank's write
 buffer was decided for a counted charge, or by its walker, which reads only
-while the write buffer is empty and no decision is entering it, so that at
-most three of the walker's writes are on their way at once. Should every
-counted charge write, the last of them is decided two cycles after the
-first cycle without a request, sent when the port stopped, has reached the
-bank and written one. The write buffer has 14 entries. A checker bound into every bank
+while the write buffer is empty, so that at most four of the walker's writes
+are on their way at once. Should every counted charge write, the last of
+them is decided two cycles after the first cycle without a request, sent
+when the port stopped, has reached the bank and written one. The write buffer has 14 entries. A checker bound into every bank
 (``make bank-slots``) counts each cycle in which a request waits in a bank
 queue or a full write buffer takes a cycle, over the bench's twelve runs,
 and fails on either; neither has occurred.
@@ -546,22 +547,7 @@ visit writes). They were measured by bench ``test=aging_rate +da_bank=0``
 with ``+fill=f`` and ``+fill=0``, at commit b183102. At 16, lookups spread
 over all four full banks keep 0.2610 (``+fill=f`` alone).
 
-==============  ===========================  ================
-``AGE_PERIOD``  Every visit writes six ways  No visit writes
-==============  ===========================  ================
-16              0.2958                       0.5005
-64              0.7924                       0.8752
-256             0.9481                       0.9688
-1024            0.9870                       0.9922
-1344            0.9901                       0.9940
-1536            0.9913                       0.9948
-2048            0.9935                       0.9961
-4096            0.9968                       0.9980
-==============  ===========================  ================
-
-The smallest ``AGE_PERIOD`` other than 0 that the design supports with aging
-enabled is 16 core cycles, and smaller values must not be used: the walkers
-then fall behind the ticks, drop ticks once 7 are counted, and a pass takes
+==============  ===========================  =========then fall behind the ticks, drop ticks once 7 are counted, and a pass takes
 more than 7 windows. The figure is the length of the slowest visit without
 other traffic, in a bank whose set holds six local entries, counted in
 cycles after the cycle in which the top sends the tick:
@@ -572,9 +558,9 @@ cycles after the cycle in which the top sends the tick:
   round-robin in a fixed order, so the fourth bank is granted in cycle 5.
 * The grant passes the top's grant register and the bank's port register,
   and the visit starts in cycle 8.
-* The walker reads ways 0 to 2 in cycles 8 to 10, waits while their three
-  writes are decided and written in cycles 11 to 14, and reads ways 3 to 5
-  in cycles 15 to 17.
+* The walker reads ways 0 to 3 in cycles 8 to 11, waits while their four
+  writes are written in cycles 12 to 15, and reads ways 4 and 5 in cycles
+  16 and 17.
 
 The next tick reaches the walker 16 cycles after this one, in cycle 17,
 when the visit ends. With aging disabled no grant is asked for, and a
@@ -593,7 +579,8 @@ some. At 20 it gets 11.8 a tick
 A request is read in the cycle in which it reaches the bank. A decided write
 waits in a write buffer of 14 entries and is written in a cycle with no
 request. The walker's age operations read in a cycle with neither a request
-nor a buffered write, while no decision is entering the buffer. The port
+nor a buffered write, also while a decision is entering the empty buffer,
+since that write cannot be written before the next cycle. The port
 pacing of 5.5 keeps the buffer from filling. Should it fill all the same,
 the cycle in which a decided write waits to enter it is given to a write.
 

@@ -65,19 +65,20 @@ module mac_bank_issue
   // Slot choice
   // ==========================================================================
 
-  // Requests go first, then writes, then the walker. The walker reads only
-  // with the write buffer empty and no decision entering it, so that at most
-  // three of its writes are on their way at once. The top paces the port so
-  // that a bank always finds free cycles for its writes and age operations.
-  // A full write buffer still takes the cycle in which a decided write waits
-  // to enter it.
+  // Requests go first, then writes, then the walker, which reads only with
+  // the write buffer empty. It also reads in a cycle in which a decision
+  // enters the empty buffer, because that write cannot use the cycle and the
+  // top counts every free cycle as paying a write or a walker read. The top
+  // paces the port so that a bank always finds free cycles for its writes
+  // and age operations. A full write buffer still takes the cycle in which a
+  // decided write waits to enter it.
   logic write_force;
 
   assign sweep        = !init_done;
   assign write_force  = write_full && write_coming;
   assign read_request = !sweep && !write_force && head_valid;
   assign write_pop    = !sweep && !read_request && !write_empty;
-  assign read_age     = !sweep && !head_valid && write_empty && !write_coming && walk_valid;
+  assign read_age     = !sweep && !head_valid && write_empty && walk_valid;
 
   assign head_take = read_request;
   assign walk_take = read_age;

@@ -39,9 +39,9 @@ module top_pace
   // buffer never fills and no request waits in a bank queue. A port charge
   // arrives in the cycle after its descriptor was taken, so the port stops
   // one short of the limit, which leaves room for that descriptor and the
-  // next. A walker reads only with its bank's write buffer empty and no
-  // decision entering it, so at most three of its writes are on their way
-  // at once, and they are counted as they are decided.
+  // next. A walker reads only with its bank's write buffer empty, so at most
+  // four of its writes are on their way at once, and they are counted as
+  // they are decided.
   //
   // Walker reads: every visit, aging or window, is charged a read a way. A
   // walker reads only with its bank's write buffer empty, so while it is
@@ -181,10 +181,12 @@ module top_pace
     // ========================================================================
 
     // Every visit is charged its reads in the cycle after its grant or
-    // tick. A walker catching up
-    // on counted ticks is granted up to eight visits in a row, which can
-    // carry the count past its saturation at 31: the reads above it are not
-    // counted, and the port pauses for fewer cycles than were charged.
+    // tick. A free cycle pays a read only when no write is owed, the one
+    // arriving now included, because the bank gives that cycle to the write.
+    // A walker catching up on counted ticks is granted up to eight visits in
+    // a row, which can carry the count past its saturation at 31: the reads
+    // above it are not counted, and the port pauses for fewer cycles than
+    // were charged.
     logic [READS_W:0]   reads_charged;
     logic [READS_W:0]   reads_charged_paid;
     logic [READS_W-1:0] reads_paid;
@@ -194,7 +196,7 @@ module top_pace
     assign reads_paid         = reads - READS_W'(reads != '0);
 
     always_comb begin
-      case ({aging_visit || window_visit, bank_idle[b] && owed == '0})
+      case ({aging_visit || window_visit, bank_idle[b] && owed_sum == '0})
         2'b00:   reads_next = reads;
         2'b01:   reads_next = reads_paid;
         2'b10:   reads_next = reads_charged[READS_W] ? '1 : reads_charged[READS_W-1:0];
@@ -211,8 +213,8 @@ module top_pace
     end
 
     // The walker reads only with the write buffer empty, so the writes
-    // owed go first
-    assign reads_short[b] = reads != '0 && 32'(reads) + 32'(owed) > 32'(pending);
+    // owed, the one arriving now included, go first
+    assign reads_short[b] = reads != '0 && 32'(reads) + 32'(owed_sum) > 32'(pending);
   end
 
 endmodule
