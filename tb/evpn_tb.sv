@@ -2131,6 +2131,87 @@ module evpn_tb;
                     bank, last_out - first_out, (last_out - first_out) / period, SETS + 2));
   endtask
 
+  localparam int MOVER_STEP = 4;
+
+  // Eight windows of learns into one bank must not hold off its walker
+  // either. An entry in every fourth set moves once before them and once
+  // more when the window number has come round; the walker has visited its
+  // set in between and cleared the count, so the later move counts as the
+  // first.
+  task automatic walker_under_learns(logic [11:0] bd, int bank, int period);
+    logic [47:0] movers[SETS / MOVER_STEP];
+    logic [15:0] tags[SETS / MOVER_STEP];
+    longint      moved_at[SETS / MOVER_STEP];
+    logic [47:0] gateway;
+    int          first_set;
+    longint      wrap;
+    set_ctrl(engine, 1, 0);
+    model.span_end(cycle);
+    reg_write(REG_AGE_PERIOD, 32'(period));
+    reg_write(REG_WINDOW, 32'd37);
+    model.window_known = 0;
+    gateway = mac_in((bank + 1) % BANKS, -1, bd);
+    first_set = rand_below(MOVER_STEP);
+    wrap = longint'(WRAP_WINDOWS * WINDOW_MIN * period);
+
+    // Movers learned and moved once
+    foreach (movers[k]) movers[k] = mac_in(bank, first_set + MOVER_STEP * k, bd);
+    for (int round = 0; round < 3; round++) begin
+      foreach (movers[k])
+        if (model.find_way(bank, first_set + MOVER_STEP * k, movers[k], bd) < 0)
+          offer(make_desc(gateway, movers[k], bd, 11'd40, 8'd0, 0, rand32()), 3);
+      wait_idle(20);
+    end
+    foreach (movers[k]) begin
+      offer(make_desc(gateway, movers[k], bd, 11'd41, 8'd0, 0, rand32()), 3);
+      tags[k] = next_tag;
+    end
+    wait_idle(20);
+    foreach (movers[k]) moved_at[k] = accepted_at.exists(tags[k]) ? accepted_at[tags[k]] : cycle;
+
+    // New local MACs into the other sets, one offered in every cycle. They
+    // stop early enough for their notifications to drain, so that no later
+    // move is turned down for notification space.
+    while (cycle + 200 < moved_at[0] + wrap) begin
+      if (offers.size() < 2) begin
+        logic [47:0] sa;
+        do sa = mac_in(bank, -1, bd); while (set_of(sa, bd) % MOVER_STEP == first_set);
+        offer(make_desc(mac_in((bank + 1 + rand_below(BANKS - 1)) % BANKS, -1, bd), sa, bd, 11'(1 + rand_below(200)),
+                        8'd0, 0, rand32()));
+      end
+      tick();
+    end
+    wait_idle(10);
+
+    // Each mover moves back exactly eight windows after its first move,
+    // in a window of the same number
+    capture_notes = 1;
+    captured.delete();
+    foreach (movers[k]) begin
+      while (cycle + 1 < moved_at[k] + wrap) tick();
+      offer(make_desc(gateway, movers[k], bd, 11'd40, 8'd0, 0, rand32()));
+    end
+    wait_idle(20);
+    capture_notes = 0;
+
+    // Every later move counts as the first
+    foreach (movers[k]) begin
+      int found;
+      found = 0;
+      foreach (captured[i]) begin
+        if (captured[i].mac == movers[k] && captured[i].bd == bd) begin
+          found++;
+          check(captured[i].event_kind == EV_MOVE && captured[i].moves == 3'd1,
+                $sformatf("walker under learns, bank %0d set %0d: move eight windows on gave event %0d, move count %0d",
+                          bank, first_set + MOVER_STEP * k, captured[i].event_kind, captured[i].moves));
+        end
+      end
+      check(found == 1, $sformatf("walker under learns, bank %0d set %0d: %0d events for the move eight windows on",
+                                  bank, first_set + MOVER_STEP * k, found));
+    end
+    reg_write(REG_AGE_PERIOD, AGE_PERIOD_RESET);
+  endtask
+
   task automatic test_aging();
     logic [11:0] bd;
     logic [47:0] gateway;
@@ -2319,6 +2400,7 @@ module evpn_tb;
     model.span_begin(cycle, 16, 1);
     for (int bank = 0; bank < BANKS; bank++) walker_under_reads(bds[2], bank, 16);
     walker_pass_under_bursts(bds[1], rand_below(BANKS), 16);
+    walker_under_learns(bds[3], rand_below(BANKS), 12);
     final_checks("aging");
   endtask
 
