@@ -947,6 +947,8 @@ if {$setup_repair} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  # The resizer's buffering reads the wire resistance per unit length.
+  source $::env(LAYER_PARASITICS_FILE)
   set test_ports [get_ports -quiet {test_mode scan_en}]
   if {[llength $test_ports] > 0} {
     set_case_analysis 0 $test_ports
