@@ -526,28 +526,42 @@ entry's stamp is never older than 7 windows when the window number wraps, so
 a single move after a quiet period never counts against an old window.
 
 A visit needs a free cycle of its bank for each of its six reads and for
-each way that it writes. The walker reads only while no decision is
-entering the write buffer (6.10), so it reads three ways, loses the cycle in
-which the first of their decisions enters the empty buffer, and reads the
-other three once their writes are written. A visit that writes all six ways
-therefore takes 13 free cycles. A bank to which every descriptor sends a
-lookup is free only in the cycles in which the port takes nothing, and the
-port pacing of 5.5 stops the port for its walker's reads and writes owed at
-each tick. The last three writes of a visit are decided once the port runs
-again, so they wait in the write buffer for its next stop. The port then
-gives up about 13.3 cycles a tick, and 8 when the visits write nothing.
-With aging enabled and every visit writing all six ways, the port keeps at
-least 0.99 descriptors per cycle of clash-free lookups from an
-``AGE_PERIOD`` of 1344 up.
+each way that it writes. The walker reads only while the write buffer is
+empty (6.10), so it reads four ways, waits while their writes are written,
+and then reads the other two. A visit that writes all six ways therefore
+takes 12 free cycles, and 6 when it writes nothing. A bank to which every
+descriptor sends a lookup is free only in the cycles in which the port takes
+nothing, and the port pacing of 5.5 stops the port for its walker's reads
+and writes owed at each tick. The port then gives up about 13 cycles a tick
+when every visit writes all six ways, and 8 when no visit writes. With
+aging enabled and every visit writing all six ways, the port keeps at least
+0.99 descriptors per cycle of clash-free lookups from an ``AGE_PERIOD`` of
+1344 up.
 
 The following table gives the rates of lookups whose DAs all fall in bank 0
 and whose SAs fall in the other banks, with six local entries in every set
 of every bank (every visit writes six ways) and with no entries to age (no
 visit writes). They were measured by bench ``test=aging_rate +da_bank=0``
-with ``+fill=f`` and ``+fill=0``, at commit b183102. At 16, lookups spread
-over all four full banks keep 0.2610 (``+fill=f`` alone).
+with ``+fill=f`` and ``+fill=0``, at commit 2e7a35c. At 16, lookups spread
+over all four full banks keep 0.3085 (``+fill=f`` alone).
 
-==============  ===========================  =========then fall behind the ticks, drop ticks once 7 are counted, and a pass takes
+==============  ===========================  ================
+``AGE_PERIOD``  Every visit writes six ways  No visit writes
+==============  ===========================  ================
+16              0.2393                       0.5005
+20              0.3514                       0.6006
+64              0.7972                       0.8752
+256             0.9493                       0.9688
+1024            0.9873                       0.9922
+1344            0.9903                       0.9940
+1536            0.9915                       0.9948
+2048            0.9937                       0.9961
+4096            0.9968                       0.9980
+==============  ===========================  ================
+
+The smallest ``AGE_PERIOD`` other than 0 that the design supports with aging
+enabled is 16 core cycles, and smaller values must not be used: the walkers
+then fall behind the ticks, drop ticks once 7 are counted, and a pass takes
 more than 7 windows. The figure is the length of the slowest visit without
 other traffic, in a bank whose set holds six local entries, counted in
 cycles after the cycle in which the top sends the tick:
@@ -569,9 +583,9 @@ of 8 and more keep the move window correct. Under traffic the walker of a
 busy bank may run behind, and the port pacing of 5.5 gives it its free
 cycles. A bank to which every descriptor sends a lookup, and whose visits
 write all six ways, gets fewer free cycles than its visits take at an
-``AGE_PERIOD`` below 22, so its walker falls behind the ticks and drops
-some. At 20 it gets 11.8 a tick
-(bench ``test=aging_rate +fill=f +da_bank=0``, commit b183102).
+``AGE_PERIOD`` below 20, so its walker falls behind the ticks and drops
+some. At 16 it gets 12.2 a tick, and from 20 up 13
+(bench ``test=aging_rate +fill=f +da_bank=0``, commit 2e7a35c).
 
 6.10 Read-modify-write pipeline
 -------------------------------
