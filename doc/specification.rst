@@ -573,15 +573,15 @@ cycles after the cycle in which the top sends the tick:
 * The grant passes the top's grant register and the bank's port register,
   and the visit starts in cycle 8.
 * The walker reads ways 0 to 3 in cycles 8 to 11, waits while their four
-  writes are written in cycles 12 to 15, and reads ways 4 and 5 in cycles
-  16 and 17.
+  writes, decided in cycles 11 to 14, are written in cycles 12 to 15, and
+  reads ways 4 and 5 in cycles 16 and 17.
 
 The next tick reaches the walker 16 cycles after this one, in cycle 17,
 when the visit ends. With aging disabled no grant is asked for, and a
 visit starts in cycle 2 and reads its six ways in cycles 2 to 7, so periods
 of 8 and more keep the move window correct. Under traffic the walker of a
-busy bank may run behind, and the port pacing of 5.5 gives it its free
-cycles. A bank to which every descriptor sends a lookup, and whose visits
+busy bank may run behind, and the port pacing of 5.5 gives it a free cycle
+for each of its reads and for each write that it decides. A bank to which every descriptor sends a lookup, and whose visits
 write all six ways, gets fewer free cycles than its visits take at an
 ``AGE_PERIOD`` below 20, so its walker falls behind the ticks and drops
 some. At 16 it gets 12.2 a tick, and from 20 up 13

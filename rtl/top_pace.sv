@@ -196,7 +196,7 @@ module top_pace
     assign reads_paid         = reads - READS_W'(reads != '0);
 
     always_comb begin
-      case ({aging_visit || window_visit, bank_idle[b] && owed_sum == '0})
+      case ({aging_visit || window_visit, bank_idle[b] && owed == '0 && !write_q})
         2'b00:   reads_next = reads;
         2'b01:   reads_next = reads_paid;
         2'b10:   reads_next = reads_charged[READS_W] ? '1 : reads_charged[READS_W-1:0];
@@ -213,8 +213,9 @@ module top_pace
     end
 
     // The walker reads only with the write buffer empty, so the writes
-    // owed, the one arriving now included, go first
-    assign reads_short[b] = reads != '0 && 32'(reads) + 32'(owed_sum) > 32'(pending);
+    // owed go first. A write arriving now is one more, and selects the
+    // compare.
+    assign reads_short[b] = reads != '0 && (write_q ? 32'(reads) + 32'(owed) >= 32'(pending) : 32'(reads) + 32'(owed) > 32'(pending));
   end
 
 endmodule
