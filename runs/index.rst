@@ -61,7 +61,14 @@ reading on the routed parasitics before its routed ECO. T23P is the top
 on F11's and F12's clock-tree views (4 threads): its placed row is read by
 ``runs/scripts/diag/module_worst.tcl`` (SS, ideal clocks; cells as the
 detailed placer counts them), its tree row the tree step's repair after
-the fifth run of that stage. The records give the causes and fixes.
+the fifth run of that stage. F14, F14R, T25P and F15 are the sixteenth
+pass (F14 and F15 at 9 threads, F14R at 6, T25P at 4): global-route rows
+the flow's figure after repair there, F14's and F15's routed rows their
+Vt steps' readings on the routed parasitics (cells as that step counts
+them), F14R's routed row its final report with the router's violations
+left in the DRC column, T25P's tree
+row the tree step's repair at SS (setup, and hold before the fast corner's
+hold stage). The records give the causes and fixes.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -162,6 +169,12 @@ F13        mac_bank  5323d9a, leaf split 50  routed     \-        \-        -20.
 F13R       resolve   ee17de5 (= 5323d9a)     routed     \-        20,645    +18.3     0          +7.6      0         0      3,095
 T24P       evpn_top  a232ab8                 placed     \-        41,437    -3.9      -4.3       \-        \-        \-     \-
 T24P       evpn_top  a232ab8                 tree       \-        \-        -231.9    \-         +10.0     \-        \-     \-
+F14        mac_bank  5323d9a, ties pre-GRT   global rt  \-        \-        +12.5     \-         \-        0         \-     \-
+F14        mac_bank  5323d9a, ties pre-GRT   routed     \-        \-        -28.1     -47.1      -4.8      0         0      \-
+F14R       resolve   ee17de5 (= 5323d9a)     routed     \-        20,614    +8.6      0          +6.3      0         7      3,093
+T25P       evpn_top  a232ab8, gates moved    tree       \-        \-        -150.0    \-         -215.3    \-        \-     \-
+F15        mac_bank  2e7a35c                 global rt  \-        \-        +14.9     \-         \-        0         \-     \-
+F15        mac_bank  2e7a35c                 routed     \-        54,148    -11.9     -17.4      -3.6      0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -227,6 +240,11 @@ Records:
 * ``fifteenth_pass.rst``: the pacing's writes counted as they happen
   (``rsp_write``), the bound bank-slot check, clock gate clones taken out
   after the tree, runs F13, F13R and T24P.
+* ``sixteenth_pass.rst``: walker reads paid once and the walker's read
+  slot, the port rate under aging with full sets, ties parted before
+  global routing, ``mac_bank`` without the full reroute and with a setup
+  repair in its hold ECO, SRAM clock repeaters, runs F14, F14R, T25P and
+  F15.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

@@ -13,12 +13,13 @@ times) and `resolve`.
 
 ## Status
 
-Fifteenth pass (figures from commits 5323d9a to 0583a74, records in
-`runs/fifteenth_pass.rst`). **`resolve` is signed off on run F12 (SIGNOFF
-PASS at 1.071 GHz)**; run F13R rebuilt it from synthesis on this pass with
-the same figures, and its RTL has not changed since. No layout of
-`mac_bank` or of the top of the current design is signed off. The 1.116 GHz
-timing ECO has not started.
+Sixteenth pass (figures from commits 9c867b4 to ee5a4db, records in
+`runs/sixteenth_pass.rst`). No level of the current design is signed off:
+`mac_bank` F15's final stage was still routing its hold ECO when the pass
+ended, and `resolve` on the current flow (F14R) keeps 7 routing violations
+and fails the slew bound at 27 pins. The top of the current design is not
+laid out past its clock tree, so the design as a whole is not signed off.
+The 1.116 GHz timing ECO has not started.
 
 What the current design does (specification sections 3, 5.5 and 6.9,
 interface specification):
@@ -30,11 +31,13 @@ interface specification):
 * The port pauses only where a bank may run short of free cycles: each
   local SA and install is an open charge until its response (or the SA's
   dispatch as a lookup) settles it, and only decisions that write (the
-  bank's `rsp_write`) leave a write owed. A stream of known local hosts runs
-  at one descriptor per cycle. A bank's write buffer has 14 entries and
-  its event FIFO 32, so no request waits in a bank and no operation waits
-  for event room; a bound checker (`make bank-slots`) shows it over the
-  bench's twelve runs.
+  bank's `rsp_write`) leave a write owed. Each free cycle pays back one
+  write owed, or one walker read when no write is owed, and the bank spends
+  it the same way, so walkers keep their ticks under write traffic. A
+  stream of known local hosts runs at one descriptor per cycle. A bank's
+  write buffer has 14 entries and its event FIFO 32, so no request waits
+  in a bank and no operation waits for event room; a bound checker
+  (`make bank-slots`) shows it over the bench's twelve runs.
 * Age ticks and the move window run whenever `AGE_PERIOD` is not zero;
   `CTRL` bit 3 enables aging only. `AGE_PERIOD` is 0, or at least 16 with
   aging enabled and 8 with it disabled. Specification 6.9 gives the rate
@@ -48,47 +51,55 @@ interface specification):
 
 Where the layouts stand:
 
-* `resolve` F12 signed off (27 checks: setup +18.3 ps, hold +7.1 ps, clock
-  slew 45.9 ps at TT, IR 0.25 % and 0.24 %, power 82.83 mW); F13R, from
-  synthesis at 5323d9a, gave the same cell count and slacks.
-* `mac_bank` F13 (RTL of 5323d9a, equal at HEAD; 9 threads; clock leaves
-  split at 50 ps after the tree): global route 0 overflow (49.8 %),
-  +9.8 ps; detailed route 0 violations; on the routed parasitics setup
-  -20.7 ps, hold +1.3 ps. Its routed ECO, which routes every net again,
-  left -85.5 ps (0 clock pins over 60 ps), the slew swaps -34.2 ps and
-  hold -0.8 ps, and the hold ECO's edit step stopped on an OpenROAD error.
-  Not signed off.
-* `evpn_top` preview T24P (on F13's and F13R's clock-tree views): placed
-  -3.9 ps with ideal clocks; after its tree -231.9 ps at the enable of
-  `u_intake`'s word clock gate, with the tree builder's 24 delay buffers in
-  series on the register tree (registers at about 900 ps).
+* `mac_bank` F15 (RTL of 2e7a35c, equal at HEAD; 9 threads): after the tree
+  +39.5 / +10.0 ps; global route 0 overflow (47.4 %), +14.9 ps; detailed
+  route 0 violations; on the routed parasitics -18.8 ps (TNS -139.5), hold
+  -3.6 ps; Vt swaps -11.9 ps; the hold ECO's setup repair +6.4 ps in
+  `func` (13 buffers, 143 resizes), hold -6.5 ps after its first round of
+  buffers (25 endpoints); its incremental route of 454 nets stood at 4,115
+  violations after its first pass when the pass ended. Not finished and
+  not signed off.
+* `resolve` F14R (RTL unchanged since ee17de5; ties parted before global
+  routing): setup +8.6 ps and hold +6.3 ps on its final report, but its
+  hold ECO's route left 7 routing violations in the adder tree of
+  `u_df/u_local_weight`, and `signoff run --only
+  slack,clocks,electrical,routing,parasitics` on it passed slack and
+  clocks but failed slew at 27 pins in `u_context` (0.3381 ns at SS against
+  0.32), so it is not signed off. Run F12, the last
+  resolve layout signed off (SIGNOFF PASS, setup +18.3 ps), was made with
+  the flow of ee17de5 and is no longer in the build.
+* `evpn_top` preview T25P (on F14's and F14R's clock-tree views), with a
+  trial step that moved the clock gates to their registers: the intake
+  gate's enable met, but the tree left -150.0 ps of setup and -215.3 ps of
+  hold at SS, and the fast corner's hold repair left -395.2 ps of setup.
 
-Verification on the current RTL: the bench's 12 runs pass (Verilator,
-commit a232ab8; workload 1.0000 descriptors a cycle, latency 15);
-`signoff run --only lock,design,bench,mutants,coverage` passed on 0583a74's
-RTL (mutants 28 of 30 and 17 of 20). `make test` was last run whole in a
-fresh clone at 9aa2ce7 (13 passed, 25 min 8 s); it now also runs the
-bank-slot step, which passed alone on 0583a74.
+Verification on the current RTL: the bench's 12 runs pass (Verilator, commit
+2e7a35c, 27.7 s; workload 1.0000 descriptors a cycle, latency 15); `signoff
+run --only lock,design,bench,mutants,coverage` passed on 2e7a35c (mutants 28
+of 30 and 18 of 20; coverage 99.17 % of lines, 97.99 % of branches); `make
+bank-slots` passed on the walker repair. `.ci/run` (`make test`) passed
+whole in a fresh clone at ee5a4db with an empty HOME (14 passed, 30 min 28
+s).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | resolve +18.3 ps (sign-off); mac_bank -20.7 ps before its final stage's ECOs, -34.2 ps after its routed ECO and slew swaps; evpn_top not routed | runs F12, F13 |
-| Hold WNS after routing | 0 (met) | resolve +7.1 ps (sign-off); mac_bank +1.3 ps before its final stage's ECOs, -0.8 ps after them | runs F12, F13 |
-| Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks; power 82.83 mW | run F12 |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run: F13's final stage stopped in its hold ECO, setup -34.2 ps | run F13 |
+| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank -18.8 ps routed, -11.9 ps after the Vt swaps, +6.4 ps (`func`) after the hold ECO's setup repair, before its route; resolve +8.6 ps (flow's final report); evpn_top not routed | runs F15, F14R |
+| Hold WNS after routing | 0 (met) | mac_bank -3.6 ps routed, -6.5 ps after the hold ECO's first round, before its route; resolve +6.3 ps (flow's final report) | runs F15, F14R |
+| Whole `signoff run`, resolve | SIGNOFF PASS | not run whole on the current flow: on F14R, `--only slack,clocks,electrical,routing,parasitics` failed electrical (27 pins over the 0.32 ns slew bound at SS, 41 at FF, worst `u_context/_09935_/A` 0.3381 ns at SS) and its route keeps 7 violations; F12, on the flow of ee17de5 and the same RTL, passed | runs F14R, F12 |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run: F15's final stage had not ended | run F15 |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | not run: the top has not been routed | \- |
 | Flat timing across the hierarchy | met in every mode and corner | not run on the current design | \- |
-| Global routing overflow | 0 | resolve 0 (33.3 % used), mac_bank 0 (49.8 % used) | runs F12, F13 |
-| Router violations | 0 | resolve 0; mac_bank 0 after its route and after its routed ECO's route | runs F12, F13 |
-| Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, `test=learn`, commit a232ab8 |
+| Global routing overflow | 0 | mac_bank 0 (47.4 % used), resolve 0 | runs F15, F14R |
+| Router violations | 0 | mac_bank 0 after its route; its hold ECO's route not ended (4,115 after its first pass); resolve 7 after its hold ECO's route (0 after its first route) | runs F15, F14R |
+| Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, `test=learn`, commit 2e7a35c |
 | Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit b560a16 |
-| Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, RTL of 0583a74 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20 | `signoff run --only`, RTL of 0583a74; run F12 |
+| Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, commit 2e7a35c |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 18 of 20 (90 %); resolve's own draw 29 of 30 and 20 of 20 | `signoff run --only`, commit 2e7a35c; run F12 |
 | Cells, mac_bank | 22,000 planned | 47,611 synthesized | synthesis, commit 5199599 |
-| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F12 |
+| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,614 routed | run F14R |
 | Cells, evpn_top | 12,000 planned | 41,847 placed | preview T23P |
-| SRAMs | 41 in the brief | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | resolve 24.9 % routed | run F12, `judge_final` |
+| SRAMs | 41 in the requirements | 33 (6 ways per bank) | specification 9.2 |
+| SLVT share | at most 28 %, 20 % planned for the base | resolve 25.0 % routed; mac_bank 22.8 % after the Vt swaps | runs F14R, F15, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 35 %, 35 % | specification 9.3 |
 | Top outline | 2:1, long edge west | 359.64 x 719.28 um, west edge 2.00 times the north edge | `scripts/floorplan_check.py`, `make test` |
 | West pin order | descriptor, result, notification from north | met | `scripts/floorplan_check.py`, `make test` |
@@ -99,47 +110,55 @@ bank-slot step, which passed alone on 0583a74.
 
 Open:
 
-* `evpn_top` is not laid out past its tree. In T23P the tree reaches the
-  registers at about 970 ps and the flow's repair leaves -128.8 ps: the
-  partitions' pins are reached at about 600 ps through a trunk of their
-  own and their registers some 340 ps later, and the 5 % OCV derates the
-  long, largely separate clock paths of each port path and each path
-  between the top and a partition apart. The worst endpoints are in
-  `u_rob`, `u_notify` and `u_intake`, and the partitions' reset inputs.
-  The top needs a shorter tree with a common trunk to the partitions and
-  its register leaves (or the descriptor path's logic halved), then its
-  layout, flat timing and sign-off.
-* `mac_bank` F13 is not signed off. It routed without overflow or
-  violation at +9.8 ps after global route and -20.7 ps on the routed
-  parasitics, and its routed ECO, which routes every net again, lost
-  64.8 ps (-85.5 ps; F11 lost 66 ps the same way); the hold ECO's edit step
-  then stopped on an OpenROAD error (`vector::_M_range_check`). The level
-  needs its final stage without the full reroute, or with the reroute's
-  loss found, and the hold ECO's stop read.
-* `evpn_top` is not laid out past its tree. In T24P the tree builder hung
-  24 delay buffers in series on the register tree to meet the partitions'
-  insertion delay, the registers are clocked at about 900 ps, and the
-  enable of `u_intake`'s word clock gate, 577 ps of take logic after
-  `u_dispatch/stage_valid`, misses by 231.9 ps; with that register
-  ungated (a trial) the worst was -120.3 ps at `u_intake/group_tag`. The
-  top needs a shorter tree with a common trunk to the partitions, and a
-  shallower intake take path, then its layout, flat timing and sign-off.
+* `evpn_top` is not laid out past its tree. Its registers must be clocked
+  about 440 ps after the partitions' clock pins (the partitions' own
+  insertion delay), so the tree builder hangs some 24 delay buffers on the
+  register tree, the registers are clocked at about 900 ps, and the 5 % OCV
+  derates the long, largely separate clock paths apart. In T24P the intake
+  word gate, left by the placer beside its enable logic and some 250 um
+  from half of its registers, was clocked some 430 ps early and its enable
+  missed by 231.9 ps; moving the gates to their registers (trial T25P) met
+  that enable but left -150.0 ps of setup and -215.3 ps of hold after the
+  tree. The intake's take path (`u_dispatch/stage_valid` through the hash
+  and intake stages to `tail_lap` and `group_tag`, about 600 ps of logic)
+  misses by about 100 ps on its own. The top needs a shallower partition
+  tree or a common trunk, a shorter take path, then its layout, flat
+  timing and sign-off.
+* `resolve` on the current flow (F14R) keeps 7 routing violations after
+  its hold ECO's route, beside a pin without access point
+  (`u_df/peer_operand1[3][0]`/SE); a trial that routed the 273 nets around
+  them again left 157. Two flow changes since F12 touch that route: ties
+  parted before global routing, and no plain global route after the hold
+  ECO's incremental one. Neither has been tried apart. Its slow
+  `u_context` select nets (0.3381 ns of slew at SS against 0.32) were
+  parted by the routed ECO's driver twins in F12 and are not in F14R.
+* `mac_bank` F15 is not finished. Its hold ECO's incremental route (454
+  nets after 13 buffers, 143 resizes and 25 hold buffers) started from
+  4,115 violations, nearly the work of a first route, and did not end
+  within the pass. The setup repair resizes cells in place, which
+  disturbs the wires around each of them; fewer resizes, or the repair
+  before detailed routing, may serve better. On F15 the swaps alone left
+  -11.9 ps.
+* A bank to which every descriptor sends a lookup, with every set full and
+  aging enabled, gets about 12.2 free cycles a tick at an `AGE_PERIOD` of
+  16 against the 13 that its visits take, so its walker drops ticks below
+  20 (specification 6.9); the supported minimum stays 16.
 * This machine's OpenROAD clones clock gates in its tree builder;
-  `cts_post.tcl` takes the clones out again. The partitions of F13 and
-  F13R had none.
+  `cts_post.tcl` takes the clones out again. The partitions of F14, F14R
+  and F15 had none.
 * The testbench's model guesses a victim when its age ranges overlap and
   corrects the guess only from an event that has arrived; under full-rate
   learns into full sets with aging on it flagged 22 correct RTL choices
   (a probe found all 2,049 of the RTL's choices right by specification
   6.7). No bench run drives that traffic.
-* Mutants (RTL of 0583a74, 28 of 30 and 17 of 20): survivors 9 (the bank
-  queue's read pointer, no effect at the ports because the pacing keeps the
-  queue empty), 18 (the walker's `enable` term in `prefetch` stuck at 1,
-  with an effect only when `CTRL` bit 3 is set again during a visit that
-  asked early), 90 (the walker's owed count reset, which shifts the
-  walkers' set phase after a reset), 99 (an age operation rewriting an
-  invalid way) and 107 (a high bit of a walker-read count). None has a
-  test yet.
+* Mutants (commit 2e7a35c, 28 of 30 and 18 of 20): survivors 9 (the bank
+  queue's read pointer; the queue holds a request only during the sweep or
+  with a full write buffer, which the pacing rules out), 18 (the walker's
+  `enable` term in `prefetch` stuck at 1, which moves a grant request by up
+  to two cycles while aging is off, a timing that the specification leaves
+  free), 99 (an age operation rewriting an invalid way; every invalid way
+  is all zeros, so nothing reaches it) and 107 (a high bit of a walker-read
+  count, which no run drives past 15). None has a test.
 * `mac_bank` synthesizes to about 47,600 cells against 22,000 planned
   (within 1.5 times the locked 44,000): the event FIFO of 32 entries and
   the write buffer of 14. A smaller FIFO with learns refused for event
