@@ -65,8 +65,8 @@ the fifth run of that stage. F14, F14R, T25P and F15 are the sixteenth
 pass (F14 and F15 at 9 threads, F14R at 6, T25P at 4): global-route rows
 the flow's figure after repair there, F14's and F15's routed rows their
 Vt steps' readings on the routed parasitics (cells as that step counts
-them), F14R's routed row its final report with the router's violations
-left in the DRC column, T25P's tree
+them), F14R's routed row and F15's final row their final reports with the
+router's violations left in the DRC column, T25P's tree
 row the tree step's repair at SS (setup, and hold before the fast corner's
 hold stage). The records give the causes and fixes.
 
@@ -175,6 +175,7 @@ F14R       resolve   ee17de5 (= 5323d9a)     routed     \-        20,614    +8.6
 T25P       evpn_top  a232ab8, gates moved    tree       \-        \-        -150.0    \-         -215.3    \-        \-     \-
 F15        mac_bank  2e7a35c                 global rt  \-        \-        +14.9     \-         \-        0         \-     \-
 F15        mac_bank  2e7a35c                 routed     \-        54,148    -11.9     -17.4      -3.6      0         0      \-
+F15        mac_bank  2e7a35c, hold ECO       final      \-        54,193    -45.3     -813.8     -17.3     0         0      \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

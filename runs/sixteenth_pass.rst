@@ -108,7 +108,8 @@ F15         mac_bank    ``make final-mac_bank`` from synthesis, RTL of
                         ``func`` (13 buffers, 143 resizes), hold -6.5 ps
                         after a first round of 25 buffers; its incremental
                         route of 454 nets began at 4,115 violations and
-                        had not ended when the pass ended
+                        ended at 0; final report -45.3 ps (TNS -813.8),
+                        hold -17.3 ps, 54,193 cells, SLVT 22.9 %
 ==========  ==========  ===================================================
 
 The top keeps its flow unchanged. The trial script stays in
@@ -137,10 +138,30 @@ slack,clocks,electrical,routing,parasitics`` on F14R (build/signoff/rs17):
    PASS  clocks       15 of 15 items passed
    figures: setup_slack_ns=0.008589 hold_slack_ns=0.005296
 
-F15's hold ECO route shows the cost of the setup repair on a routed
-block: every resized cell changes its pins' shapes, and the router's first
-pass over the ECO found 4,115 violations, where F14's and F15's first
-routes ended clean. No sign-off run of ``mac_bank`` was made this pass.
+F15's hold ECO shows the cost of a setup repair on a routed block. Every
+resized cell changes its pins' shapes, the router's first pass over the
+ECO found 4,115 violations, and the nets routed again came out slower
+than the old routes on which the repair had read +6.4 ps:
+
+==============================  =========  =========
+F15, func at SS                 Setup WNS  Hold WNS
+==============================  =========  =========
+First route                     -18.8 ps   -3.6 ps
+After the Vt swaps              -11.9 ps   -3.6 ps
+Setup repair, old routes        +6.4 ps    -6.5 ps
+Final report, routed again      -45.3 ps   -17.3 ps
+==============================  =========  =========
+
+``signoff run signoff/mac_bank.toml --only
+slack,clocks,electrical,routing,parasitics`` on F15 (build/signoff/mb17)
+passed parasitics and electrical (19 of 19) and failed slack: setup/func/SS
+-0.045255 ns at 57 of 18,881 endpoints (total -0.8138 ns; worst
+``u_compare/cmp_match[3]`` to ``u_decide/_14402_/ENA``), hold/func/TT
+-0.005 ns at 2 endpoints and hold/func/FF -0.0203 ns at 12 endpoints (worst
+``u_issue`` read data bit 126 to ``u_compare/cmp_data[126]``), the same in
+``shift`` and ``capture``. Its clocks and routing results were not read
+before the session ended, and the machine that held the build was
+replaced before the next pass.
 
 Not run this pass: the top's layout past its tree, flat timing,
 ``scan-sim``, ``xcheck``, the own checks and the 1.116 GHz timing ECO.

@@ -15,11 +15,11 @@ times) and `resolve`.
 
 Sixteenth pass (figures from commits 9c867b4 to ee5a4db, records in
 `runs/sixteenth_pass.rst`). No level of the current design is signed off:
-`mac_bank` F15's final stage was still routing its hold ECO when the pass
-ended, and `resolve` on the current flow (F14R) keeps 7 routing violations
-and fails the slew bound at 27 pins. The top of the current design is not
-laid out past its clock tree, so the design as a whole is not signed off.
-The 1.116 GHz timing ECO has not started.
+`mac_bank` F15's final stage left -45.3 ps of setup and -17.3 ps of hold,
+and `resolve` on the current flow (F14R) keeps 7 routing violations and
+fails the slew bound at 27 pins. The top of the current design is not laid
+out past its clock tree, so the design as a whole is not signed off. The
+1.116 GHz timing ECO has not started.
 
 What the current design does (specification sections 3, 5.5 and 6.9,
 interface specification):
@@ -54,11 +54,11 @@ Where the layouts stand:
 * `mac_bank` F15 (RTL of 2e7a35c, equal at HEAD; 9 threads): after the tree
   +39.5 / +10.0 ps; global route 0 overflow (47.4 %), +14.9 ps; detailed
   route 0 violations; on the routed parasitics -18.8 ps (TNS -139.5), hold
-  -3.6 ps; Vt swaps -11.9 ps; the hold ECO's setup repair +6.4 ps in
-  `func` (13 buffers, 143 resizes), hold -6.5 ps after its first round of
-  buffers (25 endpoints); its incremental route of 454 nets stood at 4,115
-  violations after its first pass when the pass ended. Not finished and
-  not signed off.
+  -3.6 ps; Vt swaps -11.9 ps; the hold ECO's setup repair read +6.4 ps in
+  `func` on the old routes (13 buffers, 143 resizes) and added 25 hold
+  buffers, but its incremental route of 454 nets began at 4,115
+  violations, and the final report read -45.3 ps of setup (TNS -813.8) and
+  -17.3 ps of hold with 0 routing violations. `signoff run --only slack,clocks,electrical,routing,parasitics` on it (build/signoff/mb17) passed parasitics and electrical and failed slack: setup -45.3 ps in every mode at SS (57 of 18,881 endpoints, `u_compare/cmp_match[3]` to `u_decide`), hold -20.3 ps at FF (12 endpoints, `u_issue` read data to `u_compare/cmp_data`) and -5.0 ps at TT; its clocks and routing results were not read before the session ended. Not signed off.
 * `resolve` F14R (RTL unchanged since ee17de5; ties parted before global
   routing): setup +8.6 ps and hold +6.3 ps on its final report, but its
   hold ECO's route left 7 routing violations in the adder tree of
@@ -83,14 +83,14 @@ s).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank -18.8 ps routed, -11.9 ps after the Vt swaps, +6.4 ps (`func`) after the hold ECO's setup repair, before its route; resolve +8.6 ps (flow's final report); evpn_top not routed | runs F15, F14R |
-| Hold WNS after routing | 0 (met) | mac_bank -3.6 ps routed, -6.5 ps after the hold ECO's first round, before its route; resolve +6.3 ps (flow's final report) | runs F15, F14R |
+| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank -45.3 ps (flow's final report; -18.8 ps on its first route, -11.9 ps after the Vt swaps); resolve +8.6 ps (flow's final report); evpn_top not routed | runs F15, F14R |
+| Hold WNS after routing | 0 (met) | mac_bank -17.3 ps (flow's final report; -3.6 ps on its first route); resolve +6.3 ps (flow's final report) | runs F15, F14R |
 | Whole `signoff run`, resolve | SIGNOFF PASS | not run whole on the current flow: on F14R, `--only slack,clocks,electrical,routing,parasitics` failed electrical (27 pins over the 0.32 ns slew bound at SS, 41 at FF, worst `u_context/_09935_/A` 0.3381 ns at SS) and its route keeps 7 violations; F12, on the flow of ee17de5 and the same RTL, passed | runs F14R, F12 |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run: F15's final stage had not ended | run F15 |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run whole: on F15, `--only slack,clocks,electrical,routing,parasitics` failed slack (setup -45.3 ps at SS, hold -20.3 ps at FF) and passed electrical and parasitics; clocks and routing not read | run F15 |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | not run: the top has not been routed | \- |
 | Flat timing across the hierarchy | met in every mode and corner | not run on the current design | \- |
 | Global routing overflow | 0 | mac_bank 0 (47.4 % used), resolve 0 | runs F15, F14R |
-| Router violations | 0 | mac_bank 0 after its route; its hold ECO's route not ended (4,115 after its first pass); resolve 7 after its hold ECO's route (0 after its first route) | runs F15, F14R |
+| Router violations | 0 | mac_bank 0 after its route and after its hold ECO's route (4,115 after that route's first pass); resolve 7 after its hold ECO's route (0 after its first route) | runs F15, F14R |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, `test=learn`, commit 2e7a35c |
 | Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit b560a16 |
 | Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, commit 2e7a35c |
@@ -99,7 +99,7 @@ s).
 | Cells, resolve | 19,000 planned | 18,882 synthesized, 20,614 routed | run F14R |
 | Cells, evpn_top | 12,000 planned | 41,847 placed | preview T23P |
 | SRAMs | 41 in the requirements | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | resolve 25.0 % routed; mac_bank 22.8 % after the Vt swaps | runs F14R, F15, `judge_final` |
+| SLVT share | at most 28 %, 20 % planned for the base | resolve 25.0 % routed; mac_bank 22.9 % routed | runs F14R, F15, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 35 %, 35 % | specification 9.3 |
 | Top outline | 2:1, long edge west | 359.64 x 719.28 um, west edge 2.00 times the north edge | `scripts/floorplan_check.py`, `make test` |
 | West pin order | descriptor, result, notification from north | met | `scripts/floorplan_check.py`, `make test` |
@@ -132,13 +132,14 @@ Open:
   ECO's incremental one. Neither has been tried apart. Its slow
   `u_context` select nets (0.3381 ns of slew at SS against 0.32) were
   parted by the routed ECO's driver twins in F12 and are not in F14R.
-* `mac_bank` F15 is not finished. Its hold ECO's incremental route (454
-  nets after 13 buffers, 143 resizes and 25 hold buffers) started from
-  4,115 violations, nearly the work of a first route, and did not end
-  within the pass. The setup repair resizes cells in place, which
-  disturbs the wires around each of them; fewer resizes, or the repair
-  before detailed routing, may serve better. On F15 the swaps alone left
-  -11.9 ps.
+* `mac_bank` F15 is not signed off. Its hold ECO's setup repair resized 143
+  cells in place and added 13 buffers on the routed block; the incremental
+  route of the 454 nets that they touched began at 4,115 violations,
+  nearly the work of a first route, and the final report read -45.3 ps
+  where the repair had read +6.4 ps on the old routes. A setup repair that
+  does not move pins (threshold-voltage swaps and sizes within one
+  footprint), or margin before detailed routing, is the next step; the
+  swaps alone left -11.9 ps.
 * A bank to which every descriptor sends a lookup, with every set full and
   aging enabled, gets about 12.2 free cycles a tick at an `AGE_PERIOD` of
   16 against the 13 that its visits take, so its walker drops ticks below
