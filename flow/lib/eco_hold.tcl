@@ -938,11 +938,15 @@ if {$repair_margin ne ""} {
 
 # Setup repair on the routed parasitics
 # Where the level asks (EVPN_ECO_HOLD_SETUP_REPAIR, a margin in ps), the
-# setup misses left after the swaps are repaired by sizing and buffering,
-# in the functional mode alone: the flow's merged mode times the scan
-# enable over the core clock, where sign-off times it over the scan period.
-# Buffer removal and pin swaps stay off, since the cells and nets that they
-# change are not found by the master comparison below.
+# setup misses left after the swaps are repaired by sizing alone, in the
+# functional mode alone: the flow's merged mode times the scan enable over
+# the core clock, where sign-off times it over the scan period. Buffer
+# removal and pin swaps stay off, since the cells and nets that they change
+# are not found by the master comparison below. Buffering stays off too: a
+# new net has no routed parasitics in this session, and in run F15 a repair
+# of 13 buffers and 143 resizes read +6.4 ps here and -45.3 ps once its 454
+# nets were routed again. A resized cell keeps its nets, whose routed
+# parasitics stand until they are routed again.
 if {$setup_repair} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -959,7 +963,7 @@ if {$setup_repair} {
   }
   puts [format "eco_hold: functional setup WNS %.1f ps before the setup repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   repair_timing -setup -setup_margin $::env(EVPN_ECO_HOLD_SETUP_REPAIR) -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -repair_tns 100
+    -skip_buffer_removal -skip_buffering -repair_tns 100
   set repaired 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

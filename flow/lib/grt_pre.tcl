@@ -41,11 +41,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt_pre: $clock_nets clock nets under CLK_2W2S on M4 and M5, $leaf_nets register leaves without it"
 
-# Tie cells, one for each load
+# Tie cells, one for each load, where the level asks (EVPN_TIE_PART = 1)
 # The placer's buffer removal joins the loads of a buffered constant onto
 # one tie: in run F13 one tie cell of mac_bank drove 68 pins over the
 # block, which the routed ECO then had to part. The loads get ties of their
-# own here, before any wire is laid.
+# own here, before any wire is laid. resolve leaves its ties as they are:
+# in run F14R its 65 ties became 152, and the legalisation that placed them
+# left a scan-enable pin in u_df without an access point (DRT-1231), with 7
+# routing violations around it to the end, where F12 without the parting
+# routed clean.
+if {![info exists ::env(EVPN_TIE_PART)] || $::env(EVPN_TIE_PART) ne "1"} {
+  puts "grt_pre: ties left as placed"
+  return
+}
 set tie_masters {}
 foreach tie [get_cells -hierarchical -quiet -filter "ref_name=~TIE*"] {
   dict incr tie_masters [get_property $tie ref_name]

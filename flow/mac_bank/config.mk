@@ -45,6 +45,10 @@ export CORE_AREA    = 1.08 1.08 114.48 254.34
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
+# Each tie load gets a tie of its own before global routing
+# (flow/lib/grt_pre.tcl): in run F13 one tie drove 68 pins over the block.
+export EVPN_TIE_PART = 1
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -64,13 +68,16 @@ export EVPN_ECO_TCL = $(FLOW_LIB)/eco_vt.tcl
 
 # Last, the hold ECO (flow/lib/eco_hold.tcl) on the routed parasitics: a
 # design repair 5 % under the slew and capacitance bounds, a setup repair
-# to 15 ps in the functional mode, and buffers ahead of the endpoints still
-# short of hold, with only the changed nets routed again. F13's routed
-# slack was -20.7 ps after the swaps, on paths whose cells were already
-# SLVT, and its routed ECO, which routed every net again, lost 64.8 ps.
+# by sizing to 5 ps in the functional mode, and buffers ahead of the
+# endpoints still short of hold, with only the changed nets routed again.
+# F13's routed slack was -20.7 ps after the swaps, on paths whose cells
+# were already SLVT, and its routed ECO, which routed every net again, lost
+# 64.8 ps. F15's repair to 15 ps changed 156 cells, and the route of their
+# 454 nets lost 51.7 ps: the margin is now the smallest that leaves room
+# for the hold buffers' rerouted nets.
 export EVPN_ECO_HOLD_TCL    = $(FLOW_LIB)/eco_hold.tcl
 export EVPN_ECO_HOLD_REPAIR = 5
-export EVPN_ECO_HOLD_SETUP_REPAIR = 15
+export EVPN_ECO_HOLD_SETUP_REPAIR = 5
 export EVPN_ECO_CLOCK_LEAVES = 16
 
 # ============================================================================
