@@ -581,11 +581,10 @@ when the visit ends. With aging disabled no grant is asked for, and a
 visit starts in cycle 2 and reads its six ways in cycles 2 to 7, so periods
 of 8 and more keep the move window correct. Under traffic the walker of a
 busy bank may run behind, and the port pacing of 5.5 gives it a free cycle
-for each of its reads and for each write that it decides. A bank to which every descriptor sends a lookup, and whose visits
-write all six ways, gets fewer free cycles than its visits take at an
-``AGE_PERIOD`` below 20, so its walker falls behind the ticks and drops
-some. At 16 it gets 12.2 a tick, and from 20 up 13
-(bench ``test=aging_rate +fill=f +da_bank=0``, commit 2e7a35c).
+for each of its reads and for each write that it decides. Such a bank
+still gets the 12 free cycles a tick that its visits take at an
+``AGE_PERIOD`` of 16, so its walker keeps its ticks, and the port gives
+way at the rates of the table.
 
 6.10 Read-modify-write pipeline
 -------------------------------

@@ -140,10 +140,6 @@ Open:
   does not move pins (threshold-voltage swaps and sizes within one
   footprint), or margin before detailed routing, is the next step; the
   swaps alone left -11.9 ps.
-* A bank to which every descriptor sends a lookup, with every set full and
-  aging enabled, gets about 12.2 free cycles a tick at an `AGE_PERIOD` of
-  16 against the 13 that its visits take, so its walker drops ticks below
-  20 (specification 6.9); the supported minimum stays 16.
 * This machine's OpenROAD clones clock gates in its tree builder;
   `cts_post.tcl` takes the clones out again. The partitions of F14, F14R
   and F15 had none.
