@@ -46,8 +46,9 @@ interface specification):
 * DF by modulus gives the right residue for every BD.
 * Each level's SDC constrains `func` when read with no variable set; the
   scan ports are timed over the 10 ns scan period in every mode.
-* The top is 359.64 x 719.28 um with its long edge west, which carries
-  descriptor, result and notification from north to south.
+* The top's files give 359.64 x 719.28 um with the long edge west, which
+  carries descriptor, result and notification from north to south; no
+  finished top layout has them yet.
 
 Where the layouts stand:
 
@@ -101,8 +102,9 @@ s).
 | SRAMs | 41 in the requirements | 33 (6 ways per bank) | specification 9.2 |
 | SLVT share | at most 28 %, 20 % planned for the base | resolve 25.0 % routed; mac_bank 22.9 % routed | runs F14R, F15, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 35 %, 35 % | specification 9.3 |
-| Top outline | 2:1, long edge west | 359.64 x 719.28 um, west edge 2.00 times the north edge | `scripts/floorplan_check.py`, `make test` |
-| West pin order | descriptor, result, notification from north | met | `scripts/floorplan_check.py`, `make test` |
+| Top outline | "Top: rectangle about 2:1, long edge west. The outline is fixed at RTL freeze." | missed in the last finished top layout: T14C (configurations of commit be60d2d) is 480.114 x 312.66 um, long edges north and south, 1.54:1. The current files give 359.64 x 719.28 um, west edge 2.00 times the north edge, on the CI floorplan only | run T14C; `scripts/floorplan_check.py`, `make test` |
+| West pin order | "West edge: all three wide interfaces, in the forwarding pipe's field order" (descriptor, result, notification from north, interface specification 1) | missed in the last finished top layout: T14C (commit be60d2d) has notification, result, descriptor from the north. The current files give the written order, on the CI floorplan only | run T14C; `scripts/floorplan_check.py`, `make test` |
+| Constraints as handed off | setup and hold met in every mode and corner; constraints by mode; the hand-off views include the SDC | missed in the last finished top layout: T14C (commit be60d2d) was closed with an SDC that, read with no variable set, false-paths every hold check between `core_clk` and `ctl_clk`. The current SDC constrains `func` with those checks, in no finished top layout | run T14C; `constraints/evpn_top.sdc` |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py`, `make test` |
 | Scan chains flushed, four-state reset check | every chain, all ten outputs | not run on the current design | \- |
 | Static IR drop per rail | 3 %: 2 % top, 1 % each partition | resolve 0.25 % VDD, 0.24 % VSS; mac_bank and evpn_top not measured on the current design | run F12 |
