@@ -104,6 +104,13 @@ export MAX_ROUTING_LAYER = M7
 # Clock tree
 # ============================================================================
 
+# Ahead of the tree, each clock gate more than 20 um from its registers'
+# centre moves there (flow/lib/gate_place.tcl): in preview T24P the intake
+# word gate, beside its enable logic and some 250 um from half of its
+# registers, was clocked some 430 ps early and its enable missed by
+# 231.9 ps, and in trial T25P, with the gates moved, it met by 49.4 ps.
+export EVPN_GATE_REACH = 20
+
 # The register trees, the clock gates and the partitions are balanced after
 # the tree is built (flow/lib/tree_trim.tcl). Only the trunk nets take the
 # clock rule: the top's many small gated trees would fill the spine.

@@ -1,17 +1,16 @@
 # ----------------------------------------------------------------------------
-# gate_place.tcl  Trial: clock gates moved to their registers (T25P)
+# gate_place.tcl  Clock gates moved to their registers, ahead of the tree
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_LIB)/cts_pre.tcl
-
+# Sourced by cts_pre.tcl where the level sets EVPN_GATE_REACH (the top).
 # The placer leaves a clock gate beside its enable logic. In preview T24P the
 # intake word gate stood some 250 um from half of its registers, its clock
 # pin was reached about 430 ps ahead of them, and its enable missed setup
-# by 231.9 ps. A gate whose registers' centre lies more than
-# EVPN_GATE_REACH um (20) away moves to that centre, so that the tree's
+# by 231.9 ps; with the gates moved (trial T25P) it met by 49.4 ps. A gate whose registers' centre lies more than
+# EVPN_GATE_REACH um away moves to that centre, so that the tree's
 # delay stands ahead of its clock pin. A gate of more than 32 registers
 # takes ICGx4 of its threshold voltage, to drive the subtree roots.
-set reach [expr {[info exists ::env(EVPN_GATE_REACH)] ? $::env(EVPN_GATE_REACH) : 20.0}]
+set reach $::env(EVPN_GATE_REACH)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
