@@ -66,7 +66,7 @@ FINAL_VARS     := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS EVPN_ECO_TCL EVPN_ECO_ROUT
                   EVPN_ECO_CLOCK_SLEW EVPN_ECO_CLOCK_LEAVES EVPN_ECO_CLOCK_GROUP EVPN_ECO_CLOCK_REACH EVPN_ECO_SIGNAL_SLEW EVPN_ECO_SIGNAL_NETS EVPN_ECO_HOLD_CHAIN \
                   EVPN_ECO_HOLD_REPAIR EVPN_ECO_HOLD_SETUP_REPAIR EVPN_ECO_HOLD_TARGET EVPN_ECO_HOLD_SETUP EVPN_ECO_HOLD_SETUP_FLOOR
 FLOORPLAN_FILES := $(PROJECT_DIR)/flow/lib/floorplan.tcl
-CTS_FILES       := $(PROJECT_DIR)/flow/lib/cts_pre.tcl $(PROJECT_DIR)/flow/lib/gate_place.tcl $(PROJECT_DIR)/flow/lib/cts_post.tcl $(PROJECT_DIR)/flow/lib/scan_stitch.tcl $(PROJECT_DIR)/flow/lib/tree_trim.tcl $(PROJECT_DIR)/flow/lib/leaf_split.tcl
+CTS_FILES       := $(PROJECT_DIR)/flow/lib/cts_pre.tcl $(PROJECT_DIR)/flow/lib/cts_post.tcl $(PROJECT_DIR)/flow/lib/scan_stitch.tcl $(PROJECT_DIR)/flow/lib/tree_trim.tcl $(PROJECT_DIR)/flow/lib/leaf_split.tcl
 VIEWS_FILES     := $(PROJECT_DIR)/flow/lib/views.tcl $(PROJECT_DIR)/flow/lib/abstract_lef.tcl
 JUDGE_FILES     := $(PROJECT_DIR)/flow/lib/judge.tcl
 PICTURE_FILES   := $(PROJECT_DIR)/flow/lib/picture.tcl

@@ -110,6 +110,7 @@ export MAX_ROUTING_LAYER = M7
 # registers, was clocked some 430 ps early and its enable missed by
 # 231.9 ps, and in trial T25P, with the gates moved, it met by 49.4 ps.
 export EVPN_GATE_REACH = 20
+export PRE_CTS_TCL     = $(FLOW_LIB)/gate_place.tcl
 
 # The register trees, the clock gates and the partitions are balanced after
 # the tree is built (flow/lib/tree_trim.tcl). Only the trunk nets take the

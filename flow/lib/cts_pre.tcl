@@ -22,8 +22,3 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts_pre: [llength $::evpn_sram_clocks] SRAM clock pins held off the tree"
-
-# Clock gates far from their registers move to them (flow/lib/gate_place.tcl)
-if {[info exists ::env(EVPN_GATE_REACH)] && $::env(EVPN_GATE_REACH) ne ""} {
-  source $::env(FLOW_LIB)/gate_place.tcl
-}

@@ -2,7 +2,10 @@
 # gate_place.tcl  Clock gates moved to their registers, ahead of the tree
 # ----------------------------------------------------------------------------
 
-# Sourced by cts_pre.tcl where the level sets EVPN_GATE_REACH (the top).
+# The top's PRE_CTS_TCL: the SRAM clock pins first (cts_pre.tcl), then the
+# gates, with EVPN_GATE_REACH set by the level.
+source $::env(FLOW_LIB)/cts_pre.tcl
+
 # The placer leaves a clock gate beside its enable logic. In preview T24P the
 # intake word gate stood some 250 um from half of its registers, its clock
 # pin was reached about 430 ps ahead of them, and its enable missed setup
