@@ -99,7 +99,19 @@ proc eco_vt::run {} {
     # The cells on the failing paths are listed first: a swap invalidates
     # the path ends found before it.
     set listed {}
+    set gates {}
     foreach end $ends {
+      # The cell at a failing endpoint, a register or a clock gate, may take
+      # its faster twin too, for its shorter setup time. In F16 mac_bank's
+      # worst miss after the swaps (-11.9 ps) was the enable of an RVT
+      # ICGx1 in u_decide, with 54.6 ps of setup time, on a path already
+      # SLVT; its SLVT twin took it to +9.8 ps on the same parasitics.
+      set end_cell ""
+      catch {set end_cell [get_cells -quiet -of_objects [get_property $end pin]]}
+      if {$end_cell ne ""} {
+        dict set gates [get_full_name $end_cell] 1
+        dict set listed [get_full_name $end_cell] 1
+      }
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} { continue }
@@ -112,12 +124,18 @@ proc eco_vt::run {} {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { continue }
       # Clock tree cells and clock gates keep their threshold voltage: a
-      # swap there would move the tree's balance.
+      # swap there would move the tree's balance. A gate whose enable is a
+      # failing endpoint is the exception (above); its registers' clock
+      # comes a few ps earlier, which the next pass and the hold check see.
       set clock 0
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
       }
-      if {$clock || [string match ICG* [[$inst getMaster] getName]]} { continue }
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {![dict exists $gates $name]} { continue }
+      } elseif {$clock} {
+        continue
+      }
       set master [[$inst getMaster] getName]
       set twin [faster $master]
       if {$twin eq ""} { continue }
