@@ -139,8 +139,13 @@ proc eco_vt::run {} {
       set master [[$inst getMaster] getName]
       set twin [faster $master]
       if {$twin eq ""} { continue }
-      set hold [hold_slack $inst]
-      if {$hold ne "" && $hold < $guard} { continue }
+      # A clock gate's output is a clock net, whose hold slack is that of
+      # every path that its registers launch; the check after the pass
+      # judges its swap instead.
+      if {![string match ICG* $master]} {
+        set hold [hold_slack $inst]
+        if {$hold ne "" && $hold < $guard} { continue }
+      }
       lappend candidates [list $name $master $twin]
     }
     set done {}
