@@ -107,7 +107,7 @@ proc eco_vt::run {} {
       # ICGx1 in u_decide, with 54.6 ps of setup time, on a path already
       # SLVT; its SLVT twin took it to +9.8 ps on the same parasitics.
       set end_cell ""
-      catch {set end_cell [get_cells -quiet -of_objects [get_property $end pin]]}
+      catch {set end_cell [get_cells -quiet -of_objects [get_property $end endpoint]]}
       if {$end_cell ne ""} {
         dict set gates [get_full_name $end_cell] 1
         dict set listed [get_full_name $end_cell] 1
