@@ -37,6 +37,7 @@ file delete $spef
 namespace eval eco_vt {
   variable cap   [expr {[info exists ::env(EVPN_ECO_SLVT_CAP)] ? $::env(EVPN_ECO_SLVT_CAP) : 0.28}]
   variable guard [expr {[info exists ::env(EVPN_ECO_HOLD_GUARD)] ? $::env(EVPN_ECO_HOLD_GUARD) : 15.0}]
+  variable endpoints [expr {[info exists ::env(EVPN_ECO_VT_ENDPOINTS)] && $::env(EVPN_ECO_VT_ENDPOINTS) eq "1"}]
 }
 
 # Standard cells and SLVT cells, counted as flow/lib/judge.tcl counts them.
@@ -87,6 +88,7 @@ proc eco_vt::summary {label} {
 proc eco_vt::run {} {
   variable cap
   variable guard
+  variable endpoints
   set block [ord::get_db_block]
   summary "before"
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -106,8 +108,11 @@ proc eco_vt::run {} {
       # worst miss after the swaps (-11.9 ps) was the enable of an RVT
       # ICGx1 in u_decide, with 54.6 ps of setup time, on a path already
       # SLVT; its SLVT twin took it to +9.8 ps on the same parasitics.
+      # Only where the level asks (EVPN_ECO_VT_ENDPOINTS = 1).
       set end_cell ""
-      catch {set end_cell [get_cells -quiet -of_objects [get_property $end endpoint]]}
+      if {$endpoints} {
+        catch {set end_cell [get_cells -quiet -of_objects [get_property $end endpoint]]}
+      }
       if {$end_cell ne ""} {
         dict set gates [get_full_name $end_cell] 1
         dict set listed [get_full_name $end_cell] 1

@@ -65,6 +65,10 @@ export EVPN_LEAF_SLEW = 50
 # The final stage's timing ECO: threshold-voltage swaps on the failing setup
 # paths of the routed database (flow/lib/eco_vt.tcl).
 export EVPN_ECO_TCL = $(FLOW_LIB)/eco_vt.tcl
+# The cells at the failing endpoints may take their faster twin too: in
+# F16 the worst miss after the swaps was the enable of an RVT clock gate
+# in u_decide, whose SLVT twin has a shorter setup time (run F16V).
+export EVPN_ECO_VT_ENDPOINTS = 1
 
 # Last, the hold ECO (flow/lib/eco_hold.tcl) on the routed parasitics: a
 # design repair 5 % under the slew and capacitance bounds, a setup repair
