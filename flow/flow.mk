@@ -107,6 +107,13 @@ ECO_ROUTE_LEVELS := resolve
 # the endpoints still short of hold, only their nets routed again.
 ECO_HOLD_LEVELS := mac_bank resolve
 
+# Levels whose hold ECO then runs once more, find and edit, without the
+# setup repair, on the routes that the first one made. In F16V the first
+# round read -6.5 ps of hold with three clock leaves parted but not yet
+# routed; once routed, the final report read -17.5 ps at FF, from
+# u_issue read data to u_compare/cmp_data, behind a leaf buffer of 60.8 ps.
+ECO_HOLD_TWICE_LEVELS := mac_bank
+
 # Levels whose final stage runs the top's routed ECO instead: a final report
 # of the filled database for its parasitics, then clock leaves over the slew
 # bound split, slow loads given a strong driver
@@ -146,7 +153,7 @@ $(call stamps,$(1))/route.sha: FORCE
 
 $(call stamps,$(1))/final.sha: FORCE
 	@$(STAMP) --level $(1) --stage final --out $$@ --vars $(FINAL_VARS) \
-	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1) \
+	  $(if $(filter $(1),$(ECO_LEVELS)),--values ECO=1) $(if $(filter $(1),$(ECO_ROUTE_LEVELS)),--values ECO_ROUTE=1) $(if $(filter $(1),$(ECO_HOLD_LEVELS)),--values ECO_HOLD=1) $(if $(filter $(1),$(ECO_HOLD_TWICE_LEVELS)),--values ECO_HOLD_TWICE=1) \
 	  $(if $(filter $(1),$(ECO_TOP_LEVELS)),--values ECO_TOP=1) \
 	  --files $(PROJECT_DIR)/flow/lib/leaf_part.tcl $(if $(filter $(1),$(ECO_TOP_LEVELS)),$(PROJECT_DIR)/flow/lib/spef_drop.py $(PROJECT_DIR)/flow/lib/layout_print.tcl)
 
@@ -204,6 +211,13 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_HOLD_LEVELS)),EVPN_ECO_HOLD_STEP=edit ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit))
+	$(if $(filter $(1),$(ECO_HOLD_TWICE_LEVELS)),EVPN_ECO_HOLD_STEP=find ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_find2))
+	$(if $(filter $(1),$(ECO_HOLD_TWICE_LEVELS)),EVPN_ECO_HOLD_STEP=edit EVPN_ECO_HOLD_SETUP_REPAIR= \
+	  EVPN_ECO_HOLD_LOG=$(PROJECT_DIR)/$(BUILD_DIR)/$(1)/logs/asap7/$(1)/base/6_0_eco_hold_edit2.log \
+	  ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit2))
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),$(call orfs,$(1),do-6_report))
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  SPEF_IN=$(PROJECT_DIR)/$(call results,$(1))/6_final.spef ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb \
