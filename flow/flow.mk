@@ -214,10 +214,10 @@ $(call results,$(1))/6_final.gds: $(call stamps,$(1))/final.sha $(call results,$
 	$(if $(filter $(1),$(ECO_HOLD_TWICE_LEVELS)),EVPN_ECO_HOLD_STEP=find ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_find2))
-	$(if $(filter $(1),$(ECO_HOLD_TWICE_LEVELS)),EVPN_ECO_HOLD_STEP=edit EVPN_ECO_HOLD_SETUP_REPAIR= \
+	$(if $(filter $(1),$(ECO_HOLD_TWICE_LEVELS)),EVPN_ECO_HOLD_STEP=edit \
 	  EVPN_ECO_HOLD_LOG=$(PROJECT_DIR)/$(BUILD_DIR)/$(1)/logs/asap7/$(1)/base/6_0_eco_hold_edit2.log \
 	  ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
-	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_edit2))
+	  $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_hold.tcl EVPN_ECO_HOLD_SETUP_REPAIR= RUN_LOG_NAME_STEM=6_0_eco_hold_edit2))
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),$(call orfs,$(1),do-6_report))
 	$(if $(filter $(1),$(ECO_TOP_LEVELS)),ODB_IN=$(PROJECT_DIR)/$(call results,$(1))/6_1_fill.odb \
 	  SPEF_IN=$(PROJECT_DIR)/$(call results,$(1))/6_final.spef ODB_OUT=$(PROJECT_DIR)/$(call results,$(1))/6_0_eco_clock.odb \
