@@ -68,7 +68,11 @@ Vt steps' readings on the routed parasitics (cells as that step counts
 them), F14R's routed row and F15's final row their final reports with the
 router's violations left in the DRC column, T25P's tree
 row the tree step's repair at SS (setup, and hold before the fast corner's
-hold stage). The records give the causes and fixes.
+hold stage). F16, F16R and F16V are the seventeenth pass (F16 and F16V at
+9 threads, F16R at 6): global-route rows the flow's figure after repair
+there, F16's routed row its Vt step's reading before its swaps, the final
+rows the final reports (``judge_final``). The records give the causes and
+fixes.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -176,6 +180,11 @@ T25P       evpn_top  a232ab8, gates moved    tree       \-        \-        -150
 F15        mac_bank  2e7a35c                 global rt  \-        \-        +14.9     \-         \-        0         \-     \-
 F15        mac_bank  2e7a35c                 routed     \-        54,148    -11.9     -17.4      -3.6      0         0      \-
 F15        mac_bank  2e7a35c, hold ECO       final      \-        54,193    -45.3     -813.8     -17.3     0         0      \-
+F16        mac_bank  2e7a35c                 global rt  \-        \-        +14.9     \-         \-        0         \-     \-
+F16        mac_bank  2e7a35c                 routed     \-        54,148    -18.8     -139.5     -3.6      0         0      \-
+F16R       resolve   ee17de5                 global rt  \-        \-        +29.7     \-         \-        0         \-     \-
+F16R       resolve   ee17de5                 final      \-        20,645    +18.3     0          +7.6      0         0      3,095
+F16V       mac_bank  2e7a35c, F16's route    final      \-        54,238    +5.8      0          +5.4      0         0      8,041
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -246,6 +255,10 @@ Records:
   global routing, ``mac_bank`` without the full reroute and with a setup
   repair in its hold ECO, SRAM clock repeaters, runs F14, F14R, T25P and
   F15.
+* ``seventeenth_pass.rst``: ties parted only in ``mac_bank``, the hold
+  ECO's setup repair by sizing alone, endpoint cells in the Vt swaps, a
+  second hold round, the clock gates moved ahead of the top's tree, runs
+  F16, F16R (signed off), F16V and F16Q.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

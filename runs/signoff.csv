@@ -29,7 +29,7 @@ mac_bank,setup_slack_ns,0.000708
 mac_bank,synth_cells,21838
 mac_bank,timed_endpoints,30147
 mac_bank,wire_length_um,303718
-resolve,bench_desc_per_cycle,0.9987
+resolve,bench_desc_per_cycle,1
 resolve,bench_latency_cycles,15
 resolve,cell_area_um2,3102.07
 resolve,core_area_um2,15698.4
@@ -38,7 +38,7 @@ resolve,excepted_endpoints,0
 resolve,exceptions,6
 resolve,hold_slack_ns,0.007141
 resolve,period_ns,0.933
-resolve,power_mw,82.8314
+resolve,power_mw,82.833
 resolve,setup_slack_ns,0.018257
 resolve,synth_cells,18882
 resolve,timed_endpoints,23007

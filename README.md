@@ -13,13 +13,13 @@ times) and `resolve`.
 
 ## Status
 
-Sixteenth pass (figures from commits 9c867b4 to ee5a4db, records in
-`runs/sixteenth_pass.rst`). No level of the current design is signed off:
-`mac_bank` F15's final stage left -45.3 ps of setup and -17.3 ps of hold,
-and `resolve` on the current flow (F14R) keeps 7 routing violations and
-fails the slew bound at 27 pins. The top of the current design is not laid
-out past its clock tree, so the design as a whole is not signed off. The
-1.116 GHz timing ECO has not started.
+Seventeenth pass (figures from commits afb78ab to f962552, records in
+`runs/seventeenth_pass.rst`). `resolve` of the current design is signed
+off (F16R, SIGNOFF PASS). `mac_bank` F16V met setup and hold on its final
+report; `signoff run --only slack,clocks,electrical,routing,parasitics` on it passed all five (setup +5.8 ps, hold +4.7 ps), but its whole sign-off run has not been made, so it is not signed off. The top of the current design is not laid out past its
+clock tree, so the design as a whole is not signed off, and the seven
+port mends are in no signed-off top layout. The 1.116 GHz timing ECO has
+not started.
 
 What the current design does (specification sections 3, 5.5 and 6.9,
 interface specification):
@@ -52,27 +52,41 @@ interface specification):
 
 Where the layouts stand:
 
-* `mac_bank` F15 (RTL of 2e7a35c, equal at HEAD; 9 threads): after the tree
-  +39.5 / +10.0 ps; global route 0 overflow (47.4 %), +14.9 ps; detailed
-  route 0 violations; on the routed parasitics -18.8 ps (TNS -139.5), hold
-  -3.6 ps; Vt swaps -11.9 ps; the hold ECO's setup repair read +6.4 ps in
-  `func` on the old routes (13 buffers, 143 resizes) and added 25 hold
-  buffers, but its incremental route of 454 nets began at 4,115
-  violations, and the final report read -45.3 ps of setup (TNS -813.8) and
-  -17.3 ps of hold with 0 routing violations. `signoff run --only slack,clocks,electrical,routing,parasitics` on it (build/signoff/mb17) passed parasitics and electrical and failed slack: setup -45.3 ps in every mode at SS (57 of 18,881 endpoints, `u_compare/cmp_match[3]` to `u_decide`), hold -20.3 ps at FF (12 endpoints, `u_issue` read data to `u_compare/cmp_data`) and -5.0 ps at TT; its clocks and routing results were not read before the session ended. Not signed off.
-* `resolve` F14R (RTL unchanged since ee17de5; ties parted before global
-  routing): setup +8.6 ps and hold +6.3 ps on its final report, but its
-  hold ECO's route left 7 routing violations in the adder tree of
-  `u_df/u_local_weight`, and `signoff run --only
-  slack,clocks,electrical,routing,parasitics` on it passed slack and
-  clocks but failed slew at 27 pins in `u_context` (0.3381 ns at SS against
-  0.32), so it is not signed off. Run F12, the last
-  resolve layout signed off (SIGNOFF PASS, setup +18.3 ps), was made with
-  the flow of ee17de5 and is no longer in the build.
-* `evpn_top` preview T25P (on F14's and F14R's clock-tree views), with a
-  trial step that moved the clock gates to their registers: the intake
-  gate's enable met, but the tree left -150.0 ps of setup and -215.3 ps of
-  hold at SS, and the fast corner's hold repair left -395.2 ps of setup.
+* `mac_bank` F16V (RTL of 2e7a35c, equal at HEAD; route of F16, flow of
+  afb78ab; final stage of f962552; 9 threads): after the tree +39.5 /
+  +10.0 ps; global route 0 overflow (47.4 %), +14.9 ps; detailed route 0
+  violations; on the routed parasitics -18.8 ps; Vt swaps, the failing
+  endpoints' cells included, -2.1 ps; hold ECO: setup repair by sizing to
+  +5.4 ps (8 cells), two hold rounds (83 buffers), 0 routing violations;
+  final report setup +5.8 ps, hold +5.4 ps, 54,238 cells, SLVT 22.8 %.
+  It holds every mend of the bank (the write buffer of 14, the event
+  FIFO of 32, `rsp_write`, the walker's counted ticks and read slot).
+  `signoff run --only slack,clocks,electrical,routing,parasitics` on it
+  (build/signoff/mb18) passed all five: setup +5.8 ps, hold +4.7 ps. Its
+  whole sign-off run has not been made, so it is not signed off.
+* `resolve` F16R (RTL of ee17de5, equal at HEAD; flow of afb78ab; 6
+  threads; HEAD's flow made the same Vt step on its route, run F16Q): after the tree +48.3 / +9.9 ps;
+  global route 0 overflow (33.3 %), +29.7 ps; detailed route 0
+  violations; Vt swaps -4.2 to +2.9 ps; routed ECO (ties parted, 4 driver
+  twins, 34 hold buffers, every net routed again) -12.9 ps, its Vt step
+  +18.3 ps; hold ECO 1 buffer; final report setup +18.3 ps, hold +7.6 ps,
+  20,645 cells, SLVT 24.9 %. **SIGNOFF PASS** (`signoff run
+  signoff/resolve.toml --record`, 27 checks pass; setup +18.3 ps, hold
+  +7.1 ps). It holds every mend of `resolve` (the DF residue).
+* `evpn_top`: the last finished top layout is T14C (configurations of
+  commit be60d2d, on the partitions F6H and F5E), signed off then with the
+  RTL from before every port mend of the current design. It lacks all
+  seven: the SA/DA clash masking the ready register at the pin, the port
+  pacing with the bank's write buffer of 14 and event FIFO of 32, a write
+  owed only for a decision that writes, the move window with aging
+  disabled, the walker's counted ticks and read slot, the AXI channels
+  kept through a core reset, and (in F5E) the DF residue. It also has the
+  old outline, west pin order and SDC default. The current top is not
+  laid out past its clock tree: preview T25P (on F14's and F14R's
+  clock-tree views, with the clock gates moved to their registers, now
+  the flow's `gate_place.tcl`) met the intake gate's enable, but the tree
+  left -150.0 ps of setup and -215.3 ps of hold at SS, and the fast
+  corner's hold repair left -395.2 ps of setup.
 
 Verification on the current RTL: the bench's 12 runs pass (Verilator, commit
 2e7a35c, 27.7 s; workload 1.0000 descriptors a cycle, latency 15); `signoff
@@ -84,30 +98,30 @@ s).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank -45.3 ps (flow's final report; -18.8 ps on its first route, -11.9 ps after the Vt swaps); resolve +8.6 ps (flow's final report); evpn_top not routed | runs F15, F14R |
-| Hold WNS after routing | 0 (met) | mac_bank -17.3 ps (flow's final report; -3.6 ps on its first route); resolve +6.3 ps (flow's final report) | runs F15, F14R |
-| Whole `signoff run`, resolve | SIGNOFF PASS | not run whole on the current flow: on F14R, `--only slack,clocks,electrical,routing,parasitics` failed electrical (27 pins over the 0.32 ns slew bound at SS, 41 at FF, worst `u_context/_09935_/A` 0.3381 ns at SS) and its route keeps 7 violations; F12, on the flow of ee17de5 and the same RTL, passed | runs F14R, F12 |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run whole: on F15, `--only slack,clocks,electrical,routing,parasitics` failed slack (setup -45.3 ps at SS, hold -20.3 ps at FF) and passed electrical and parasitics; clocks and routing not read | run F15 |
-| Whole `signoff run`, evpn_top | SIGNOFF PASS | not run: the top has not been routed | \- |
+| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank +5.8 ps (flow's final report; -18.8 ps on its first route); resolve +18.3 ps (sign-off); evpn_top of the current design not routed | runs F16V, F16R |
+| Hold WNS after routing | 0 (met) | mac_bank +5.4 ps (flow's final report; -17.5 ps after the first hold round); resolve +7.1 ps (sign-off) | runs F16V, F16R |
+| Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run F16R |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run whole: on F16V, `--only slack,clocks,electrical,routing,parasitics` passed all five (setup +5.8 ps, hold +4.7 ps); the other checks were not run | run F16V |
+| Whole `signoff run`, evpn_top | SIGNOFF PASS | not run on the current design, which is not routed; the last finished top layout, T14C (be60d2d), passed with the RTL from before the seven port mends | run T14C |
 | Flat timing across the hierarchy | met in every mode and corner | not run on the current design | \- |
-| Global routing overflow | 0 | mac_bank 0 (47.4 % used), resolve 0 | runs F15, F14R |
-| Router violations | 0 | mac_bank 0 after its route and after its hold ECO's route (4,115 after that route's first pass); resolve 7 after its hold ECO's route (0 after its first route) | runs F15, F14R |
+| Global routing overflow | 0 | mac_bank 0 (47.4 % used), resolve 0 (33.3 %) | runs F16, F16R |
+| Router violations | 0 | mac_bank 0 after its route and after each hold round's route; resolve 0 | runs F16V, F16R |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, `test=learn`, commit 2e7a35c |
 | Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit b560a16 |
 | Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, commit 2e7a35c |
 | Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 18 of 20 (90 %); resolve's own draw 29 of 30 and 20 of 20 | `signoff run --only`, commit 2e7a35c; run F12 |
-| Cells, mac_bank | 22,000 planned | 47,611 synthesized | synthesis, commit 5199599 |
-| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,614 routed | run F14R |
+| Cells, mac_bank | 22,000 planned | 47,611 synthesized, 54,238 routed | synthesis, commit 5199599; run F16V |
+| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F16R |
 | Cells, evpn_top | 12,000 planned | 41,847 placed | preview T23P |
 | SRAMs | 41 in the requirements | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | resolve 25.0 % routed; mac_bank 22.9 % routed | runs F14R, F15, `judge_final` |
+| SLVT share | at most 28 %, 20 % planned for the base | resolve 24.9 % routed; mac_bank 22.8 % routed | runs F16R, F16V, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 35 %, 35 % | specification 9.3 |
 | Top outline | "Top: rectangle about 2:1, long edge west. The outline is fixed at RTL freeze." | missed in the last finished top layout: T14C (configurations of commit be60d2d) is 480.114 x 312.66 um, long edges north and south, 1.54:1. The current files give 359.64 x 719.28 um, west edge 2.00 times the north edge, on the CI floorplan only | run T14C; `scripts/floorplan_check.py`, `make test` |
 | West pin order | "West edge: all three wide interfaces, in the forwarding pipe's field order" (descriptor, result, notification from north, interface specification 1) | missed in the last finished top layout: T14C (commit be60d2d) has notification, result, descriptor from the north. The current files give the written order, on the CI floorplan only | run T14C; `scripts/floorplan_check.py`, `make test` |
 | Constraints as handed off | setup and hold met in every mode and corner; constraints by mode; the hand-off views include the SDC | missed in the last finished top layout: T14C (commit be60d2d) was closed with an SDC that, read with no variable set, false-paths every hold check between `core_clk` and `ctl_clk`. The current SDC constrains `func` with those checks, in no finished top layout | run T14C; `constraints/evpn_top.sdc` |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py`, `make test` |
 | Scan chains flushed, four-state reset check | every chain, all ten outputs | not run on the current design | \- |
-| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | resolve 0.25 % VDD, 0.24 % VSS; mac_bank and evpn_top not measured on the current design | run F12 |
+| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | resolve 0.25 % VDD, 0.24 % VSS (sign-off); mac_bank and evpn_top not measured on the current design | run F16R |
 | Die | derived from the utilizations | top 359.64 x 719.28 um, mac_bank 115.56 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
@@ -126,22 +140,11 @@ Open:
   misses by about 100 ps on its own. The top needs a shallower partition
   tree or a common trunk, a shorter take path, then its layout, flat
   timing and sign-off.
-* `resolve` on the current flow (F14R) keeps 7 routing violations after
-  its hold ECO's route, beside a pin without access point
-  (`u_df/peer_operand1[3][0]`/SE); a trial that routed the 273 nets around
-  them again left 157. Two flow changes since F12 touch that route: ties
-  parted before global routing, and no plain global route after the hold
-  ECO's incremental one. Neither has been tried apart. Its slow
-  `u_context` select nets (0.3381 ns of slew at SS against 0.32) were
-  parted by the routed ECO's driver twins in F12 and are not in F14R.
-* `mac_bank` F15 is not signed off. Its hold ECO's setup repair resized 143
-  cells in place and added 13 buffers on the routed block; the incremental
-  route of the 454 nets that they touched began at 4,115 violations,
-  nearly the work of a first route, and the final report read -45.3 ps
-  where the repair had read +6.4 ps on the old routes. A setup repair that
-  does not move pins (threshold-voltage swaps and sizes within one
-  footprint), or margin before detailed routing, is the next step; the
-  swaps alone left -11.9 ps.
+* `mac_bank` F16V's final stage gained two steps from this pass's
+  evidence: the Vt swaps of the failing endpoints' cells and a second hold
+  round. It ran them on F16's route, not from synthesis; the stages before
+  it are those of F16 and unchanged at HEAD. A whole `make final-mac_bank` from synthesis
+  at HEAD has not been run, nor its whole sign-off run.
 * This machine's OpenROAD clones clock gates in its tree builder;
   `cts_post.tcl` takes the clones out again. The partitions of F14, F14R
   and F15 had none.
