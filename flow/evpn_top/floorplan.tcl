@@ -104,9 +104,15 @@ set pin_box [[$block findBTerm ctl_clk_en] getBBox]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [core_box] xl yl xh yh
 set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+# The region's edges lie on the site grid, or the detailed placer can snap
+# the gate to a site that overhangs it (DPL-0033).
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set origin [expr {round($xl * $unit)}]
+set left  [expr {$origin + (($centre - 4 * $unit - $origin) / $site) * $site}]
+set right [expr {$origin + (($centre + 4 * $unit - $origin + $site - 1) / $site) * $site}]
 set region [odb::dbRegion_create $block ctl_clock_gate]
-odb::dbBox_create $region [expr {$centre - 4 * $unit}] [expr {round(($yh - 2.16) * $unit)}] \
-  [expr {$centre + 4 * $unit}] [expr {round($yh * $unit)}]
+odb::dbBox_create $region $left [expr {round(($yh - 2.16) * $unit)}] $right [expr {round($yh * $unit)}]
 set group [odb::dbGroup_create $region ctl_clock_gate]
 $group addInst $gate
 puts "evpn_top: control clock gate held within 4 um of ctl_clk_en at x [expr {$centre / double($unit)}]"
