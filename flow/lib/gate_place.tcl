@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
       incr sized
     }
   }
-  if {$distance > $reach} {
+  # A gate held in a region by the floorplan stays there
+  if {$distance > $reach && [$inst getGroup] eq "NULL"} {
     $inst setLocation $center_x $center_y
     $inst setPlacementStatus PLACED
     puts [format "gate_place: %s moved %.1f um to the centre of its %d registers" [$inst getName] $distance $loads]
