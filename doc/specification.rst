@@ -193,9 +193,12 @@ Cycle  Stage                                                        Level
 its SA and DA select the same bank (5.1), as long as ``res_ready`` is high.
 No stage holds a descriptor once it has been taken: where a bank or a
 command needs a cycle, the port takes no descriptor in that cycle instead
-(5.1, 5.5). The pipe reserves 16 slots. The designated-forwarder election
-runs in ``resolve`` during the bank round trip and is held under the
-reorder-buffer tag until the head reaches it.
+(5.1, 5.5). The hash stage has a skid register of one entry and takes an
+item whenever its skid is empty, so the intake does not wait for the
+dispatch stage's grants; should the dispatch stage hold a descriptor, the
+one behind it waits in the skid. The pipe reserves 16 slots. The
+designated-forwarder election runs in ``resolve`` during the bank round trip
+and is held under the reorder-buffer tag until the head reaches it.
 
 4. Hashing
 ==========

@@ -125,24 +125,27 @@ module top_dispatch
   // ==========================================================================
 
   // The check of a descriptor arrives two edges after its intake, while the
-  // descriptor may still wait in the intake or hash register, so the results
-  // queue in order. With the queue empty the result arriving now belongs to
+  // descriptor may still wait in the intake register, the hash skid or the
+  // hash register, so the results queue in order, one for each of those and
+  // one for stage 3. With the queue empty the result arriving now belongs to
   // stage 3.
-  logic [2:0] check_bits;
-  logic [2:0] check_kept;
-  logic [1:0] check_count;
-  logic [1:0] check_kept_count;
-  logic       check_head;
-  logic       check_hold;
+  localparam int CHECKS = 4;
 
-  assign check_head       = check_count == 2'd0 ? lk_learn : check_bits[0];
-  assign check_hold       = !(stage_done && check_count == 2'd0);
-  assign check_kept_count = check_count - 2'(stage_done);
+  logic [CHECKS-1:0] check_bits;
+  logic [CHECKS-1:0] check_kept;
+  logic [2:0]        check_count;
+  logic [2:0]        check_kept_count;
+  logic              check_head;
+  logic              check_hold;
+
+  assign check_head       = check_count == 3'd0 ? lk_learn : check_bits[0];
+  assign check_hold       = !(stage_done && check_count == 3'd0);
+  assign check_kept_count = check_count - 3'(stage_done);
 
   always_comb begin
-    check_kept = stage_done ? {1'b0, check_bits[2:1]} : check_bits;
+    check_kept = stage_done ? {1'b0, check_bits[CHECKS-1:1]} : check_bits;
     if (lk_valid) begin
-      check_kept[check_kept_count] = lk_learn;
+      check_kept[check_kept_count[1:0]] = lk_learn;
     end
   end
 
@@ -150,7 +153,7 @@ module top_dispatch
     if (!rst_n) begin
       check_count <= '0;
     end else if (check_hold) begin
-      check_count <= check_kept_count + 2'(lk_valid);
+      check_count <= check_kept_count + 3'(lk_valid);
     end
   end
 

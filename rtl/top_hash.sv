@@ -77,23 +77,48 @@ module top_hash
   );
 
   // ==========================================================================
-  // Descriptor hash register
+  // Descriptor hash register and skid
   // ==========================================================================
 
-  logic load;
+  // The stage takes an item whenever its skid is empty, so stage_free comes
+  // from a register and the dispatch stage's grants stay out of the intake's
+  // take logic. An item that meets a held hash register waits in the skid,
+  // which refills the hash register before the next item is taken.
+  localparam int HASH_W = TAG_W + 2 * (2 + SET_W) + 48 + 48 + 12 + 11 + 8 + 1;
 
-  assign stage_free = !hash_valid | next_free;
-  assign load       = item_lookup & stage_free;
+  logic              skid_valid;
+  logic              take;
+  logic              load;
+  logic              skid_load;
+  logic [HASH_W-1:0] item_hash;
+  logic [HASH_W-1:0] skid_hash;
+
+  assign stage_free = !skid_valid;
+  assign take       = item_lookup & stage_free;
+  assign load       = (!hash_valid | next_free) & (skid_valid | item_lookup);
+  assign skid_load  = take & hash_valid & !next_free;
+  assign item_hash  = {item_tag, da_bank, da_set, sa_bank, sa_set,
+                       item_da, item_sa, item_bd, item_port, item_es, item_remote};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hash_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      hash_valid <= load | (hash_valid & !next_free);
+      hash_valid <= take | skid_valid | (hash_valid & !next_free);
+      skid_valid <= (take | skid_valid) & hash_valid & !next_free;
     end
   end
 
-  localparam int HASH_W = TAG_W + 2 * (2 + SET_W) + 48 + 48 + 12 + 11 + 8 + 1;
+  top_gated_reg #(
+    .WIDTH (HASH_W)
+  ) u_skid (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (skid_load),
+    .d         (item_hash),
+    .q         (skid_hash)
+  );
 
   top_gated_reg #(
     .WIDTH (HASH_W)
@@ -101,8 +126,7 @@ module top_hash
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (load),
-    .d         ({item_tag, da_bank, da_set, sa_bank, sa_set,
-                 item_da, item_sa, item_bd, item_port, item_es, item_remote}),
+    .d         (skid_valid ? skid_hash : item_hash),
     .q         ({hash_tag, hash_da_bank, hash_da_set, hash_sa_bank, hash_sa_set,
                  hash_da, hash_sa, hash_bd, hash_port, hash_es, hash_remote})
   );

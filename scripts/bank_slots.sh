@@ -2,10 +2,12 @@
 # ----------------------------------------------------------------------------
 # bank_slots.sh  The bench's twelve runs with the bank-slot checker bound in
 # ----------------------------------------------------------------------------
-# Builds the bench with tb/bank_slots.sv (Verilator), runs every test of the
-# bench, and fails if a run fails, if any bank's checker reports a waiting
-# request or a cycle taken by a full write buffer, or if a run reports fewer
-# than four banks. Usage: scripts/bank_slots.sh [build folder]
+# Builds the bench with tb/bank_slots.sv and tb/learn_checks.sv (Verilator),
+# runs every test of the bench, and fails if a run fails, if any bank's
+# checker reports a waiting request or a cycle taken by a full write buffer,
+# or if a run reports fewer than four banks. The learn-check queue's
+# assertion stops a run on overflow, which fails it.
+# Usage: scripts/bank_slots.sh [build folder]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 OUT=${1:-build/bank_slots}
@@ -15,7 +17,7 @@ mkdir -p "$OUT"
 FILES=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 if ! verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module evpn_tb -Mdir "$OUT/obj" -o bench \
     "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-    tests/models/fakeram_256x128.sv tests/models/fakeram_256x64.sv $FILES tb/bank_slots.sv >"$OUT/build.log" 2>&1; then
+    tests/models/fakeram_256x128.sv tests/models/fakeram_256x64.sv $FILES tb/bank_slots.sv tb/learn_checks.sv >"$OUT/build.log" 2>&1; then
   tail -20 "$OUT/build.log"
   echo "bank_slots: FAIL, the bench did not build"
   exit 1

@@ -137,9 +137,10 @@ Open:
   that enable but left -150.0 ps of setup and -215.3 ps of hold after the
   tree. The intake's take path (`u_dispatch/stage_valid` through the hash
   and intake stages to `tail_lap` and `group_tag`, about 600 ps of logic)
-  misses by about 100 ps on its own. The top needs a shallower partition
-  tree or a common trunk, a shorter take path, then its layout, flat
-  timing and sign-off.
+  missed by about 100 ps on its own; the hash stage's skid now gives
+  `stage_free` from a register, which ends that path at the hash stage, in
+  no layout yet. The top needs a shallower partition tree or a common
+  trunk, then its layout, flat timing and sign-off.
 * `mac_bank` F16V's final stage gained two steps from this pass's
   evidence: the Vt swaps of the failing endpoints' cells and a second hold
   round. It ran them on F16's route, not from synthesis; the stages before
