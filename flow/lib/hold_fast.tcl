@@ -19,12 +19,15 @@ if {$::env(CORNERS) ne "fast"} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_IN)
 
+# Parasitics first: the SDC's port budgets take a reference register at the
+# mean clock arrival when it is read. Read with no wire delays, core_clk's
+# reference stood 9.2 ps ahead of the one read with them (preview T26P).
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::evpn_one_corner 1
 source $::env(EVPN_SDC)
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
