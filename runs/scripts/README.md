@@ -58,3 +58,18 @@ Diagnostics of the thirteenth pass:
 | `diag/module_worst.tcl` | the worst setup endpoint of each top module on T21P and T22P, ideal or propagated clocks (an ORFS `run` with `RUN_SCRIPT`, `CORNERS=slow`) |
 | `diag/tree_shape.tcl` | the clock path of each gate, partition and register tree root of a top tree database |
 | `diag/equal_rtl.sh` | `top_crc` and `top_pace` of HEAD against those of commit a4485ee in Icarus (`equal_crc_tb.sv`, `equal_pace_tb.sv`); `equal_rtl.sh 1` and `2` break the new modules to show the comparisons fail |
+
+Scripts of the eighteenth pass (top previews on the partitions' clock-tree
+views; build data under /var/cache/evpn, the top in scratch clones at
+/work/top and /work/top2):
+
+| Script | Use |
+|---|---|
+| `top_preview.sh` | views of the partitions' clock-tree databases, one corner a session, then the top from synthesis to its tree and the fast corner's hold stage: T26P (stopped in detailed placement) and T27P (with `EVPN_CTS_REPAIR=hold` in the environment) |
+| `top_from_fp.sh` | T26P again from its floorplan; its tree step was stopped in its setup repair and run again by hand as `do-cts` with `EVPN_CTS_REPAIR=hold` |
+| `top_cts_only.sh` | T27Q: the tree step again on T27P's placement with the flow's setup repair, then the fast corner's hold stage |
+| `diag/cts_diag.tcl` | worst slacks and endpoints, one path of each kind in full, the partitions' clock pins and the spread of register clock arrivals (T26P, T27P) |
+| `diag/ctl_spread.tcl` | register clock arrivals by top module and the worst hold path into `u_regs` (T26P) |
+| `diag/start_summary.tcl` | failing setup endpoints grouped by startpoint (T27P, T27Q) |
+| `diag/from_port.tcl`, `diag/clk_paths.tcl` | the worst paths from `desc_valid` and `ntf_ready`, one port path with its clocks expanded, the reset synchronizer's worst path (T27Q) |
+| `diag/arr_check.tcl` | late clock arrivals at named pins as `tree_trim` and OpenSTA read them, one corner or two (T27Q) |
