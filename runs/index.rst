@@ -72,7 +72,13 @@ hold stage). F16, F16R and F16V are the seventeenth pass (F16 and F16V at
 9 threads, F16R at 6): global-route rows the flow's figure after repair
 there, F16's routed row its Vt step's reading before its swaps, the final
 rows the final reports (``judge_final``). The records give the causes and
-fixes.
+fixes. F17, F17R, T26P, T27P and T27Q are the eighteenth pass (F17 at 9
+threads, F17R at 6, the top previews at 4): tree and global-route rows the
+flow's figures after its repair there, F17's routed row its Vt step's
+reading before its swaps, the final rows the final reports; the top's tree
+rows are the tree step's figures, T26P's with hold repair alone after its
+setup repair was stopped, T27P's with hold repair alone, T27Q's with the
+flow's repair, each before the fast corner's hold stage.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -185,6 +191,16 @@ F16        mac_bank  2e7a35c                 routed     \-        54,148    -18.
 F16R       resolve   ee17de5                 global rt  \-        \-        +29.7     \-         \-        0         \-     \-
 F16R       resolve   ee17de5                 final      \-        20,645    +18.3     0          +7.6      0         0      3,095
 F16V       mac_bank  2e7a35c, F16's route    final      \-        54,238    +5.8      0          +5.4      0         0      8,041
+F17        mac_bank  4a8d8b8 (= 2e7a35c)     tree       \-        \-        +39.5     \-         +10.0     \-        \-     \-
+F17        mac_bank  4a8d8b8 (= 2e7a35c)     global rt  \-        \-        +14.9     \-         \-        0         \-     \-
+F17        mac_bank  4a8d8b8 (= 2e7a35c)     routed     \-        54,148    -18.8     -139.5     -3.6      0         0      \-
+F17        mac_bank  4a8d8b8 (= 2e7a35c)     final      \-        54,238    +5.8      0          +5.4      0         0      8,041
+F17R       resolve   4a8d8b8 (= ee17de5)     tree       \-        \-        +48.3     \-         +9.9      \-        \-     \-
+F17R       resolve   4a8d8b8 (= ee17de5)     final      \-        20,645    +18.3     0          +7.6      0         0      3,095
+T26P       evpn_top  4a8d8b8                 tree       \-        \-        -351.4    \-         -17.7     \-        \-     \-
+T27P       evpn_top  396e9bc, hash skid      placed     \-        41,894    \-        \-         \-        \-        \-     \-
+T27P       evpn_top  396e9bc, hash skid      tree       \-        \-        -150.5    \-         +9.9      \-        \-     \-
+T27Q       evpn_top  396e9bc, hash skid      tree       \-        \-        -118.8    \-         +9.9      \-        \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -259,6 +275,12 @@ Records:
   ECO's setup repair by sizing alone, endpoint cells in the Vt swaps, a
   second hold round, the clock gates moved ahead of the top's tree, runs
   F16, F16R (signed off), F16V and F16Q.
+* ``eighteenth_pass.rst``: the hash stage's skid and the learn-check
+  queue of four, the control clock gate's region on the site grid and left
+  in place ahead of the tree, parasitics before the SDC in the fast corner's
+  hold stage, runs F17 (the whole sign-off run failing on mutants alone),
+  F17R (signed off again) and the top previews T26P, T27P and T27Q, with
+  the misses left on T27Q's tree.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

@@ -16,19 +16,19 @@ evpn_top,synth_cells,34854
 evpn_top,timed_endpoints,62868
 evpn_top,wire_length_um,709875
 mac_bank,bench_desc_per_cycle,1
-mac_bank,bench_latency_cycles,16
-mac_bank,cell_area_um2,3757.12
-mac_bank,core_area_um2,20076.4
-mac_bank,die_area_um2,20799.4
+mac_bank,bench_latency_cycles,15
+mac_bank,cell_area_um2,8043.82
+mac_bank,core_area_um2,28719.7
+mac_bank,die_area_um2,29516.3
 mac_bank,excepted_endpoints,0
 mac_bank,exceptions,6
-mac_bank,hold_slack_ns,0.003936
+mac_bank,hold_slack_ns,0.00465
 mac_bank,period_ns,0.933
-mac_bank,power_mw,70.2736
-mac_bank,setup_slack_ns,0.000708
-mac_bank,synth_cells,21838
-mac_bank,timed_endpoints,30147
-mac_bank,wire_length_um,303718
+mac_bank,power_mw,72.0419
+mac_bank,setup_slack_ns,0.005825
+mac_bank,synth_cells,49687
+mac_bank,timed_endpoints,57168
+mac_bank,wire_length_um,631458
 resolve,bench_desc_per_cycle,1
 resolve,bench_latency_cycles,15
 resolve,cell_area_um2,3102.07

@@ -9,17 +9,21 @@ split-horizon filtering, and returns one result per descriptor in order. It is
 built in ASAP7 as three hardened levels: `evpn_top`, `mac_bank` (placed four
 times) and `resolve`.
 
-![evpn_top on its 2:1 outline after the clock tree, preview T23P](runs/img/evpn_top_t23p_cts.png)
+![evpn_top on its 2:1 outline after the clock tree, preview T27Q](runs/img/evpn_top_t27q_cts.png)
 
 ## Status
 
-Seventeenth pass (figures from commits afb78ab to f962552, records in
-`runs/seventeenth_pass.rst`). `resolve` of the current design is signed
-off (F16R, SIGNOFF PASS). `mac_bank` F16V met setup and hold on its final
-report; `signoff run --only slack,clocks,electrical,routing,parasitics` on it passed all five (setup +5.8 ps, hold +4.7 ps), but its whole sign-off run has not been made, so it is not signed off. The top of the current design is not laid out past its
-clock tree, so the design as a whole is not signed off, and the seven
-port mends are in no signed-off top layout. The 1.116 GHz timing ECO has
-not started.
+Eighteenth pass (figures from commits 4a8d8b8 to a897304, records in
+`runs/eighteenth_pass.rst`). `mac_bank` of the current design is
+not signed off: `make final-mac_bank` from synthesis at 4a8d8b8 (F17)
+repeated F16V's layout, and its whole sign-off run passed 26 checks and
+failed one, mutants (23 of 30 caught in its own whole draw, 85 %
+required). `resolve` of the current design is
+signed off: F16R, and its rebuild from synthesis at 4a8d8b8 (F17R) with the
+same figures, each SIGNOFF PASS. The top of the current design is not
+laid out past its clock tree, so the design as a whole is not signed off,
+and the seven port mends are in no signed-off top layout. The 1.116 GHz
+timing ECO has not started.
 
 What the current design does (specification sections 3, 5.5 and 6.9,
 interface specification):
@@ -27,7 +31,9 @@ interface specification):
 * A descriptor takes 15 cycles, and 16 when its SA and DA share a bank. The
   port takes no descriptor in the cycle after such a clash, and never holds
   one that it has taken. Commands and MAC installs wait for a cycle without
-  a descriptor.
+  a descriptor. The hash stage has a skid register of one entry, so the
+  intake takes a descriptor without waiting for the dispatch stage's
+  grants in the same cycle.
 * The port pauses only where a bank may run short of free cycles: each
   local SA and install is an open charge until its response (or the SA's
   dispatch as a lookup) settles it, and only decisions that write (the
@@ -52,27 +58,33 @@ interface specification):
 
 Where the layouts stand:
 
-* `mac_bank` F16V (RTL of 2e7a35c, equal at HEAD; route of F16, flow of
-  afb78ab; final stage of f962552; 9 threads): after the tree +39.5 /
+* `mac_bank` F17 (RTL of 2e7a35c, equal at HEAD; `make final-mac_bank`
+  from synthesis, flow of 4a8d8b8; 9 threads): after the tree +39.5 /
   +10.0 ps; global route 0 overflow (47.4 %), +14.9 ps; detailed route 0
   violations; on the routed parasitics -18.8 ps; Vt swaps, the failing
   endpoints' cells included, -2.1 ps; hold ECO: setup repair by sizing to
   +5.4 ps (8 cells), two hold rounds (83 buffers), 0 routing violations;
-  final report setup +5.8 ps, hold +5.4 ps, 54,238 cells, SLVT 22.8 %.
-  It holds every mend of the bank (the write buffer of 14, the event
-  FIFO of 32, `rsp_write`, the walker's counted ticks and read slot).
-  `signoff run --only slack,clocks,electrical,routing,parasitics` on it
-  (build/signoff/mb18) passed all five: setup +5.8 ps, hold +4.7 ps. Its
-  whole sign-off run has not been made, so it is not signed off.
+  final report setup +5.8 ps, hold +5.4 ps, 54,238 cells, SLVT 22.8 %, the
+  figures and layout picture of F16V. It holds every mend of the bank (the
+  write buffer of 14, the event FIFO of 32, `rsp_write`, the walker's
+  counted ticks and read slot). **SIGNOFF FAIL** (`signoff run
+  signoff/mac_bank.toml -j 12 --record`, build/signoff/mb19): 26 checks
+  pass, among them slack (setup +5.8 ps, hold +4.7 ps), clocks, drc, lvs,
+  equiv, gatesim and ir (0.19 % VDD, 0.21 % VSS); mutants fails, 23 of 30
+  caught in the whole draw (76.7 %, at least 85 %) and 17 of 20 in the
+  control draw.
 * `resolve` F16R (RTL of ee17de5, equal at HEAD; flow of afb78ab; 6
-  threads; HEAD's flow made the same Vt step on its route, run F16Q): after the tree +48.3 / +9.9 ps;
-  global route 0 overflow (33.3 %), +29.7 ps; detailed route 0
-  violations; Vt swaps -4.2 to +2.9 ps; routed ECO (ties parted, 4 driver
-  twins, 34 hold buffers, every net routed again) -12.9 ps, its Vt step
-  +18.3 ps; hold ECO 1 buffer; final report setup +18.3 ps, hold +7.6 ps,
-  20,645 cells, SLVT 24.9 %. **SIGNOFF PASS** (`signoff run
-  signoff/resolve.toml --record`, 27 checks pass; setup +18.3 ps, hold
-  +7.1 ps). It holds every mend of `resolve` (the DF residue).
+  threads): after the tree +48.3 / +9.9 ps; global route 0 overflow
+  (33.3 %), +29.7 ps; detailed route 0 violations; Vt swaps -4.2 to
+  +2.9 ps; routed ECO (ties parted, 4 driver twins, 34 hold buffers, every
+  net routed again) -12.9 ps, its Vt step +18.3 ps; hold ECO 1 buffer;
+  final report setup +18.3 ps, hold +7.6 ps, 20,645 cells, SLVT 24.9 %.
+  **SIGNOFF PASS** (`signoff run signoff/resolve.toml --record`, 27 checks
+  pass; setup +18.3 ps, hold +7.1 ps). It holds every mend of `resolve`
+  (the DF residue). `make final-resolve` from synthesis at 4a8d8b8 (F17R,
+  6 threads) gave the same figures at every stage and the same layout
+  picture, and its whole sign-off run passed again (**SIGNOFF PASS**, 27
+  checks, build/signoff/rs19; IR 0.25 % VDD, 0.24 % VSS).
 * `evpn_top`: the last finished top layout is T14C (configurations of
   commit be60d2d, on the partitions F6H and F5E), signed off then with the
   RTL from before every port mend of the current design. It lacks all
@@ -82,86 +94,98 @@ Where the layouts stand:
   disabled, the walker's counted ticks and read slot, the AXI channels
   kept through a core reset, and (in F5E) the DF residue. It also has the
   old outline, west pin order and SDC default. The current top is not
-  laid out past its clock tree: preview T25P (on F14's and F14R's
-  clock-tree views, with the clock gates moved to their registers, now
-  the flow's `gate_place.tcl`) met the intake gate's enable, but the tree
-  left -150.0 ps of setup and -215.3 ps of hold at SS, and the fast
-  corner's hold repair left -395.2 ps of setup.
+  laid out past its clock tree. On the clock-tree views of F17 and F17R,
+  preview T27Q (RTL of 396e9bc, with the skid) read -118.8 ps of setup
+  after its tree and +10.0 ps of hold after the fast corner's hold stage.
 
-Verification on the current RTL: the bench's 12 runs pass (Verilator, commit
-2e7a35c, 27.7 s; workload 1.0000 descriptors a cycle, latency 15); `signoff
-run --only lock,design,bench,mutants,coverage` passed on 2e7a35c (mutants 28
-of 30 and 18 of 20; coverage 99.17 % of lines, 97.99 % of branches); `make
-bank-slots` passed on the walker repair. `.ci/run` (`make test`) passed
-whole in a fresh clone at ee5a4db with an empty HOME (14 passed, 30 min 28
-s).
+Verification on the current RTL: `make bank-slots` passes (the bench's 12
+runs, commit 396e9bc, with the learn-check queue's bound checker);
+`signoff run --only lock,design,bench,mutants,coverage` passed on 396e9bc
+(workload 1.0 descriptors a cycle, latency 15; mutants 28 of 30 and 17 of
+20; coverage 99.17 % of lines, 97.99 % of branches). `.ci/run` (`make
+test`) passed whole in a fresh clone at a897304 with an empty HOME (14 passed,
+31 min 20 s).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank +5.8 ps (flow's final report; -18.8 ps on its first route); resolve +18.3 ps (sign-off); evpn_top of the current design not routed | runs F16V, F16R |
-| Hold WNS after routing | 0 (met) | mac_bank +5.4 ps (flow's final report; -17.5 ps after the first hold round); resolve +7.1 ps (sign-off) | runs F16V, F16R |
-| Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run F16R |
-| Whole `signoff run`, mac_bank | SIGNOFF PASS | not run whole: on F16V, `--only slack,clocks,electrical,routing,parasitics` passed all five (setup +5.8 ps, hold +4.7 ps); the other checks were not run | run F16V |
+| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank +5.8 ps, resolve +18.3 ps (sign-off of each); evpn_top of the current design not routed, -118.8 ps after its tree in preview T27Q | runs F17, F17R, T27Q |
+| Hold WNS after routing | 0 (met) | mac_bank +4.7 ps (sign-off); resolve +7.1 ps (sign-off) | runs F17, F17R |
+| Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks (F16R, and again on its rebuild F17R) | runs F16R, F17R |
+| Whole `signoff run`, mac_bank | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; mutants fails, 23 of 30 caught in its own whole draw (76.7 %, at least 85 %), 17 of 20 in the control draw | run F17 |
 | Whole `signoff run`, evpn_top | SIGNOFF PASS | not run on the current design, which is not routed; the last finished top layout, T14C (be60d2d), passed with the RTL from before the seven port mends | run T14C |
 | Flat timing across the hierarchy | met in every mode and corner | not run on the current design | \- |
-| Global routing overflow | 0 | mac_bank 0 (47.4 % used), resolve 0 (33.3 %) | runs F16, F16R |
-| Router violations | 0 | mac_bank 0 after its route and after each hold round's route; resolve 0 | runs F16V, F16R |
-| Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, `test=learn`, commit 2e7a35c |
+| Global routing overflow | 0 | mac_bank 0 (47.4 % used), resolve 0 (33.3 %) | runs F17, F17R |
+| Router violations | 0 | mac_bank 0 after its route and after each hold round's route; resolve 0 | runs F17, F17R |
+| Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, commit 396e9bc; `test=learn`, commit 2e7a35c |
 | Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit b560a16 |
-| Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, commit 2e7a35c |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 18 of 20 (90 %); resolve's own draw 29 of 30 and 20 of 20 | `signoff run --only`, commit 2e7a35c; run F12 |
-| Cells, mac_bank | 22,000 planned | 47,611 synthesized, 54,238 routed | synthesis, commit 5199599; run F16V |
-| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F16R |
-| Cells, evpn_top | 12,000 planned | 41,847 placed | preview T23P |
+| Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, commit 396e9bc |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20; mac_bank's own draw 23 of 30 (76.7 %, missed) and 17 of 20 | `signoff run --only`, commit 396e9bc; runs F17R, F17 |
+| Cells, mac_bank | 22,000 planned | 47,611 synthesized, 54,238 routed | synthesis, commit 5199599; run F17 |
+| Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F17R |
+| Cells, evpn_top | 12,000 planned | 41,894 placed | preview T27P |
 | SRAMs | 41 in the requirements | 33 (6 ways per bank) | specification 9.2 |
-| SLVT share | at most 28 %, 20 % planned for the base | resolve 24.9 % routed; mac_bank 22.8 % routed | runs F16R, F16V, `judge_final` |
+| SLVT share | at most 28 %, 20 % planned for the base | resolve 24.9 % routed; mac_bank 22.8 % routed | runs F17R, F17, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 35 %, 35 % | specification 9.3 |
 | Top outline | "Top: rectangle about 2:1, long edge west. The outline is fixed at RTL freeze." | missed in the last finished top layout: T14C (configurations of commit be60d2d) is 480.114 x 312.66 um, long edges north and south, 1.54:1. The current files give 359.64 x 719.28 um, west edge 2.00 times the north edge, on the CI floorplan only | run T14C; `scripts/floorplan_check.py`, `make test` |
 | West pin order | "West edge: all three wide interfaces, in the forwarding pipe's field order" (descriptor, result, notification from north, interface specification 1) | missed in the last finished top layout: T14C (commit be60d2d) has notification, result, descriptor from the north. The current files give the written order, on the CI floorplan only | run T14C; `scripts/floorplan_check.py`, `make test` |
 | Constraints as handed off | setup and hold met in every mode and corner; constraints by mode; the hand-off views include the SDC | missed in the last finished top layout: T14C (commit be60d2d) was closed with an SDC that, read with no variable set, false-paths every hold check between `core_clk` and `ctl_clk`. The current SDC constrains `func` with those checks, in no finished top layout | run T14C; `constraints/evpn_top.sdc` |
 | Top channels | at most 12 um | 10.872 um widest, holding no rows | `scripts/checks/channels.py`, `make test` |
 | Scan chains flushed, four-state reset check | every chain, all ten outputs | not run on the current design | \- |
-| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | resolve 0.25 % VDD, 0.24 % VSS (sign-off); mac_bank and evpn_top not measured on the current design | run F16R |
+| Static IR drop per rail | 3 %: 2 % top, 1 % each partition | resolve 0.25 % VDD, 0.24 % VSS (sign-off); mac_bank 0.19 % VDD, 0.21 % VSS (sign-off); evpn_top not measured on the current design | runs F17R, F17 |
 | Die | derived from the utilizations | top 359.64 x 719.28 um, mac_bank 115.56 x 255.42 um, resolve 63.882 x 256.5 um | specification 9.3 |
 
 Open:
 
-* `evpn_top` is not laid out past its tree. Its registers must be clocked
-  about 440 ps after the partitions' clock pins (the partitions' own
-  insertion delay), so the tree builder hangs some 24 delay buffers on the
-  register tree, the registers are clocked at about 900 ps, and the 5 % OCV
-  derates the long, largely separate clock paths apart. In T24P the intake
-  word gate, left by the placer beside its enable logic and some 250 um
-  from half of its registers, was clocked some 430 ps early and its enable
-  missed by 231.9 ps; moving the gates to their registers (trial T25P) met
-  that enable but left -150.0 ps of setup and -215.3 ps of hold after the
-  tree. The intake's take path (`u_dispatch/stage_valid` through the hash
-  and intake stages to `tail_lap` and `group_tag`, about 600 ps of logic)
-  missed by about 100 ps on its own; the hash stage's skid now gives
-  `stage_free` from a register, which ends that path at the hash stage, in
-  no layout yet. The top needs a shallower partition tree or a common
-  trunk, then its layout, flat timing and sign-off.
-* `mac_bank` F16V's final stage gained two steps from this pass's
-  evidence: the Vt swaps of the failing endpoints' cells and a second hold
-  round. It ran them on F16's route, not from synthesis; the stages before
-  it are those of F16 and unchanged at HEAD. A whole `make final-mac_bank` from synthesis
-  at HEAD has not been run, nor its whole sign-off run.
+* `evpn_top` is not laid out past its tree. On T27Q's tree (SS alone,
+  after the fast corner's hold stage) every setup miss starts at one of
+  four places. The core reset synchronizer's output misses at 555
+  endpoints by up to 175.8 ps: the fast corner's hold stage put seven hold
+  buffers at its driver, ahead of the whole fan-out, and its buffer tree
+  takes about 600 ps. `desc_valid` (-115.4 ps), `ntf_ready` (-50.7 ps) and
+  `desc_data` (-41.7 ps) lose to the 5 % derates on some 850 ps of clock
+  latency, with no reconvergence credit against the budgets' reference
+  register. That latency comes from the partitions' own insertion delay,
+  to which the tree builder balances the top's registers with some 17 to
+  24 delay buffers. The control clock gate stands under `ctl_clk_en`, and
+  its tree has clock wires of 192 ps and 168 ps at SS (T26P), so the
+  control registers are clocked some 100 to 350 ps after the core
+  registers. The top needs a reset tree that meets timing (a register stage
+  per region, or hold buffers at the loads), a shallower partition tree or
+  a common trunk, a shorter control trunk, then its layout, flat timing
+  and sign-off.
+* `mac_bank`'s own mutant draw (run F17, build/signoff/mb19) leaves 7 of
+  30 survivors in the whole draw and 3 of 20 in the control draw, so its
+  sign-off fails on mutants alone: 3 and 20 (`mac_bank_compare.sv`, the
+  source-way compare of `source_latest` and `bypass`), 4 and 18
+  (`mac_bank_events.sv`, the second write into the event FIFO's slots), 10
+  and 15 (`mac_bank_decide.sv`, `old_source`), 24 (`mac_bank_queue.sv`,
+  `push`), and in control 96 (`mac_bank_write_buffer.sv`, `push_slot`),
+  107 (the walker's `prefetch` term) and 110 (the queue's count). None has
+  a test or a proof of equivalence yet.
 * This machine's OpenROAD clones clock gates in its tree builder;
   `cts_post.tcl` takes the clones out again. The partitions of F14, F14R
   and F15 had none.
+* The partitions' ECO and view scripts read the SDC before their wire
+  parasitics, so the port budgets' reference register is chosen on a tree
+  without wire delay. `hold_fast.tcl`, the top's, now reads them first; on
+  T26P's tree the two choices stood 9.2 ps apart.
 * The testbench's model guesses a victim when its age ranges overlap and
   corrects the guess only from an event that has arrived; under full-rate
   learns into full sets with aging on it flagged 22 correct RTL choices
   (a probe found all 2,049 of the RTL's choices right by specification
   6.7). No bench run drives that traffic.
-* Mutants (commit 2e7a35c, 28 of 30 and 18 of 20): survivors 9 (the bank
+* Mutants (commit 396e9bc, 28 of 30 and 17 of 20): survivors 9 (the bank
   queue's read pointer; the queue holds a request only during the sweep or
   with a full write buffer, which the pacing rules out), 18 (the walker's
   `enable` term in `prefetch` stuck at 1, which moves a grant request by up
   to two cycles while aging is off, a timing that the specification leaves
-  free), 99 (an age operation rewriting an invalid way; every invalid way
-  is all zeros, so nothing reaches it) and 107 (a high bit of a walker-read
-  count, which no run drives past 15). None has a test.
+  free), 92 (the hash skid's load enable without `take`, which matters only
+  with the skid full while the hash register is held; stage 3 never holds
+  a descriptor two cycles running while the pacing keeps credits, so no
+  port input reaches it, by the argument in the eighteenth pass's record,
+  not proved), 100 (an age operation rewriting an invalid way; every
+  invalid way is all zeros, so nothing reaches it) and 108 (a high bit of a
+  walker-read count, which no run drives past 15). None has a test.
 * `mac_bank` synthesizes to about 47,600 cells against 22,000 planned
   (within 1.5 times the locked 44,000): the event FIFO of 32 entries and
   the write buffer of 14. A smaller FIFO with learns refused for event
