@@ -150,7 +150,11 @@ The core reset leaves its synchronizer through seven hold buffers
 the fast corner's hold stage put at the driver, ahead of the whole
 fan-out. Its buffer tree and gate then take 601.4 ps to
 ``u_rob/back_data[75]``. The synchronizer's register is clocked at
-938.6 ps, 40.1 ps after the reference register of the port budgets.
+938.6 ps, 40.1 ps after the reference register of the port budgets. Read
+at FF alone before that stage (``runs/scripts/diag/reset_hold.tcl``), the
+only hold miss from the synchronizer is ``core_up_ctl``, the control
+domain's copy of the core reset, at -67.0 ps; every core load had 53.9 ps
+or more. The stage mended that one load at the shared driver.
 
 The port paths lose to the derates on the top's clock latency. The
 reference register of the input budgets reads 898.5 ps late, and

@@ -140,8 +140,9 @@ Open:
   after the fast corner's hold stage) every setup miss starts at one of
   four places. The core reset synchronizer's output misses at 555
   endpoints by up to 175.8 ps: the fast corner's hold stage put seven hold
-  buffers at its driver, ahead of the whole fan-out, and its buffer tree
-  takes about 600 ps. `desc_valid` (-115.4 ps), `ntf_ready` (-50.7 ps) and
+  buffers at its driver, ahead of the whole fan-out, to mend the one load
+  that missed hold (`core_up_ctl`, in the late control domain, -67.0 ps at
+  FF), and its buffer tree takes about 600 ps. `desc_valid` (-115.4 ps), `ntf_ready` (-50.7 ps) and
   `desc_data` (-41.7 ps) lose to the 5 % derates on some 850 ps of clock
   latency, with no reconvergence credit against the budgets' reference
   register. That latency comes from the partitions' own insertion delay,
@@ -149,8 +150,9 @@ Open:
   24 delay buffers. The control clock gate stands under `ctl_clk_en`, and
   its tree has clock wires of 192 ps and 168 ps at SS (T26P), so the
   control registers are clocked some 100 to 350 ps after the core
-  registers. The top needs a reset tree that meets timing (a register stage
-  per region, or hold buffers at the loads), a shallower partition tree or
+  registers. The top needs a reset tree that meets timing (hold buffers at
+  `core_up_ctl` alone, and a register stage per region if the tree still
+  misses), a shallower partition tree or
   a common trunk, a shorter control trunk, then its layout, flat timing
   and sign-off.
 * `mac_bank`'s own mutant draw (run F17, build/signoff/mb19) leaves 7 of

@@ -73,3 +73,4 @@ views; build data under /var/cache/evpn, the top in scratch clones at
 | `diag/start_summary.tcl` | failing setup endpoints grouped by startpoint (T27P, T27Q) |
 | `diag/from_port.tcl`, `diag/clk_paths.tcl` | the worst paths from `desc_valid` and `ntf_ready`, one port path with its clocks expanded, the reset synchronizer's worst path (T27Q) |
 | `diag/arr_check.tcl` | late clock arrivals at named pins as `tree_trim` and OpenSTA read them, one corner or two (T27Q) |
+| `diag/reset_hold.tcl` | hold paths from the core reset synchronizer at FF alone, before the hold stage (T27Q) |
