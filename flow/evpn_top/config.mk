@@ -39,6 +39,15 @@ export EVPN_UNGATED = ntf_data
 # and setup after global routing fell from -68.1 to -96.8 ps.
 export EVPN_FAST_HOLD_TCL = $(FLOW_LIB)/hold_fast.tcl
 
+# The core reset reaches the control domain's copy of it (core_up_ctl)
+# through the late control tree, and on T27Q's tree that one load missed
+# hold by 67.0 ps at FF. The repair mended it at the synchronizer's output,
+# ahead of every core reset load, which then missed setup by up to 175.8 ps
+# at 555 endpoints. Eight buffers of its own go ahead of that load first;
+# on T27Q's tree the reset then left no setup miss.
+export EVPN_HOLD_LOCAL       = core_up_ctl$$_DFF_P_/D
+export EVPN_HOLD_LOCAL_CHAIN = 8
+
 # Routed ECO of the final stage (flow/flow.mk, ECO_TOP_LEVELS). Run T10's
 # whole sign-off run read clock-pin slew of 75.5 ps at the typical corner
 # against 60 on one reorder-buffer leaf (79.5 ps at the slow corner), and

@@ -40,6 +40,22 @@ report_worst_slack -max -digits 1
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Private hold chains ahead of the loads that the level names
+# (EVPN_HOLD_LOCAL, EVPN_HOLD_LOCAL_CHAIN buffers each). The repair mends a
+# miss on a shared net at its driver, which delays every other load too.
+if {[env_var_exists_and_non_empty EVPN_HOLD_LOCAL]} {
+  set serial 0
+  foreach name $::env(EVPN_HOLD_LOCAL) {
+    set pin [get_pins $name]
+    for {set index 0} {$index < $::env(EVPN_HOLD_LOCAL_CHAIN)} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] \
+        -load_pins $pin -buffer_name hold_local_[incr serial]
+    }
+    puts "hold_fast: $::env(EVPN_HOLD_LOCAL_CHAIN) buffers ahead of $name"
+  }
+  estimate_parasitics -placement
+}
+
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
