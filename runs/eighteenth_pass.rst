@@ -66,6 +66,9 @@ Flow
 * ``gate_place.tcl`` leaves a gate that the floorplan holds in a region
   (561fdcf). In T26P it moved the control clock gate 214.6 um from
   ``ctl_clk_en``, whose enable comes half a core period into the cycle.
+* ``hold_fast.tcl`` puts a private chain of buffers ahead of each load that
+  the level names before its hold repair (b3afc0e), and the top names
+  ``core_up_ctl`` with eight. Below, T27S.
 * ``hold_fast.tcl`` estimates the wire parasitics before it reads the SDC
   (a897304), since the port budgets take their reference register when the
   SDC is read. On T26P's tree, core_clk's reference read with no wire
@@ -129,6 +132,11 @@ T27Q        evpn_top    T27P's placement, the tree step again with the
                         ``hold_fast.tcl`` (``top_cts_only.sh``): after
                         the tree -118.8 ps, hold +9.9 ps; the fast
                         corner's hold stage -173.3 to +10.0 ps
+T27S        evpn_top    T27Q's tree database before its hold stage, the
+                        hold stage of b3afc0e (an ORFS ``run`` of
+                        ``flow/lib/hold_fast.tcl``, ``CORNERS=fast``, 8
+                        threads): eight buffers ahead of ``core_up_ctl``,
+                        then the repair, -173.3 to +10.0 ps at FF
 ==========  ==========  ===================================================
 
 The take path left the list of misses with the skid. On T27Q's database
@@ -154,7 +162,17 @@ fan-out. Its buffer tree and gate then take 601.4 ps to
 at FF alone before that stage (``runs/scripts/diag/reset_hold.tcl``), the
 only hold miss from the synchronizer is ``core_up_ctl``, the control
 domain's copy of the core reset, at -67.0 ps; every core load had 53.9 ps
-or more. The stage mended that one load at the shared driver.
+or more. The stage mended that one load at the shared driver. With eight
+buffers of its own ahead of ``core_up_ctl`` first (T27S), the repair left
+the reset's other loads alone, and at SS the misses were:
+
+==========================================  =========  ==========
+Startpoint                                  Endpoints  Worst (ps)
+==========================================  =========  ==========
+``ntf_ready``                               186        -50.7
+``desc_valid``                              6          -115.4
+``desc_data``                               4          -41.7
+==========================================  =========  ==========
 
 The port paths lose to the derates on the top's clock latency. The
 reference register of the input budgets reads 898.5 ps late, and

@@ -78,7 +78,9 @@ flow's figures after its repair there, F17's routed row its Vt step's
 reading before its swaps, the final rows the final reports; the top's tree
 rows are the tree step's figures, T26P's with hold repair alone after its
 setup repair was stopped, T27P's with hold repair alone, T27Q's with the
-flow's repair, each before the fast corner's hold stage.
+flow's repair, each before the fast corner's hold stage; T27S's row is
+read at SS alone (setup) and FF (hold, the hold stage's figure) after
+T27Q's hold stage done again with the chain ahead of ``core_up_ctl``.
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -201,6 +203,7 @@ T26P       evpn_top  4a8d8b8                 tree       \-        \-        -351
 T27P       evpn_top  396e9bc, hash skid      placed     \-        41,894    \-        \-         \-        \-        \-     \-
 T27P       evpn_top  396e9bc, hash skid      tree       \-        \-        -150.5    \-         +9.9      \-        \-     \-
 T27Q       evpn_top  396e9bc, hash skid      tree       \-        \-        -118.8    \-         +9.9      \-        \-     \-
+T27S       evpn_top  396e9bc, hold chain     tree       \-        \-        -115.4    \-         +10.0     \-        \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:

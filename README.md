@@ -97,6 +97,8 @@ Where the layouts stand:
   laid out past its clock tree. On the clock-tree views of F17 and F17R,
   preview T27Q (RTL of 396e9bc, with the skid) read -118.8 ps of setup
   after its tree and +10.0 ps of hold after the fast corner's hold stage.
+  That stage done again with the hold chain of b3afc0e (T27S) left
+  -115.4 ps of setup at SS, at 196 endpoints, all of them port paths.
 
 Verification on the current RTL: `make bank-slots` passes (the bench's 12
 runs, commit 396e9bc, with the learn-check queue's bound checker);
@@ -138,21 +140,21 @@ Open:
 
 * `evpn_top` is not laid out past its tree. On T27Q's tree (SS alone,
   after the fast corner's hold stage) every setup miss starts at one of
-  four places. The core reset synchronizer's output misses at 555
+  four places. The core reset synchronizer's output missed at 555
   endpoints by up to 175.8 ps: the fast corner's hold stage put seven hold
   buffers at its driver, ahead of the whole fan-out, to mend the one load
   that missed hold (`core_up_ctl`, in the late control domain, -67.0 ps at
-  FF), and its buffer tree takes about 600 ps. `desc_valid` (-115.4 ps), `ntf_ready` (-50.7 ps) and
-  `desc_data` (-41.7 ps) lose to the 5 % derates on some 850 ps of clock
+  FF). With a chain of eight buffers ahead of that load first, now in the
+  flow (`hold_fast.tcl`, commit b3afc0e), the same stage on T27Q's tree
+  (T27S) left no reset miss. `desc_valid` (-115.4 ps), `ntf_ready`
+  (-50.7 ps) and `desc_data` (-41.7 ps) lose to the 5 % derates on some 850 ps of clock
   latency, with no reconvergence credit against the budgets' reference
   register. That latency comes from the partitions' own insertion delay,
   to which the tree builder balances the top's registers with some 17 to
   24 delay buffers. The control clock gate stands under `ctl_clk_en`, and
   its tree has clock wires of 192 ps and 168 ps at SS (T26P), so the
   control registers are clocked some 100 to 350 ps after the core
-  registers. The top needs a reset tree that meets timing (hold buffers at
-  `core_up_ctl` alone, and a register stage per region if the tree still
-  misses), a shallower partition tree or
+  registers. The top needs a shallower partition tree or
   a common trunk, a shorter control trunk, then its layout, flat timing
   and sign-off.
 * `mac_bank`'s own mutant draw (run F17, build/signoff/mb19) leaves 7 of
