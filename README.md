@@ -13,7 +13,7 @@ times) and `resolve`.
 
 ## Status
 
-Eighteenth pass (figures from commits 4a8d8b8 to a897304, records in
+Eighteenth pass (figures from commits 4a8d8b8 to b3afc0e, records in
 `runs/eighteenth_pass.rst`). `mac_bank` of the current design is
 not signed off: `make final-mac_bank` from synthesis at 4a8d8b8 (F17)
 repeated F16V's layout, and its whole sign-off run passed 26 checks and
