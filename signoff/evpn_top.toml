@@ -84,3 +84,11 @@ reason = "the registers are decoded from address bits 7:2 (interface, section 5)
 what   = "constant_output"
 names  = ["axi_bresp", "axi_rresp"]
 reason = "every access is answered with OKAY, unmapped and read-only offsets too (interface, section 5)"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+[[fault]]
+patch = "tests/faults/credit_reset.patch"
+fails = "bench"

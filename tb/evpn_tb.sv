@@ -1483,6 +1483,43 @@ module evpn_tb;
     end
   endtask
 
+  // Bursts of five learns that evict, one per cycle, from full sets of all
+  // four banks in every bank order, the last bank learning twice, back to
+  // back and then a cycle apart. That bank has four events ready while the
+  // banks ahead of it hold the landing turn, and only its 2 credits keep a
+  // third event out of its full landing buffer.
+  task automatic landing_bursts(logic [11:0] bd);
+    int sets[BANKS];
+
+    // Full sets
+    for (int b = 0; b < BANKS; b++) begin
+      sets[b] = empty_set(b, bd);
+      for (int w = 0; w < BANK_WAYS; w++)
+        offer(make_desc(mac_in((b + 2) % BANKS, -1, bd), mac_in(b, sets[b], bd), bd, 11'(130 + w), 8'd0, 0,
+                        rand32()), 2);
+    end
+    wait_idle(30);
+
+    // Every bank order
+    for (int gap = 0; gap < 2; gap++) begin
+      for (int first = 0; first < BANKS; first++) begin
+        for (int second = 0; second < BANKS; second++) begin
+          for (int third = 0; third < BANKS; third++) begin
+            int fourth;
+            int order[5];
+            if (second == first || third == first || third == second) continue;
+            fourth = 6 - first - second - third;
+            order = '{first, second, third, fourth, fourth};
+            foreach (order[i])
+              offer(make_desc(mac_in((order[i] + 2) % BANKS, -1, bd), mac_in(order[i], sets[order[i]], bd), bd,
+                              11'(140 + i), 8'd0, 0, rand32()), (i == 4) ? gap : 0);
+            wait_idle(30);
+          end
+        end
+      end
+    end
+  endtask
+
   // A stream from local hosts already learned at the same port: every SA
   // learn hits with the same attachment and a fresh age, so no bank writes,
   // and the port takes one descriptor per cycle, at least 0.99 sustained.
@@ -1674,6 +1711,9 @@ module evpn_tb;
 
     // Evictions on every entry of each event FIFO
     evictions_round_event_fifo(bds[2]);
+
+    // Event bursts from every bank against the landing turn
+    landing_bursts(bds[0]);
 
     // Back-to-back learns and lookups across banks
     for (int i = 0; i < 600; i++) offer(traffic_desc(0, 40, 10), rand_below(2));

@@ -219,7 +219,7 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file; `evpn_pkg.sv` holds sizes and field positions |
 | `tb/` | self-checking top-level testbench `evpn_tb` with its reference model |
 | `model/` | Python reference model, vector generator, Murphi protocol models |
-| `tests/` | unit tests of the reference model; `tests/cases/` generated vectors; `tests/models/` simulation models of the SRAMs |
+| `tests/` | unit tests of the reference model; `tests/cases/` generated vectors; `tests/models/` simulation models of the SRAMs; `tests/faults/` faults that the sign-off plants and the bench must catch |
 | `constraints/` | SDC of each level, by clock and interface, modes `func`, `shift`, `capture` |
 | `flow/` | Tcl flow library over OpenROAD-flow-scripts and per-level floorplan, power grid and settings |
 | `scripts/` | CI driver, floorplan check, bump feed points, and the own checks: `gatesim/`, `timing/`, `checks/`, `coverage/` |
