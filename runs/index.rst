@@ -284,6 +284,9 @@ Records:
   hold stage, runs F17 (the whole sign-off run failing on mutants alone),
   F17R (signed off again) and the top previews T26P, T27P and T27Q, with
   the misses left on T27Q's tree.
+* ``nineteenth_pass.rst``: the bench's event bursts against the landing
+  turn with the fault check of a third event credit, and the items that
+  ``make signoff`` at 21e4541 failed, listed with their figures.
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

@@ -1,6 +1,6 @@
 name,figure,value
 evpn_top,bench_desc_per_cycle,1
-evpn_top,bench_latency_cycles,16
+evpn_top,bench_latency_cycles,15
 evpn_top,cell_area_um2,7786.55
 evpn_top,core_area_um2,148405
 evpn_top,die_area_um2,150112

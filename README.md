@@ -13,8 +13,13 @@ times) and `resolve`.
 
 ## Status
 
-Eighteenth pass (figures from commits 4a8d8b8 to b3afc0e, records in
-`runs/eighteenth_pass.rst`). `mac_bank` of the current design is
+Nineteenth pass (figures from commits 4a8d8b8 to a5394d6, records in
+`runs/eighteenth_pass.rst` and `runs/nineteenth_pass.rst`). `make signoff`
+from a clean checkout of 21e4541 reached the top and failed there on
+setup (-99.7 ps at func SS), hold (-0.9 ps at FF), clock slew at 11 pins of
+the control clock's tree (436.4 ps against 320), port skew and two area
+records; those items and `mac_bank`'s mutant draw now stand in
+`signoff/pending` with their figures, and none of them is mended. `mac_bank` of the current design is
 not signed off: `make final-mac_bank` from synthesis at 4a8d8b8 (F17)
 repeated F16V's layout, and its whole sign-off run passed 26 checks and
 failed one, mutants (23 of 30 caught in its own whole draw, 85 %
@@ -100,7 +105,13 @@ Where the layouts stand:
   That stage done again with the hold chain of b3afc0e (T27S) left
   -115.4 ps of setup at SS, at 196 endpoints, all of them port paths.
 
-Verification on the current RTL: `make bank-slots` passes (the bench's 12
+Verification on the current RTL: the bench's `test=learn` sends bursts of
+evicting learns from all four banks against the top's landing turn, and
+the sign-off's fault check plants a bank reset with a third event credit
+(`tests/faults/credit_reset.patch`), which that run catches ("notification
+mismatch in bank 2"); on a5394d6 the bench's 12 runs pass and `--only
+coverage,mutants` passes (27 of 30 and 17 of 20; 99.169 % of lines,
+97.988 % of branches). `make bank-slots` passes (the bench's 12
 runs, commit 396e9bc, with the learn-check queue's bound checker);
 `signoff run --only lock,design,bench,mutants,coverage` passed on 396e9bc
 (workload 1.0 descriptors a cycle, latency 15; mutants 28 of 30 and 17 of
@@ -114,14 +125,14 @@ test`) passed whole in a fresh clone at 091943f with an empty HOME (14 passed,
 | Hold WNS after routing | 0 (met) | mac_bank +4.7 ps (sign-off); resolve +7.1 ps (sign-off) | runs F17, F17R |
 | Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks (F16R, and again on its rebuild F17R) | runs F16R, F17R |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; mutants fails, 23 of 30 caught in its own whole draw (76.7 %, at least 85 %), 17 of 20 in the control draw | run F17 |
-| Whole `signoff run`, evpn_top | SIGNOFF PASS | not run on the current design, which is not routed; the last finished top layout, T14C (be60d2d), passed with the RTL from before the seven port mends | run T14C |
+| Whole `signoff run`, evpn_top | SIGNOFF PASS | not run here on the current design; `make signoff` at 21e4541 failed on setup -99.7 ps, hold -0.9 ps, clock slew 436.4 ps at 11 pins, port skew 106.3 ps (core) and 97.8 ps (control) and two area records, all listed as pending; the last top layout built here, T14C (be60d2d), passed with the RTL from before the seven port mends | `make signoff` at 21e4541; run T14C |
 | Flat timing across the hierarchy | met in every mode and corner | not run on the current design | \- |
 | Global routing overflow | 0 | mac_bank 0 (47.4 % used), resolve 0 (33.3 %) | runs F17, F17R |
 | Router violations | 0 | mac_bank 0 after its route and after each hold round's route; resolve 0 | runs F17, F17R |
 | Descriptors per cycle, sustained | at least 0.99 | 1.0000; 1.0000 from one known local host and from sixteen in one bank | bench `test=workload`, commit 396e9bc; `test=learn`, commit 2e7a35c |
 | Descriptor to result without conflicts | at most 16 cycles | 15, and 16 with an SA/DA bank clash | bench `test=workload`, `test=conflict`, commit b560a16 |
 | Line and branch coverage | at least 90 % | 99.17 % lines, 97.99 % branches (uncovered: the bank queue, which the pacing keeps empty) | `signoff run --only`, commit 396e9bc |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 (93.3 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20; mac_bank's own draw 23 of 30 (76.7 %, missed) and 17 of 20 | `signoff run --only`, commit 396e9bc; runs F17R, F17 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 (90 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20; mac_bank's own draw 23 of 30 (76.7 %, missed, pending) and 16 of 20 | `signoff run --only`, commit a5394d6; run F17R; `--only mutants` at 21e4541 |
 | Cells, mac_bank | 22,000 planned | 47,611 synthesized, 54,238 routed | synthesis, commit 5199599; run F17 |
 | Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F17R |
 | Cells, evpn_top | 12,000 planned | 41,894 placed | preview T27P |
@@ -138,6 +149,14 @@ test`) passed whole in a fresh clone at 091943f with an empty HOME (14 passed,
 
 Open:
 
+* `make signoff` fails at the top on the items listed in
+  `signoff/pending` (setup, hold, clock slew, port skew, two area
+  records), with the figures of the run at 21e4541, which named three
+  items of each check and counted the rest. No top layout of the current
+  design has been built here, so those figures are that run's alone. The
+  slew is at the first delay buffer that `tree_trim.tcl` puts ahead of a
+  moved `ctl_clk` register-tree buffer, which stands far from its tap net's
+  driver (read from the script, not measured).
 * `evpn_top` is not laid out past its tree. On T27Q's tree (SS alone,
   after the fast corner's hold stage) every setup miss starts at one of
   four places. The core reset synchronizer's output missed at 555
@@ -157,15 +176,16 @@ Open:
   registers. The top needs a shallower partition tree or
   a common trunk, a shorter control trunk, then its layout, flat timing
   and sign-off.
-* `mac_bank`'s own mutant draw (run F17, build/signoff/mb19) leaves 7 of
-  30 survivors in the whole draw and 3 of 20 in the control draw, so its
-  sign-off fails on mutants alone: 3 and 20 (`mac_bank_compare.sv`, the
-  source-way compare of `source_latest` and `bypass`), 4 and 18
-  (`mac_bank_events.sv`, the second write into the event FIFO's slots), 10
-  and 15 (`mac_bank_decide.sv`, `old_source`), 24 (`mac_bank_queue.sv`,
-  `push`), and in control 96 (`mac_bank_write_buffer.sv`, `push_slot`),
-  107 (the walker's `prefetch` term) and 110 (the queue's count). None has
-  a test or a proof of equivalence yet.
+* `mac_bank`'s own mutant draw leaves 7 of 30 survivors in the whole
+  draw (run F17, and again with `--only mutants` at 21e4541 and at a5394d6), so its
+  sign-off fails on mutants alone, a miss that `signoff/pending` lists: 3
+  and 20 (`mac_bank_compare.sv`, the source-way compare of `source_latest`
+  and `bypass`), 4 and 18 (`mac_bank_events.sv`, the second write into the
+  event FIFO's slots), 10 and 15 (`mac_bank_decide.sv`, `old_source`) and
+  24 (`mac_bank_queue.sv`, `push`). The control draw passes with 16 of 20
+  at 21e4541 (96, `push_slot`; 99, `cmp_order`; 107, the walker's
+  `prefetch` term; 110, the queue's count). None has a test or a proof of
+  equivalence yet.
 * This machine's OpenROAD clones clock gates in its tree builder;
   `cts_post.tcl` takes the clones out again. The partitions of F14, F14R
   and F15 had none.
@@ -178,7 +198,9 @@ Open:
   learns into full sets with aging on it flagged 22 correct RTL choices
   (a probe found all 2,049 of the RTL's choices right by specification
   6.7). No bench run drives that traffic.
-* Mutants (commit 396e9bc, 28 of 30 and 17 of 20): survivors 9 (the bank
+* Mutants (commit a5394d6, 27 of 30 and 17 of 20): survivor 19 (bit 1
+  of `top_pace.sv`'s `counted` stuck at 1 in the charge limit's compare)
+  is new to this draw and has no test. Survivors 9 (the bank
   queue's read pointer; the queue holds a request only during the sweep or
   with a full write buffer, which the pacing rules out), 18 (the walker's
   `enable` term in `prefetch` stuck at 1, which moves a grant request by up
