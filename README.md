@@ -25,8 +25,9 @@ repeated F16V's layout, and its whole sign-off run passed 26 checks and
 failed one, mutants (23 of 30 caught in its own whole draw, 85 %
 required). `resolve` of the current design is
 signed off: F16R, and its rebuild from synthesis at 4a8d8b8 (F17R) with the
-same figures, each SIGNOFF PASS. The top of the current design is not
-laid out past its clock tree, so the design as a whole is not signed off,
+same figures, each SIGNOFF PASS. The top of the current design has not
+been laid out here past its clock tree and fails sign-off where `make
+signoff` built it, so the design as a whole is not signed off,
 and the seven port mends are in no signed-off top layout. The 1.116 GHz
 timing ECO has not started.
 
@@ -157,7 +158,7 @@ Open:
   slew is at the first delay buffer that `tree_trim.tcl` puts ahead of a
   moved `ctl_clk` register-tree buffer, which stands far from its tap net's
   driver (read from the script, not measured).
-* `evpn_top` is not laid out past its tree. On T27Q's tree (SS alone,
+* `evpn_top` has not been laid out here past its tree. On T27Q's tree (SS alone,
   after the fast corner's hold stage) every setup miss starts at one of
   four places. The core reset synchronizer's output missed at 555
   endpoints by up to 175.8 ps: the fast corner's hold stage put seven hold
