@@ -117,8 +117,8 @@ runs, commit 396e9bc, with the learn-check queue's bound checker);
 `signoff run --only lock,design,bench,mutants,coverage` passed on 396e9bc
 (workload 1.0 descriptors a cycle, latency 15; mutants 28 of 30 and 17 of
 20; coverage 99.17 % of lines, 97.99 % of branches). `.ci/run` (`make
-test`) passed whole in a fresh clone at 091943f with an empty HOME (14 passed,
-27 min 8 s).
+test`) passed whole in a fresh clone at ad04656, which holds every code
+change of this pass, with an empty HOME (14 passed, 35 min 52 s).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
