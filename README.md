@@ -201,7 +201,14 @@ Open:
   6.7). No bench run drives that traffic.
 * Mutants (commit a5394d6, 27 of 30 and 17 of 20): survivor 19 (bit 1
   of `top_pace.sv`'s `counted` stuck at 1 in the charge limit's compare)
-  is new to this draw and has no test. Survivors 9 (the bank
+  is new to this draw. `landing_bursts` stands ahead of the learn test's
+  random traffic and `known_host_stream`, and moves the bank that
+  `known_host_stream` draws, which alone caught 19 before. With the task at
+  the end of the learn test instead (not landed), a scratch run caught 28
+  of 30 again. 19 has no test of its own. Nothing below the ports guards
+  the top's landing buffers against an overwritten spare entry, and
+  `churn_banks` overwrote none under the credit fault, although its comment
+  has all four banks compete for the landing turn. Survivors 9 (the bank
   queue's read pointer; the queue holds a request only during the sweep or
   with a full write buffer, which the pacing rules out), 18 (the walker's
   `enable` term in `prefetch` stuck at 1, which moves a grant request by up
