@@ -121,6 +121,11 @@ export MAX_ROUTING_LAYER = M7
 export EVPN_GATE_REACH = 20
 export PRE_CTS_TCL     = $(FLOW_LIB)/gate_place.tcl
 
+# After the tree and the shared steps (flow/lib/cts_post.tcl), tree_trim's
+# tap chains are laid along their wires (flow/lib/top_cts_post.tcl).
+export POST_CTS_TCL    = $(FLOW_LIB)/top_cts_post.tcl
+export EVPN_TOP_CLOCK_TCL = $(FLOW_LIB)/top_clock.tcl
+
 # The register trees, the clock gates and the partitions are balanced after
 # the tree is built (flow/lib/tree_trim.tcl). Only the trunk nets take the
 # clock rule: the top's many small gated trees would fill the spine.
