@@ -231,3 +231,53 @@ proc top_clock::balance_ports {} {
   estimate_parasitics -placement
   return $total
 }
+
+# A repeater halfway along each long clock wire: for every pin of a clock
+# net, register clock pins aside (leaf_split.tcl's), whose slew at the slow
+# corner is over bound ps, a buffer of the tree's master stands midway
+# between the net's driver and the pin and takes that pin. On P49B's tree
+# the control clock gate, held under ctl_clk_en at the north edge, hung on
+# the tree builder's delay chain 290 um away at the trunk, and its clock
+# pin read 356.3 ps of slew at SS against 320. Returns the number of
+# repeaters.
+proc top_clock::repeat_long_wires {bound} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver [top_clock::driver_of $net]
+    if {$driver eq ""} { continue }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set mterm [[$iterm getMTerm] getName]
+      if {$mterm eq "CLK" && ![tree_trim::is_gate [$inst getMaster]]} { continue }
+      set pin [get_pins "[$inst getName]/$mterm"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew eq "INF" || $slew <= $bound} { continue }
+      lappend far [list $iterm $driver $slew]
+    }
+  }
+  set count 0
+  foreach entry $far {
+    lassign $entry iterm driver slew
+    lassign [tree_trim::iterm_center $driver] dx dy
+    lassign [tree_trim::iterm_center $iterm] px py
+    set net [$iterm getNet]
+    set name "top_clock_repeater_[incr count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    $buffer setLocation [expr {int(($dx + $px) / 2)}] [expr {int(($dy + $py) / 2)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "top_clock: %s/%s at %.1f ps: repeater %s halfway along %.1f um" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $name \
+      [expr {(abs($px - $dx) + abs($py - $dy)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  }
+  return $count
+}

@@ -25,7 +25,13 @@
 # core_clk stood from 100.7 ps before the mean to 22.4 ps after it, and an
 # early port register takes the derates' whole loss on an input path. The
 # SDC is read again, since the budgets' reference register may have moved,
-# and timing is repaired again. On P49's placement the shared steps'
+# and timing is repaired again.
+#
+# Before each trim and before the port leaves, a clock wire whose far pin
+# (a buffer, gate or partition clock pin) reads over 150 ps of slew at SS
+# gets a repeater halfway (top_clock::repeat_long_wires): on P49B's tree
+# the control clock gate hung on the tree builder's delay chain 290 um
+# away and read 356.3 ps; with the repeater, 106.3 ps. On P49's placement the shared steps'
 # repair ended at -87.0 ps of setup at SS and the chains laid out left
 # -96.7 ps; with the steps below and the second repair, -57.8 ps
 # (runs/twentieth_pass.rst).
@@ -36,9 +42,17 @@ source $::env(FLOW_LIB)/cts_post.tcl
 top_clock::spread_taps
 detailed_placement
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+top_clock::repeat_long_wires 150.0
+detailed_placement
+estimate_parasitics -placement
 tree_trim::run
 detailed_placement
 top_clock::spread_taps
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+top_clock::repeat_long_wires 150.0
 detailed_placement
 top_clock::balance_ports
 top_clock::spread_taps
