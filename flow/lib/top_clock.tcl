@@ -9,7 +9,9 @@
 
 source $::env(FLOW_LIB)/tree_trim.tcl
 
-namespace eval top_clock {}
+namespace eval top_clock {
+  variable repeaters 0
+}
 
 proc top_clock::driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -259,14 +261,20 @@ proc top_clock::repeat_long_wires {bound} {
       lappend far [list $iterm $driver $slew]
     }
   }
+  variable repeaters
   set count 0
   foreach entry $far {
     lassign $entry iterm driver slew
     lassign [tree_trim::iterm_center $driver] dx dy
     lassign [tree_trim::iterm_center $iterm] px py
     set net [$iterm getNet]
-    set name "top_clock_repeater_[incr count]"
+    # Names run on across calls: a second call that started again at 1
+    # found the name taken and stopped run T28's tree step (dbInst_create
+    # returned NULL).
+    set name "top_clock_repeater_[incr repeaters]"
+    incr count
     set buffer [odb::dbInst_create $block $master $name]
+    if {$buffer eq "NULL"} { error "top_clock: $name could not be created" }
     set out [odb::dbNet_create $block "${name}_net"]
     $out setSigType CLOCK
     $iterm disconnect
