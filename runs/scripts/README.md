@@ -30,10 +30,14 @@ each level through `flow/flow.mk`.
 | `leaf_slew_t13.sh` | `diag/leaf_slew.tcl` on T13 at TT: the two leaves that T14 parts, every clock pin over 45 ps, the net above `slot_valid`'s leaf |
 | `run_tree_preview.sh` | top clock tree previews T17P to T20P: the tree step and global route on T15P's placement with `diag/tree_register.patch` applied in a scratch clone (twelfth pass) |
 | `flat_t12v.sh`, `flat_t13.sh`, `flat_t14.sh` | flat timing of T12V, T13, and T14, T14B or T14C (the variant as its argument) |
+| `p49_place.sh`, `p49_trial.sh`, `p49_cts.sh`, `p49b_cts.sh` | preview P49 (`mac_bank` views from the nineteenth pass's rebuild's tree database, `resolve`'s final views, the top from synthesis to placement), its tree step with `diag/clock_trial.tcl` in a work folder of its own, the tree step and fast-corner hold stage of 3dc783e, and P49B's with the post-tree steps of c7943c2 |
+| `run_t28.sh` | T28: the top through `make`, one stage an argument (`place`, `cts`, `grt`, `drt`, `final`), with global routing run on its own before detailed routing as ORFS's `do-route` splits it |
 | `t12_finish.sh` | a top variant's files (T12, T12S, T12V, T13, T14B, T14C) copied to build/evpn_top, its picture |
 
 `diag/` holds the diagnostic OpenROAD scripts whose readings the records
-quote, run through the flow's `make run RUN_SCRIPT=...` on a level's
+quote (of the twentieth pass: `clock_trial.tcl`, the top's post-tree steps
+with readings as a tree stage's POST_CTS_TCL; `tree_readings.tcl`, the same
+readings on a database; `partition_trunk.tcl`; `arrival_groups.tcl`), run through the flow's `make run RUN_SCRIPT=...` on a level's
 database: `hold_diag.tcl` (hold misses by clock pair and pin at the fast
 corner, T8), `leaf_diag.tcl` (register leaf arrivals, T8), `leaf_test.tcl`
 (tree_trim::balance_leaves offline on T8's tree), `setup_diag.tcl` (setup
