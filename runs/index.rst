@@ -81,6 +81,15 @@ setup repair was stopped, T27P's with hold repair alone, T27Q's with the
 flow's repair, each before the fast corner's hold stage; T27S's row is
 read at SS alone (setup) and FF (hold, the hold stage's figure) after
 T27Q's hold stage done again with the chain ahead of ``core_up_ctl``.
+P49, P49B and T28 are the twentieth pass: P49 a preview of the top on
+``mac_bank``'s clock-tree views and ``resolve``'s final views (6 threads;
+its placed row the flow's repair there, cells as the detailed placer
+counts them), its tree row the flow of 3dc783e (the shared repair, then
+the tap chains laid out), P49B its placement with the post-tree steps of
+c7943c2 (4 threads; setup after the second repair, hold at FF after the
+fast corner's hold stage), T28 the top through ``make`` on the partitions'
+final layouts (12 threads; its placed row ``judge.txt``, its tree row
+read at SS alone after the fast corner's hold stage, hold at SS and FF).
 
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 Run        Level     RTL                     Stage      Synth     Placed    WNS       TNS        Hold WNS  Overflow  DRC    Area
@@ -204,6 +213,11 @@ T27P       evpn_top  396e9bc, hash skid      placed     \-        41,894    \-  
 T27P       evpn_top  396e9bc, hash skid      tree       \-        \-        -150.5    \-         +9.9      \-        \-     \-
 T27Q       evpn_top  396e9bc, hash skid      tree       \-        \-        -118.8    \-         +9.9      \-        \-     \-
 T27S       evpn_top  396e9bc, hold chain     tree       \-        \-        -115.4    \-         +10.0     \-        \-     \-
+P49        evpn_top  2031888                 placed     \-        41,907    +1.3      \-         \-        \-        \-     \-
+P49        evpn_top  2031888, flow 3dc783e   tree       \-        \-        -96.7     \-         +10.0     \-        \-     \-
+P49B       evpn_top  2031888, flow c7943c2   tree       \-        \-        -57.8     \-         +10.0     \-        \-     \-
+T28        evpn_top  704d248                 placed     \-        41,724    -6.2      -14.7      0.0       \-        \-     7,040.5
+T28        evpn_top  704d248, flow 4236eaa   tree       \-        \-        -110.3    \-         +10.0     \-        \-     \-
 =========  ========  ======================= =========  ========  ========  ========  =========  ========  ========  =====  =========
 
 Records:
@@ -287,6 +301,12 @@ Records:
 * ``nineteenth_pass.rst``: the bench's event bursts against the landing
   turn with the fault check of a third event credit, and the items that
   ``make signoff`` at 21e4541 failed, listed with their figures.
+* ``twentieth_pass.rst``: the top's clock latency measured on preview P49
+  (the partitions' insertion delay, a trunk of their own, the port paths'
+  slack before the tree), the tap chains laid out, long clock wires
+  repeated, port registers' leaves against each clock's mean and a second
+  repair in the top's tree step (P49B), ``mac_bank``'s rebuild finished
+  and the top of the current design through its tree (T28).
 * ``sixth_pass.rst``: the hold ECO stage and ``mac_bank`` run F6H signed
   off, ``resolve`` signed again, T10 routed with its flat timing and its
   whole sign-off run, and T10H (the hold ECO with design repair at the

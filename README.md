@@ -9,25 +9,28 @@ split-horizon filtering, and returns one result per descriptor in order. It is
 built in ASAP7 as three hardened levels: `evpn_top`, `mac_bank` (placed four
 times) and `resolve`.
 
-![evpn_top on its 2:1 outline after the clock tree, preview T27Q](runs/img/evpn_top_t27q_cts.png)
+![evpn_top on its 2:1 outline after the clock tree, run T28](runs/img/evpn_top_t28_cts.png)
 
 ## Status
 
-Nineteenth pass (figures from commits 4a8d8b8 to a5394d6, records in
-`runs/eighteenth_pass.rst` and `runs/nineteenth_pass.rst`). `make signoff`
-from a clean checkout of 21e4541 reached the top and failed there on
-setup (-99.7 ps at func SS), hold (-0.9 ps at FF), clock slew at 11 pins of
-the control clock's tree (436.4 ps against 320), port skew and two area
-records; those items and `mac_bank`'s mutant draw now stand in
-`signoff/pending` with their figures, and none of them is mended. `mac_bank` of the current design is
+Twentieth pass (figures from commits 4a8d8b8 to 4236eaa, records in
+`runs/nineteenth_pass.rst` and `runs/twentieth_pass.rst`). The top of the
+current design now stands laid out through its clock tree on the
+partitions' final layouts (run T28, `make` stage by stage), at -110.3 ps
+of setup at SS after its tree stage, every miss a port path; it has not been routed, so `make
+signoff` still fails at the top on the items that `signoff/pending` lists
+with the figures of the run at 21e4541, and none of them is mended. The
+top's port paths lose about a tenth of the registers' clock latency, some
+830 ps, to the 5 % derates, and no trunk tried here brings the partitions'
+registers much under 750 ps; with 6 to 11 ps of slack at the ports before
+the tree, the top needs faster port paths or less latency to close
+(`runs/twentieth_pass.rst`). `mac_bank` of the current design is
 not signed off: `make final-mac_bank` from synthesis at 4a8d8b8 (F17)
 repeated F16V's layout, and its whole sign-off run passed 26 checks and
 failed one, mutants (23 of 30 caught in its own whole draw, 85 %
 required). `resolve` of the current design is
 signed off: F16R, and its rebuild from synthesis at 4a8d8b8 (F17R) with the
-same figures, each SIGNOFF PASS. The top of the current design has not
-been laid out here past its clock tree and fails sign-off where `make
-signoff` built it, so the design as a whole is not signed off,
+same figures, each SIGNOFF PASS. The design as a whole is not signed off,
 and the seven port mends are in no signed-off top layout. The 1.116 GHz
 timing ECO has not started.
 
@@ -99,12 +102,17 @@ Where the layouts stand:
   owed only for a decision that writes, the move window with aging
   disabled, the walker's counted ticks and read slot, the AXI channels
   kept through a core reset, and (in F5E) the DF residue. It also has the
-  old outline, west pin order and SDC default. The current top is not
-  laid out past its clock tree. On the clock-tree views of F17 and F17R,
-  preview T27Q (RTL of 396e9bc, with the skid) read -118.8 ps of setup
-  after its tree and +10.0 ps of hold after the fast corner's hold stage.
-  That stage done again with the hold chain of b3afc0e (T27S) left
-  -115.4 ps of setup at SS, at 196 endpoints, all of them port paths.
+  old outline, west pin order and SDC default. The current top is laid
+  out through its clock tree in run T28 (placed at 704d248, tree at
+  4236eaa, 12 threads, on the `mac_bank` of the nineteenth pass's
+  rebuild, whose final report repeats F17's, and the `resolve` of F17R's):
+  placed with ideal clocks at -6.2 ps, 41,724 cells, 7,040.5 um2; after
+  its tree stage and the fast corner's hold stage, read at SS alone,
+  setup -110.3 ps (`desc_valid`; `ntf_ready` -63.5 ps, `desc_data`
+  -32.3 ps, no other miss), hold +10.0 ps at SS and at FF, one of 672
+  core port registers and none of 91 control ones beyond the port skew
+  bound, and no clock-net pin over 143.6 ps of slew. It has not been
+  routed.
 
 Verification on the current RTL: the bench's `test=learn` sends bursts of
 evicting learns from all four banks against the top's landing turn, and
@@ -118,11 +126,13 @@ runs, commit 396e9bc, with the learn-check queue's bound checker);
 (workload 1.0 descriptors a cycle, latency 15; mutants 28 of 30 and 17 of
 20; coverage 99.17 % of lines, 97.99 % of branches). `.ci/run` (`make
 test`) passed whole in a fresh clone at ad04656, which holds every code
-change of this pass, with an empty HOME (14 passed, 35 min 52 s).
+change of the nineteenth pass, with an empty HOME (14 passed, 35 min
+52 s), and again at 704d248 (14 passed, 39 min 40 s); the commits after it
+change the top's tree step, records and scripts outside CI.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank +5.8 ps, resolve +18.3 ps (sign-off of each); evpn_top of the current design not routed, -118.8 ps after its tree in preview T27Q | runs F17, F17R, T27Q |
+| Setup WNS at SS after routing, 1.071 GHz | 0 (met) at every level | mac_bank +5.8 ps, resolve +18.3 ps (sign-off of each); evpn_top of the current design not routed, -110.3 ps after its tree stage (port paths only) | runs F17, F17R, T28 |
 | Hold WNS after routing | 0 (met) | mac_bank +4.7 ps (sign-off); resolve +7.1 ps (sign-off) | runs F17, F17R |
 | Whole `signoff run`, resolve | SIGNOFF PASS | SIGNOFF PASS, 27 checks (F16R, and again on its rebuild F17R) | runs F16R, F17R |
 | Whole `signoff run`, mac_bank | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; mutants fails, 23 of 30 caught in its own whole draw (76.7 %, at least 85 %), 17 of 20 in the control draw | run F17 |
@@ -136,7 +146,7 @@ change of this pass, with an empty HOME (14 passed, 35 min 52 s).
 | Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 (90 %), 17 of 20 (85 %); resolve's own draw 29 of 30 and 20 of 20; mac_bank's own draw 23 of 30 (76.7 %, missed, pending) and 16 of 20 | `signoff run --only`, commit a5394d6; run F17R; `--only mutants` at 21e4541 |
 | Cells, mac_bank | 22,000 planned | 47,611 synthesized, 54,238 routed | synthesis, commit 5199599; run F17 |
 | Cells, resolve | 19,000 planned | 18,882 synthesized, 20,645 routed | run F17R |
-| Cells, evpn_top | 12,000 planned | 41,894 placed | preview T27P |
+| Cells, evpn_top | 12,000 planned | 41,724 placed | run T28 |
 | SRAMs | 41 in the requirements | 33 (6 ways per bank) | specification 9.2 |
 | SLVT share | at most 28 %, 20 % planned for the base | resolve 24.9 % routed; mac_bank 22.8 % routed | runs F17R, F17, `judge_final` |
 | Starting utilization | mac_bank 52 %, resolve 54 % | 35 %, 35 % | specification 9.3 |
@@ -153,30 +163,36 @@ Open:
 * `make signoff` fails at the top on the items listed in
   `signoff/pending` (setup, hold, clock slew, port skew, two area
   records), with the figures of the run at 21e4541, which named three
-  items of each check and counted the rest. No top layout of the current
-  design has been built here, so those figures are that run's alone. The
-  slew is at the first delay buffer that `tree_trim.tcl` puts ahead of a
-  moved `ctl_clk` register-tree buffer, which stands far from its tap net's
-  driver (read from the script, not measured).
-* `evpn_top` has not been laid out here past its tree. On T27Q's tree (SS alone,
-  after the fast corner's hold stage) every setup miss starts at one of
-  four places. The core reset synchronizer's output missed at 555
-  endpoints by up to 175.8 ps: the fast corner's hold stage put seven hold
-  buffers at its driver, ahead of the whole fan-out, to mend the one load
-  that missed hold (`core_up_ctl`, in the late control domain, -67.0 ps at
-  FF). With a chain of eight buffers ahead of that load first, now in the
-  flow (`hold_fast.tcl`, commit b3afc0e), the same stage on T27Q's tree
-  (T27S) left no reset miss. `desc_valid` (-115.4 ps), `ntf_ready`
-  (-50.7 ps) and `desc_data` (-41.7 ps) lose to the 5 % derates on some 850 ps of clock
-  latency, with no reconvergence credit against the budgets' reference
-  register. That latency comes from the partitions' own insertion delay,
-  to which the tree builder balances the top's registers with some 17 to
-  24 delay buffers. The control clock gate stands under `ctl_clk_en`, and
-  its tree has clock wires of 192 ps and 168 ps at SS (T26P), so the
-  control registers are clocked some 100 to 350 ps after the core
-  registers. The top needs a shallower partition tree or
-  a common trunk, a shorter control trunk, then its layout, flat timing
-  and sign-off.
+  items of each check and counted the rest. No routed top layout of the
+  current design has been built here, so those figures are that run's
+  alone. The slew was at the first of the delay buffers that `tree_trim.tcl`
+  puts at a moved pin of the tree: the top's post-tree step now lays each
+  such chain out from the tap net's driver to the pin and puts a repeater
+  halfway along any clock wire whose far pin reads over 150 ps at SS
+  (`flow/lib/top_cts_post.tcl`), which took the worst such pin on P49's
+  tree from 357.8 ps to 250.3 ps; that is not yet measured on a routed
+  layout.
+* The top's setup at SS. Its port budgets count from the reference
+  register's late clock arrival and are captured at a port register's
+  early one, so the 5 % derates take about a tenth of the registers'
+  clock latency from every port path, with no reconvergence credit. That
+  latency, some 830 ps, is the partitions' clock pins (reached at 472 to
+  669 ps from the clock port in the north-west corner) plus their own
+  insertion delay (`mac_bank` 300 to 391 ps at SS). On P49's placement
+  the ports had 6 to 11 ps with ideal clocks (`desc_valid` +6.1 ps,
+  `desc_data` +6.9 ps, `ntf_data` out +10.5 ps, `ntf_ready` -1.6 ps), and
+  a trunk of the partitions' own reached `u_bank3` no sooner than 396 ps
+  even with its wires estimated on M7 (`runs/twentieth_pass.rst`). The
+  port registers' leaves balanced against each clock's mean and a second
+  repair took the tree step on P49's placement from -96.7 ps to -57.8 ps;
+  T28's tree step, on the final views, ended at -110.8 ps (-110.3 ps read
+  at SS alone after the hold stage), with only port paths missing. Closing it
+  needs port paths some 75 to 85 ps faster before the tree (the intake's
+  tag allocation behind `desc_valid`, whose registers stood 264 to 501 um
+  from its pin on P49's placement, and the notification register's load
+  behind `ntf_ready`, a fan-out of 128) or less clock
+  latency (a faster partition tree, or the partitions' clock pins reached
+  sooner), then the top's route, flat timing and sign-off.
 * `mac_bank`'s own mutant draw leaves 7 of 30 survivors in the whole
   draw (run F17, and again with `--only mutants` at 21e4541 and at a5394d6), so its
   sign-off fails on mutants alone, a miss that `signoff/pending` lists: 3
