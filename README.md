@@ -17,9 +17,12 @@ Twentieth pass (figures from commits 4a8d8b8 to 4236eaa, records in
 `runs/nineteenth_pass.rst` and `runs/twentieth_pass.rst`). The top of the
 current design now stands laid out through its clock tree on the
 partitions' final layouts (run T28, `make` stage by stage), at -110.3 ps
-of setup at SS after its tree stage, every miss a port path; it has not been routed, so `make
-signoff` still fails at the top on the items that `signoff/pending` lists
-with the figures of the run at 21e4541, and none of them is mended. The
+of setup at SS after its tree stage, every miss a port path; it has not
+been routed, so `make signoff` still fails at the top on the items that
+`signoff/pending` lists with the figures of the run at 21e4541. The tree
+step now lays out the chains behind that run's slew miss and balances the
+port registers, and T28's tree reads within both bounds, which no routed
+layout has shown yet; setup and the two area records stay missed. The
 top's port paths lose about a tenth of the registers' clock latency, some
 830 ps, to the 5 % derates, and no trunk tried here brings the partitions'
 registers much under 750 ps; with 6 to 11 ps of slack at the ports before
